@@ -1,0 +1,138 @@
+===========================
+Tongariro-DCMP integration
+===========================
+
+The engine is a hard macro of about 336 by 222 um, placed 32 times in the storage offload controller.
+It needs one core clock and its divided AXI4-Lite clock, two resets, a DMA channel on its west side and
+an output buffer on its east side. This note gives what chip integration must provide and what it
+receives.
+
+Clocks
+======
+
+``clk`` runs at 900 MHz. ``axil_clk`` must be ``clk`` divided by two in the same clock generator, with
+its rising edges on alternate rising edges of ``clk`` and phase-aligned to them. The engine times the
+two as synchronous clocks and has no synchronizer between them, so a divider that drifts or a clock
+from another source breaks the AXI4-Lite path. In scan shift both clocks run at 100 MHz.
+
+Resets
+======
+
+``rst_n`` is the core reset and also the ARESETn of both streams. The DMA channel that feeds
+``s_axis`` and the output buffer behind ``m_axis`` must be reset with the core. A core reset abandons
+the record in flight and may cut an output packet without ``tlast``, which AXI4-Stream allows only when
+the partner is in reset as well. ``axil_rst_n`` is the ARESETn of the AXI4-Lite interface, and the
+master must be reset with it, because an access in flight at that reset gets no response.
+
+Both resets may be asserted asynchronously and in any order. Each is synchronized inside the engine
+and must be held low for at least 16 cycles of its own clock (``rst_n`` for 16 ``clk`` cycles,
+``axil_rst_n`` for 16 ``axil_clk`` cycles). The reasons and what each reset clears are given in the
+Specification, section Resets, and the behaviour at the ports in the Interface, section Resets at the
+ports. After a reset, software enables the engine by writing CTRL.
+
+Interrupt
+=========
+
+``irq`` is a level, active high, driven from a flop in the ``clk`` domain. It stays high while an
+enabled event in IRQ_STATUS is set, and software clears it by writing 1 to that bit.
+
+Pins and port budgets
+=====================
+
+Every functional port is registered next to its pin inside the engine. The budgets are the time that
+the logic outside the engine may use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 44
+
+   * - Ports
+     - Edge
+     - Clock
+     - Budget outside the engine
+   * - ``s_axis_*``
+     - west
+     - ``clk``
+     - 445 ps input and output
+   * - ``s_axil_*``
+     - west
+     - ``axil_clk``
+     - 1.0 ns input and output
+   * - ``irq``
+     - west
+     - ``clk``
+     - 390 ps output
+   * - ``clk``, ``axil_clk``, ``rst_n``, ``axil_rst_n``
+     - west
+     -
+     -
+   * - ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
+     - west
+     - both, in ``shift``
+     - 2.0 ns in ``shift``
+   * - ``m_axis_*``
+     - east
+     - ``clk``
+     - 555 ps input and output
+
+Scan
+====
+
+The engine has 24 scan chains, each of at most about 1,000 flops. The chains are built from ASAP7's
+SDFH flops and therefore invert. Shift runs at 100 MHz on both clocks with ``scan_en`` = 1, and
+``scan_en`` also holds every clock gate open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Chains
+     - Level
+   * - 0 to 3
+     - decoder
+   * - 4 to 19
+     - lanes, four each (lane n on chains 4 + 4n to 7 + 4n)
+   * - 20 to 23
+     - top
+
+The partitions' chains run straight from the engine's scan pins to the partition pins.
+
+Power and keep-out
+==================
+
+The engine's supply is an M8 and M9 mesh over the whole macro, fed from the bump array above it. The
+engine uses M1 to M7 for signals. A keep-out of 20 by 30 um at about x 245 to 265 um, y 96 to 126 um
+(from the south-west corner) is left for the voltage and process monitor, with no cells and no routing
+on M1 to M4. The engine's own signals cross it on M5 to M7.
+
+Hand-off views
+==============
+
+The functional ECO changes only the lane, so two revisions are delivered, the frozen design and the
+ECO. The decoder's views are the same in both. The lane's and the engine's views are built for each
+revision, and the engine's views of a revision contain that revision's lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - View
+     - Contents
+   * - GDS
+     - layout of each partition, and of the engine with its partitions merged
+   * - LEF
+     - abstract with pins, obstructions and supply straps, for each level
+   * - Liberty
+     - timing model of each level at the slow and fast corners
+   * - netlist
+     - Verilog netlist of each level after routing
+   * - SPEF
+     - parasitics of each level after routing
+   * - SDC
+     - constraints of each level for the modes ``func`` and ``shift``
+
+The kit's SRAM timing views are typical only, so timing through the SRAMs in these views is an estimate.
+
+The Makefile builds every view of both revisions with ``make handoff``. ``make signoff`` rebuilds every
+level from a clean checkout to GDS, the ECO included, and runs the sign-off. ``make model`` runs the
+Murphi models of pass two.

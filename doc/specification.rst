@@ -1,0 +1,955 @@
+============================
+Tongariro-DCMP specification
+============================
+
+Tongariro-DCMP inflates raw DEFLATE records (RFC 1951) of up to 32 KiB of output. It is built in ASAP7
+for a 900 MHz core clock and works in two passes. In pass one the decoder turns the compressed bits into
+64-bit tokens at one Huffman symbol every two cycles. In pass two four copy lanes turn the tokens into
+bytes at up to 32 bytes a cycle. The whole output of a record is assembled in the lanes' 16 SRAMs
+(16 x 2 KiB) and then read out in order onto the 256-bit output stream. While one record is being
+drained, the decoder already works on the next one.
+
+Levels and units
+================
+
+The engine is built as three levels. The decoder and the lane are hardened partitions, and the top places
+them and holds the logic that ties them together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 10 22 36
+
+   * - Level
+     - Module and instances
+     - Planned cells
+     - SRAMs
+     - Units
+   * - top
+     - ``dcmp_engine``
+     - 11,000
+     - none
+     - token dispatcher, round control, 4x4 crossbar, output drain, AXI4-Lite slave and registers,
+       interrupt, reset synchronizers, port registers
+   * - decoder
+     - ``dcmp_decoder``, once as ``u_decoder``
+     - 20,000
+     - 2 x 128x64 (decode tables), 4 x 256x64 (tokens)
+     - bit aligner, dynamic-header table builder, table-driven symbol decoder, token writer with the
+       output-offset prefix sum
+   * - lane
+     - ``dcmp_lane``, four times as ``u_lane0`` to ``u_lane3``
+     - 20,000 each
+     - 4 x 256x64 (banks)
+     - op input FIFO, copy engine, deferred queue, four bank ports with arbiter and read-modify-write
+       merge, serve path for remote reads, drain read port
+
+This comes to about 111,000 placed cells and 22 SRAM macros. The cell counts are hand estimates until the
+first synthesis.
+
+Every SRAM is instantiated through ``dcmp_sram_256x64`` or ``dcmp_sram_128x64``, which wrap the kit's
+``fakeram_256x64`` and ``fakeram7_128x64``. Both macros have a single read/write port and no write mask,
+and read data appear after the clock edge that samples the address. Clock gates are instantiated only
+through ``dcmp_clock_gate`` and synchronizers only through ``dcmp_sync``.
+
+The design has one sizing parameter, ``DEFER_DEPTH``, the number of entries in each lane's deferred
+queue. It is set in ``dcmp_pkg`` (16 planned, 12 to 32 accepted) and no instance overrides it. Over that
+range the depth moves a lane by only about -900 to +3,700 cells against the depth of 16. We therefore
+set it once, after the first synthesis, to the multiple of 4 that brings the lane nearest 20,000 cells.
+A multiple of 4 keeps the ECO thresholds of three quarters and one half on whole entries.
+
+Data flow
+=========
+
+Input and pass one
+------------------
+
+Compressed beats enter the top's port registers on the west edge and go on to the decoder's bit
+aligner. The aligner keeps a window of at least 64 valid bits and refills it 64 bits at a time. It also
+carries the record's ``tlast`` and the number of valid bits that the record holds, so the decoder can
+tell when it has run out of its own record and never reads bits of the next one. For a stored block
+the aligner drops to the next byte boundary (RFC 1951, section 3.2.4).
+
+The symbol decoder is a loop of two cycles:
+
+1. The window is compared with the first-code registers, one per code length. This gives the code
+   length and the code's canonical rank, and the rank is registered at the table SRAM's address pins.
+2. The SRAM entry gives the symbol and its number of extra bits, and the window shifts by the code
+   length plus the extra bits.
+
+Every code length up to 15 bits is resolved inside the loop, so no second-level table is needed. One
+turn of the loop handles one symbol, and a match takes two turns (length, then distance). Hand estimates
+put the two stages at about 870 and 980 ps at the slow corner, with the SRAM's typical-only timing view
+derated by 10%. These are estimates until the flow has timed the loop.
+
+Header and table build
+----------------------
+
+For a dynamic block (RFC 1951, section 3.2.7) the header builder keeps the code-length code in
+registers and the code lengths in a register file. It then writes the literal/length table into one
+128x64 SRAM and the distance table into the other, each in canonical code order, so that the rank from
+the first loop stage is the table address. A 64-bit word has room for four 16-bit entries (symbol and
+extra-bit count), so 128 words cover the 288 literal/length symbols. A fixed block (RFC 1951, section
+3.2.6) builds the same two tables from the fixed code lengths.
+
+Symbol decoding waits for the tables, so this time is not hidden. Header decoding and table building
+must take fewer than 1,500 cycles a block, fixed blocks included. The largest dynamic header has 19
+code-length codes, 286 literal/length lengths and 30 distance lengths, and then needs 316 table writes.
+At one step a cycle that is about 670 cycles, which leaves more than half of the bound for window
+refills and stalls. An assertion in the header builder checks the bound on every block, counting from the cycle in
+which the block header is taken to the first symbol decode of that block.
+
+Tokens
+------
+
+The token writer turns symbols into 64-bit tokens and stamps each with the output offset of its first
+byte, taken from a running prefix sum. Literals are packed up to four to a token. A pending literal
+token is closed when it holds four bytes or when a match or end token follows it, and at no other point.
+A block boundary does not close it, and the bytes of a stored block are literals like any other. Every
+record ends with exactly one end token or error end token.
+
+.. list-table:: Token format (64 bits)
+   :header-rows: 1
+   :widths: 12 12 18 58
+
+   * - Bits
+     - Field
+     - Kinds
+     - Meaning
+   * - [63:62]
+     - kind
+     - all
+     - 0 literal, 1 match, 2 end, 3 error end
+   * - [61:46]
+     - offset
+     - all
+     - output offset of the token's first byte. For end and error end, the number of bytes produced so
+       far (0 to 32,768)
+   * - [34:32]
+     - count
+     - literal
+     - number of literal bytes, 1 to 4
+   * - [31:0]
+     - bytes
+     - literal
+     - byte i at [8i+7:8i] is output byte offset + i
+   * - [24:16]
+     - length
+     - match
+     - 3 to 258
+   * - [15:0]
+     - distance
+     - match
+     - 1 to 32,768 (32,768 is 16'h8000)
+   * - [3:0]
+     - status
+     - end, error end
+     - 0 for end, otherwise the error code (section Errors)
+
+Every bit that the table does not give to a kind is 0, including the unused bytes of a literal token
+with a count below 4. As an example, the literals "abc" followed by a match of length 10 at distance 3
+give these three tokens:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Token
+     - Value
+   * - literal, offset 0, count 3, "abc"
+     - 64'h0000_0003_0063_6261
+   * - match, offset 3, length 10, distance 3
+     - 64'h4000_C000_000A_0003
+   * - end, offset 13, status 0
+     - 64'h8003_4000_0000_0000
+
+Offsets, the dispatch frontier and the watermark are 16 bits wide, because a full record ends at offset
+32,768, which does not fit in 15 bits. Byte addresses inside the banks are 15 bits.
+
+The four token SRAMs form two halves of 512 tokens (SRAMs 0 and 1, and SRAMs 2 and 3). Token i of a
+half is word i[8:1] of SRAM i[0] of that half. Pass one fills one half while the other is sent to the
+dispatcher, and the two swap when pass one has filled its half (or ended the record) and the other half
+has been sent completely. A half holds tokens of one record only, and it is sent only when it is full
+or ends a record. The decoder sends tokens in order on ``token_valid`` and ``token_data``, and the
+dispatcher takes at most one token a cycle.
+
+Output address map
+------------------
+
+Pass two writes each output byte straight to its final place. Byte address ``a`` (15 bits) is split as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Field
+     - Bits
+     - Meaning
+   * - granule ``G``
+     - ``a[14:3]``
+     - 8-byte granule, 4,096 in a full record
+   * - lane
+     - ``G[1:0]``
+     - lane that owns the granule
+   * - lane-local index ``L``
+     - ``G[11:2]``
+     - granule number inside the lane, 1,024 per lane
+   * - bank
+     - ``L[1:0]``
+     - SRAM inside the lane
+   * - word
+     - ``L[9:2]``
+     - word inside the bank
+   * - byte
+     - ``a[2:0]``
+     - byte inside the word, byte p at bits [8p+7:8p]
+
+Four consecutive granules always lie in four different lanes, so a 32-byte row of output holds one
+granule of each lane, and output beat k is lane-local index k of all four lanes. For example, byte
+0x1234 (4,660) lies in granule 0x246 (582), which belongs to lane 2 at lane-local index 0x91 (145). That
+is bank 1, word 0x24 (36), byte 4. It leaves the engine in beat 145, which holds bytes 4,640 to 4,671,
+on ``m_axis_tdata[167:160]``.
+
+Granule ops
+-----------
+
+The dispatcher expands the tokens, in output order, into granule ops. It issues at most one op per lane
+and so at most four ops a cycle, which is the 32 bytes a cycle of pass two. Literal bytes of
+neighbouring tokens that fall into one granule are merged into one op. An op carries at most one copy
+segment. A second copy segment in the same granule, or a segment that wraps past the end of its seed
+(section Phase rule), starts a second op for that granule. Ops of one granule cover ascending, disjoint
+byte ranges and are issued in that order.
+
+.. list-table:: Granule op format (113 bits)
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [112:101]
+     - granule
+     - ``G``. The lane takes ``L = G[11:2]`` and forms byte addresses as ``{G, p}``
+   * - [100:93]
+     - mask
+     - bytes written by the op
+   * - [92:85]
+     - copy_mask
+     - bytes filled by the copy segment, a contiguous subset of mask. The bytes in mask and not in
+       copy_mask are literal bytes
+   * - [84:21]
+     - data
+     - literal byte p at [8p+7:8p], zero elsewhere
+   * - [20:6]
+     - seed_base
+     - 15-bit byte address of the copy source (below)
+   * - [5:3]
+     - seed_len
+     - 0 for a linear copy, 1 to 7 for a repeating pattern with that distance
+   * - [2:0]
+     - phase
+     - position in the seed of the op's first copy byte (pattern only, 0 otherwise)
+
+The op's lowest byte is ``op_low = {G, p_low}``, where ``p_low`` is the first set bit of mask. With
+``p0`` the first set bit of copy_mask, copy byte p takes its value from one of two source addresses.
+
+* A linear copy (seed_len = 0) reads ``seed_base + (p - p0)``. Only distances of 8 and more are sent as linear
+  copies, so every linear source lies below the granule's first byte.
+* A pattern (seed_len = d, from 1 to 7) reads ``seed_base + ((phase + p - p0) mod d)``, where
+  ``seed_base`` is the copy's start minus d, so the seed is ``[seed_base, seed_base + d)``.
+
+Source bytes at or above ``op_low`` are literal bytes of the op itself and are taken from its data.
+Only source bytes below ``op_low`` are read from the banks. The op's need is the highest such byte plus
+one, or 0 when there is none, and the op may execute when need is at most the watermark ``F``. The bytes
+read from the banks span at most two granules, which are consecutive and so belong to different lanes.
+
+Phase rule
+----------
+
+For a copy that starts at byte s with distance d, output byte a (a >= s) takes byte
+``s - d + ((a - s) mod d)``. Every granule of the copy therefore reads only the seed ``[s - d, s)``
+and never a byte written by the same copy. A long overlapping copy thus depends on nothing but its
+seed, and its granules can all execute in the same round. For d below 8 the dispatcher sends the
+pattern with ``phase = (first copy byte of the op - s) mod d``. For d of 8 or more the source address
+jumps back to the seed start once every d bytes, and a granule that contains such a jump is split into
+two ops.
+
+**Literal 0x00, then distance 1 and length 258.** This is the usual zero run that zlib writes at the
+start of a record. The record holds bytes 0 to 258, all zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Granule (lane)
+     - mask
+     - copy_mask
+     - data
+     - seed_base
+     - seed_len
+     - phase
+     - op_low
+     - need
+   * - 0 (0)
+     - 8'hff
+     - 8'hfe
+     - byte 0 = 0x00
+     - 0
+     - 1
+     - 0
+     - 0
+     - 0
+   * - g = 1 to 31 (g mod 4)
+     - 8'hff
+     - 8'hff
+     - 0
+     - 0
+     - 1
+     - 0
+     - 8g
+     - 1
+   * - 32 (0)
+     - 8'h07
+     - 8'h07
+     - 0
+     - 0
+     - 1
+     - 0
+     - 256
+     - 1
+
+The seed of granule 0's op is its own byte 0, so its need is 0 and it executes as soon as it reaches
+the copy engine. Every later op reads only byte 0 and may execute once ``F`` has passed it, which
+happens as soon as granule 0 is written. Granule 32 is partial and costs a read-modify-write.
+
+**"abc", then distance 3 and length 10.** The record holds "abcabcabcabca" (13 bytes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Granule (lane)
+     - mask
+     - copy_mask
+     - data
+     - seed_base
+     - seed_len
+     - phase
+     - op_low
+     - need
+     - result
+   * - 0 (0)
+     - 8'hff
+     - 8'hf8
+     - "abc" in bytes 0 to 2
+     - 0
+     - 3
+     - 0
+     - 0
+     - 0
+     - "abcabcab"
+   * - 1 (1)
+     - 8'h1f
+     - 8'h1f
+     - 0
+     - 0
+     - 3
+     - 2
+     - 8
+     - 3
+     - "cabca"
+
+In granule 1 the phase is (8 - 3) mod 3 = 2, so byte 8 takes seed byte 2 ("c").
+
+**Distance 20 across two lanes.** A copy of length 16 at distance 20 that starts at byte 40 writes
+bytes 40 to 55 from bytes 20 to 35. It writes granules 5 and 6 (lanes 1 and 2), and each op reads two
+granules in two other lanes, one on each read slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Granule (lane)
+     - copy_mask
+     - seed_base
+     - seed_len
+     - op_low
+     - slot 0 reads
+     - slot 1 reads
+     - need
+   * - 5 (1)
+     - 8'hff
+     - 20
+     - 0
+     - 40
+     - granule 2 (lane 2)
+     - granule 3 (lane 3)
+     - 28
+   * - 6 (2)
+     - 8'hff
+     - 28
+     - 0
+     - 48
+     - granule 3 (lane 3)
+     - granule 4 (lane 0)
+     - 36
+
+If the same copy were 24 bytes long, bytes 60 to 63 would wrap back to bytes 20 to 23. Granule 7 then
+gets two ops, one for bytes 56 to 59 (copy_mask 8'h0f, seed_base 36) and one for bytes 60 to 63
+(copy_mask 8'hf0, seed_base 20). Both are partial, so each costs a read-modify-write.
+
+Watermark and lane reports
+--------------------------
+
+Round control keeps the resolved watermark ``F`` at byte precision. Every byte below ``F`` is final in
+its bank. Each lane reports on ``low_valid`` and ``low_byte`` the lowest ``op_low`` of the ops it holds
+that are not complete. This covers the op input register, the FIFO, the copy engine, the deferred queue
+and the bank write stage, and an op is complete once its bank write is done. An empty lane reports
+``low_valid`` = 0 and ``low_byte`` = ``LOW_NONE`` (16'hffff).
+
+``F`` is the least of the four lane reports and of the dispatcher's issue frontier delayed by
+``FRONTIER_DELAY`` cycles. The issue frontier is the ``op_low`` of the next op not yet issued, or the
+record length once the end token has been expanded. ``FRONTIER_DELAY`` is set in the top to cover the
+path from issuing an op to seeing it in its lane's report, so an op in the band is never missed. ``F``
+is registered and therefore a little late, which only makes it conservative.
+
+When pass two of a record starts, round control clears ``F`` and the frontier history to zero, and it
+holds back the record's first op until the cleared ``F`` has reached every lane. Without this, the
+first ops of a record could test their need against a watermark left over from the previous record.
+Pass two of a record is complete when ``F`` reaches the record length from its end token.
+
+Deferral, retries and rounds
+----------------------------
+
+Each lane has one copy engine, which handles one op at a time. Whenever it is free it takes work in
+this order:
+
+1. The head of the deferred queue, if its need is at most ``F``.
+2. Otherwise the head of the input FIFO, if it can execute (it has no copy, or its need is at most
+   ``F``).
+3. Otherwise it moves the FIFO head into the deferred queue, if the queue has room, and pulses
+   ``defer_event``.
+4. Otherwise it waits.
+
+An op at the FIFO head that can neither execute nor be deferred thus never blocks a retry. The
+deferred queue is kept in arrival order and only its head is retried, so deferred ops leave in the
+order they came. Literal-only ops never defer. The occupancy of the queue is the register
+``defer_count``.
+
+Rounds are counted per chunk, the tokens of one half. Round 1 is the dispatch of the chunk, and each
+sweep of retries through the deferred queues that follows is one more round. The depth of copy chains
+and the bank conflicts thus set the number of rounds. A chunk is done when ``F`` reaches its end
+offset, because ``F`` also covers ops that are still on their way to a lane.
+
+Credit
+------
+
+Every ready signal between levels is a credit signal with the same contract. ``ready`` is a registered
+level, and the sender registers it again at its own pin. If the receiver's port shows ``ready`` low in
+cycle t, the sender delivers at most WINDOW further transfers to the receiver's port after cycle t, and
+the receiver must keep room for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 20 35
+
+   * - Link
+     - Ready
+     - WINDOW
+     - Receiver storage
+   * - compressed beats, top to decoder
+     - ``in_ready``
+     - ``IN_CREDIT_WINDOW`` = 8
+     - decoder input buffer
+   * - tokens, decoder to dispatcher
+     - ``token_ready``
+     - ``TOKEN_CREDIT_WINDOW`` = 8
+     - dispatcher token buffer
+   * - granule ops, dispatcher to lane
+     - ``op_ready``
+     - ``OP_CREDIT_WINDOW`` = 8
+     - lane input FIFO, ``OP_FIFO_DEPTH`` = 16
+
+``op_ready`` falls while the lane's input FIFO has no room left for a further window of ops. A stalled
+copy engine therefore fills its FIFO and holds the dispatcher, and every op already in the band still
+finds a place. Because ops are issued in output order, the dispatcher stops at the first op whose lane
+is not ready. The remote-read links and the drain port have no ready signal (section Crossbar).
+
+Freedom from deadlock
+---------------------
+
+Pass two always completes. Take the oldest incomplete op X. Once the frontier history has caught up,
+``F`` equals ``op_low`` of X. Every source byte of X below its ``op_low`` is then below ``F`` and final,
+and the rest are its own literals, so X can execute. It only has to reach the copy engine:
+
+* X is in the copy engine, or in the bank write stage, and completes.
+* X is in a deferred queue. Entries enter the queue in order, so X is at its head, and a retry takes
+  the copy engine ahead of the FIFO.
+* X is in an input FIFO. Its lane's deferred queue must then be empty, since every deferred entry is
+  older than every FIFO entry of the same lane. X is at the FIFO head and can execute.
+* X is still in the band. The credit contract leaves room for it in the FIFO.
+
+The copy engine holds only ops that can execute, and each of them finishes. A bank request waits only
+behind higher-priority requests of the same record, which are finitely many, and a remote read is
+always answered (section Crossbar). X completes, ``F`` moves on to the next oldest op, and so on to the record end.
+The same reasoning holds after the ECO, because the oldest op is never behind the dispatcher hold
+(section Functional ECO).
+
+Bank ports
+----------
+
+Each bank serves one access a cycle. Requests are served in this order of priority:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Priority
+     - Request
+     - From
+   * - 1
+     - drain read
+     - the output drain, only while the lane holds no op
+   * - 2
+     - dispatcher write
+     - the write, or read-modify-write, of an op taken from the input FIFO
+   * - 3
+     - remote read
+     - the serve path, for any lane's source reads
+   * - 4
+     - deferred read-modify-write
+     - the write of a retried op
+
+An op whose mask is 8'hff writes its word directly. A partial op (any other mask) costs a
+read-modify-write because the SRAMs have no write mask. The word is read, the op's bytes are merged in
+and the word is written back with the other bytes unchanged. Two ops to one granule are never in flight
+at once, and so two read-modify-writes of one bank word never overlap and no write-back carries a stale
+byte. A remote read may share a word with a read-modify-write in flight. Its order against the write is
+free, because the bytes that the reader uses lie below ``F`` and the writer only changes bytes at or
+above its own ``op_low``, which is at least ``F``.
+
+Remote reads
+------------
+
+Every source read goes through the 4x4 crossbar in the top, including reads of a lane's own
+granules. The latency is then the same for all reads, and a lane needs no lane number. Without
+contention a read takes seven cycles (the requirement is eight):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Stage
+   * - 1
+     - request register in the requesting lane (``read_valid``)
+   * - 2
+     - crossbar register
+   * - 3
+     - input register of the owning lane (``serve_valid`` taken)
+   * - 4
+     - bank SRAM read
+   * - 5
+     - owner's response register (``serve_rvalid``)
+   * - 6
+     - crossbar register
+   * - 7
+     - input register of the requesting lane (``read_rvalid0`` or ``read_rvalid1`` taken)
+
+A bank conflict at the owner or a queued serve request adds cycles, one for each cycle the read waits.
+
+Crossbar
+--------
+
+An op has two read slots, slot 0 for the lower source granule and slot 1 for the higher, and each slot
+has at most one read outstanding. A request from lane r for granule ``G`` on slot s goes to owner
+``o = G[1:0]`` with index ``G[11:2]`` and tag ``{r, s}`` (3 bits, ``r`` in [2:1] and ``s`` in [0]).
+Each owner has a pending table of eight entries, one for each pair of requester and slot, and it
+forwards one pending request a cycle to the owner's serve port in round-robin order. Because each pair
+has at most one read outstanding, the table can never overflow and no ready signal is needed. The owner
+queues up to eight serve requests and answers one a cycle, in any order, with the tag.
+
+An answer tagged ``{r, s}`` goes to requester r's response port for slot s. Two owners can answer one
+requester in the same cycle, but only on different slots, so two answers never meet on one port.
+
+Drain and output
+----------------
+
+The drain starts when pass two of the last chunk of a record is complete, that is when ``F`` reaches
+the record length. It reads lane-local index k from all four lanes in one cycle and sends them as
+output beat k, lane j on ``tdata[64j+63:64j]``, for k = 0 to ceil(length / 32) - 1. Pass two of the
+next record waits for the drain, and pass one of the next record carries on during it.
+
+Every record gives exactly one output packet. Every beat but the last has ``tkeep`` all ones. The last
+beat carries ``tlast`` and keeps bytes 0 to (length - 1) mod 32, and its bytes beyond the record's end
+are driven as zero. A record with no output bytes, or one that ended with an error, gives a single beat
+with ``tkeep`` and ``tdata`` all zero and ``tlast`` set. The error code and the record number are held
+in ERROR_INFO, and the interrupt is raised if it is enabled (Interface, section Registers).
+
+Errors
+======
+
+The decoder checks every header and every code. A record with an error ends with an error end token,
+whose offset is the number of bytes produced so far and whose status is the code below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 68
+
+   * - Code
+     - Identifier
+     - Raised by
+   * - 1
+     - ``ERR_BLOCK_TYPE``
+     - BTYPE = 3
+   * - 2
+     - ``ERR_STORED_LENGTH``
+     - a stored block whose LEN is not the complement of NLEN
+   * - 3
+     - ``ERR_CODE_LENGTHS``
+     - HLIT above 29 (more than 286 codes), HDIST above 29 (more than 30 codes), a repeat code 16 with
+       no previous length, a repeat that runs past the last code length of the header, an over-subscribed
+       or incomplete code-length, literal/length or distance code, or a literal/length code without
+       symbol 256. A literal/length or distance code that has a single code of length 1 may be
+       incomplete, and a distance code with no codes at all is allowed
+   * - 4
+     - ``ERR_SYMBOL``
+     - literal/length symbol 286 or 287, distance symbol 30 or 31, or any distance symbol when the
+       distance code is empty
+   * - 5
+     - ``ERR_DISTANCE``
+     - a distance beyond the current output offset
+   * - 6
+     - ``ERR_OVERSIZE``
+     - output beyond 32,768 bytes
+   * - 7
+     - ``ERR_TRUNCATED``
+     - the record's ``tlast`` has been taken and the decoder needs bits beyond the record's last valid
+       bit
+
+The reference model implements exactly these rules and must agree with zlib on every valid record. After an error, the rest of the record's input is taken and discarded up to its ``tlast``, if
+that has not been taken already. The next record is never touched. Decoding also stops after the block
+marked BFINAL, and any bytes after it up to ``tlast`` are discarded without an error.
+
+Throughput
+==========
+
+Pass one sets the pace. A 32 KiB record of text-like data compressed about 3:1 holds about 9,400
+symbols (about 3,600 literals and 2,900 matches of 10 bytes on average, each match being a length and a
+distance symbol). At two cycles a symbol that is about 18,800 cycles, and the header adds at most 1,500.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Symbols
+     - Pass one cycles
+     - Header cycles (bound)
+     - Total cycles
+     - Bytes a cycle
+   * - 32 KiB
+     - 9,400
+     - 18,800
+     - 1,500
+     - 20,300
+     - 1.61
+   * - 4 KiB
+     - 1,175
+     - 2,350
+     - 1,500
+     - 3,850
+     - 1.06
+   * - 2 KiB
+     - 588
+     - 1,175
+     - 1,500
+     - 2,675
+     - 0.77
+
+Pass two and the drain of a record overlap pass one of the next. A 32 KiB record gives 2,900 match
+tokens and 900 to 3,600 literal tokens. Even at one token a cycle, plus 1,024 cycles of drain, that is
+under 7,600 cycles against the 18,800 of pass one, so pass two stays hidden. For record lengths spread
+evenly over 4 to 32 KiB, the mean record of 18 KiB takes about 12,100 cycles, which gives about 1.5
+bytes a cycle. The half swaps and the first record, whose pass two and drain nothing overlaps, take a
+little of this margin.
+
+The requirement is 1.0 byte a cycle, and 2 KiB records would miss it, so the sustained workload is
+records of 4 to 32 KiB of text-like data, compressed about 3:1 by zlib at its default settings. Most
+records hold dynamic blocks, and some are stored or fixed. The workload run prints
+``FIGURE bytes_per_kcycle N``, the output bytes per 1,000 core cycles from the first input beat taken
+to the last output beat sent, with the input always valid and the output always ready. N must be at
+least 1,000.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - core, every partition
+   * - ``axil_clk``
+     - 2.222 ns (450 MHz)
+     - AXI4-Lite slave, in the top only
+   * - both, in ``shift``
+     - 10.0 ns (100 MHz)
+     - scan shift
+
+``axil_clk`` is ``clk`` divided by two in the controller's clock generator, and its rising edges fall on
+alternate rising edges of ``clk``. The two clocks are timed together as synchronous clocks, so a path
+between them has one ``clk`` period and needs no synchronizer. The AXI4-Lite ports are constrained to
+``axil_clk`` at the boundary. The registers live in the ``clk`` domain, and the slave passes each access
+to them through a four-phase request and acknowledge that is timed as a synchronous crossing. Clock
+uncertainty is 30 ps for setup and 8 ps for hold, and setup is met at the slow corner (SS, 0.63 V,
+100 C) and hold at the slow and fast corners, with OCV.
+
+There are two modes. In ``func`` both clocks run at speed and ``scan_en`` is 0. In ``shift``
+``scan_en`` is 1 and both clocks run at 100 MHz. Every flop is on a scan chain, and every clock gate
+takes ``scan_en`` on its test enable.
+
+Resets
+======
+
+``rst_n`` resets the core and ``axil_rst_n`` the AXI4-Lite slave. Both are active low and may be
+asserted asynchronously. Each passes through a ``dcmp_sync`` of two plain flops, on its falling edge as
+well as its rising one, so a reset acts on one clock edge for a whole domain and never corrupts a
+register that a live domain is reading. Every other flop has a synchronous active-low reset from that
+synchronized signal, or is a data register qualified by a valid bit that is reset. The top registers
+the synchronized core reset once more before it drives the partitions' ``rst_n`` ports, and each
+partition registers it again at its pin. ``dcmp_clock_gate`` opens the gate while its reset is asserted,
+so flops behind a closed gate are reset too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Reset
+     - Clears
+     - Keeps running
+   * - ``rst_n`` alone
+     - the record in flight, the decoder and both token halves, dispatcher, round control, lanes,
+       crossbar, drain, every register to its reset value (CTRL.ENABLE to 0), ``irq``, the ``clk`` side of the AXI4-Lite
+       handshake
+     - the ``axil_clk`` side of the slave, which answers an access cut by the reset with SLVERR
+   * - ``axil_rst_n`` alone
+     - the ``axil_clk`` side of the slave (no response pending, no ready asserted)
+     - the registers, the engine, both streams and ``irq``
+   * - both
+     - everything
+     - nothing
+
+The outcomes at the ports are specified in the Interface, section Requests that meet.
+
+A reset must be held until every flop of its domain has been reset and every handshake it has to clear
+has returned to idle. We count the cycles of the reset's own clock from the first edge that samples it
+low:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - ``rst_n`` (``clk`` cycles)
+     - ``axil_rst_n`` (``axil_clk`` cycles)
+   * - synchronizer (two flops)
+     - 2
+     - 2
+   * - distribution registers (top, then partition pin)
+     - 2
+     - 2
+   * - clock-gate latch
+     - 1
+     - 1
+   * - return of the AXI4-Lite handshake to idle
+     - 4 (two ``axil_clk`` cycles)
+     - 2
+   * - total
+     - 9
+     - 7
+   * - specified minimum length
+     - 16
+     - 16
+
+The minimum of 16 cycles leaves a margin of 7 cycles on ``rst_n`` and 9 on ``axil_rst_n``, so a
+further register in the reset distribution, added at timing closure, does not change the
+specification.
+
+The outputs do not drop at once. ``s_axis_tready``, ``m_axis_tvalid`` and ``irq`` fall within 4
+``clk`` cycles after ``rst_n`` falls (synchronizer, distribution register and output flop). This is safe
+because ``rst_n`` is also the ARESETn of both streams. The DMA channel and the output buffer are in
+reset in those cycles and take no transfer, and since the reset lasts at least 16 cycles, the outputs
+are low for at least the last 12 cycles of the partners' reset and when it ends. The same holds for the
+AXI4-Lite ready and valid outputs, which fall within 4 ``axil_clk`` cycles after ``axil_rst_n`` falls,
+because the AXI4-Lite master is reset with ``axil_rst_n``.
+
+After ``rst_n`` rises the top leaves reset two cycles before the partitions. Nothing reaches a partition
+in those cycles, because no record can start before CTRL.ENABLE has been written.
+
+Floorplan
+=========
+
+The die is a rectangle of about 336 by 222 um (1.5:1), laid out from west to east in the order of the
+data flow. Coordinates are in um from the south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 26 46
+
+   * - Region
+     - Level
+     - x, y (um)
+     - Contents
+   * - west strip
+     - top
+     - 0 to 6, full height
+     - input stream port registers and buffers
+   * - decoder
+     - decoder
+     - 6 to 66, 0 to 195
+     - table SRAMs beside the bit aligner in the middle, token SRAMs in a column on the east side, token
+       port facing the band
+   * - north-west region
+     - top
+     - 6 to 66, 195 to 222
+     - AXI4-Lite slave, registers, interrupt, reset synchronizers
+   * - lanes 2 and 3
+     - lane
+     - 76 to 196 and 206 to 326, 0 to 90
+     - orientations R0 (lane 2) and MY (lane 3)
+   * - band
+     - top
+     - 66 to 336, 90 to 132
+     - dispatcher at the west end, round control and crossbar hub between the lane columns, drain and
+       output port registers at the east end
+   * - lanes 0 and 1
+     - lane
+     - 76 to 196 and 206 to 326, 132 to 222
+     - orientations MX (lane 0) and R180 (lane 1)
+   * - east strips
+     - top
+     - 326 to 336, beside the lanes
+     - buffers for the output pins
+   * - keep-out
+     - top
+     - about 245 to 265, 96 to 126
+     - voltage and process monitor, no cells and no routing on M1 to M4
+
+Outlines and utilization
+------------------------
+
+The outlines follow from the planned cell counts, about 0.14 um2 a cell, and the macro areas (a 256x64
+macro is 16.72 by 42.0 um, 702 um2, and a 128x64 macro 361 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Outline (um)
+     - Area (um2)
+     - Cells (um2)
+     - SRAM (um2)
+     - Utilization
+   * - lane
+     - 120 x 90
+     - 10,800
+     - 2,800 (20,000 cells)
+     - 2,809 (4 x 256x64)
+     - 52%
+   * - decoder
+     - 60 x 195
+     - 11,700
+     - 2,800 (20,000 cells)
+     - 3,531 (4 x 256x64, 2 x 128x64)
+     - 54%
+
+These outlines rest on the planned counts. They are derived again from the first synthesized areas at
+the same starting utilizations, with the channels held at 10 um.
+
+In a lane the four banks stand along the edge away from the band as two facing pairs, with their pins
+towards a bank channel of about 18 um that holds the bank ports and the merge logic. The 48 um towards
+the band hold the deferred queue and the copy engine. Every lane port is on the band edge, and the
+crossbar group sits at the end nearest the hub. The four orientations (R0, MY, MX, R180) then put every
+lane's crossbar pins next to the hub.
+
+Channels, band and keep-out
+---------------------------
+
+The plain channels between partitions (decoder to lanes, lane 0 to lane 1, lane 2 to lane 3) are
+10 um wide, within the specification's limit of 12 um that holds the engine tile pitch. The band is not
+a plain channel. It holds the top's logic and carries the op, crossbar and drain buses, about 500 wires
+across at its busiest, and a bus that runs more than about 100 um along it gets a pipeline register.
+The keep-out lies east of centre, between the hub and the drain, so the drain bus and the crossbar pass
+around it. They use M2 and M4 in the 6 um above and below it and M5 to M7 over it.
+
+Every functional port of the top is registered in the top next to its pins, and every partition port
+is registered inside its partition, so each crossing between levels runs from register to register. The
+compressed stream, AXI4-Lite, the interrupt, clocks, resets and scan are on the west edge, and the
+decompressed stream is on the east edge (Integration notes, section Pins).
+
+Macros are placed on the manufacturing grid with their pins facing the logic they serve. The floorplan,
+the pins and the macros are placed by scripts that find their objects by query.
+
+Power grid and IR drop
+----------------------
+
+Each partition has M1 and M2 rails, vertical M5 straps across the whole partition, and horizontal M6
+straps that are its supply pins. The M5 straps cross every rail, the SRAMs' M4 supply stripes and the M6
+straps, so every cell row reaches a supply pin. The M6 straps lie symmetrically about the partition's
+horizontal centre line at a pitch that divides its height (in a lane, for example, a pitch of 10 um puts
+them at 5, 15 and so on to 85 um). Every orientation then puts the straps in the same places.
+
+The top has its own rails and straps in its regions, uses M7 only in via stacks, and has an M8 and M9
+mesh over the whole die with an M8 strap directly over every partition M6 strap. The mesh is fed from a
+bump array that is given to sign-off as the power sources. Since every partition pin is fed from
+directly above, the drop inside a partition and the drop in the top add as planned.
+
+Static IR drop is divided into 1.0% inside each partition and 2.0% in the top, which add up to the 3%
+per rail of the requirements. Each 256x64 macro is counted at 2.5 mW and each 128x64 macro at 1.5 mW,
+which gives 10 mW of macros in a lane and 13 mW in the decoder. The top's IR run loads each partition's
+supply pins with that partition's full measured power, cells and macros, from its own power run.
+
+Cells, layers and clock tree
+----------------------------
+
+SLVT cells make up at most 28% of the cells at each level. The partitions route on M1 to M6 and the
+top on M1 to M7, and M8 and M9 carry only power.
+
+The clock enters on the west edge. Each partition builds its own tree, with its SRAM clock pins on the
+register tree. The top's tree drives the band, the north-west region and the five partition clock pins,
+and it is balanced to the partitions' insertion delay from their timing views. Full scan uses ASAP7's
+SDFH flops, so the chains invert.
+
+Protocol models
+===============
+
+The ordering and replay rules of pass two (watermark, deferral, read-modify-write and crossbar) are
+model-checked in Murphi. ``dcmp_messages`` models the messages between the dispatcher, the lanes and the
+crossbar, and a message that a state does not expect is an error. ``dcmp_lane_pipeline`` follows a
+lane's bank pipeline cycle by cycle, with its tables and with only the stalls and bypasses given in this
+specification. Both check ownership, data, order and freedom from deadlock, and ``make model`` runs them
+outside CI.
+
+Functional ECO
+==============
+
+The functional ECO changes the lane's priorities under a full deferred queue. Once ``defer_count``
+reaches three quarters of ``DEFER_DEPTH``, deferred copies go first at every bank port of the lane. The dispatcher is held off through ``op_ready`` until the queue has fallen to one half. At
+the planned depth of 16 the hold starts at 12 entries and ends at 8, and at 12 and 32 the thresholds
+are 9 and 6, and 24 and 16. While the hold lasts, the bank-port order is drain read, deferred
+read-modify-write, dispatcher write, remote read.
+
+The argument in section Freedom from deadlock still holds. Every entry in a held lane's queue is older
+than any op the dispatcher is holding back, so the oldest op is never behind the hold.
+
+The change rewrites the arbiter and the SRAM enables at the macro pins, on the lane's worst paths, and
+it is made on the frozen layout. The lane is therefore prepared from the start:
+
+* The queue occupancy ``defer_count`` is a register.
+* Spare cells are placed next to each bank port.
+* The arbiter's paths keep setup margin after routing.
+
+At most 250 lane cells may be added or moved, and new flops join existing clock leaves and scan
+chains. Outlines, pins, macro placement, power grid, clock tree, the decoder and the top stay frozen, and
+both revisions are delivered.
