@@ -65,4 +65,43 @@ package dcmp_pkg;
   localparam int PARTITION_CHAINS = 4;
   localparam int ENGINE_CHAINS = 24;
 
+  // decoder partition
+  localparam int IN_FIFO_DEPTH = 16;
+  localparam int CODE_LENGTHS_MAX = 316;
+  localparam int HEADER_CYCLE_BUDGET = 1500;
+  localparam int HALF_TOKENS = 512;
+  localparam int RECORD_TAG_W = 3;
+  localparam int ITEM_W = RECORD_TAG_W + 37;
+  localparam logic [1:0] HEADER_STORED = 2'd0;
+  localparam logic [1:0] HEADER_TABLES = 2'd1;
+  localparam logic [1:0] HEADER_ERROR = 2'd2;
+  localparam logic [1:0] ENTRY_LITERAL = 2'd0;
+  localparam logic [1:0] ENTRY_LENGTH = 2'd1;
+  localparam logic [1:0] ENTRY_END = 2'd2;
+  localparam logic [1:0] ENTRY_INVALID = 2'd3;
+
+  // top level
+  localparam logic [31:0] ENGINE_ID = 32'h44430100;
+  localparam int INPUT_BUFFER_DEPTH = 4;
+  localparam int TOKEN_BUFFER_DEPTH = 12;
+  localparam int TOKEN_ITEM_W = 2 + 35;
+  localparam int OUTPUT_BUFFER_DEPTH = 4;
+  localparam int LANE_REPORT_LATENCY = 2;
+  localparam int FRONTIER_DELAY = LANE_REPORT_LATENCY + 5;
+  localparam int STATUS_STAGES = 3;
+
+  // copy lane
+  localparam int LANE_BANKS = 4;
+  localparam int OP_LOW_W = BYTE_ADDR_W;
+  localparam int SERVE_QUEUE_DEPTH = 8;
+  localparam int LANE_SERVE_LATENCY = 2;
+  localparam int OP_READY_LIMIT = OP_FIFO_DEPTH - OP_CREDIT_WINDOW - 2;
+
+  // queue entry of the lane: the op, then what the lane derives from it on arrival
+  localparam int ENTRY_LOW_LSB = OP_W;
+  localparam int ENTRY_NEED_LSB = ENTRY_LOW_LSB + 3;
+  localparam int ENTRY_WANT_LSB = ENTRY_NEED_LSB + OFFSET_W;
+  localparam int ENTRY_READ_LSB = ENTRY_WANT_LSB + 2;
+  localparam int ENTRY_W = ENTRY_READ_LSB + GRANULE_W;
+
 endpackage
