@@ -87,8 +87,10 @@ Header and table build
 For a dynamic block (RFC 1951, section 3.2.7) the header builder keeps the code-length code in
 registers and the code lengths in a register file. It then writes the literal/length table into one
 128x64 SRAM and the distance table into the other, each in canonical code order, so that the rank from
-the first loop stage is the table address. A 64-bit word has room for four 16-bit entries (symbol and
-extra-bit count), so 128 words cover the 288 literal/length symbols. A fixed block (RFC 1951, section
+the first loop stage is the table address. A literal/length word holds four 16-bit entries (kind, value and
+the symbol's whole bit count, code length plus extra bits), so 128 words cover the 288 literal/length
+symbols. A distance word holds one entry. Keeping the whole bit count in the entry takes the adder off
+the loop's shift path. A fixed block (RFC 1951, section
 3.2.6) builds the same two tables from the fixed code lengths.
 
 Symbol decoding waits for the tables, so this time is not hidden. Header decoding and table building

@@ -14,7 +14,6 @@ module dcmp_bit_aligner (
   input  logic        head_last,
   output logic        pop,
 
-  input  logic        consume,
   input  logic [5:0]  consume_bits,
   input  logic        discard,
   input  logic        next_record,
@@ -29,8 +28,8 @@ module dcmp_bit_aligner (
   logic         refill;
   logic [127:0] placed;
   logic [127:0] merged;
-  logic [5:0]   taken;
   logic [7:0]   added;
+  logic [7:0]   filled;
 
   // refill and discard
   assign refill = head_valid && !last_taken && !discard && (valid <= 8'd64);
@@ -38,17 +37,19 @@ module dcmp_bit_aligner (
 
   assign placed = {64'd0, head_data} << valid[6:0];
   assign merged = refill ? (window | placed) : window;
-  assign taken = consume ? consume_bits : 6'd0;
   assign added = refill ? {1'b0, head_bytes, 3'b000} : 8'd0;
+
+  // The refill count is added ahead of the late consume amount
+  assign filled = valid + added;
 
   always_ff @(posedge clk) begin
     if (!rst_n || discard) begin
       window <= '0;
       valid <= '0;
     end else begin
-      window <= merged >> taken;
-      valid <= valid + added - {2'b00, taken};
-      assert (!consume || last_taken || ({2'b00, consume_bits} <= valid))
+      window <= merged >> consume_bits;
+      valid <= filled - {2'b00, consume_bits};
+      assert (last_taken || ({2'b00, consume_bits} <= valid))
         else $error("bit aligner: consumed past the valid bits");
     end
   end

@@ -45,7 +45,6 @@ module dcmp_decoder
   logic [3:0]              head_bytes;
   logic                    head_last;
   logic                    pop;
-  logic                    consume;
   logic [5:0]              consume_bits;
   logic                    discard;
   logic                    next_record;
@@ -62,7 +61,6 @@ module dcmp_decoder
   logic [1:0]              header_result;
   logic [3:0]              header_error;
   logic                    header_final;
-  logic                    header_consume;
   logic [5:0]              header_consume_bits;
   logic                    store_shift;
   logic [3:0]              store_in;
@@ -97,8 +95,8 @@ module dcmp_decoder
   logic [5:0]              open_records;
   logic                    end_sent;
 
-  // The scan stage stitches the partition's chains, so the RTL passes them straight through
-  assign scan_out = scan_in;
+  // Chains are stitched by the scan stage; until then the outputs stay low
+  assign scan_out = '0;
 
   // reset and port registers
   always_ff @(posedge clk) begin
@@ -148,7 +146,6 @@ module dcmp_decoder
     .head_bytes   (head_bytes),
     .head_last    (head_last),
     .pop          (pop),
-    .consume      (consume),
     .consume_bits (consume_bits),
     .discard      (discard),
     .next_record  (next_record),
@@ -175,7 +172,6 @@ module dcmp_decoder
     .window_bits     (window_bits),
     .valid_bits      (valid_bits),
     .last_taken      (last_taken),
-    .consume         (header_consume),
     .consume_bits    (header_consume_bits),
     .active          (header_active),
     .waiting         (header_waiting),
@@ -208,7 +204,6 @@ module dcmp_decoder
     .window_bits             (window_bits),
     .valid_bits              (valid_bits),
     .last_taken              (last_taken),
-    .consume                 (consume),
     .consume_bits            (consume_bits),
     .discard                 (discard),
     .next_record             (next_record),
@@ -220,7 +215,6 @@ module dcmp_decoder
     .header_result           (header_result),
     .header_error            (header_error),
     .header_final            (header_final),
-    .header_consume          (header_consume),
     .header_consume_bits     (header_consume_bits),
     .lit_limit               (lit_limit),
     .lit_base                (lit_base),

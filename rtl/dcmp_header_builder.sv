@@ -18,7 +18,6 @@ module dcmp_header_builder
   input  logic [31:0]       window_bits,
   input  logic [7:0]        valid_bits,
   input  logic              last_taken,
-  output logic              consume,
   output logic [5:0]        consume_bits,
 
   output logic              active,
@@ -71,8 +70,9 @@ module dcmp_header_builder
     5'd10, 5'd6, 5'd9, 5'd7, 5'd8, 5'd0, 5'd18, 5'd17, 5'd16
   };
 
-  // symbol entries
-  function automatic logic [15:0] lit_entry(input logic [8:0] symbol);
+  // Each entry carries its symbol's whole bit count (code length plus extra bits), so that the symbol
+  // loop's window shift needs no adder behind the table read.
+  function automatic logic [15:0] lit_entry(input logic [8:0] symbol, input logic [3:0] length);
     logic [3:0] extra;
     logic [8:0] base;
     extra = 4'd0;
@@ -110,17 +110,17 @@ module dcmp_header_builder
       default: base = symbol;
     endcase
     if (symbol < 9'd256) begin
-      lit_entry = {ENTRY_LITERAL, 4'd0, 1'b0, symbol};
+      lit_entry = {ENTRY_LITERAL, 1'b0, length, symbol};
     end else if (symbol == 9'd256) begin
-      lit_entry = {ENTRY_END, 14'd0};
+      lit_entry = {ENTRY_END, 1'b0, length, 9'd0};
     end else if (symbol < 9'd286) begin
-      lit_entry = {ENTRY_LENGTH, extra, 1'b0, base};
+      lit_entry = {ENTRY_LENGTH, {1'b0, length} + {1'b0, extra}, base};
     end else begin
-      lit_entry = {ENTRY_INVALID, 14'd0};
+      lit_entry = {ENTRY_INVALID, 1'b0, length, 9'd0};
     end
   endfunction
 
-  function automatic logic [20:0] dist_entry(input logic [4:0] symbol);
+  function automatic logic [25:0] dist_entry(input logic [4:0] symbol, input logic [3:0] length);
     logic [3:0] extra;
     logic [15:0] base;
     extra = ((symbol < 5'd4) || (symbol >= 5'd30)) ? 4'd0 : 4'(symbol[4:1] - 4'd1);
@@ -157,7 +157,7 @@ module dcmp_header_builder
       5'd29: base = 16'd24577;
       default: base = 16'd0;
     endcase
-    dist_entry = {symbol >= 5'd30, extra, base};
+    dist_entry = {{1'b0, length} + {1'b0, extra}, symbol >= 5'd30, extra, base};
   endfunction
 
   function automatic logic [3:0] fixed_length(input logic [8:0] symbol);
@@ -209,18 +209,17 @@ module dcmp_header_builder
 
   // code-length loop
   logic        cl_issued;
-  logic [2:0]  cl_q_length;
-  logic [4:0]  cl_q_rank;
+  logic [4:0]  cl_q_symbol;
+  logic [3:0]  cl_q_consume;
   logic [6:0]  cl_q_extra;
   logic [6:0]  code7;
   logic [2:0]  cl_length_found;
   logic [4:0]  cl_rank_found;
+  logic [4:0]  cl_symbol_found;
+  logic [2:0]  cl_extra_count;
+  logic [3:0]  cl_consume_found;
   logic [6:0]  cl_extra_found;
   logic        cl_issue;
-  logic [4:0]  cl_symbol;
-  logic [2:0]  cl_extra_count;
-  logic [3:0]  cl_consume;
-  logic [6:0]  cl_extra_value;
   logic        cl_resolve;
   logic        cl_truncated;
 
@@ -289,24 +288,20 @@ module dcmp_header_builder
         cl_rank_found = code[4:0] + lit_base[length - 1][4:0];
       end
     end
-    cl_extra_found = 7'(window_bits >> cl_length_found);
-  end
-
-  // code-length code, second cycle
-  assign cl_symbol = (cl_q_rank < 5'd19) ? cl_sorted[cl_q_rank] : 5'd0;
-
-  always_comb begin
-    case (cl_symbol)
+    cl_symbol_found = (cl_rank_found < 5'd19) ? cl_sorted[cl_rank_found] : 5'd0;
+    case (cl_symbol_found)
       5'd16: cl_extra_count = 3'd2;
       5'd17: cl_extra_count = 3'd3;
       5'd18: cl_extra_count = 3'd7;
       default: cl_extra_count = 3'd0;
     endcase
+    cl_consume_found = {1'b0, cl_length_found} + {1'b0, cl_extra_count};
+    cl_extra_found = 7'(window_bits >> cl_length_found) & 7'((8'd1 << cl_extra_count) - 8'd1);
   end
 
-  assign cl_consume = {1'b0, cl_q_length} + {1'b0, cl_extra_count};
-  assign cl_extra_value = cl_q_extra & 7'((8'd1 << cl_extra_count) - 8'd1);
-  assign cl_truncated = last_taken && ({4'd0, cl_consume} > valid_bits);
+  // Symbol, bit count and extra value are registered in the first cycle, so that the second cycle moves
+  // the window straight from flops.
+  assign cl_truncated = last_taken && ({4'd0, cl_q_consume} > valid_bits);
 
   // length pushes
   always_comb begin
@@ -415,19 +410,16 @@ module dcmp_header_builder
   assign dist_enable = sort_go && dist_bump;
   assign dist_write = dist_enable;
   assign dist_address = {2'b00, dist_bump_value[4:0]};
-  assign dist_write_data = {43'd0, dist_entry(sort_dist_symbol)};
+  assign dist_write_data = {38'd0, dist_entry(sort_dist_symbol, sort_length)};
 
   // consumption
   always_comb begin
-    consume = 1'b0;
     consume_bits = 6'd0;
     if (header_state && enough) begin
-      consume = 1'b1;
       consume_bits = need;
     end else if (cl_resolve) begin
       // taken even when truncated, to keep the check off the shift path; the record is then discarded
-      consume = 1'b1;
-      consume_bits = {2'b00, cl_consume};
+      consume_bits = {2'b00, cl_q_consume};
     end
   end
 
@@ -615,8 +607,8 @@ module dcmp_header_builder
         LENGTHS: begin
           if (cl_issue) begin
             cl_issued <= 1'b1;
-            cl_q_length <= cl_length_found;
-            cl_q_rank <= cl_rank_found;
+            cl_q_symbol <= cl_symbol_found;
+            cl_q_consume <= cl_consume_found;
             cl_q_extra <= cl_extra_found;
           end else begin
             cl_issued <= 1'b0;
@@ -631,8 +623,8 @@ module dcmp_header_builder
               state <= IDLE;
             end else begin
               repeat_valid <= 1'b1;
-              repeat_symbol <= cl_symbol;
-              repeat_extra <= cl_extra_value;
+              repeat_symbol <= cl_q_symbol;
+              repeat_extra <= cl_q_extra;
             end
           end
 
@@ -675,7 +667,7 @@ module dcmp_header_builder
             if (lit_bump) begin
               sort_slot <= lit_bump_value[1:0];
               sort_word <= lit_bump_value[8:2];
-              sort_entry <= lit_entry(sort_symbol);
+              sort_entry <= lit_entry(sort_symbol, sort_length);
               state <= SORT_WRITE;
             end
           end

@@ -15,7 +15,6 @@ module dcmp_symbol_decoder
   input  logic [31:0]             window_bits,
   input  logic [7:0]              valid_bits,
   input  logic                    last_taken,
-  output logic                    consume,
   output logic [5:0]              consume_bits,
   output logic                    discard,
   output logic                    next_record,
@@ -29,7 +28,6 @@ module dcmp_symbol_decoder
   input  logic [1:0]              header_result,
   input  logic [3:0]              header_error,
   input  logic                    header_final,
-  input  logic                    header_consume,
   input  logic [5:0]              header_consume_bits,
   input  logic [14:0][15:0]       lit_limit,
   input  logic [14:0][8:0]        lit_base,
@@ -197,9 +195,12 @@ module dcmp_symbol_decoder
   // symbol entry
   assign lit_entry = lit_read_data[16*q_rank_low +: 16];
 
+  // The entry gives the symbol's whole bit count, and the extra-bit count is derived from it off the
+  // window shift path.
   always_comb begin
     if (q_table) begin
       kind = dist_read_data[20] ? KIND_INVALID : KIND_DISTANCE;
+      symbol_bits = dist_read_data[25:21];
       extra_count = dist_read_data[19:16];
       entry_value = dist_read_data[15:0];
     end else begin
@@ -209,12 +210,12 @@ module dcmp_symbol_decoder
         ENTRY_END: kind = KIND_END;
         default: kind = KIND_INVALID;
       endcase
-      extra_count = lit_entry[13:10];
-      entry_value = {6'd0, lit_entry[9:0]};
+      symbol_bits = lit_entry[13:9];
+      extra_count = 4'(lit_entry[13:9] - {1'b0, q_length});
+      entry_value = {7'd0, lit_entry[8:0]};
     end
   end
 
-  assign symbol_bits = {1'b0, q_length} + {1'b0, extra_count};
   assign extra_value = q_extra & 13'((14'd1 << extra_count) - 14'd1);
   assign truncated = last_taken && ({3'd0, symbol_bits} > valid_bits);
 
@@ -237,32 +238,33 @@ module dcmp_symbol_decoder
   assign block_end = (state == COPY) && writer_room && (copy_bytes != 3'd0) &&
                      (stored_left == {13'd0, copy_bytes});
 
-  // window consumption
+  // Window consumption. Each amount is already zero when nothing is taken, so the aligner needs no
+  // separate enable on its shift path.
   always_comb begin
-    consume = 1'b0;
     consume_bits = 6'd0;
     if (header_active) begin
-      consume = header_consume;
       consume_bits = header_consume_bits;
     end else begin
       case (state)
         ALIGN: begin
-          consume = 1'b1;
           consume_bits = {3'd0, valid_bits[2:0]};
         end
         STORED_LENGTH: begin
-          consume = (valid_bits >= 8'd32) && (window_bits[15:0] == ~window_bits[31:16]);
-          consume_bits = 6'd32;
+          if ((valid_bits >= 8'd32) && (window_bits[15:0] == ~window_bits[31:16])) begin
+            consume_bits = 6'd32;
+          end
         end
         COPY: begin
-          consume = writer_room && (copy_bytes != 3'd0);
-          consume_bits = {copy_bytes, 3'b000};
+          if (writer_room) begin
+            consume_bits = {copy_bytes, 3'b000};
+          end
         end
         // The window moves even for a truncated or invalid symbol, which keeps the checks off the shift
         // path. The record is discarded in the next cycle.
         DECODE: begin
-          consume = resolve && !q_no_match;
-          consume_bits = {1'b0, symbol_bits};
+          if (resolve && !q_no_match) begin
+            consume_bits = {1'b0, symbol_bits};
+          end
         end
         default: begin
         end
