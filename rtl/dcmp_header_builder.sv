@@ -65,7 +65,7 @@ module dcmp_header_builder
   localparam logic [1:0] TABLE_DIST = 2'd2;
 
   // order of the code-length code lengths in the header (RFC 1951, section 3.2.7)
-  localparam logic [18:0][4:0] CL_ORDER = {
+  localparam logic [94:0] CL_ORDER = {
     5'd15, 5'd1, 5'd14, 5'd2, 5'd13, 5'd3, 5'd12, 5'd4, 5'd11, 5'd5,
     5'd10, 5'd6, 5'd9, 5'd7, 5'd8, 5'd0, 5'd18, 5'd17, 5'd16
   };
@@ -285,7 +285,7 @@ module dcmp_header_builder
       code = code7 >> (7 - length);
       if ({9'd0, code} < lit_limit[length - 1]) begin
         cl_length_found = 3'(length);
-        cl_rank_found = code[4:0] + lit_base[length - 1][4:0];
+        cl_rank_found = code[4:0] + 5'(lit_base[length - 1]);
       end
     end
     cl_symbol_found = (cl_rank_found < 5'd19) ? cl_sorted[cl_rank_found] : 5'd0;
@@ -532,7 +532,7 @@ module dcmp_header_builder
 
         CL_READ: begin
           if (enough) begin
-            cl_length[CL_ORDER[cl_index]] <= window_bits[2:0];
+            cl_length[CL_ORDER[cl_index*5 +: 5]] <= window_bits[2:0];
             cl_index <= cl_index + 5'd1;
             if (cl_index == cl_total - 5'd1) begin
               build_table <= TABLE_CL;

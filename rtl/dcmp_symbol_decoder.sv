@@ -199,7 +199,7 @@ module dcmp_symbol_decoder
   // window shift path.
   always_comb begin
     if (q_table) begin
-      kind = dist_read_data[20] ? KIND_INVALID : KIND_DISTANCE;
+      kind = kind_t'(dist_read_data[20] ? KIND_INVALID : KIND_DISTANCE);
       symbol_bits = dist_read_data[25:21];
       extra_count = dist_read_data[19:16];
       entry_value = dist_read_data[15:0];
@@ -328,7 +328,7 @@ module dcmp_symbol_decoder
               error_code <= ERR_STORED_LENGTH;
               state <= FAIL;
             end else if (window_bits[15:0] == 16'd0) begin
-              state <= final_block ? FINISH : START;
+              state <= state_t'(final_block ? FINISH : START);
             end else begin
               stored_left <= window_bits[15:0];
               copy_want <= (window_bits[15:0] > 16'd4) ? 3'd4 : window_bits[2:0];
@@ -353,7 +353,7 @@ module dcmp_symbol_decoder
               stored_left <= stored_next;
               copy_want <= (stored_next > 16'd4) ? 3'd4 : stored_next[2:0];
               if (block_end) begin
-                state <= final_block ? FINISH : START;
+                state <= state_t'(final_block ? FINISH : START);
               end
             end else if (last_taken) begin
               error_code <= ERR_TRUNCATED;
@@ -396,7 +396,7 @@ module dcmp_symbol_decoder
                   producer_kind <= TOKEN_END;
                   producer_payload <= 32'd0;
                   producer_valid <= final_block;
-                  state <= final_block ? DISCARD : START;
+                  state <= state_t'(final_block ? DISCARD : START);
                 end
               endcase
             end

@@ -259,7 +259,7 @@ module dcmp_token_writer
           if (token_write) begin
             pending_count <= 2'd0;
             pending_bytes <= 24'd0;
-            state <= (pending_count != 2'd0) ? CLOSE : RUN;
+            state <= state_t'((pending_count != 2'd0) ? CLOSE : RUN);
           end
         end
 
