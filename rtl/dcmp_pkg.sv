@@ -87,7 +87,7 @@ package dcmp_pkg;
   localparam int TOKEN_ITEM_W = 2 + 35;
   localparam int OUTPUT_BUFFER_DEPTH = 4;
   localparam int LANE_REPORT_LATENCY = 2;
-  localparam int FRONTIER_DELAY = LANE_REPORT_LATENCY + 5;
+  localparam int FRONTIER_DELAY = LANE_REPORT_LATENCY + 4;
   localparam int STATUS_STAGES = 3;
 
   // copy lane
