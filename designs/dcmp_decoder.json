@@ -32,16 +32,25 @@
     "files": [
       "rtl/dcmp_axil_slave.sv",
       "rtl/dcmp_band_stage.sv",
+      "rtl/dcmp_crossbar.sv",
+      "rtl/dcmp_dispatcher.sv",
       "rtl/dcmp_drain.sv",
       "rtl/dcmp_input_port.sv",
+      "rtl/dcmp_lane_bank_arbiter.sv",
       "rtl/dcmp_lane_bank_port.sv",
+      "rtl/dcmp_lane_op_decode.sv",
+      "rtl/dcmp_lane_copy_engine.sv",
+      "rtl/dcmp_lane_op_queue.sv",
+      "rtl/dcmp_lane_report.sv",
       "rtl/dcmp_lane_serve_queue.sv",
+      "rtl/dcmp_lane_writer.sv",
       "rtl/dcmp_lane.sv",
       "rtl/dcmp_output_port.sv",
       "rtl/dcmp_registers.sv",
+      "rtl/dcmp_round_control.sv",
       "rtl/dcmp_sync.sv",
+      "rtl/dcmp_token_buffer.sv",
       "rtl/dcmp_engine.sv",
-      "rtl/dcmp_lane_op_queue.sv",
       "tb/models/fakeram7_128x64.sv",
       "tb/models/fakeram_256x64.sv",
       "tb/dcmp_axil_master.sv",

@@ -7,6 +7,7 @@
     "rtl/dcmp_bit_aligner.sv",
     "rtl/dcmp_clock_gate.sv",
     "rtl/dcmp_code_length_store.sv",
+    "rtl/dcmp_crossbar.sv",
     "rtl/dcmp_decoder_input_fifo.sv",
     "rtl/dcmp_header_builder.sv",
     "rtl/dcmp_sram_128x64.sv",
@@ -15,16 +16,24 @@
     "rtl/dcmp_token_store.sv",
     "rtl/dcmp_token_writer.sv",
     "rtl/dcmp_decoder.sv",
+    "rtl/dcmp_dispatcher.sv",
     "rtl/dcmp_drain.sv",
     "rtl/dcmp_input_port.sv",
+    "rtl/dcmp_lane_bank_arbiter.sv",
     "rtl/dcmp_lane_bank_port.sv",
+    "rtl/dcmp_lane_op_decode.sv",
+    "rtl/dcmp_lane_copy_engine.sv",
+    "rtl/dcmp_lane_op_queue.sv",
+    "rtl/dcmp_lane_report.sv",
     "rtl/dcmp_lane_serve_queue.sv",
+    "rtl/dcmp_lane_writer.sv",
     "rtl/dcmp_lane.sv",
     "rtl/dcmp_output_port.sv",
     "rtl/dcmp_registers.sv",
+    "rtl/dcmp_round_control.sv",
     "rtl/dcmp_sync.sv",
-    "rtl/dcmp_engine.sv",
-    "rtl/dcmp_lane_op_queue.sv"
+    "rtl/dcmp_token_buffer.sv",
+    "rtl/dcmp_engine.sv"
   ],
   "inc": [],
   "clocks": [

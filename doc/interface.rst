@@ -339,8 +339,8 @@ as 0 and ignore writes.
      - number of the record with that error, counted from 0 after reset (the value RECORDS had before
        its packet), low 24 bits
 
-When the last beat of a packet is taken, IRQ_STATUS.DONE is set, RECORDS counts up and LAST_LENGTH is
-loaded, and for an error record IRQ_STATUS.ERROR is set and ERROR_INFO loaded as well. BYTES_OUT holds
+Within 4 ``clk`` cycles after the last beat of a packet is taken, IRQ_STATUS.DONE is set, RECORDS counts
+up and LAST_LENGTH is loaded, and for an error record IRQ_STATUS.ERROR is set and ERROR_INFO loaded as well. BYTES_OUT holds
 every byte of a packet by the time its DONE bit is set. DEFERRALS counts every ``defer_event`` of the
 four lanes, up to four in a cycle.
 

@@ -95,7 +95,7 @@ package dcmp_pkg;
   localparam int OP_LOW_W = BYTE_ADDR_W;
   localparam int SERVE_QUEUE_DEPTH = 8;
   localparam int LANE_SERVE_LATENCY = 2;
-  localparam int OP_READY_LIMIT = OP_FIFO_DEPTH - OP_CREDIT_WINDOW - 2;
+  localparam int OP_READY_LIMIT = OP_FIFO_DEPTH - OP_CREDIT_WINDOW - 3;
 
   // queue entry of the lane: the op, then what the lane derives from it on arrival
   localparam int ENTRY_LOW_LSB = OP_W;

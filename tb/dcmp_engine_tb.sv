@@ -486,7 +486,8 @@ module dcmp_engine_tb;
     clk_step();
     while (u_sink.done_records.size() > 0) begin
       model_record(u_sink.done_records.pop_front());
-      irq_hold = 3;
+      // status follows the last beat within 4 cycles, irq one cycle after that
+      irq_hold = 6;
     end
   end
 
