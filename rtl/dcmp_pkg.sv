@@ -1,7 +1,7 @@
 package dcmp_pkg;
 
   // sizing
-  localparam int DEFER_DEPTH = 16;
+  localparam int DEFER_DEPTH = 12;
   localparam int DEFER_COUNT_W = $clog2(DEFER_DEPTH + 1);
 
   // record and address widths
