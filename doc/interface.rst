@@ -428,8 +428,11 @@ port takes a transfer while the logic behind it is in reset.
        no register, and a read gets RRESP = 2'b10 with RDATA = 0. A response already presented stays as it is. No new
        address is taken until the core reset has ended and both sides of the handshake are idle.
      - BVALID, RVALID and every ready are low during the reset, and no response is given for an access
-       in flight, since the master is reset too. An access that had reached the ``clk`` side completes
-       there whole or not at all. The registers and the engine keep running.
+       in flight, since the master is reset too. A write lands whole if its AW and W handshakes took
+       place before the reset, and otherwise leaves the registers unchanged. A handshake counts only at a
+       rising edge of ``axil_clk`` where VALID and READY are both high, so a ready that is still high in
+       the first cycles of the reset takes nothing once the master has dropped its valid. The registers
+       and the engine keep running.
      - The slave returns to idle, the registers return to their reset values, and no response is given.
    * - registers and ``irq``
      - reset values, ``irq`` falls within 4 ``clk`` cycles

@@ -43,6 +43,7 @@ module dcmp_axil_slave (
     IDLE,
     WRITE_ACCEPT,
     READ_ACCEPT,
+    CONFIRM,
     WAIT_ACK,
     RESPOND
   } state_t;
@@ -85,10 +86,12 @@ module dcmp_axil_slave (
   logic can_accept;
   logic take_write;
   logic take_read;
+  logic transfer_taken;
 
   assign can_accept = (state == IDLE) && core_rst_n && !acknowledge;
   assign take_write = can_accept && awvalid_q && wvalid_q;
   assign take_read = can_accept && arvalid_q && !(awvalid_q && wvalid_q);
+  assign transfer_taken = request_write ? awvalid_q && wvalid_q : arvalid_q;
 
   // Access sequence
   logic respond_error;
@@ -125,14 +128,24 @@ module dcmp_axil_slave (
           end
         end
 
-        // The valids were seen high a cycle ago and must stay high, so the transfer completes here
         WRITE_ACCEPT,
         READ_ACCEPT: begin
           s_axil_awready <= 1'b0;
           s_axil_wready <= 1'b0;
           s_axil_arready <= 1'b0;
-          request <= 1'b1;
-          state <= WAIT_ACK;
+          state <= CONFIRM;
+        end
+
+        // An AXI4-Lite reset still in the synchronizer leaves our ready high after the master has
+        // dropped its valids. We pass the access on only if the valids were registered high at the
+        // ready edge, because otherwise no transfer took place at the pins.
+        CONFIRM: begin
+          if (transfer_taken) begin
+            request <= 1'b1;
+            state <= WAIT_ACK;
+          end else begin
+            state <= IDLE;
+          end
         end
 
         WAIT_ACK: begin

@@ -1195,7 +1195,7 @@ module dcmp_engine_tb;
               end
             join
             resync_ctrl(data);
-            if (status == STATUS_DONE ? data !== new_value : (data !== old_value && !(accepted && data === new_value))) begin
+            if (data !== (accepted ? new_value : old_value)) begin
               fail($sformatf("CTRL 0x%08x after a write of 0x%08x cut by an AXI4-Lite reset, was 0x%08x",
                              data, new_value, old_value));
             end
@@ -1343,13 +1343,7 @@ module dcmp_engine_tb;
         fail($sformatf("%s: CTRL reads 0x%08x afterwards, expected 0", what, data));
       end
     end else begin
-      if (is_read || !accepted) begin
-        expected = old_value;
-      end else if (status == STATUS_DONE) begin
-        expected = new_value;
-      end else begin
-        expected = data === new_value ? new_value : old_value;
-      end
+      expected = is_read || !accepted ? old_value : new_value;
       if (data !== expected) begin
         fail($sformatf("%s: CTRL reads 0x%08x afterwards, expected 0x%08x", what, data, expected));
       end
@@ -1414,7 +1408,7 @@ module dcmp_engine_tb;
       end
     join
     resync_ctrl(data);
-    if (data !== CTRL_ENABLE && data !== (CTRL_ENABLE | CTRL_IRQ_DONE)) begin
+    if (data !== (accepted ? CTRL_ENABLE | CTRL_IRQ_DONE : CTRL_ENABLE)) begin
       fail($sformatf("CTRL 0x%08x after a write cut by an AXI4-Lite reset", data));
     end
     stream_records(0, record_count - 1);
