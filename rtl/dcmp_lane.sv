@@ -135,7 +135,7 @@ module dcmp_lane
     .reads_above  (in_reads_above),
     .byte_copy    (),
     .byte_read    (),
-    .byte_slot    (),
+    .byte_above   (),
     .byte_source  ()
   );
 

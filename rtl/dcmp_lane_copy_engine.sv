@@ -64,14 +64,60 @@ module dcmp_lane_copy_engine
   assign selected = take_retry ? retry_entry : fifo_entry;
   assign selected_want = selected[ENTRY_WANT_LSB +: 2];
 
+  // Both heads are decoded in parallel and the selected byte sources are registered with the op. This keeps
+  // the phase rule out of the cycle that merges response bytes into the word.
+  logic [7:0]  fifo_byte_read;
+  logic [7:0]  fifo_byte_above;
+  logic [23:0] fifo_byte_source;
+  logic [7:0]  retry_byte_read;
+  logic [7:0]  retry_byte_above;
+  logic [23:0] retry_byte_source;
+
+  dcmp_lane_op_decode u_fifo_decode (
+    .granule      (fifo_entry[OP_GRANULE_LSB +: GRANULE_W]),
+    .mask         (fifo_entry[OP_MASK_LSB +: 8]),
+    .copy_mask    (fifo_entry[OP_COPY_MASK_LSB +: 8]),
+    .seed_base    (fifo_entry[OP_SEED_BASE_LSB +: BYTE_ADDR_W]),
+    .seed_len     (fifo_entry[OP_SEED_LEN_LSB +: 3]),
+    .phase        (fifo_entry[OP_PHASE_LSB +: 3]),
+    .low_position (),
+    .op_low       (),
+    .offset_read  (),
+    .reads_below  (),
+    .reads_above  (),
+    .byte_copy    (),
+    .byte_read    (fifo_byte_read),
+    .byte_above   (fifo_byte_above),
+    .byte_source  (fifo_byte_source)
+  );
+
+  dcmp_lane_op_decode u_retry_decode (
+    .granule      (retry_entry[OP_GRANULE_LSB +: GRANULE_W]),
+    .mask         (retry_entry[OP_MASK_LSB +: 8]),
+    .copy_mask    (retry_entry[OP_COPY_MASK_LSB +: 8]),
+    .seed_base    (retry_entry[OP_SEED_BASE_LSB +: BYTE_ADDR_W]),
+    .seed_len     (retry_entry[OP_SEED_LEN_LSB +: 3]),
+    .phase        (retry_entry[OP_PHASE_LSB +: 3]),
+    .low_position (),
+    .op_low       (),
+    .offset_read  (),
+    .reads_below  (),
+    .reads_above  (),
+    .byte_copy    (),
+    .byte_read    (retry_byte_read),
+    .byte_above   (retry_byte_above),
+    .byte_source  (retry_byte_source)
+  );
+
   // op register, without the data, which starts the assembled word
   logic [GRANULE_W-1:0]   granule;
   logic [7:0]             mask;
-  logic [7:0]             copy_mask;
-  logic [BYTE_ADDR_W-1:0] seed_base;
-  logic [2:0]             seed_len;
-  logic [2:0]             phase;
+  logic [2:0]             low_position;
   logic [GRANULE_W-1:0]   first_read;
+  logic [7:0]             byte_copy;
+  logic [7:0]             byte_read;
+  logic [7:0]             byte_slot;
+  logic [23:0]            byte_source;
   logic                   entry_clk;
 
   dcmp_clock_gate u_entry_gate (
@@ -85,36 +131,16 @@ module dcmp_lane_copy_engine
   always_ff @(posedge entry_clk) begin
     granule <= selected[OP_GRANULE_LSB +: GRANULE_W];
     mask <= selected[OP_MASK_LSB +: 8];
-    copy_mask <= selected[OP_COPY_MASK_LSB +: 8];
-    seed_base <= selected[OP_SEED_BASE_LSB +: BYTE_ADDR_W];
-    seed_len <= selected[OP_SEED_LEN_LSB +: 3];
-    phase <= selected[OP_PHASE_LSB +: 3];
+    low_position <= selected[ENTRY_LOW_LSB +: 3];
     first_read <= selected[ENTRY_READ_LSB +: GRANULE_W];
+    byte_copy <= selected[OP_COPY_MASK_LSB +: 8];
+    byte_read <= take_retry ? retry_byte_read : fifo_byte_read;
+    // A byte from the higher seed granule comes on slot 1 only when the lower one is read too
+    byte_slot <= (take_retry ? retry_byte_above : fifo_byte_above) & {8{selected_want[1]}};
+    byte_source <= take_retry ? retry_byte_source : fifo_byte_source;
   end
 
-  // byte sources of the op held
-  logic [7:0]  byte_copy;
-  logic [7:0]  byte_read;
-  logic [7:0]  byte_slot;
-  logic [23:0] byte_source;
-
-  dcmp_lane_op_decode u_decode (
-    .granule      (granule),
-    .mask         (mask),
-    .copy_mask    (copy_mask),
-    .seed_base    (seed_base),
-    .seed_len     (seed_len),
-    .phase        (phase),
-    .low_position (),
-    .op_low       (low),
-    .offset_read  (),
-    .reads_below  (),
-    .reads_above  (),
-    .byte_copy    (byte_copy),
-    .byte_read    (byte_read),
-    .byte_slot    (byte_slot),
-    .byte_source  (byte_source)
-  );
+  assign low = {granule, low_position};
 
   // control and read requests
   logic       retried;

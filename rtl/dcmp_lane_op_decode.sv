@@ -17,7 +17,7 @@ module dcmp_lane_op_decode
 
   output logic [7:0]           byte_copy,
   output logic [7:0]           byte_read,
-  output logic [7:0]           byte_slot,
+  output logic [7:0]           byte_above,
   output logic [23:0]          byte_source
 );
 
@@ -40,6 +40,19 @@ module dcmp_lane_op_decode
       3'd6: modulo = 3'(value % 4'd6);
       3'd7: modulo = 3'(value % 4'd7);
       default: modulo = 3'd0;
+    endcase
+  endfunction
+
+  // (phase - first) mod divisor, with a multiple of the divisor of at least 7 added to keep it positive
+  function automatic logic [2:0] rotation_of(logic [2:0] phase, logic [2:0] first, logic [2:0] divisor);
+    case (divisor)
+      3'd2: rotation_of = 3'((5'(phase) + 5'd8 - 5'(first)) % 5'd2);
+      3'd3: rotation_of = 3'((5'(phase) + 5'd9 - 5'(first)) % 5'd3);
+      3'd4: rotation_of = 3'((5'(phase) + 5'd8 - 5'(first)) % 5'd4);
+      3'd5: rotation_of = 3'((5'(phase) + 5'd10 - 5'(first)) % 5'd5);
+      3'd6: rotation_of = 3'((5'(phase) + 5'd12 - 5'(first)) % 5'd6);
+      3'd7: rotation_of = 3'((5'(phase) + 5'd7 - 5'(first)) % 5'd7);
+      default: rotation_of = 3'd0;
     endcase
   endfunction
 
@@ -72,16 +85,19 @@ module dcmp_lane_op_decode
   logic [7:0] read_below;
   logic [7:0] read_above;
 
+  // A pattern byte's offset is (phase + p - copy_first) mod seed_len. The part that does not depend on p is
+  // found once per op, which leaves each byte a table of the rotation and the seed length.
+  logic [2:0] rotation;
+
+  assign rotation = rotation_of(phase, copy_first, seed_len);
+
   always_comb begin
     offset_read = '0;
     for (int p = 0; p < 8; p++) begin
-      logic [2:0] step;
-
-      step = 3'(p) - copy_first;
       if (seed_len == 3'd0) begin
-        offset[p] = step;
+        offset[p] = 3'(p) - copy_first;
       end else begin
-        offset[p] = modulo({1'b0, phase} + {1'b0, step}, seed_len);
+        offset[p] = modulo({1'b0, rotation} + 4'(p), seed_len);
       end
       source_sum[p] = {1'b0, seed_base[2:0]} + {1'b0, offset[p]};
 
@@ -96,12 +112,11 @@ module dcmp_lane_op_decode
     end
   end
 
-  // Slot 0 takes the lowest granule that is read, slot 1 the one above it
   assign reads_below = |read_below;
   assign reads_above = |read_above;
 
-  for (genvar p = 0; p < 8; p++) begin : g_slot
-    assign byte_slot[p] = source_sum[p][3] && reads_below;
+  for (genvar p = 0; p < 8; p++) begin : g_above
+    assign byte_above[p] = source_sum[p][3];
   end
 
 endmodule
