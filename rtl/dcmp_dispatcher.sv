@@ -44,6 +44,18 @@ module dcmp_dispatcher
     logic [2:0]             phase;
   } op_t;
 
+  typedef struct packed {
+    logic [1:0]                  kind;
+    logic [OFFSET_W-1:0]         position;
+    logic [5:0]                  stop;
+    logic [31:0]                 bytes;
+    logic [2:0]                  period;
+    logic [BYTE_ADDR_W-1:0]      seed;
+    logic [BYTE_ADDR_W-1:0]      spacing;
+    logic [LANES-1:0][2:0]       phase;
+    logic [LANES-1:0]            turn;
+  } segment_t;
+
   // Sum of two seed positions below the period, wrapped once
   function automatic logic [2:0] seed_add(input logic [2:0] left, input logic [2:0] right,
                                           input logic [2:0] period);
@@ -67,9 +79,23 @@ module dcmp_dispatcher
     return result;
   endfunction
 
+  // Seed position of the byte that lies count bytes before the seed start, as a table
+  function automatic logic [2:0] seed_back(input logic [2:0] count, input logic [2:0] period);
+    logic [2:0] result;
+    result = 3'd0;
+    for (int d = 2; d < 8; d++) begin
+      for (int c = 0; c < 8; c++) begin
+        if (period == 3'(d) && count == 3'(c)) begin
+          result = 3'((d - c % d) % d);
+        end
+      end
+    end
+    return result;
+  endfunction
+
   // Handshakes between the steps
   logic issue_free;
-  logic segment_free;
+  logic spare_valid;
   logic segment_take;
   logic build;
 
@@ -78,32 +104,48 @@ module dcmp_dispatcher
   logic                   token_valid;
   logic [1:0]             token_kind;
   logic [BODY_W-1:0]      token_body;
-  logic [OFFSET_W-1:0]    position;
-  logic [8:0]             remaining;
-  logic [OFFSET_W-1:0]    distance;
-  logic [OFFSET_W-1:0]    reach;
-  logic [OFFSET_W-1:0]    seed_left;
-  logic [2:0]             phase;
+  logic                   linear;
+  logic                   prepared;
   logic                   first_segment;
+  logic [OFFSET_W-6:0]    row_base;
+  logic                   row_carry;
+  logic [4:0]             column;
+  logic [OFFSET_W-1:0]    position;
+  logic [9:0]             copy_extent;
+  logic [5:0]             seed_low;
+  logic [OFFSET_W-7:0]    seed_high;
+  logic                   seed_carry;
+  logic                   seed_near;
+  logic [OFFSET_W-1:0]    reach;
+  logic [2:0]             phase;
   logic [BYTE_ADDR_W-1:0] pattern_base;
 
+  logic [OFFSET_W-1:0] distance;
+  logic [6:0]          seed_start;
+  logic [6:0]          seed_again;
   logic [2:0]          start_byte;
-  logic [5:0]          window;
-  logic                linear;
+  logic                copy_fits;
   logic                seed_short;
   logic                copy_last;
   logic [5:0]          window_end;
+  logic [4:0]          column_next;
   logic                last_segment;
+  logic                prepare;
   logic                token_advance;
   logic                token_load;
-  logic [OFFSET_W-4:0] granule_step [5];
+  logic [2:0]          lane_sum;
 
-  // The window end is formed straight from the candidates to keep the position update short
-  assign start_byte = position[2:0];
-  assign window = 6'd32 - 6'(start_byte);
-  assign seed_short = linear && (seed_left <= 16'(window));
-  assign copy_last = (remaining <= 9'(window)) && (!seed_short || remaining <= 9'(seed_left));
+  assign distance = token_body[TOKEN_DISTANCE_LSB +: OFFSET_W];
+  assign position = {row_base + (OFFSET_W-5)'(row_carry), column};
+  assign start_byte = column[2:0];
 
+  // A match spends its first cycle turning length and distance into extents from the current granule
+  // start, so every window test is a compare of flops against 32 and no adder sits in the loop.
+  assign copy_fits = (copy_extent <= 10'd32);
+  assign seed_short = linear && seed_near && (seed_low <= 6'd32);
+  assign copy_last = copy_fits && (!seed_short || copy_extent[5:0] <= seed_low);
+
+  // Segment end and next column
   always_comb begin
     case (token_kind)
       TOKEN_LITERAL: begin
@@ -111,9 +153,9 @@ module dcmp_dispatcher
       end
       TOKEN_MATCH: begin
         if (copy_last) begin
-          window_end = 6'(start_byte) + remaining[5:0];
+          window_end = copy_extent[5:0];
         end else if (seed_short) begin
-          window_end = 6'(start_byte) + seed_left[5:0];
+          window_end = seed_low;
         end else begin
           window_end = 6'd32;
         end
@@ -122,14 +164,14 @@ module dcmp_dispatcher
         window_end = 6'(start_byte);
       end
     endcase
+    lane_sum = 3'(column[4:3]) + window_end[5:3];
+    column_next = {lane_sum[1:0], window_end[2:0]};
   end
 
-  for (genvar j = 0; j < 5; j++) begin : g_step
-    assign granule_step[j] = position[OFFSET_W-1:3] + (OFFSET_W-3)'(j);
-  end
-
+  // Handshakes
   assign last_segment = (token_kind != TOKEN_MATCH) || copy_last;
-  assign token_advance = token_valid && segment_free;
+  assign prepare = token_valid && (token_kind == TOKEN_MATCH) && !prepared;
+  assign token_advance = token_valid && !spare_valid && (prepared || token_kind != TOKEN_MATCH);
   assign token_load = running && item_valid && (!token_valid || (token_advance && last_segment && !token_kind[1]));
   assign item_take = token_load;
 
@@ -156,44 +198,89 @@ module dcmp_dispatcher
   end
 
   always_ff @(posedge clk) begin
+    if (token_load) begin
+      token_kind <= item[BODY_W +: 2];
+      token_body <= item[BODY_W-1:0];
+      linear <= (item[TOKEN_DISTANCE_LSB + 3 +: OFFSET_W - 3] != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      position <= '0;
+      prepared <= 1'b0;
+      first_segment <= 1'b0;
+    end else if (token_load) begin
+      prepared <= 1'b0;
+      first_segment <= 1'b1;
+    end else begin
+      if (prepare) begin
+        prepared <= 1'b1;
+      end
+      if (token_advance) begin
+        first_segment <= 1'b0;
+      end
+    end
+  end
+
+  // The position's row moves by one at most, and we apply that step a cycle late from its own flop.
+  // An increment with the late carry in would ripple through the row inside the loop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_base <= '0;
+      row_carry <= 1'b0;
+      column <= '0;
     end else if (start) begin
-      position <= '0;
-    end else if (token_advance) begin
-      position <= {granule_step[window_end[5:3]], window_end[2:0]};
+      row_base <= '0;
+      row_carry <= 1'b0;
+      column <= '0;
+    end else begin
+      row_base <= position[OFFSET_W-1:5];
+      row_carry <= token_advance && lane_sum[2];
+      if (token_advance) begin
+        column <= column_next;
+      end
     end
   end
 
   // Match state. Reach is the distance back to the source, and it grows by the distance each time
-  // a long copy wraps to the start of its seed. A pattern copy continues only from a granule start,
-  // so its phase after the first segment moves by 32 mod period.
+  // a long copy wraps to the start of its seed. Phase is the seed position of the granule start.
+  // The seed extent is held as its low six bits and a count of 64-byte steps, which is the upper
+  // distance plus a pending carry. Loading a seed then takes only a 6-bit add, and a flag for a zero
+  // count is kept beside it to keep the count's decrement out of the window test.
+  assign seed_start = 7'(distance[5:0]) + 7'(start_byte);
+  assign seed_again = 7'(distance[5:0]) + 7'(seed_low[2:0]);
+
   always_ff @(posedge clk) begin
-    if (token_load) begin
-      token_kind <= item[BODY_W +: 2];
-      token_body <= item[BODY_W-1:0];
-      remaining <= item[TOKEN_LENGTH_LSB +: 9];
-      distance <= item[TOKEN_DISTANCE_LSB +: OFFSET_W];
-      linear <= (item[TOKEN_DISTANCE_LSB + 3 +: OFFSET_W - 3] != '0);
-      reach <= item[TOKEN_DISTANCE_LSB +: OFFSET_W];
-      seed_left <= item[TOKEN_DISTANCE_LSB +: OFFSET_W];
-      phase <= 3'd0;
-      first_segment <= 1'b1;
+    if (prepare) begin
+      copy_extent <= 10'(start_byte) + 10'(token_body[TOKEN_LENGTH_LSB +: 9]);
+      seed_low <= seed_start[5:0];
+      seed_high <= distance[OFFSET_W-1:6];
+      seed_carry <= seed_start[6];
+      seed_near <= (distance[OFFSET_W-1:6] == '0) && !seed_start[6];
+      reach <= distance;
+      phase <= seed_back(start_byte, distance[2:0]);
     end else if (token_advance) begin
-      first_segment <= 1'b0;
       if (seed_short) begin
-        remaining <= remaining - 9'(seed_left[5:0]);
-        seed_left <= distance;
+        copy_extent <= copy_extent - {4'd0, seed_low[5:3], 3'd0};
+        seed_low <= seed_again[5:0];
+        seed_high <= distance[OFFSET_W-1:6];
+        seed_carry <= seed_again[6];
+        seed_near <= (distance[OFFSET_W-1:6] == '0) && !seed_again[6];
         reach <= reach + distance;
       end else begin
-        remaining <= remaining - 9'(window);
-        seed_left <= seed_left - OFFSET_W'(window);
+        copy_extent <= copy_extent - 10'd32;
+        seed_low[5] <= !seed_low[5];
+        if (!seed_low[5]) begin
+          if (seed_carry) begin
+            seed_carry <= 1'b0;
+            seed_near <= (seed_high == '0);
+          end else begin
+            seed_high <= seed_high - 1'b1;
+            seed_near <= (seed_high == (OFFSET_W-6)'(1));
+          end
+        end
       end
-      if (first_segment) begin
-        phase <= seed_mod(window, distance[2:0]);
-      end else begin
-        phase <= seed_add(phase, seed_mod(6'd32, distance[2:0]), distance[2:0]);
-      end
+      phase <= seed_add(phase, seed_mod(6'd32, distance[2:0]), distance[2:0]);
     end
   end
 
@@ -203,8 +290,58 @@ module dcmp_dispatcher
     end
   end
 
-  // Segment register
-  logic                   segment_valid;
+  // Segment cut from the token stage
+  segment_t incoming;
+
+  always_comb begin
+    incoming.kind = token_kind;
+    incoming.position = position;
+    incoming.turn = LANES'(1) << column[4:3];
+    incoming.stop = window_end;
+    incoming.bytes = token_body[31:0];
+    incoming.period = linear ? 3'd0 : distance[2:0];
+    incoming.seed = (linear || first_segment) ? position[BYTE_ADDR_W-1:0] - reach[BYTE_ADDR_W-1:0] : pattern_base;
+    incoming.spacing = {position[BYTE_ADDR_W-1:3], 3'd0} - reach[BYTE_ADDR_W-1:0];
+    incoming.phase[0] = (linear || first_segment) ? 3'd0 : phase;
+    for (int k = 1; k < LANES; k++) begin
+      incoming.phase[k] = linear ? 3'd0 : seed_add(phase, seed_mod(6'(8 * k), distance[2:0]), distance[2:0]);
+    end
+  end
+
+  // Segment register and its spare
+  logic     segment_valid;
+  segment_t segment;
+  segment_t spare;
+  logic     segment_load;
+
+  // The spare loads whenever it is empty and becomes valid only while the head is held. Its enable
+  // is then a flop, and the issue stage's late handshake reaches only the head's load.
+  assign segment_load = !segment_valid || segment_take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      segment_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (segment_load) begin
+        segment_valid <= spare_valid || token_advance;
+      end
+      spare_valid <= !segment_load && (spare_valid || token_advance);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!spare_valid) begin
+      spare <= incoming;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (segment_load) begin
+      segment <= spare_valid ? spare : incoming;
+    end
+  end
+
   logic [1:0]             segment_kind;
   logic [OFFSET_W-1:0]    segment_position;
   logic [5:0]             segment_end;
@@ -212,41 +349,14 @@ module dcmp_dispatcher
   logic [2:0]             segment_period;
   logic [BYTE_ADDR_W-1:0] segment_seed;
   logic [BYTE_ADDR_W-1:0] segment_spacing;
-  logic [2:0]             segment_phase [LANES];
 
-  assign segment_free = !segment_valid || segment_take;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      segment_valid <= 1'b0;
-    end else if (token_advance) begin
-      segment_valid <= 1'b1;
-    end else if (segment_take) begin
-      segment_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (token_advance) begin
-      segment_kind <= token_kind;
-      segment_position <= position;
-      segment_end <= window_end;
-      segment_bytes <= token_body[31:0];
-      segment_period <= linear ? 3'd0 : distance[2:0];
-      segment_seed <= (linear || first_segment) ? position[BYTE_ADDR_W-1:0] - reach[BYTE_ADDR_W-1:0] : pattern_base;
-      segment_spacing <= {position[BYTE_ADDR_W-1:3], 3'd0} - reach[BYTE_ADDR_W-1:0];
-      segment_phase[0] <= linear ? 3'd0 : phase;
-      for (int k = 1; k < LANES; k++) begin
-        if (linear) begin
-          segment_phase[k] <= 3'd0;
-        end else if (first_segment) begin
-          segment_phase[k] <= seed_mod(6'(8 * k) - 6'(start_byte), distance[2:0]);
-        end else begin
-          segment_phase[k] <= seed_add(phase, seed_mod(6'(8 * k), distance[2:0]), distance[2:0]);
-        end
-      end
-    end
-  end
+  assign segment_kind = segment.kind;
+  assign segment_position = segment.position;
+  assign segment_end = segment.stop;
+  assign segment_bytes = segment.bytes;
+  assign segment_period = segment.period;
+  assign segment_seed = segment.seed;
+  assign segment_spacing = segment.spacing;
 
   // Builder, the segment's share of each granule in its window
   logic                   segment_match;
@@ -283,7 +393,7 @@ module dcmp_dispatcher
         fresh[k].seed_base = {segment_spacing[BYTE_ADDR_W-1:3] + GRANULE_W'(k), segment_spacing[2:0]};
       end
       fresh[k].seed_len = segment_match ? segment_period : 3'd0;
-      fresh[k].phase = segment_match ? segment_phase[k] : 3'd0;
+      fresh[k].phase = segment_match ? segment.phase[k] : 3'd0;
     end
   end
 
@@ -372,6 +482,24 @@ module dcmp_dispatcher
     end
   end
 
+  // Closed ops turned to their lanes. The segment carries the turn one-hot, so the wide select does
+  // not load the position flops.
+  logic [LANES-1:0] turned_closed;
+  op_t              turned [LANES];
+
+  always_comb begin
+    turned_closed = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      turned[lane] = '0;
+      for (int k = 0; k < LANES; k++) begin
+        if (segment.turn[(lane - k + LANES) % LANES]) begin
+          turned_closed[lane] = turned_closed[lane] | closed[k];
+          turned[lane] = turned[lane] | closing[k];
+        end
+      end
+    end
+  end
+
   // Record end
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -424,7 +552,7 @@ module dcmp_dispatcher
       pending <= '0;
     end else if (build) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        pending[lane] <= closed[2'(lane) - segment_position[4:3]];
+        pending[lane] <= turned_closed[lane];
       end
     end else begin
       pending <= pending & ~send;
@@ -436,7 +564,7 @@ module dcmp_dispatcher
       first_lane <= segment_position[4:3];
       pending_low <= next_low;
       for (int lane = 0; lane < LANES; lane++) begin
-        waiting[lane] <= closing[2'(lane) - segment_position[4:3]];
+        waiting[lane] <= turned[lane];
       end
     end
   end
