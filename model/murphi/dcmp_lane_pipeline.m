@@ -7,8 +7,9 @@
 -- are answered after any delay, so the crossbar and the other lanes are not modelled here. Liveness is checked
 -- by a cooperating environment with a progress bound, because rumur's liveness check does not finish at this size.
 
--- The serve queue flops are the port registers of serve_index, so a serve request reaches the SRAM pins one
--- cycle after serve_valid, as the seven-cycle remote read needs. Ops pass an input register before the FIFO.
+-- Ops pass the input register and the decode register before the FIFO, and neither ever stalls. A serve
+-- request in its port register is offered to the banks only while the serve queue is empty, so it reaches the
+-- SRAM pins one cycle after serve_valid, as the seven-cycle remote read needs.
 
 const
   -- 0 is the lane as specified. A value from the list below plants exactly that fault.
@@ -20,6 +21,7 @@ const
   LATE_READY: 4;
   SHORT_REPORT_COVER: 5;
   LATE_FRONTIER_CLEAR: 6;
+  READY_WITHOUT_DECODE: 7;
 
   -- sizes
   BANKS: 2;
@@ -33,14 +35,16 @@ const
   SERVE_TAGS: 2;
   SERVE_DEPTH: 2;
 
-  -- op_ready is high while the op input register and the FIFO together hold at most this many ops
+  -- op_ready is high while the input register, the decode register and the FIFO together hold at most this
+  -- many ops
   READY_LIMIT: OP_FIFO_DEPTH - OP_CREDIT_WINDOW - 3;
 
   -- drain_valid to drain_rvalid at the lane pins: input register, SRAM, output register
   DRAIN_LATENCY: 3;
 
-  -- cycles after the first op may be at op_valid in which the frontier pin still shows the previous record
-  FRONTIER_CLEAR_LAG: 1;
+  -- cycles, counted from the one in which the first op may be at op_valid, in which the frontier pin still
+  -- shows the previous record
+  FRONTIER_CLEAR_LAG: 2;
 
   -- cycles a cooperating environment may wait for the next written byte, F step or drain response
   PROGRESS_BOUND: 16;
@@ -65,8 +69,10 @@ type
     reads: 0..2;
   end;
 
+  -- head_late marks a head that is still in the ring, after a push in the cycle that popped the last head
   FifoQueue: record
     count: 0..OP_FIFO_DEPTH;
+    head_late: boolean;
     entry: array [0..OP_FIFO_DEPTH-1] of Op;
   end;
 
@@ -78,8 +84,7 @@ type
   Engine: record
     op: Op;
     retry: boolean;
-    asked: array [SlotId] of boolean;
-    got: array [SlotId] of boolean;
+    pending: array [SlotId] of boolean;
   end;
 
   WriteStage: enum {WRITE_IDLE, WRITE_PENDING, WRITE_MERGE};
@@ -104,6 +109,7 @@ type
   Lane: record
     in_op: Op;
     in_fresh: boolean;
+    decode_op: Op;
     fifo: FifoQueue;
     deferred: DeferQueue;
     engine: Engine;
@@ -111,9 +117,11 @@ type
     bank: array [GranuleId] of array [ByteId] of boolean;
 
     read_request: ReadRequest;
+    second_read: boolean;
     read_response: array [SlotId] of boolean;
 
-    serve_queue: 0..SERVE_TAGS;
+    serve_port: boolean;
+    serve_queue: 0..SERVE_DEPTH;
     serve_sram: boolean;
     serve_out: boolean;
 
@@ -201,6 +209,7 @@ var e: Engine;
 begin
   undefine e;
   e.op.valid := false;
+  for s: SlotId do e.pending[s] := false; endfor;
   return e;
 end;
 
@@ -258,6 +267,7 @@ var low: Position;
 begin
   low := NONE;
   if s.in_op.valid & OpLow(s.in_op) < low then low := OpLow(s.in_op); endif;
+  if s.decode_op.valid & OpLow(s.decode_op) < low then low := OpLow(s.decode_op); endif;
   for i: 0..OP_FIFO_DEPTH-1 do
     if i < s.fifo.count then
       if OpLow(s.fifo.entry[i]) < low then low := OpLow(s.fifo.entry[i]); endif;
@@ -288,9 +298,42 @@ begin
   return LowOf(t);
 end;
 
-function Occupancy(var s: Lane): 0..OP_FIFO_DEPTH+1;
+-- Deferred ops are older than the FIFO entries, and those are older than the ops in the decode and input
+-- registers, so the report compares only the oldest queued op. A FIFO head still in the ring is not seen.
+function ReportLow(var s: Lane): Position;
+var
+  queued: Op;
+  low: Position;
 begin
-  return s.fifo.count + (s.in_op.valid ? 1 : 0);
+  if s.deferred.count > 0 then
+    queued := s.deferred.entry[0];
+  elsif s.fifo.count > 0 & !s.fifo.head_late then
+    queued := s.fifo.entry[0];
+  elsif s.decode_op.valid then
+    queued := s.decode_op;
+  else
+    queued := s.in_op;
+  endif;
+
+  low := NONE;
+  if queued.valid then low := OpLow(queued); endif;
+  if s.engine.op.valid & OpLow(s.engine.op) < low then low := OpLow(s.engine.op); endif;
+  for w: PathId do
+    if s.writer[w].stage != WRITE_IDLE then
+      if OpLow(s.writer[w].op) < low then low := OpLow(s.writer[w].op); endif;
+    endif;
+  endfor;
+  return low;
+end;
+
+function Occupancy(var s: Lane): 0..OP_FIFO_DEPTH+2;
+var held: 0..OP_FIFO_DEPTH+2;
+begin
+  held := s.fifo.count + (s.in_op.valid ? 1 : 0);
+  if BUG != READY_WITHOUT_DECODE & s.decode_op.valid then
+    held := held + 1;
+  endif;
+  return held;
 end;
 
 function Interlocked(var s: Lane; w: PathId): boolean;
@@ -310,7 +353,7 @@ begin
       return s.writer[0].stage != WRITE_IDLE & BankOf(s.writer[0].op.granule) = b
         & !(s.writer[0].stage = WRITE_PENDING & Partial(s.writer[0].op) & Interlocked(s, 0));
     case 2:
-      return s.serve_queue > 0 & b = 0;
+      return (s.serve_queue > 0 | s.serve_port) & b = 0;
   else
     return s.writer[1].stage != WRITE_IDLE & BankOf(s.writer[1].op.granule) = b
       & !(s.writer[1].stage = WRITE_PENDING & Partial(s.writer[1].op) & Interlocked(s, 1));
@@ -405,9 +448,13 @@ do
     fifo_ready: boolean;
     take: 0..3;
     fifo_pop: boolean;
-    all_got: boolean;
+    fifo_valid: boolean;
+    pending_next: array [SlotId] of boolean;
     target: PathId;
     r: 0..4;
+    serve_granted: boolean;
+    serve_push: boolean;
+    serve_fill: 0..SERVE_DEPTH;
   begin
     o := lane;
     n := lane;
@@ -436,15 +483,16 @@ do
 
     -- copy engine choice, retry ahead of the FIFO head
     take := 0;
+    fifo_valid := o.fifo.count > 0 & !o.fifo.head_late;
     if !o.engine.op.valid then
       retry_ready := o.deferred.count > 0 & o.deferred.entry[0].need <= o.frontier;
-      fifo_ready := o.fifo.count > 0 & o.fifo.entry[0].need <= o.frontier;
+      fifo_ready := fifo_valid & o.fifo.entry[0].need <= o.frontier;
       if BUG = RETRY_BEHIND_FIFO then
         if fifo_ready then
           take := 2;
-        elsif o.fifo.count > 0 & o.deferred.count < DEFER_DEPTH then
+        elsif fifo_valid & o.deferred.count < DEFER_DEPTH then
           take := 3;
-        elsif o.fifo.count = 0 & retry_ready then
+        elsif !fifo_valid & retry_ready then
           take := 1;
         endif;
       else
@@ -452,7 +500,7 @@ do
           take := 1;
         elsif fifo_ready then
           take := 2;
-        elsif o.fifo.count > 0 & o.deferred.count < DEFER_DEPTH then
+        elsif fifo_valid & o.deferred.count < DEFER_DEPTH then
           take := 3;
         endif;
       endif;
@@ -465,10 +513,8 @@ do
     fifo_pop := false;
     if take = 1 then
       CheckSources(o, o.deferred.entry[0]);
-      n.engine := IdleEngine();
       n.engine.op := o.deferred.entry[0];
       n.engine.retry := true;
-      for s: SlotId do n.engine.asked[s] := false; n.engine.got[s] := false; endfor;
       for i: 0..DEFER_DEPTH-2 do
         if i + 1 < o.deferred.count then n.deferred.entry[i] := o.deferred.entry[i + 1]; endif;
       endfor;
@@ -476,10 +522,8 @@ do
       n.deferred.count := o.deferred.count - 1;
     elsif take = 2 then
       CheckSources(o, o.fifo.entry[0]);
-      n.engine := IdleEngine();
       n.engine.op := o.fifo.entry[0];
       n.engine.retry := false;
-      for s: SlotId do n.engine.asked[s] := false; n.engine.got[s] := false; endfor;
       fifo_pop := true;
     elsif take = 3 then
       n.deferred.entry[o.deferred.count] := o.fifo.entry[0];
@@ -487,46 +531,45 @@ do
       fifo_pop := true;
     endif;
 
-    -- source reads, one request a cycle, slot 0 first
+    -- Slot 0 is requested from the selection cycle and slot 1 in the cycle after it
     n.read_request.valid := false;
     undefine n.read_request.slot;
-    if o.engine.op.valid then
-      for s: SlotId do
-        if o.read_response[s] then
-          if !o.engine.asked[s] | o.engine.got[s] then
-            error "read response on a slot with nothing outstanding";
-          endif;
-          n.engine.got[s] := true;
-        endif;
-      endfor;
-      if o.engine.op.reads > 0 & !o.engine.asked[0] then
+    n.second_read := false;
+    if take = 1 | take = 2 then
+      n.engine.pending[0] := n.engine.op.reads > 0;
+      n.engine.pending[1] := n.engine.op.reads > 1;
+      if n.engine.op.reads > 0 then
         n.read_request.valid := true;
         n.read_request.slot := 0;
-        n.engine.asked[0] := true;
-      elsif o.engine.op.reads > 1 & !o.engine.asked[1] then
-        n.read_request.valid := true;
-        n.read_request.slot := 1;
-        n.engine.asked[1] := true;
       endif;
+      n.second_read := n.engine.op.reads > 1;
+    elsif o.second_read then
+      n.read_request.valid := true;
+      n.read_request.slot := 1;
+    endif;
 
-      -- hand over to the bank write of its path
-      all_got := (o.engine.op.reads < 1 | o.engine.got[0]) & (o.engine.op.reads < 2 | o.engine.got[1]);
+    -- responses, and the hand-over to an idle writer in the cycle of the last one
+    for s: SlotId do
+      if o.read_response[s] & !o.engine.pending[s] then
+        error "read response on a slot with nothing outstanding";
+      endif;
+      pending_next[s] := o.engine.pending[s] & !o.read_response[s];
+    endfor;
+    if o.engine.op.valid then
+      n.engine.pending := pending_next;
       target := o.engine.retry ? 1 : 0;
-      if all_got & o.writer[target].stage = WRITE_IDLE then
+      if !pending_next[0] & !pending_next[1] & o.writer[target].stage = WRITE_IDLE then
         n.writer[target].stage := WRITE_PENDING;
         n.writer[target].op := o.engine.op;
         undefine n.writer[target].captured;
         n.engine := IdleEngine();
       endif;
-    else
-      for s: SlotId do
-        if o.read_response[s] then
-          error "read response with no op in the copy engine";
-        endif;
-      endfor;
     endif;
 
     -- bank ports: drain, dispatcher writes, remote reads, deferred read-modify-writes
+    if o.drain_in.valid & LowOf(o) != NONE then
+      error "drain read while the lane holds an op";
+    endif;
     n.drain_sram := IdleDrain();
     n.serve_sram := false;
     for b: BankId do
@@ -545,18 +588,20 @@ do
     n.drain_out := o.drain_sram;
     n.serve_out := o.serve_sram;
 
-    -- serve queue
-    if n.serve_sram then
-      n.serve_queue := o.serve_queue - 1;
-    endif;
-    if serve then
-      if n.serve_queue = (BUG = SHORT_SERVE_QUEUE ? SERVE_DEPTH - 1 : SERVE_DEPTH) then
+    -- serve queue, with the port register as a bypass while it is empty
+    serve_granted := n.serve_sram;
+    serve_push := o.serve_port & !(serve_granted & o.serve_queue = 0);
+    serve_fill := o.serve_queue - ((serve_granted & o.serve_queue > 0) ? 1 : 0);
+    if serve_push then
+      if serve_fill = (BUG = SHORT_SERVE_QUEUE ? SERVE_DEPTH - 1 : SERVE_DEPTH) then
         error "serve queue overflow";
       endif;
-      n.serve_queue := n.serve_queue + 1;
+      serve_fill := serve_fill + 1;
     endif;
+    n.serve_queue := serve_fill;
+    n.serve_port := serve;
 
-    -- op FIFO, fed from the input register
+    -- op FIFO, fed from the decode register
     if fifo_pop then
       for i: 0..OP_FIFO_DEPTH-2 do
         if i + 1 < o.fifo.count then n.fifo.entry[i] := o.fifo.entry[i + 1]; endif;
@@ -564,19 +609,21 @@ do
       n.fifo.entry[o.fifo.count - 1] := Idle();
       n.fifo.count := o.fifo.count - 1;
     endif;
-    if o.in_op.valid then
+    n.fifo.head_late := fifo_pop & o.decode_op.valid & o.fifo.count = 1;
+    if o.decode_op.valid then
       if n.fifo.count = OP_FIFO_DEPTH then
         error "op FIFO overflow";
       endif;
-      n.fifo.entry[n.fifo.count] := o.in_op;
+      n.fifo.entry[n.fifo.count] := o.decode_op;
       n.fifo.count := n.fifo.count + 1;
     endif;
+    n.decode_op := o.in_op;
     n.in_op := pin_op;
     n.in_fresh := pin_op.valid;
 
     -- registered outputs
     n.op_ready := Occupancy(o) <= (BUG = LATE_READY ? READY_LIMIT + 1 : READY_LIMIT);
-    n.low := LowOf(o);
+    n.low := ReportLow(o);
 
     -- environment sees the output pins
     if o.read_request.valid then
@@ -694,7 +741,9 @@ begin
   undefine lane;
   lane.in_op := Idle();
   lane.in_fresh := false;
+  lane.decode_op := Idle();
   lane.fifo.count := 0;
+  lane.fifo.head_late := false;
   for i: 0..OP_FIFO_DEPTH-1 do lane.fifo.entry[i] := Idle(); endfor;
   lane.deferred.count := 0;
   for i: 0..DEFER_DEPTH-1 do lane.deferred.entry[i] := Idle(); endfor;
@@ -704,7 +753,9 @@ begin
     for p: ByteId do lane.bank[g][p] := false; endfor;
   endfor;
   lane.read_request.valid := false;
+  lane.second_read := false;
   for s: SlotId do lane.read_response[s] := false; endfor;
+  lane.serve_port := false;
   lane.serve_queue := 0;
   lane.serve_sram := false;
   lane.serve_out := false;
@@ -754,3 +805,6 @@ cover "read-modify-write waits on the other path"
 
 cover "serve queue full"
   lane.serve_queue = SERVE_DEPTH;
+
+cover "FIFO head still in the ring"
+  lane.fifo.head_late & lane.decode_op.valid;

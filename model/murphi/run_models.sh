@@ -79,8 +79,9 @@ variant lane_retry_behind_fifo "$pipeline" 1 'retry held up|does not complete'
 variant lane_no_rmw_interlock "$pipeline" 2 'read-modify-writes of one word|stale byte'
 variant lane_short_serve_queue "$pipeline" 3 'serve queue overflow'
 variant lane_late_ready "$pipeline" 4 'op FIFO overflow'
-variant lane_short_report_cover "$pipeline" 5 'source bytes are final'
+variant lane_short_report_cover "$pipeline" 5 'source bytes are final|lane holds an op|not written'
 variant lane_late_frontier_clear "$pipeline" 6 'frontier that is not this record'
+variant lane_ready_without_decode "$pipeline" 7 'op FIFO overflow'
 
 if [ $status -eq 0 ]; then
   echo "models: PASS"
