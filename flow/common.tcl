@@ -1,0 +1,317 @@
+# Shared setup for our OpenROAD stages
+
+set level $::env(LEVEL)
+set build_dir $::env(FLOW_BUILD_DIR)/$level
+set reports_dir $build_dir/reports
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set sdc_file $::env(FLOW_SDC_DIR)/$level.func.sdc
+file mkdir $reports_dir
+
+set partitions {dcmp_lane dcmp_decoder}
+set macro_masters [dict create \
+  dcmp_lane {fakeram_256x64} \
+  dcmp_decoder {fakeram_256x64 fakeram7_128x64} \
+  dcmp_engine {dcmp_lane dcmp_decoder}]
+
+# routing layers
+if {$level == "dcmp_engine"} {
+  set top_routing_layer M7
+} else {
+  set top_routing_layer M6
+}
+
+# Via arrays above M6 need a wider cut pitch than pdngen's default: 0.078 um
+# for V6 and 0.114 um for V8 pass the deck. Stacks through both take 0.114.
+set stack_cut_pitch {0.114 0.114}
+
+# The supply strap pitch of every partition. Its M6 straps lie at the same
+# offsets in every orientation, and the top's M8 mesh repeats them die-wide, so
+# partitions must sit at multiples of it in y.
+set strap_pitch 15.0
+
+# Vt flavours as in ASAP7_USE_VT of common.mk; the first gives taps and ties
+set vt_tags {L R SL}
+
+proc macro_view {master kind} {
+  global platform_dir partitions
+  set build $::env(FLOW_BUILD_DIR)
+  if {[lsearch $partitions $master] >= 0} {
+    if {$kind == "lef"} {
+      return $build/$master/$master.lef
+    }
+    return $build/$master/${master}_$kind.lib
+  }
+  if {$kind == "lef"} {
+    return $platform_dir/lef/$master.lef
+  }
+  return $platform_dir/lib/NLDM/$master.lib
+}
+
+proc read_physical {} {
+  global platform_dir level macro_masters vt_tags
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach tag $vt_tags {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  foreach master [dict get $macro_masters $level] {
+    read_lef [macro_view $master lef]
+  }
+}
+
+# Liberty at one corner: slow is SS 0.63 V 100 C, fast is FF 0.77 V 25 C
+proc read_timing {{corner slow}} {
+  global platform_dir level macro_masters vt_tags
+  set code [dict get {slow SS fast FF} $corner]
+  source $platform_dir/liberty_suppressions.tcl
+  foreach tag $vt_tags {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${code}_nldm_*.lib*] {
+        read_liberty $lib
+      }
+    }
+  }
+  foreach master [dict get $macro_masters $level] {
+    read_liberty [macro_view $master $corner]
+  }
+}
+
+proc load_stage {stage {corner slow}} {
+  global build_dir
+  read_db $build_dir/$stage.odb
+  read_timing $corner
+}
+
+proc set_wire_parasitics {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  # The platform's clock RC is 51 ohm/um; the tree will run on M5 (19 ohm/um).
+  set_wire_rc -clock -layer M5
+}
+
+proc save_stage {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb
+  save_picture $stage
+}
+
+# Layout picture of the stage; the GUI renders offscreen.
+proc save_picture {stage} {
+  global reports_dir
+  if {[catch {
+    gui::show "save_image -resolution 0.1 $reports_dir/$stage.png" false
+  } message]} {
+    puts "picture: $message"
+  }
+}
+
+# Floorplan helpers
+
+proc um {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc master_area {master} {
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# Die and core from the synthesized area. The height is a whole number of
+# strap pitches, the core starts and ends on rows, and the width is a multiple
+# of 0.432 um, which holds both the 0.054 um site and the 0.048 um M5 pitch.
+proc derive_outline {utilization aspect} {
+  global strap_pitch
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + [master_area $master]}]
+    } else {
+      set cell_area [expr {$cell_area + [master_area $master]}]
+    }
+  }
+  set core_area [expr {($cell_area + $macro_area) / $utilization}]
+  set height [expr {$strap_pitch * max(1, round(sqrt($core_area / $aspect) / $strap_pitch))}]
+  set margin 0.54
+  set rows [expr {int(floor(($height - 2 * $margin) / 0.27 + 1e-6))}]
+  set core_height [expr {$rows * 0.27}]
+  set core_width [expr {$core_area / $core_height}]
+  set width [expr {0.432 * ceil(($core_width + 2 * $margin) / 0.432)}]
+  set core [list $margin $margin [expr {$width - $margin}] [expr {$margin + $core_height}]]
+  set result [expr {100.0 * ($cell_area + $macro_area) / (($width - 2 * $margin) * $core_height)}]
+  puts [format "outline: cells %.1f um2 + macros %.1f um2 = %.1f um2, at %.0f%% a core of %.1f um2" \
+    $cell_area $macro_area [expr {$cell_area + $macro_area}] [expr {100 * $utilization}] $core_area]
+  puts [format "outline: sqrt(%.1f / %.3f) = %.1f um, rounded to %.0f um (%d strap pitches)" \
+    $core_area $aspect [expr {sqrt($core_area / $aspect)}] $height [expr {round($height / $strap_pitch)}]]
+  puts [format "outline: core height %.2f um (%d rows), core width %.1f um, die %.3f x %.2f um, utilization %.1f%%" \
+    $core_height $rows $core_width $width $height $result]
+  return [list 0 0 $width $height {*}$core]
+}
+
+# Signal ports by name pattern, buses in bit order
+proc ports_matching {patterns {exclude {}}} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[[$bterm getNet] getSigType] != "SIGNAL"} {
+      continue
+    }
+    set name [$bterm getName]
+    set hit 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set hit 1
+      }
+    }
+    foreach pattern $exclude {
+      if {[string match $pattern $name]} {
+        set hit 0
+      }
+    }
+    if {$hit} {
+      lappend names $name
+    }
+  }
+  return [lsort -command compare_port_names $names]
+}
+
+proc compare_port_names {a b} {
+  regexp {^([^\[]*)(\[([0-9]+)\])?$} $a -> base_a - bit_a
+  regexp {^([^\[]*)(\[([0-9]+)\])?$} $b -> base_b - bit_b
+  set order [string compare $base_a $base_b]
+  if {$order != 0} {
+    return $order
+  }
+  return [expr {[scan "0$bit_a" %d] - [scan "0$bit_b" %d]}]
+}
+
+# Moves one name to the middle of a list
+proc centre_in {names name} {
+  set rest [lsearch -all -inline -not -exact $names $name]
+  set middle [expr {[llength $rest] / 2}]
+  return [linsert $rest $middle $name]
+}
+
+# Spreads ports evenly along one die edge between two coordinates, each on a
+# track of the layer.
+proc place_edge_pins {names edge layer from to} {
+  suppress_message PPL 70
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set grid [$block findTrackGrid $tech_layer]
+  set width [um [$tech_layer getWidth]]
+  if {$edge == "north" || $edge == "south"} {
+    set tracks [$grid getGridX]
+    set size [list $width 0.24]
+  } else {
+    set tracks [$grid getGridY]
+    set size [list 0.24 $width]
+  }
+  set origin [um [lindex $tracks 0]]
+  set pitch [expr {[um [lindex $tracks 1]] - $origin}]
+  set step [expr {($to - $from) / max(1, [llength $names])}]
+  set index 0
+  foreach name $names {
+    set position [expr {$from + ($index + 0.5) * $step}]
+    set position [expr {$origin + $pitch * round(($position - $origin) / $pitch)}]
+    switch $edge {
+      north { set location [list $position [um [$die yMax]]] }
+      south { set location [list $position [um [$die yMin]]] }
+      east { set location [list [um [$die xMax]] $position] }
+      west { set location [list [um [$die xMin]] $position] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    incr index
+  }
+}
+
+# Macros by master name, sorted by instance name
+proc macros_of {master_name} {
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] == $master_name} {
+      dict set found [$inst getName] $inst
+    }
+  }
+  set insts {}
+  foreach name [lsort -dictionary [dict keys $found]] {
+    lappend insts [dict get $found $name]
+  }
+  return $insts
+}
+
+# Lane number from the instance name (u_lane2 or g_lane[2].u_lane)
+proc lane_number {inst} {
+  regexp {([0-3])} [$inst getName] -> number
+  return $number
+}
+
+proc place_block {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+# Supply wires of one layer: {net x0 y0 x1 y1} in um
+proc supply_shapes {layer_name} {
+  set shapes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] || [lsearch {POWER GROUND} [$net getSigType]] < 0} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] != $layer_name} {
+          continue
+        }
+        lappend shapes [list [$net getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc report_supply_straps {file_name {layer_name M6}} {
+  set file [open $file_name w]
+  foreach shape [lsort -real -index 2 [supply_shapes $layer_name]] {
+    lassign $shape net x0 y0 x1 y1
+    puts $file [format "%s %s centre y %.3f x %.3f to %.3f" $layer_name $net [expr {($y0 + $y1) / 2}] $x0 $x1]
+  }
+  close $file
+}
+
+# Cell count, area and Vt mix of the standard cells
+proc count_report {file_name} {
+  set block [ord::get_db_block]
+  set cells 0
+  set area 0.0
+  set flops 0
+  set macros 0
+  set vt_count [dict create R 0 L 0 SL 0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      incr macros
+      continue
+    }
+    if {[$master getType] == "CORE_WELLTAP"} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[regexp {^(DFF|SDF)} [$master getName]]} {
+      incr flops
+    }
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> tag]} {
+      dict incr vt_count $tag
+    }
+  }
+  set file [open $file_name w]
+  puts $file [format "standard cells  %d" $cells]
+  puts $file [format "cell area       %.1f um2" $area]
+  puts $file [format "flops           %d" $flops]
+  puts $file [format "macros          %d" $macros]
+  foreach tag {L R SL} name {LVT RVT SLVT} {
+    set count [dict get $vt_count $tag]
+    puts $file [format "%-15s %d (%.1f%%)" $name $count [expr {100.0 * $count / max($cells, 1)}]]
+  }
+  close $file
+}

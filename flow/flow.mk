@@ -1,0 +1,99 @@
+# Physical flow: ORFS synthesis, then our own OpenROAD stages per level
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+FLOW_BUILD_DIR ?= build
+FLOW_DESIGN_DIR ?= designs
+FLOW_SDC_DIR ?= constraints
+THREADS ?= 4
+export FLOW_BUILD_DIR FLOW_DESIGN_DIR FLOW_SDC_DIR THREADS
+
+LEVELS = dcmp_lane dcmp_decoder dcmp_engine
+PARTITIONS = dcmp_lane dcmp_decoder
+
+# The platform's config overwrites DONT_USE_CELLS, so only the command line
+# reaches synthesis. DFFHQx4 is barred because it has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+export QT_QPA_PLATFORM = offscreen
+OPENROAD = openroad -no_init -exit -threads $(THREADS)
+TIME = /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
+
+# one stage: LEVEL and STAGE reach the script through the environment
+define run_stage
+	@mkdir -p $(FLOW_BUILD_DIR)/$(1)/reports $(FLOW_BUILD_DIR)/$(1)/logs
+	LEVEL=$(1) STAGE=$(2) $(4) $(TIME) -o $(FLOW_BUILD_DIR)/$(1)/logs/$(2).time \
+	  $(OPENROAD) -log $(FLOW_BUILD_DIR)/$(1)/logs/$(2).log $(3) > /dev/null
+	@cat $(FLOW_BUILD_DIR)/$(1)/logs/$(2).time
+endef
+
+level_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_DESIGN_DIR)/$(1).json)
+stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
+level_sdc = $(FLOW_SDC_DIR)/$(1).func.sdc
+
+define level_rules
+$(FLOW_BUILD_DIR)/$(1)/synth.v: flow/common.mk flow/$(1)/config.mk $(call level_files,$(1)) $(call level_sdc,$(1))
+	@mkdir -p $(FLOW_BUILD_DIR)/$(1)/reports $(FLOW_BUILD_DIR)/$(1)/logs
+	$(TIME) -o $(FLOW_BUILD_DIR)/$(1)/logs/synth.time \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+	  WORK_HOME=$(abspath $(FLOW_BUILD_DIR)/$(1)/orfs) FLOW_VARIANT=synth NUM_CORES=$(THREADS) \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" synth > $(FLOW_BUILD_DIR)/$(1)/logs/synth.log
+	@cat $(FLOW_BUILD_DIR)/$(1)/logs/synth.time
+	cp $(FLOW_BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/synth/1_2_yosys.v $$@
+	cp $(FLOW_BUILD_DIR)/$(1)/orfs/reports/asap7/$(1)/synth/synth_stat.txt $(FLOW_BUILD_DIR)/$(1)/reports/synth_stat.txt
+	LEVEL=$(1) $(OPENROAD) -log $(FLOW_BUILD_DIR)/$(1)/logs/synth_count.log flow/count_cells.tcl > /dev/null
+
+$(FLOW_BUILD_DIR)/$(1)/floorplan.odb: $(FLOW_BUILD_DIR)/$(1)/synth.v $(call stage_script,$(1),floorplan) flow/common.tcl
+	$$(call run_stage,$(1),floorplan,$(call stage_script,$(1),floorplan))
+
+$(FLOW_BUILD_DIR)/$(1)/pdn.odb: $(FLOW_BUILD_DIR)/$(1)/floorplan.odb $(call stage_script,$(1),pdn)
+	$$(call run_stage,$(1),pdn,$(call stage_script,$(1),pdn))
+
+$(FLOW_BUILD_DIR)/$(1)/scan.odb: $(FLOW_BUILD_DIR)/$(1)/pdn.odb flow/scan.tcl
+	$$(call run_stage,$(1),scan,flow/scan.tcl)
+
+$(FLOW_BUILD_DIR)/$(1)/place.odb: $(FLOW_BUILD_DIR)/$(1)/scan.odb flow/place.tcl $(call level_sdc,$(1))
+	$$(call run_stage,$(1),place,flow/place.tcl)
+
+$(FLOW_BUILD_DIR)/$(1)/$(1)_slow.lib: $(FLOW_BUILD_DIR)/$(1)/place.odb flow/abstract.tcl
+	$$(call run_stage,$(1),abstract_slow,flow/abstract.tcl,ABSTRACT_CORNER=slow)
+
+$(FLOW_BUILD_DIR)/$(1)/$(1)_fast.lib: $(FLOW_BUILD_DIR)/$(1)/place.odb flow/abstract.tcl
+	$$(call run_stage,$(1),abstract_fast,flow/abstract.tcl,ABSTRACT_CORNER=fast)
+
+$(FLOW_BUILD_DIR)/$(1)/$(1).lef: $(FLOW_BUILD_DIR)/$(1)/$(1)_slow.lib
+
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) abstract-$(1) check-$(1) clean-$(1)
+synth-$(1): $(FLOW_BUILD_DIR)/$(1)/synth.v
+floorplan-$(1): $(FLOW_BUILD_DIR)/$(1)/floorplan.odb
+pdn-$(1): $(FLOW_BUILD_DIR)/$(1)/pdn.odb
+scan-$(1): $(FLOW_BUILD_DIR)/$(1)/scan.odb
+place-$(1): $(FLOW_BUILD_DIR)/$(1)/place.odb
+abstract-$(1): $(FLOW_BUILD_DIR)/$(1)/$(1).lef $(FLOW_BUILD_DIR)/$(1)/$(1)_slow.lib $(FLOW_BUILD_DIR)/$(1)/$(1)_fast.lib
+
+check-$(1): $(FLOW_BUILD_DIR)/$(1)/place.odb
+	LEVEL=$(1) $(OPENROAD) -log $(FLOW_BUILD_DIR)/$(1)/logs/check_floorplan.log flow/check_floorplan.tcl
+
+clean-$(1):
+	rm -rf $(FLOW_BUILD_DIR)/$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# The top reads the partitions as hardened blocks
+PARTITION_VIEWS = $(foreach block,$(PARTITIONS),$(FLOW_BUILD_DIR)/$(block)/$(block).lef \
+  $(FLOW_BUILD_DIR)/$(block)/$(block)_slow.lib $(FLOW_BUILD_DIR)/$(block)/$(block)_fast.lib)
+$(FLOW_BUILD_DIR)/dcmp_engine/synth.v: $(PARTITION_VIEWS)
+
+# CI: the main partition through global placement. ci_checks.tcl reads the SDC
+# once more, and every stage log is searched for objects that it names but
+# that do not exist.
+SDC_WARNINGS = ^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)
+CI_LOGS = $(foreach stage,floorplan place ci_checks,$(FLOW_BUILD_DIR)/dcmp_lane/logs/$(stage).log)
+
+.PHONY: ci-place
+ci-place: $(FLOW_BUILD_DIR)/dcmp_lane/place.odb
+	LEVEL=dcmp_lane $(OPENROAD) -log $(FLOW_BUILD_DIR)/dcmp_lane/logs/ci_checks.log flow/ci_checks.tcl
+	@if grep -E '$(SDC_WARNINGS)' $(CI_LOGS); then \
+	  echo "ci: the SDC names objects that do not exist"; exit 1; fi
+	LEVEL=dcmp_lane $(OPENROAD) -log $(FLOW_BUILD_DIR)/dcmp_lane/logs/check_floorplan.log flow/check_floorplan.tcl
