@@ -402,9 +402,13 @@ module dcmp_header_builder
   assign lit_enable = lit_bump_sort || (state == SORT_WRITE);
   assign lit_write = state == SORT_WRITE;
   assign lit_address = (state == SORT_WRITE) ? sort_word : lit_bump_value[8:2];
+
+  // Each slot is picked with a constant index. A variable part-select write is read by Yosys as a shift
+  // with a negative offset, which simulates wrongly once the netlist is written back as Verilog.
   always_comb begin
-    lit_write_data = lit_read_data;
-    lit_write_data[16*sort_slot +: 16] = sort_entry;
+    for (int slot = 0; slot < 4; slot++) begin
+      lit_write_data[16*slot +: 16] = (sort_slot == 2'(slot)) ? sort_entry : lit_read_data[16*slot +: 16];
+    end
   end
 
   assign dist_enable = sort_go && dist_bump;
