@@ -867,7 +867,33 @@ macro is 16.72 by 42.0 um, 702 um2, and a 128x64 macro 361 um2).
      - 54%
 
 These outlines rest on the planned counts. They are derived again from the first synthesized areas at
-the same starting utilizations, with the channels held at 10 um.
+the same starting utilizations, with the channels held at 10 um. The height of each partition is a
+multiple of the 15 um M6 strap pitch (Power grid and IR drop), and the width then follows from the area.
+The first synthesis (Runs, record 1) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Synthesized cells
+     - Cells (um2)
+     - Outline (um)
+     - Utilization
+   * - lane (``DEFER_DEPTH`` 12)
+     - 24,255
+     - 3,296
+     - 133.5 x 90
+     - 51.9%
+   * - decoder
+     - 25,012
+     - 3,195
+     - 65.7 x 195
+     - 53.7%
+
+With a 45 um band (three strap pitches), 10 um channels, the 6 um west strip and a 10 um east strip,
+the die comes to about 369 by 225 um, 83,000 um2. That is 1.64:1 against the planned 1.5:1, because
+both partitions came out larger than planned. Lanes 2 and 3 stand at y 0 to 90 um, the band at 90 to
+135 um and lanes 0 and 1 at 135 to 225 um. The keep-out moves with the band to y 97.5 to 127.5 um.
 
 In a lane the four banks stand along the edge away from the band as two facing pairs, with their pins
 towards a bank channel of about 18 um that holds the bank ports and the merge logic. The 48 um towards
@@ -899,8 +925,10 @@ Power grid and IR drop
 Each partition has M1 and M2 rails, vertical M5 straps across the whole partition, and horizontal M6
 straps that are its supply pins. The M5 straps cross every rail, the SRAMs' M4 supply stripes and the M6
 straps, so every cell row reaches a supply pin. The M6 straps lie symmetrically about the partition's
-horizontal centre line at a pitch that divides its height (in a lane, for example, a pitch of 10 um puts
-them at 5, 15 and so on to 85 um). Every orientation then puts the straps in the same places.
+horizontal centre line at a pitch of 15 um that divides its height: VSS at multiples of 15 um and VDD
+half way between, never on an edge. In a lane of 90 um the VDD straps are at 7.5, 22.5 and so on to
+82.5 um. Every orientation then puts the straps in the same places, provided each partition stands at a
+multiple of 15 um in y.
 
 The top has its own rails and straps in its regions, uses M7 only in via stacks, and has an M8 and M9
 mesh over the whole die with an M8 strap directly over every partition M6 strap. The mesh is fed from a
@@ -932,6 +960,22 @@ crossbar, and a message that a state does not expect is an error. ``dcmp_lane_pi
 lane's bank pipeline cycle by cycle, with its tables and with only the stalls and bypasses given in this
 specification. Both check ownership, data, order and freedom from deadlock, and ``make model`` runs them
 outside CI.
+
+The message model has two lanes, two records of 16 bytes in granules of 4 bytes, and a deferred queue of
+two. It leaves out bank-port priority (every order of bank accesses is explored), the credit window,
+token expansion, errors and resets. It passes with 200,283 states. The lane model has two banks, three
+granules of two bytes, an op FIFO of four with a credit window of one, the decode register, a deferred
+queue of two and two outstanding serve requests, and passes with 2,583,514 states. It carries no byte
+values or serve tags, only whether each byte has been written. Each model has planted faults (15 in all:
+F not cleared at a record start, the first op not held, retry behind the FIFO head, no read-modify-write
+interlock, one shared response port, a short frontier history, a late ready, ``op_ready`` ignoring the
+decode register and others), and ``make model`` requires every one of them to be caught.
+
+The models fixed these details. ``op_ready`` is high while the input register, the decode register and
+the FIFO together hold at most ``OP_FIFO_DEPTH - OP_CREDIT_WINDOW - 3`` ops, and one more overflows the
+FIFO. The cleared F must reach a lane's ``frontier`` pin no later than 2 cycles after the record's first
+op is at ``op_valid``. The serve queue must hold every outstanding {requester, slot}. The next record's
+first op must not reach a lane before the drain's last read of it.
 
 Functional ECO
 ==============

@@ -1,0 +1,93 @@
+====
+Runs
+====
+
+Every run that decided something is listed here, failed ones too. Slack is at the SS corner with ideal
+clocks and placement parasitics unless the record says otherwise. Overflow is global-route overflow in
+the placement stage's congestion estimate. No level has been routed yet, so DRC counts are not available.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 22 10 12 8 9 8 13
+
+   * - Run
+     - Level
+     - Stage reached and RTL
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 1
+     - all
+     - first synthesis (record 1)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - see record
+   * - 2
+     - decoder
+     - placement, first decoder RTL
+     - -1,639.5
+     - -2,242,065
+     - +10.3
+     - not read
+     - n/a
+     - 3,161 (synthesis)
+   * - 3
+     - decoder
+     - placement, loop fixes and scan_en tree (commit 01619f3)
+     - +25.9
+     - 0
+     - +10.3
+     - 0
+     - n/a
+     - 3,491
+   * - 4
+     - lane
+     - placement, DEFER_DEPTH 16, first lane RTL
+     - -142.8
+     - -21,188
+     - +10.2
+     - not read
+     - n/a
+     - 3,572 (synthesis)
+   * - 5
+     - lane
+     - placement, DEFER_DEPTH 12, per-byte selects registered (commit 01619f3)
+     - +51.1
+     - 0
+     - +10.2
+     - 0
+     - n/a
+     - 3,641
+   * - 6
+     - top
+     - placement with partition views, first top RTL
+     - -1,294.3
+     - -54,713
+     - -1,282.5
+     - 0
+     - n/a
+     - 3,600
+   * - 7
+     - top
+     - testbench on RTL, twelve runs (commit 01619f3)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - FIGURE bytes_per_kcycle 1352
+
+Records
+=======
+
+.. include:: r01_first_synthesis.rst
+.. include:: r02_decoder_placement.rst
+.. include:: r03_lane_placement.rst
+.. include:: r04_top_placement.rst
+.. include:: r05_testbench.rst
