@@ -35,6 +35,7 @@
       "rtl/dcmp_bit_aligner.sv",
       "rtl/dcmp_code_length_store.sv",
       "rtl/dcmp_crossbar.sv",
+      "rtl/dcmp_fifo.sv",
       "rtl/dcmp_decoder_input_fifo.sv",
       "rtl/dcmp_header_builder.sv",
       "rtl/dcmp_sram_128x64.sv",

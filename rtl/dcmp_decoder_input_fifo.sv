@@ -26,9 +26,6 @@ module dcmp_decoder_input_fifo
   // pin register that the count does not show yet, plus one sent on the last high cycle.
   localparam int ROOM_LIMIT = IN_FIFO_DEPTH - IN_CREDIT_WINDOW - 3;
 
-  logic [IN_FIFO_DEPTH-1:0][ENTRY_W-1:0] storage;
-  logic [POINTER_W-1:0] write_pointer;
-  logic [POINTER_W-1:0] read_pointer;
   logic [POINTER_W:0]   count;
   logic [3:0]           write_bytes;
   logic [63:0]          masked_data;
@@ -50,49 +47,24 @@ module dcmp_decoder_input_fifo
     end
   end
 
-  // storage, one gate per entry
-  for (genvar entry = 0; entry < IN_FIFO_DEPTH; entry++) begin : g_entry
-    logic gated_clk;
-
-    dcmp_clock_gate u_gate (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .enable      (write_valid && (write_pointer == POINTER_W'(entry))),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
-    );
-
-    logic [ENTRY_W-1:0] value;
-
-    always_ff @(posedge gated_clk) begin
-      value <= {write_last, write_bytes, masked_data};
-    end
-
-    assign storage[entry] = value;
-  end
-
-  // pointers
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      count <= '0;
-    end else begin
-      if (write_valid) begin
-        write_pointer <= write_pointer + 1'b1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
-      end
-      count <= count + (POINTER_W+1)'(write_valid) - (POINTER_W+1)'(pop);
-      assert (!(write_valid && !pop && count == (POINTER_W+1)'(IN_FIFO_DEPTH)))
-        else $error("input FIFO overflow: the sender exceeded the credit window");
-    end
-  end
+  // storage
+  dcmp_fifo #(
+    .WIDTH (ENTRY_W),
+    .DEPTH (IN_FIFO_DEPTH),
+    .NAME  ("input FIFO")
+  ) u_fifo (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (write_valid),
+    .write_data ({write_last, write_bytes, masked_data}),
+    .pop        (pop),
+    .read_data  (head_entry),
+    .count      (count)
+  );
 
   assign room = (count + (POINTER_W+1)'(write_valid)) <= (POINTER_W+1)'(ROOM_LIMIT);
 
-  assign head_entry = storage[read_pointer];
   assign head_valid = count != '0;
   assign head_data = head_entry[63:0];
   assign head_bytes = head_entry[67:64];

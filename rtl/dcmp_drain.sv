@@ -39,7 +39,6 @@ module dcmp_drain
 );
 
   localparam int DEPTH = OUTPUT_BUFFER_DEPTH;
-  localparam int POINTER_W = $clog2(DEPTH);
   localparam int COUNT_W = $clog2(DEPTH + 1);
   localparam int BEATS_W = LOCAL_INDEX_W + 1;
 
@@ -176,53 +175,26 @@ module dcmp_drain
   assign push_entry = {push_last, push_count, push_data};
 
   // Beat buffer
-  logic [256+6+1-1:0]   storage [DEPTH];
-  logic [POINTER_W-1:0] write_pointer;
-  logic [POINTER_W-1:0] read_pointer;
-  logic [COUNT_W-1:0]   count;
+  logic [256+6+1-1:0] head_entry;
+  logic [COUNT_W-1:0] count;
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_clk;
-
-    dcmp_clock_gate u_gate (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .enable      (push && write_pointer == POINTER_W'(i)),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    logic [256+6+1-1:0] entry;
-
-    always_ff @(posedge entry_clk) begin
-      entry <= push_entry;
-    end
-
-    assign storage[i] = entry;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      count <= '0;
-    end else begin
-      if (push) begin
-        write_pointer <= (write_pointer == POINTER_W'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-      end
-      if (head_pop) begin
-        read_pointer <= (read_pointer == POINTER_W'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-      end
-      count <= count + COUNT_W'(push) - COUNT_W'(head_pop);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    assert (!(push && !head_pop && count == COUNT_W'(DEPTH))) else $error("beat buffer overflow");
-  end
+  dcmp_fifo #(
+    .WIDTH (256 + 6 + 1),
+    .DEPTH (DEPTH),
+    .NAME  ("beat buffer")
+  ) u_buffer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (push),
+    .write_data (push_entry),
+    .pop        (head_pop),
+    .read_data  (head_entry),
+    .count      (count)
+  );
 
   assign head_valid = (count != '0);
-  assign {head_last, head_count, head_data} = storage[read_pointer];
+  assign {head_last, head_count, head_data} = head_entry;
 
   // Packet record
   always_ff @(posedge clk) begin

@@ -27,7 +27,6 @@ module dcmp_input_port
 );
 
   localparam int DEPTH = INPUT_BUFFER_DEPTH;
-  localparam int POINTER_W = $clog2(DEPTH);
   localparam int COUNT_W = $clog2(DEPTH + 1);
   localparam int BEAT_W = 64 + 8 + 1;
 
@@ -72,55 +71,26 @@ module dcmp_input_port
   end
 
   // Beat buffer
-  logic [BEAT_W-1:0]  storage [DEPTH];
-  logic [POINTER_W-1:0] write_pointer;
-  logic [POINTER_W-1:0] read_pointer;
-  logic [COUNT_W-1:0]   count;
-  logic                 push;
-  logic                 pop;
+  logic [BEAT_W-1:0]  buffer_head;
+  logic [COUNT_W-1:0] count;
+  logic               pop;
 
-  assign push = beat_valid;
   assign pop = (count != '0) && in_ready_q;
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_clk;
-
-    dcmp_clock_gate u_gate (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .enable      (push && write_pointer == POINTER_W'(i)),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    logic [BEAT_W-1:0] entry;
-
-    always_ff @(posedge entry_clk) begin
-      entry <= beat;
-    end
-
-    assign storage[i] = entry;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      count <= '0;
-    end else begin
-      if (push) begin
-        write_pointer <= (write_pointer == POINTER_W'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-      end
-      if (pop) begin
-        read_pointer <= (read_pointer == POINTER_W'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-      end
-      count <= count + COUNT_W'(push) - COUNT_W'(pop);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    assert (!(push && !pop && count == COUNT_W'(DEPTH))) else $error("input buffer overflow");
-  end
+  dcmp_fifo #(
+    .WIDTH (BEAT_W),
+    .DEPTH (DEPTH),
+    .NAME  ("input buffer")
+  ) u_buffer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (beat_valid),
+    .write_data (beat),
+    .pop        (pop),
+    .read_data  (buffer_head),
+    .count      (count)
+  );
 
   // Ready counts the beat in the port register and the one that may be taken while tready is high
   logic [COUNT_W:0] committed;
@@ -149,7 +119,7 @@ module dcmp_input_port
   end
 
   always_ff @(posedge clk) begin
-    {in_last, in_keep, in_data} <= storage[read_pointer];
+    {in_last, in_keep, in_data} <= buffer_head;
   end
 
 endmodule

@@ -19,64 +19,33 @@ module dcmp_token_buffer
 );
 
   localparam int DEPTH = TOKEN_BUFFER_DEPTH;
-  localparam int POINTER_W = $clog2(DEPTH);
   localparam int COUNT_W = $clog2(DEPTH + 1);
   localparam int BODY_W = TOKEN_ITEM_W - 2;
 
   // Storage
-  logic [TOKEN_ITEM_W-1:0] storage [DEPTH];
-  logic [POINTER_W-1:0]    write_pointer;
-  logic [POINTER_W-1:0]    read_pointer;
-  logic [COUNT_W-1:0]      count;
-  logic                    push;
-  logic                    pop;
+  logic [COUNT_W-1:0] count;
+  logic               push;
+  logic               pop;
 
   assign push = token_valid;
   assign pop = item_take;
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_clk;
-
-    dcmp_clock_gate u_gate (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .enable      (push && write_pointer == POINTER_W'(i)),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    logic [TOKEN_ITEM_W-1:0] entry;
-
-    always_ff @(posedge entry_clk) begin
-      entry <= {token_data[TOKEN_KIND_LSB +: 2], token_data[BODY_W-1:0]};
-    end
-
-    assign storage[i] = entry;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      count <= '0;
-    end else begin
-      if (push) begin
-        write_pointer <= (write_pointer == POINTER_W'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-      end
-      if (pop) begin
-        read_pointer <= (read_pointer == POINTER_W'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-      end
-      count <= count + COUNT_W'(push) - COUNT_W'(pop);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    assert (!(push && !pop && count == COUNT_W'(DEPTH))) else $error("token buffer overflow");
-    assert (!(pop && count == '0)) else $error("token buffer underflow");
-  end
+  dcmp_fifo #(
+    .WIDTH (TOKEN_ITEM_W),
+    .DEPTH (DEPTH),
+    .NAME  ("token buffer")
+  ) u_buffer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (push),
+    .write_data ({token_data[TOKEN_KIND_LSB +: 2], token_data[BODY_W-1:0]}),
+    .pop        (pop),
+    .read_data  (item),
+    .count      (count)
+  );
 
   assign item_valid = (count != '0);
-  assign item = storage[read_pointer];
 
   // Credit
   // A token can still land in the first cycle that ready shows low, on top of the window, so ready
