@@ -53,8 +53,9 @@ set_input_delay {*}$clk_reference -max $band_budget [get_ports rst_n]
 set_input_delay {*}$clk_reference -min 0 [get_ports rst_n]
 
 # Scan
-# The chains run straight from the engine's scan pins to the decoder's pins. scan_en stays free here, so
-# the shift paths are also timed at 900 MHz and get hold repair in the flow.
+# scan_en is held low in functional operation, so its paths are timed only in the shift mode at 100 MHz.
+set_case_analysis 0 [get_ports scan_en]
+# The chains run straight from the engine's scan pins to this partition's pins.
 set_input_delay {*}$clk_reference -max $band_budget [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$clk_reference -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$clk_reference -max $band_budget [get_ports {scan_out[*]}]

@@ -70,7 +70,8 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports axil_rst_n]
 set_false_path -hold -from [get_ports axil_rst_n]
 
 # Scan
-# scan_en stays free here, so the shift paths are also timed at 900 MHz and get hold repair in the flow.
+# scan_en is held low in functional operation, so its paths are timed only in the shift mode at 100 MHz.
+set_case_analysis 0 [get_ports scan_en]
 # Every scan port carries 20% of the clk period outside, which leaves 1111 - 222 - 30 = 859 ps inside.
 set_input_delay {*}$clk_reference -max [expr {0.2 * $clk_period}] [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$clk_reference -min 0 [get_ports {scan_en scan_in[*]}]
