@@ -303,9 +303,9 @@ module dcmp_dispatcher
     incoming.seed = (linear || first_segment) ? position[BYTE_ADDR_W-1:0] - reach[BYTE_ADDR_W-1:0] : pattern_base;
     incoming.spacing = {position[BYTE_ADDR_W-1:3], 3'd0} - reach[BYTE_ADDR_W-1:0];
     incoming.phase[0] = (linear || first_segment) ? 3'd0 : phase;
-    for (int k = 1; k < LANES; k++) begin
-      incoming.phase[k] = linear ? 3'd0 : seed_add(phase, seed_mod(6'(8 * k), distance[2:0]), distance[2:0]);
-    end
+    incoming.phase[1] = linear ? 3'd0 : seed_add(phase, seed_mod(6'd8, distance[2:0]), distance[2:0]);
+    incoming.phase[2] = linear ? 3'd0 : seed_add(phase, seed_mod(6'd16, distance[2:0]), distance[2:0]);
+    incoming.phase[3] = linear ? 3'd0 : seed_add(phase, seed_mod(6'd24, distance[2:0]), distance[2:0]);
   end
 
   // Segment register and its spare
@@ -349,6 +349,8 @@ module dcmp_dispatcher
   logic [2:0]             segment_period;
   logic [BYTE_ADDR_W-1:0] segment_seed;
   logic [BYTE_ADDR_W-1:0] segment_spacing;
+  logic [LANES-1:0][2:0]  segment_phase;
+  logic [LANES-1:0]       segment_turn;
 
   assign segment_kind = segment.kind;
   assign segment_position = segment.position;
@@ -357,6 +359,8 @@ module dcmp_dispatcher
   assign segment_period = segment.period;
   assign segment_seed = segment.seed;
   assign segment_spacing = segment.spacing;
+  assign segment_phase = segment.phase;
+  assign segment_turn = segment.turn;
 
   // Builder, the segment's share of each granule in its window
   logic                   segment_match;
@@ -372,28 +376,36 @@ module dcmp_dispatcher
   assign closed_count = segment_end[5:3];
   assign literal_bytes = {96'd0, segment_bytes} << {segment_start, 3'd0};
 
+  // We build each share in local temporaries and store it whole, because Icarus cannot select a field
+  // of an unpacked array element or a variable bit of a struct field.
   always_comb begin
+    op_t share;
+    logic [7:0] mask;
+    logic [63:0] data;
     for (int k = 0; k < LANES; k++) begin
-      fresh[k].granule = segment_position[BYTE_ADDR_W-1:3] + GRANULE_W'(k);
+      share.granule = segment_position[BYTE_ADDR_W-1:3] + GRANULE_W'(k);
       for (int p = 0; p < 8; p++) begin
-        fresh[k].mask[p] = (6'(8 * k + p) >= 6'(segment_start)) && (6'(8 * k + p) < segment_end) && !segment_finish;
+        mask[p] = (6'(8 * k + p) >= 6'(segment_start)) && (6'(8 * k + p) < segment_end) && !segment_finish;
       end
-      fresh[k].copy_mask = segment_match ? fresh[k].mask : 8'd0;
-      fresh[k].data = '0;
+      share.mask = mask;
+      share.copy_mask = segment_match ? mask : 8'd0;
+      data = '0;
       for (int p = 0; p < 8; p++) begin
-        if (k < 2 && !segment_match && fresh[k].mask[p]) begin
-          fresh[k].data[8*p +: 8] = literal_bytes[64*k + 8*p +: 8];
+        if (k < 2 && !segment_match && mask[p]) begin
+          data[8*p +: 8] = literal_bytes[64*k + 8*p +: 8];
         end
       end
+      share.data = data;
       if (!segment_match) begin
-        fresh[k].seed_base = '0;
+        share.seed_base = '0;
       end else if (segment_period != 3'd0 || k == 0) begin
-        fresh[k].seed_base = segment_seed;
+        share.seed_base = segment_seed;
       end else begin
-        fresh[k].seed_base = {segment_spacing[BYTE_ADDR_W-1:3] + GRANULE_W'(k), segment_spacing[2:0]};
+        share.seed_base = {segment_spacing[BYTE_ADDR_W-1:3] + GRANULE_W'(k), segment_spacing[2:0]};
       end
-      fresh[k].seed_len = segment_match ? segment_period : 3'd0;
-      fresh[k].phase = segment_match ? segment.phase[k] : 3'd0;
+      share.seed_len = segment_match ? segment_period : 3'd0;
+      share.phase = segment_match ? segment_phase[k] : 3'd0;
+      fresh[k] = share;
     end
   end
 
@@ -408,9 +420,9 @@ module dcmp_dispatcher
   always_comb begin
     merged = fresh[0];
     if (open_valid) begin
-      merged.mask = open_op.mask | fresh[0].mask;
-      merged.copy_mask = open_op.copy_mask | fresh[0].copy_mask;
-      merged.data = open_op.data | fresh[0].data;
+      merged.mask = open_op.mask | merged.mask;
+      merged.copy_mask = open_op.copy_mask | merged.copy_mask;
+      merged.data = open_op.data | merged.data;
       if (!segment_match) begin
         merged.seed_base = open_op.seed_base;
         merged.seed_len = open_op.seed_len;
@@ -492,7 +504,7 @@ module dcmp_dispatcher
     for (int lane = 0; lane < LANES; lane++) begin
       turned[lane] = '0;
       for (int k = 0; k < LANES; k++) begin
-        if (segment.turn[(lane - k + LANES) % LANES]) begin
+        if (segment_turn[(lane - k + LANES) % LANES]) begin
           turned_closed[lane] = turned_closed[lane] | closed[k];
           turned[lane] = turned[lane] | closing[k];
         end

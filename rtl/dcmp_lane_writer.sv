@@ -42,6 +42,7 @@ module dcmp_lane_writer
   logic [7:0]  mask;
   logic [63:0] stored;
   logic [63:0] merged;
+  logic [63:0] bank_word;
   logic        blocked;
   logic        capture;
   logic        data_clk;
@@ -57,9 +58,11 @@ module dcmp_lane_writer
   assign write = merging || !partial;
 
   // In the first merge cycle the word comes straight from the SRAM output
+  assign bank_word = bank_read_data[index[1:0]];
+
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      merged[8*p +: 8] = mask[p] ? stored[8*p +: 8] : bank_read_data[index[1:0]][8*p +: 8];
+      merged[8*p +: 8] = mask[p] ? stored[8*p +: 8] : bank_word[8*p +: 8];
     end
   end
 
