@@ -61,7 +61,7 @@ proc read_physical {} {
 # Liberty at one corner: slow is SS 0.63 V 100 C, fast is FF 0.77 V 25 C
 proc read_timing {{corner slow}} {
   global platform_dir level macro_masters vt_tags
-  set code [dict get {slow SS fast FF} $corner]
+  set code [dict get {slow SS typical TT fast FF} $corner]
   source $platform_dir/liberty_suppressions.tcl
   foreach tag $vt_tags {
     foreach group {AO INVBUF OA SEQ SIMPLE} {

@@ -61,6 +61,9 @@ $(FLOW_BUILD_DIR)/$(1)/$(1)_slow.lib: $(FLOW_BUILD_DIR)/$(1)/place.odb flow/abst
 $(FLOW_BUILD_DIR)/$(1)/$(1)_fast.lib: $(FLOW_BUILD_DIR)/$(1)/place.odb flow/abstract.tcl
 	$$(call run_stage,$(1),abstract_fast,flow/abstract.tcl,ABSTRACT_CORNER=fast)
 
+$(FLOW_BUILD_DIR)/$(1)/$(1)_typical.lib: $(FLOW_BUILD_DIR)/$(1)/place.odb flow/abstract.tcl
+	$$(call run_stage,$(1),abstract_typical,flow/abstract.tcl,ABSTRACT_CORNER=typical)
+
 $(FLOW_BUILD_DIR)/$(1)/$(1).lef: $(FLOW_BUILD_DIR)/$(1)/$(1)_slow.lib
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) abstract-$(1) check-$(1) clean-$(1)
@@ -69,7 +72,7 @@ floorplan-$(1): $(FLOW_BUILD_DIR)/$(1)/floorplan.odb
 pdn-$(1): $(FLOW_BUILD_DIR)/$(1)/pdn.odb
 scan-$(1): $(FLOW_BUILD_DIR)/$(1)/scan.odb
 place-$(1): $(FLOW_BUILD_DIR)/$(1)/place.odb
-abstract-$(1): $(FLOW_BUILD_DIR)/$(1)/$(1).lef $(FLOW_BUILD_DIR)/$(1)/$(1)_slow.lib $(FLOW_BUILD_DIR)/$(1)/$(1)_fast.lib
+abstract-$(1): $(FLOW_BUILD_DIR)/$(1)/$(1).lef $(FLOW_BUILD_DIR)/$(1)/$(1)_slow.lib $(FLOW_BUILD_DIR)/$(1)/$(1)_typical.lib $(FLOW_BUILD_DIR)/$(1)/$(1)_fast.lib
 
 check-$(1): $(FLOW_BUILD_DIR)/$(1)/place.odb
 	LEVEL=$(1) $(OPENROAD) -log $(FLOW_BUILD_DIR)/$(1)/logs/check_floorplan.log flow/check_floorplan.tcl
@@ -82,7 +85,8 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # The top reads the partitions as hardened blocks
 PARTITION_VIEWS = $(foreach block,$(PARTITIONS),$(FLOW_BUILD_DIR)/$(block)/$(block).lef \
-  $(FLOW_BUILD_DIR)/$(block)/$(block)_slow.lib $(FLOW_BUILD_DIR)/$(block)/$(block)_fast.lib)
+  $(FLOW_BUILD_DIR)/$(block)/$(block)_slow.lib $(FLOW_BUILD_DIR)/$(block)/$(block)_typical.lib \
+  $(FLOW_BUILD_DIR)/$(block)/$(block)_fast.lib)
 $(FLOW_BUILD_DIR)/dcmp_engine/synth.v: $(PARTITION_VIEWS)
 
 # CI: the main partition through global placement. ci_checks.tcl reads the SDC
