@@ -428,6 +428,100 @@ module dcmp_engine_tb;
              name, record_count, u_source.beat_count, u_sink.expected_count);
   endtask
 
+  // Records built by the bench as one fixed-Huffman block (RFC 1951, section 3.2.6)
+  logic [7:0] built_stream [$];
+  logic [7:0] built_output [$];
+  int built_bits;
+
+  function automatic void put_bits(input int unsigned value, input int count);
+    for (int i = 0; i < count; i++) begin
+      if (built_bits % 8 == 0) begin
+        built_stream.push_back(8'h00);
+      end
+      built_stream[built_stream.size() - 1][built_bits % 8] = value[i];
+      built_bits++;
+    end
+  endfunction
+
+  // Huffman codes go out from their most significant bit
+  function automatic void put_code(input int unsigned code, input int length);
+    for (int i = length - 1; i >= 0; i--) begin
+      put_bits((code >> i) & 1, 1);
+    end
+  endfunction
+
+  function automatic void begin_record();
+    built_stream.delete();
+    built_output.delete();
+    built_bits = 0;
+    put_bits(1, 1);
+    put_bits(1, 2);
+  endfunction
+
+  function automatic void put_literal(input logic [7:0] value);
+    if (value < 8'd144) begin
+      put_code(32'h30 + 32'(value), 8);
+    end else begin
+      put_code(32'h190 + 32'(value) - 32'd144, 9);
+    end
+    built_output.push_back(value);
+  endfunction
+
+  function automatic int distance_base(input int code);
+    return code < 4 ? code + 1 : ((2 + code % 2) << (code / 2 - 1)) + 1;
+  endfunction
+
+  // Lengths 3 to 10, which have no extra bits
+  function automatic void put_match(input int length, input int distance);
+    int code;
+    put_code(32'(length - 2), 7);
+    code = 0;
+    for (int c = 0; c < 30; c++) begin
+      if (distance_base(c) <= distance) begin
+        code = c;
+      end
+    end
+    put_code(32'(code), 5);
+    put_bits(32'(distance - distance_base(code)), code < 4 ? 0 : code / 2 - 1);
+    for (int i = 0; i < length; i++) begin
+      built_output.push_back(built_output[built_output.size() - distance]);
+    end
+  endfunction
+
+  // Close the block and add the record behind the loaded case
+  function automatic void end_record();
+    int r;
+    put_code(0, 7);
+    r = record_count;
+    record_code[r] = 0;
+    record_length[r] = built_output.size();
+    for (int first = 0; first < built_stream.size(); first += 8) begin
+      logic [63:0] data;
+      int count;
+      data = '0;
+      count = 0;
+      for (int b = first; b < first + 8 && b < built_stream.size(); b++) begin
+        data[8 * count +: 8] = built_stream[b];
+        count++;
+      end
+      u_source.append(first + 8 >= built_stream.size(), 8'((9'd1 << count) - 9'd1), data);
+    end
+    for (int first = 0; first < built_output.size(); first += 32) begin
+      logic [255:0] data;
+      logic [31:0] keep;
+      data = '0;
+      keep = '0;
+      for (int b = first; b < first + 32 && b < built_output.size(); b++) begin
+        data[8 * (b - first) +: 8] = built_output[b];
+        keep[b - first] = 1'b1;
+      end
+      u_sink.append(first + 32 >= built_output.size(), keep, data);
+    end
+    record_count++;
+    record_input_start[record_count] = u_source.beat_count;
+    record_output_start[record_count] = u_sink.expected_count;
+  endfunction
+
   function automatic int input_beats(input int record);
     return record_input_start[record + 1] - record_input_start[record];
   endfunction
@@ -828,11 +922,34 @@ module dcmp_engine_tb;
 
   task automatic test_chains();
     logic [31:0] deferrals;
+    logic [31:0] later;
     test_stream("chains");
     reg_read(REG_DEFERRALS, deferrals);
     $display("chains: DEFERRALS %0d", deferrals);
     if (deferrals == 0) begin
       fail("DEFERRALS is zero after the chained copies");
+    end
+
+    // Copies in lane 3 alone. The second copy of each lane 3 granule reads the first, which is still
+    // ahead of F when the copy engine comes free, so the lane must defer it.
+    begin_record();
+    for (int granule = 0; granule < 16; granule++) begin
+      if (granule % 4 != 3) begin
+        for (int b = 0; b < 8; b++) begin
+          put_literal(8'h41 + 8'((8 * granule + b) % 26));
+        end
+      end else begin
+        put_match(4, 8 * granule);
+        put_match(4, 4);
+      end
+    end
+    end_record();
+    stream_records(record_count - 1, record_count - 1);
+    check_registers("after copies in lane 3 alone");
+    reg_read(REG_DEFERRALS, later);
+    $display("chains: lane 3 copies, DEFERRALS %0d", later - deferrals);
+    if (later == deferrals) begin
+      fail("DEFERRALS unchanged after copies that lane 3 must defer");
     end
   endtask
 

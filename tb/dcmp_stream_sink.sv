@@ -109,6 +109,11 @@ module dcmp_stream_sink (
     return expected[index + 1];
   endfunction
 
+  function automatic void append(input logic last, input logic [31:0] keep, input logic [255:0] data);
+    expected[expected_count + 1] = {3'b000, last, keep, data};
+    expected_count++;
+  endfunction
+
   // Expect beats [first, stop) of the loaded case, the first of them opening record `record`
   function automatic void expect_beats(input int first, input int stop, input int record);
     next_beat = first;

@@ -79,6 +79,11 @@ module dcmp_stream_source (
     return beats[index + 1][72];
   endfunction
 
+  function automatic void append(input logic last, input logic [7:0] keep, input logic [63:0] data);
+    beats[beat_count + 1] = {3'b000, last, keep, data};
+    beat_count++;
+  endfunction
+
   // Queue beats [first, stop) of the loaded case
   function automatic void send(input int first, input int stop);
     next_beat = first;
