@@ -75,13 +75,40 @@ the placement stage's congestion estimate. No level has been routed yet, so DRC 
      - 3,600
    * - 7
      - top
-     - testbench on RTL, twelve runs (commit 01619f3)
+     - testbench on RTL, eleven runs (commit 8795180)
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
      - FIGURE bytes_per_kcycle 1352
+   * - 8
+     - top
+     - placement, corrected partition views, scan_en held low in func (commit 8795180)
+     - +76.1
+     - 0
+     - +10.3
+     - 0
+     - n/a
+     - 3,531
+   * - 9
+     - lane
+     - placement, scan_en held low in func (commit 8795180)
+     - +82.4
+     - 0
+     - +10.2
+     - 0
+     - n/a
+     - 3,623
+   * - 10
+     - decoder
+     - placement, scan_en held low in func (commit 8795180)
+     - -45.1
+     - -74.7
+     - +10.6
+     - 0
+     - n/a
+     - 3,491
 
 Records
 =======

@@ -2,7 +2,7 @@
 -----------------------
 
 The top-level testbench was first built against the whole engine once the lane and the top's protocol
-units existed. Ten of the twelve runs passed at once, and the workload run printed
+units existed. Nine of the eleven runs passed at once, and the workload run printed
 ``FIGURE bytes_per_kcycle 1353`` against the required 1000 (the reference model had estimated 1134).
 Three faults were found and fixed at their cause:
 
@@ -18,7 +18,7 @@ Three faults were found and fixed at their cause:
   slot through a variable part-select, which Yosys turns into a shift by a negative offset and Verilator
   then reads as a shift by zero. The slot is now selected with constant indices.
 
-With those fixes all twelve runs pass on the RTL (commit 01619f3):
+With those fixes all eleven runs pass on the RTL (commit 8795180):
 
 .. list-table::
    :header-rows: 1
@@ -28,10 +28,8 @@ With those fixes all twelve runs pass on the RTL (commit 01619f3):
    * - ``+test=workload``
      - BENCH PASS, ``FIGURE bytes_per_kcycle 1352``
    * - blocks, short, zeroruns, chains, limits, backpressure, registers
-     - BENCH PASS (chains: 3,588 deferrals)
+     - BENCH PASS (chains: 3,588 deferrals, and a record that only lane 3 must defer)
    * - reset_core, reset_axil, reset_both
-     - BENCH PASS
-   * - ``+test=backpressure +case=short +seed=7``
      - BENCH PASS
 
 Not run yet: the bench on the synthesized and final netlists (gate simulation), and coverage.
