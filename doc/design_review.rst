@@ -165,3 +165,34 @@ A second reading of the fixed plan found five more cases. Each is resolved as fo
      - ``reset_core``
 
 The Murphi models ``dcmp_messages`` and ``dcmp_lane_pipeline`` run with ``make model``.
+
+Changes made during implementation
+==================================
+
+These changed the plan's pipelines or rules after the review, and each was checked in the same way, by
+a model or a directed test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The lane's op decode (need, lowest byte, read granules) took 48 gate levels in one cycle into the
+       FIFO head.
+     - minor
+     - A decode register that never stalls sits between the op input register and the FIFO, and
+       ``op_ready`` counts it. An op shows in the lane's report 2 cycles after its pins, as before.
+     - ``dcmp_lane_pipeline`` with a planted fault that leaves the decode register out of ``op_ready``
+   * - I2
+     - An AXI4-Lite reset falls a few cycles into a write. The master drops its valids, the slave's own
+       reset is still in its synchronizer, and the slave passes the write on although no handshake took
+       place at the pins.
+     - serious
+     - The slave confirms the handshake from the valids sampled at the ready edge before it raises its
+       request to the registers. A write lands if and only if AW and W were both taken before the reset.
+     - ``reset_axil``, ``reset_both``

@@ -32,4 +32,11 @@ With those fixes all eleven runs pass on the RTL (commit 8795180):
    * - reset_core, reset_axil, reset_both
      - BENCH PASS
 
+The mutant check passes its bars (run of ``.ci/run`` on commit 8795180). Its first draw left six
+survivors; a record in the chains run that only lane 3 must defer now catches the one in the copy
+engine's deferral choice. Of the five left, three change no output under any input (a bit of the input
+buffer's room count that its compare never reads, a table-count reset that every path rewrites before
+reading, and bit 11 of the length-1 limit, which is always 0 when read), and two change only the
+STATUS.DEFER_MAX and DEFERRALS statistics, whose values at a given cycle the specification does not fix.
+
 Not run yet: the bench on the synthesized and final netlists (gate simulation), and coverage.
