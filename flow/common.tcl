@@ -1,4 +1,4 @@
-# Shared setup for our OpenROAD stages
+# Common setup for our OpenROAD stages
 
 set level $::env(LEVEL)
 set build_dir $::env(FLOW_BUILD_DIR)/$level
@@ -104,7 +104,7 @@ proc save_picture {stage} {
   }
 }
 
-# Floorplan helpers
+# Floorplan procedures
 
 proc um {dbu} {
   return [ord::dbu_to_microns $dbu]
