@@ -65,4 +65,7 @@ rumur for `make model` (Debian package `rumur`).
 | `make model` | the Murphi models and their planted faults (outside CI) |
 | `bash tests/fourstate/run.sh` | four-state Icarus run: no control output unknown after each reset |
 
-The test command is `make ci`.
+The test command is `make ci`. On commit `8795180`, `.ci/run` passed from a clean checkout with an empty
+HOME in 26.5 minutes on this machine: every function check, mutants at the top (five survivors, see
+[runs/index.rst](runs/index.rst), record 5), the early checks of all three levels and the lane's
+floorplan check.
