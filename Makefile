@@ -4,8 +4,8 @@ SHELL = /bin/bash
 PYTHON ?= python3
 LEVELS = dcmp_lane dcmp_decoder dcmp_engine
 
-.PHONY: all test early ci cases model-test model clean
-all: $(foreach level,$(LEVELS),place-$(level))
+.PHONY: all test early ci cases model-test model signoff layout clean
+all: layout
 
 include flow/flow.mk
 
@@ -34,6 +34,30 @@ early: $(FLOW_BUILD_DIR)/dcmp_decoder/synth.v $(FLOW_BUILD_DIR)/dcmp_lane/place.
 
 # what CI runs
 ci: test early ci-place
+
+# every level to GDS, partitions first, then the top with their views
+layout: $(foreach level,$(LEVELS),final-$(level)) $(foreach block,$(PARTITIONS),abstract-$(block))
+
+# The whole sign-off of every level and the project's own checks. Every step
+# runs, and the target fails at the end if any of them failed.
+OWN_CHECKS = scan-dcmp_lane scan-dcmp_decoder scan-dcmp_engine fourstate-dcmp_engine fourstate-dcmp_decoder \
+  flat-timing targets
+signoff: layout
+	@failed=""; \
+	for level in dcmp_lane dcmp_decoder dcmp_engine; do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level || failed="$$failed $$level"; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and every own check passed"
+
+scan-%:
+	bash tests/scan/run.sh $*
+
+fourstate-%:
+	bash tests/fourstate/run.sh $*
 
 clean:
 	rm -rf build/*

@@ -1,12 +1,13 @@
 # Partition views for the top: abstract LEF and a timing model, one corner a session
 source flow/common.tcl
 set corner $::env(ABSTRACT_CORNER)
-load_stage place $corner
+load_stage final $corner
+read_spef $build_dir/final.spef
 
 # The model is written from the SDC without its driving cell. Left in, the
-# BUFx4 is counted into every input arc and, driving the bare clock net, into
-# the clock tree path (580 ps at the slow corner), which the top then takes
-# off every arc at the pins. set_drive 0 does not override a driving cell.
+# BUFx4 is counted into every input arc and, driving the clock port, into the
+# clock tree path, which the top then takes off every arc at the pins.
+# set_drive 0 does not override a driving cell.
 set input [open $sdc_file]
 set constraints [read $input]
 close $input
@@ -15,26 +16,15 @@ set model_sdc $build_dir/${level}_$corner.model.sdc
 set output [open $model_sdc w]
 puts -nonewline $output $constraints
 close $output
+
+set ::clock_tree_built 1
 read_sdc $model_sdc
-set_wire_parasitics
+set_propagated_clock [all_clocks]
 
-estimate_parasitics -placement
-set model_lib $build_dir/${level}_$corner.lib
+file mkdir $build_dir/views
+set model_lib $build_dir/views/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner $model_lib
-
-# The placed block has no clock tree, so the arcs above are taken against an
-# ideal clock, but the clock tree path comes from the bare gated clock nets
-# (3.7 ns in the decoder). The top shifts every arc at the pins by that path,
-# so it is set to zero here to match the arcs. Views written after the tree
-# need propagated clocks and the real path instead.
-set input [open $model_lib]
-set model [read $input]
-close $input
-set tree_path {(_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*}
-regsub -all $tree_path $model {\10.0\20.0} model
-set output [open $model_lib w]
-puts -nonewline $output $model
-close $output
+report_clock_latency > $reports_dir/abstract_${corner}_latency.txt
 if {$corner == "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+  write_abstract_lef -bloat_occupied_layers $build_dir/views/$level.lef
 }

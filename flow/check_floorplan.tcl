@@ -1,9 +1,13 @@
 # Holds a placed level to its floorplan and scan targets; exits 1 on a miss
 source flow/common.tcl
 
-set placed_db $build_dir/place.odb
+# check_targets.tcl sources this file for the final layout
+if {![info exists checked_stage]} {
+  set checked_stage place
+}
+set checked_db $build_dir/$checked_stage.odb
 if {[info exists ::env(CHECK_DB)]} {
-  set placed_db $::env(CHECK_DB)
+  set checked_db $::env(CHECK_DB)
 }
 set failures 0
 
@@ -27,11 +31,64 @@ proc overlaps {a b} {
   return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
-read_db $placed_db
+# Routed shapes of one net, from its wire and its special wires, as
+# {lowest highest x0 y0 x1 y1}: the routing levels that the shape touches and
+# its box in database units. A via touches the layers on both sides of its cut.
+set wire_paths [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+proc net_shapes {net} {
+  global wire_paths wire_path path_shape
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    $wire_paths begin $wire
+    while {[$wire_paths getNextPath $wire_path]} {
+      while {[$wire_paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via == "NULL"} {
+            set via [$shape getVia]
+          }
+          set lowest [[$via getBottomLayer] getRoutingLevel]
+          set highest [[$via getTopLayer] getRoutingLevel]
+        } else {
+          set lowest [[$shape getTechLayer] getRoutingLevel]
+          set highest $lowest
+        }
+        lappend shapes [list $lowest $highest [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via == "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set lowest [[$via getBottomLayer] getRoutingLevel]
+        set highest [[$via getTopLayer] getRoutingLevel]
+      } else {
+        set lowest [[$box getTechLayer] getRoutingLevel]
+        set highest $lowest
+      }
+      lappend shapes [list $lowest $highest [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $shapes
+}
+
+proc is_supply {net} {
+  return [expr {[lsearch {POWER GROUND} [$net getSigType]] >= 0}]
+}
+
+read_db $checked_db
 set block [ord::get_db_block]
 set die [box_um [$block getDieArea]]
 lassign $die die_x0 die_y0 die_x1 die_y1
-puts "check: $placed_db, die $die"
+puts "check: $checked_db, die $die"
 
 # Starting utilization, on the floorplan database: cells and macros over the core
 set targets [dict create dcmp_lane 52.0 dcmp_decoder 54.0]
@@ -216,6 +273,38 @@ foreach bterm [$block getBTerms] {
 }
 verdict pin_layers [expr {[llength $high] == 0}] "signal pins above $top_routing_layer: [llength $high]"
 
+# Routed layers: signal and clock wires up to the top routing layer. A
+# partition keeps its supply there too, and the top's M8 and M9 carry only VDD
+# and VSS, which follows once no signal wire lies above M7.
+if {$level == "dcmp_engine"} {
+  set supply_index [[$tech findLayer M9] getRoutingLevel]
+} else {
+  set supply_index $top_index
+}
+set routed 0
+set high_signal {}
+set high_supply {}
+foreach net [$block getNets] {
+  set highest 0
+  foreach shape [net_shapes $net] {
+    set highest [expr {max($highest, [lindex $shape 1])}]
+  }
+  if {[is_supply $net]} {
+    if {$highest > $supply_index} {
+      lappend high_supply [$net getName]
+    }
+  } elseif {$highest > 0} {
+    incr routed
+    if {$highest > $top_index} {
+      lappend high_signal [$net getName]
+    }
+  }
+}
+set supply_layer [[$tech findRoutingLayer $supply_index] getName]
+verdict routed_layers [expr {[llength $high_signal] + [llength $high_supply] == 0}] \
+  [concat "[llength $high_signal] of $routed routed signal nets above $top_routing_layer," \
+    "[llength $high_supply] supply nets above $supply_layer" [lrange [concat $high_signal $high_supply] 0 4]]
+
 # Partition supply pins: the M6 set is the same after a mirror about the
 # horizontal centre line, and the height is a whole number of strap pitches
 proc strap_centres {shapes net} {
@@ -272,33 +361,50 @@ if {$level == "dcmp_engine"} {
     }
   }
   verdict keepout_blockage [expr {[llength $keepouts] == 1}] "20 x 30 um placement blockage: $keepouts"
-  set keepout [lindex $keepouts 0]
-  set inside {}
-  foreach inst [$block getInsts] {
-    if {[overlaps $keepout [box_um [$inst getBBox]]]} {
-      lappend inside [$inst getName]
-    }
-  }
-  verdict keepout_cells [expr {[llength $inside] == 0}] "[llength $inside] instances in the keep-out [lrange $inside 0 4]"
-  set blocked {}
-  foreach layer_name {M1 M2 M3 M4} {
-    set found 0
-    foreach obstruction [$block getObstructions] {
-      if {[[[$obstruction getBBox] getTechLayer] getName] == $layer_name && \
-          [box_um [$obstruction getBBox]] == $keepout} {
-        set found 1
+  # the cells, blockages and wires are checked against the one keep-out found
+  if {[llength $keepouts] == 1} {
+    set keepout [lindex $keepouts 0]
+    set inside {}
+    foreach inst [$block getInsts] {
+      if {[overlaps $keepout [box_um [$inst getBBox]]]} {
+        lappend inside [$inst getName]
       }
     }
-    if {!$found} {
-      lappend blocked "$layer_name has no routing blockage"
-    }
-    foreach shape [supply_shapes $layer_name] {
-      if {[overlaps $keepout [lrange $shape 1 4]]} {
-        lappend blocked "$layer_name [lindex $shape 0] supply wire"
+    verdict keepout_cells [expr {[llength $inside] == 0}] "[llength $inside] instances in the keep-out [lrange $inside 0 4]"
+    set blocked {}
+    foreach layer_name {M1 M2 M3 M4} {
+      set found 0
+      foreach obstruction [$block getObstructions] {
+        if {[[[$obstruction getBBox] getTechLayer] getName] == $layer_name && \
+            [box_um [$obstruction getBBox]] == $keepout} {
+          set found 1
+        }
+      }
+      if {!$found} {
+        lappend blocked "$layer_name has no routing blockage"
       }
     }
+    verdict keepout_blockages [expr {[llength $blocked] == 0}] "M1 to M4 [join $blocked {, }]"
+
+    # every wire and via of every net, supplies included, that reaches M1 to M4
+    set keepout_dbu [lmap value $keepout {ord::microns_to_dbu $value}]
+    set m4_index [[$tech findLayer M4] getRoutingLevel]
+    set intruders {}
+    foreach net [$block getNets] {
+      foreach shape [net_shapes $net] {
+        if {[lindex $shape 0] <= $m4_index && [overlaps $keepout_dbu [lrange $shape 2 5]]} {
+          lappend intruders [$net getName]
+          break
+        }
+      }
+    }
+    verdict keepout_wires [expr {[llength $intruders] == 0}] \
+      "[llength $intruders] nets with wires or vias on M1 to M4 in the keep-out [lrange $intruders 0 4]"
+  } else {
+    foreach name {keepout_cells keepout_blockages keepout_wires} {
+      verdict $name 0 "no single keep-out blockage to check against"
+    }
   }
-  verdict keepout_wires [expr {[llength $blocked] == 0}] "M1 to M4 [join $blocked {, }]"
 
   # R7: every partition M6 supply pin, in the orientation that it is placed in,
   # has an M8 strap of its own net over its whole length
@@ -350,6 +456,10 @@ if {$level == "dcmp_engine"} {
   }
   verdict m8_over_m6 [expr {$pins > 0 && [llength $uncovered] == 0}] \
     "$pins partition M6 pins, [llength $uncovered] without an M8 strap [lrange $uncovered 0 3]"
+}
+
+if {$checked_stage == "final"} {
+  return
 }
 
 if {$failures > 0} {

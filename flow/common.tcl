@@ -65,7 +65,7 @@ proc read_timing {{corner slow}} {
   source $platform_dir/liberty_suppressions.tcl
   foreach tag $vt_tags {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-      foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${code}_nldm_*.lib*] {
+      foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${code}_nldm_2\[0-2\]*.lib*] {
         read_liberty $lib
       }
     }
@@ -79,6 +79,46 @@ proc load_stage {stage {corner slow}} {
   global build_dir
   read_db $build_dir/$stage.odb
   read_timing $corner
+}
+
+# Slow and fast corners in one session, for repair. Views of one corner are
+# written in a session of their own (abstract.tcl).
+proc read_corners {} {
+  global platform_dir level macro_masters vt_tags
+  define_corners slow fast
+  source $platform_dir/liberty_suppressions.tcl
+  foreach corner {slow fast} code {SS FF} {
+    foreach tag $vt_tags {
+      foreach group {AO INVBUF OA SEQ SIMPLE} {
+        foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${code}_nldm_2\[0-2\]*.lib*] {
+          read_liberty -corner $corner $lib
+        }
+      }
+    }
+    foreach master [dict get $macro_masters $level] {
+      read_liberty -corner $corner [macro_view $master $corner]
+    }
+  }
+}
+
+proc load_stage_corners {stage} {
+  global build_dir
+  read_db $build_dir/$stage.odb
+  read_corners
+}
+
+# Repair cells: the platform's bars, no flop without a scan twin, and no new
+# SLVT cell, since synthesis already brings each level close to the 28% limit.
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+
+# The flow times shift paths as well as functional ones: scan_en is left free
+# so that the chains get hold repair, and its setup is judged at 100 MHz by
+# the shift mode of sign-off alone.
+proc read_flow_constraints {} {
+  global sdc_file
+  read_sdc $sdc_file
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 proc set_wire_parasitics {} {

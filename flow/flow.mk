@@ -16,6 +16,7 @@ PARTITIONS = dcmp_lane dcmp_decoder
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 export QT_QPA_PLATFORM = offscreen
+PYTHON_EXE ?= python3
 OPENROAD = openroad -no_init -exit -threads $(THREADS)
 TIME = /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
 
@@ -55,24 +56,57 @@ $(FLOW_BUILD_DIR)/$(1)/scan.odb: $(FLOW_BUILD_DIR)/$(1)/pdn.odb flow/scan.tcl
 $(FLOW_BUILD_DIR)/$(1)/place.odb: $(FLOW_BUILD_DIR)/$(1)/scan.odb flow/place.tcl $(call level_sdc,$(1))
 	$$(call run_stage,$(1),place,flow/place.tcl)
 
-$(FLOW_BUILD_DIR)/$(1)/$(1)_slow.lib: $(FLOW_BUILD_DIR)/$(1)/place.odb flow/abstract.tcl
+$(FLOW_BUILD_DIR)/$(1)/cts.odb: $(FLOW_BUILD_DIR)/$(1)/place.odb flow/cts.tcl
+	$$(call run_stage,$(1),cts,flow/cts.tcl)
+
+$(FLOW_BUILD_DIR)/$(1)/chains.odb: $(FLOW_BUILD_DIR)/$(1)/cts.odb flow/chains.tcl
+	$$(call run_stage,$(1),chains,flow/chains.tcl)
+
+$(FLOW_BUILD_DIR)/$(1)/repair.odb: $(FLOW_BUILD_DIR)/$(1)/chains.odb flow/repair.tcl
+	$$(call run_stage,$(1),repair,flow/repair.tcl)
+
+$(FLOW_BUILD_DIR)/$(1)/grt.odb: $(FLOW_BUILD_DIR)/$(1)/repair.odb flow/grt.tcl
+	$$(call run_stage,$(1),grt,flow/grt.tcl)
+
+$(FLOW_BUILD_DIR)/$(1)/route.odb: $(FLOW_BUILD_DIR)/$(1)/grt.odb flow/route.tcl
+	$$(call run_stage,$(1),route,flow/route.tcl)
+
+$(FLOW_BUILD_DIR)/$(1)/final.odb: $(FLOW_BUILD_DIR)/$(1)/route.odb flow/final.tcl
+	$$(call run_stage,$(1),final,flow/final.tcl)
+
+$(FLOW_BUILD_DIR)/$(1)/final.gds: $(FLOW_BUILD_DIR)/$(1)/final.odb flow/gds.py
+	$(TIME) -o $(FLOW_BUILD_DIR)/$(1)/logs/gds.time $(PYTHON_EXE) flow/gds.py $(1) $(FLOW_BUILD_DIR) \
+	  > $(FLOW_BUILD_DIR)/$(1)/logs/gds.log 2>&1 || (tail -20 $(FLOW_BUILD_DIR)/$(1)/logs/gds.log; exit 1)
+	@cat $(FLOW_BUILD_DIR)/$(1)/logs/gds.time
+
+# Views for the top, one corner a session. Each view replaces the last only
+# where its content changed, so the top rebuilds only on a real change.
+$(FLOW_BUILD_DIR)/$(1)/views.stamp: $(FLOW_BUILD_DIR)/$(1)/final.odb flow/abstract.tcl
 	$$(call run_stage,$(1),abstract_slow,flow/abstract.tcl,ABSTRACT_CORNER=slow)
-
-$(FLOW_BUILD_DIR)/$(1)/$(1)_fast.lib: $(FLOW_BUILD_DIR)/$(1)/place.odb flow/abstract.tcl
 	$$(call run_stage,$(1),abstract_fast,flow/abstract.tcl,ABSTRACT_CORNER=fast)
-
-$(FLOW_BUILD_DIR)/$(1)/$(1)_typical.lib: $(FLOW_BUILD_DIR)/$(1)/place.odb flow/abstract.tcl
 	$$(call run_stage,$(1),abstract_typical,flow/abstract.tcl,ABSTRACT_CORNER=typical)
+	for view in $(1).lef $(1)_slow.lib $(1)_fast.lib $(1)_typical.lib; do \
+	  cmp -s $(FLOW_BUILD_DIR)/$(1)/views/$$$$view $(FLOW_BUILD_DIR)/$(1)/$$$$view || \
+	    cp $(FLOW_BUILD_DIR)/$(1)/views/$$$$view $(FLOW_BUILD_DIR)/$(1)/$$$$view; \
+	done
+	touch $$@
 
-$(FLOW_BUILD_DIR)/$(1)/$(1).lef: $(FLOW_BUILD_DIR)/$(1)/$(1)_slow.lib
+$(FLOW_BUILD_DIR)/$(1)/$(1).lef $(FLOW_BUILD_DIR)/$(1)/$(1)_slow.lib $(FLOW_BUILD_DIR)/$(1)/$(1)_fast.lib \
+  $(FLOW_BUILD_DIR)/$(1)/$(1)_typical.lib: $(FLOW_BUILD_DIR)/$(1)/views.stamp
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) abstract-$(1) check-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) cts-$(1) chains-$(1) repair-$(1) grt-$(1) route-$(1) final-$(1) abstract-$(1) check-$(1) clean-$(1)
 synth-$(1): $(FLOW_BUILD_DIR)/$(1)/synth.v
 floorplan-$(1): $(FLOW_BUILD_DIR)/$(1)/floorplan.odb
 pdn-$(1): $(FLOW_BUILD_DIR)/$(1)/pdn.odb
 scan-$(1): $(FLOW_BUILD_DIR)/$(1)/scan.odb
 place-$(1): $(FLOW_BUILD_DIR)/$(1)/place.odb
-abstract-$(1): $(FLOW_BUILD_DIR)/$(1)/$(1).lef $(FLOW_BUILD_DIR)/$(1)/$(1)_slow.lib $(FLOW_BUILD_DIR)/$(1)/$(1)_typical.lib $(FLOW_BUILD_DIR)/$(1)/$(1)_fast.lib
+cts-$(1): $(FLOW_BUILD_DIR)/$(1)/cts.odb
+chains-$(1): $(FLOW_BUILD_DIR)/$(1)/chains.odb
+repair-$(1): $(FLOW_BUILD_DIR)/$(1)/repair.odb
+grt-$(1): $(FLOW_BUILD_DIR)/$(1)/grt.odb
+route-$(1): $(FLOW_BUILD_DIR)/$(1)/route.odb
+final-$(1): $(FLOW_BUILD_DIR)/$(1)/final.odb $(FLOW_BUILD_DIR)/$(1)/final.gds
+abstract-$(1): $(FLOW_BUILD_DIR)/$(1)/views.stamp
 
 check-$(1): $(FLOW_BUILD_DIR)/$(1)/place.odb
 	LEVEL=$(1) $(OPENROAD) -log $(FLOW_BUILD_DIR)/$(1)/logs/check_floorplan.log flow/check_floorplan.tcl
@@ -87,7 +121,26 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 PARTITION_VIEWS = $(foreach block,$(PARTITIONS),$(FLOW_BUILD_DIR)/$(block)/$(block).lef \
   $(FLOW_BUILD_DIR)/$(block)/$(block)_slow.lib $(FLOW_BUILD_DIR)/$(block)/$(block)_typical.lib \
   $(FLOW_BUILD_DIR)/$(block)/$(block)_fast.lib)
-$(FLOW_BUILD_DIR)/dcmp_engine/synth.v: $(PARTITION_VIEWS)
+# The top's netlist needs only the partitions' pins; its floorplan takes their
+# outlines and its tree their insertion delay.
+$(FLOW_BUILD_DIR)/dcmp_engine/synth.v: | $(PARTITION_VIEWS)
+$(FLOW_BUILD_DIR)/dcmp_engine/floorplan.odb: $(foreach block,$(PARTITIONS),$(FLOW_BUILD_DIR)/$(block)/$(block).lef)
+$(FLOW_BUILD_DIR)/dcmp_engine/cts.odb: $(PARTITION_VIEWS)
+$(FLOW_BUILD_DIR)/dcmp_engine/final.gds: $(foreach block,$(PARTITIONS),$(FLOW_BUILD_DIR)/$(block)/final.gds)
+
+# The project's own targets on the final layout of each level
+define target_rules
+.PHONY: targets-$(1)
+targets-$(1): $(FLOW_BUILD_DIR)/$(1)/final.odb
+	LEVEL=$(1) $(OPENROAD) -log $(FLOW_BUILD_DIR)/$(1)/logs/check_targets.log flow/check_targets.tcl
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call target_rules,$(level))))
+
+# Every level is checked even when an earlier one misses
+.PHONY: targets
+targets:
+	$(MAKE) --no-print-directory -k $(foreach level,$(LEVELS),targets-$(level))
 
 # CI: the main partition through global placement. ci_checks.tcl reads the SDC
 # once more, and every stage log is searched for objects that it names but

@@ -1,0 +1,135 @@
+# Clock tree, with the SRAM clock pins moved onto the register tree
+source flow/common.tcl
+load_stage place
+read_sdc $sdc_file
+set_wire_parasitics
+set_dont_use $repair_dont_use
+
+# SRAM clock pins off the tree while it is built. The builder would put them
+# on a macro tree of their own, clocked well ahead of the flops.
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [lsearch $partitions [$master getName]] >= 0} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  lappend sram_clocks [list $iterm [$iterm getNet]]
+  $iterm disconnect
+}
+puts "cts: [llength $sram_clocks] SRAM clock pins held off the tree"
+
+# The clock gates drive whole register arrays (146 flops in a FIFO entry), and
+# the RTL's ICGx1 gave branches of very different delay. Each gate becomes an
+# LVT ICGx4 with the same pins.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "cts: $gates clock gates resized to ICGx4"
+
+# Clustered tree of LVT buffers. The partitions' clock pins at the top carry
+# their insertion delay in their timing views, which the builder balances.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 50 \
+  -balance_levels -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# Trees are walked up through the builder's own buffers
+proc tree_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      return $net
+    }
+    set source [$driver getInst]
+    if {![string match clkbuf* [$source getName]] && ![string match delaybuf* [$source getName]]} {
+      return $net
+    }
+    set net [[$source findITerm A] getNet]
+  }
+}
+
+proc tree_root_net {inst} {
+  return [tree_root [[$inst findITerm A] getNet]]
+}
+
+# Each SRAM gets a leaf buffer of its own beside its clock pin, fed from the
+# net that feeds the nearest register leaf of its clock. On that leaf itself the
+# SRAM's clock pin came out 70 ps after the flops, which doubles the hold
+# repair at its inputs, and on the leaf's input net it slowed the leaf.
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set sram_nets {}
+# Leaves that clock flops, not the clock gates' own tree
+proc clocks_flops {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf* [$inst getName]] && [clocks_flops $inst]} {
+    lappend leaves $inst
+  }
+}
+foreach entry $sram_clocks {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] found px py
+  set best ""
+  set best_distance 1e12
+  foreach leaf $leaves {
+    if {[tree_root_net $leaf] != $root} {
+      continue
+    }
+    lassign [$leaf getLocation] lx ly
+    set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best == ""} {
+    $iterm connect $root
+    puts "cts: no leaf found for [[$iterm getInst] getName], left on [$root getName]"
+    continue
+  }
+  set sram [$iterm getInst]
+  set driver [odb::dbInst_create $block $sram_buffer "clkbuf_sram_[llength $sram_nets]"]
+  set sram_net [odb::dbNet_create $block "clknet_sram_[llength $sram_nets]"]
+  $sram_net setSigType CLOCK
+  [$driver findITerm A] connect [[$best findITerm A] getNet]
+  [$driver findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  $driver setLocation [expr {$px - 2000}] $py
+  $driver setPlacementStatus PLACED
+  lappend sram_nets $sram_net
+  puts [format "cts: %s on a buffer beside it, fed with %s's input, %.1f um away" [$sram getName] [$best getName] [um $best_distance]]
+}
+
+estimate_parasitics -placement
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+# tree report
+set report $reports_dir/cts_clocks.txt
+report_clock_skew > $report
+report_clock_latency >> $report
+report_clock_properties >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+puts [exec cat $report]
+count_report $reports_dir/cts_cells.txt
+
+global_connect
+save_stage cts

@@ -1,0 +1,44 @@
+# Global route, then repair with global-route parasitics
+source flow/common.tcl
+load_stage_corners repair
+
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+set_dont_use $repair_dont_use
+
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+global_route -congestion_report_file $reports_dir/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+set report $reports_dir/grt_timing.txt
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+puts [exec cat $report]
+
+# repair on the routed estimate
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 0 -verbose
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports_dir/grt_congestion_final.rpt -verbose
+estimate_parasitics -global_routing
+
+report_worst_slack -max >> $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} >> $report
+report_checks -path_delay min -scenes fast -fields {slew cap fanout} >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+count_report $reports_dir/grt_cells.txt
+
+global_connect
+save_stage grt

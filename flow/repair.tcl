@@ -1,0 +1,42 @@
+# Timing repair after the tree, with the constraints read again, at both corners
+source flow/common.tcl
+load_stage_corners chains
+
+# The port delays now count from the registers' mean clock arrival
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+set_dont_use $repair_dont_use
+estimate_parasitics -placement
+
+set report $reports_dir/repair_timing.txt
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+puts [exec cat $report]
+
+# a buffer at every switching port, which also gives hold repair a net to work on
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 8 -setup_margin 0 -max_buffer_percent 40 -verbose
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max >> $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+puts [exec tail -n +5 $report | head -20]
+count_report $reports_dir/repair_cells.txt
+
+global_connect
+save_stage repair
