@@ -22,9 +22,9 @@ model:
 
 # function checks of every level, as CI runs them
 test: model-test
-	signoff run signoff/dcmp_engine.toml --only lock,design,bench,mutants --out build/signoff/test-dcmp_engine
-	signoff run signoff/dcmp_decoder.toml --only lock,design,bench --out build/signoff/test-dcmp_decoder
-	signoff run signoff/dcmp_lane.toml --only lock,design,bench --out build/signoff/test-dcmp_lane
+	signoff run signoff/dcmp_engine.toml --only lock,design,bench,mutants,coverage --out build/signoff/test-dcmp_engine
+	signoff run signoff/dcmp_decoder.toml --only lock,design,bench,coverage --out build/signoff/test-dcmp_decoder
+	signoff run signoff/dcmp_lane.toml --only lock,design,bench,coverage --out build/signoff/test-dcmp_lane
 
 # constraints and taps of every level before routing
 early: $(FLOW_BUILD_DIR)/dcmp_decoder/synth.v $(FLOW_BUILD_DIR)/dcmp_lane/place.odb $(FLOW_BUILD_DIR)/dcmp_engine/synth.v

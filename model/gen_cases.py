@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Usage: python3 model/gen_cases.py [CASES_DIR], which rewrites tests/cases/*/ unless a directory is given
 
+import copy
 import os
 import random
 import sys
@@ -373,13 +374,13 @@ def dynamic_stream(items, **options):
     return writer.data()
 
 
-def cut_inside(writer, label, skip=0):
+def cut_inside(writer, label, skip=0, past=0):
     data = writer.data()
     found = 0
     for name, start, end in writer.marks:
         if name != label:
             continue
-        cut = start // 8 + 1
+        cut = (start + past) // 8 + 1
         if 8 * cut < end and cut < len(data):
             if found == skip:
                 return data[:cut]
@@ -895,6 +896,17 @@ def limits_case():
           model.ERR_TRUNCATED)
     errors.append((whole, "the same record whole", None, False))
 
+    # cut past HLIT, HDIST and HCLEN, so tlast falls among the code-length code lengths
+    writer = DeflateWriter()
+    writer.dynamic(lz77(text(6012, 300)), True, hclen=15)
+    error(cut_inside(writer, "dynamic counts", past=14), "tlast inside the code-length code lengths",
+          model.ERR_TRUNCATED)
+
+    # the token writer finds these errors while the decoder is still decoding the record
+    head = list(text(6013, 100))
+    error(fixed_stream(head + [(5, 101)] + list(text(6014, 300))), "distance one beyond offset 100, then 300 "
+          "more literals", model.ERR_DISTANCE)
+
     # each error is followed by a valid record
     for index, (stream, note, code, null_last) in enumerate(errors):
         if code is None:
@@ -903,6 +915,55 @@ def limits_case():
         case.add(stream, note, expect=code, null_last=null_last)
         stream, note, data = follower(index)
         case.add(stream, note, data=data)
+    return case
+
+
+def stalls_case():
+    case = Case("stalls", "Back-pressure: a record whose block headers meet an empty input, then pairs of a short "
+                          "record and a long stored record that fill both token halves while the short record's "
+                          "packet is held.")
+
+    # With input gaps, a stored block of a few hundred bytes empties the decoder's input, and the next block
+    # header then has only the bytes left in the beat that ended the stored block. One byte leaves HDIST and
+    # HCLEN of a dynamic header waiting, two bytes a stored LEN, and four bytes the code-length code lengths.
+    writer = DeflateWriter()
+    data = text(8000, 40)
+    writer.fixed(lz77(data), False)
+    for index, (left, kind) in enumerate(((1, "dynamic"), (2, "stored"), (4, "dynamic"))):
+        filler = text(8010 + index, 300)
+        while True:
+            trial = copy.deepcopy(writer)
+            trial.stored(filler, False)
+            if len(trial.data()) % 8 == (8 - left) % 8:
+                break
+            filler = filler[:-1]
+        writer = trial
+        data += filler
+        piece = text(8020 + index, 60)
+        if kind == "stored":
+            writer.stored(piece, False)
+        else:
+            writer.dynamic(lz77(piece), False, hclen=15)
+        data += piece
+    writer.stored(b"", True)
+    case.add(writer.data(), "block headers after stored blocks that end 1, 2 and 4 bytes before a beat boundary",
+             data=data)
+
+    # Two halves hold 1,024 tokens of 4 literal bytes, and each long record ends just past that, so the
+    # decoder reaches the end of the record while the token writer waits for a free half. At 4,094 bytes the
+    # end token waits behind a 2-byte literal token, at 4,108 bytes the decoder's closing step finds no room,
+    # and at 4,104 bytes followed by a BTYPE 3 header its error step finds none.
+    short = text(8300, 40)
+    for index, (size, final) in enumerate(((4094, True), (4108, True), (4104, False))):
+        case.add(fixed_stream(lz77(short)), "40 bytes, fixed, its packet held", data=short)
+        body = text(8400 + index, size)
+        writer = DeflateWriter()
+        writer.stored(body, final)
+        if final:
+            case.add(writer.data(), "stored block of %d bytes" % size, data=body)
+        else:
+            writer.header(True, 3)
+            case.add(writer.data(), "stored block of %d bytes, then BTYPE 3" % size, expect=model.ERR_BLOCK_TYPE)
     return case
 
 
@@ -926,7 +987,8 @@ def mixed_case():
 
 def main(arguments):
     directory = arguments[0] if arguments else CASES_DIR
-    builders = [workload_case, blocks_case, short_case, zeroruns_case, chains_case, limits_case, mixed_case]
+    builders = [workload_case, blocks_case, short_case, zeroruns_case, chains_case, limits_case, mixed_case,
+                stalls_case]
     headers = {0: 0, 1: 0, 2: 0}
     print("%-9s %7s %7s %7s %8s %6s %6s %8s %8s" % (
         "case", "records", "beats", "beats", "bytes", "defer", "depth", "bytes", "model"))

@@ -860,6 +860,25 @@ module dcmp_engine_tb;
     end
   endtask
 
+  // Wait until no input beat has been taken for `cycles` cycles
+  task automatic wait_input_still(input int cycles, input string what);
+    longint last_count;
+    int still;
+    last_count = u_source.accepted;
+    still = 0;
+    stall_cycles = 0;
+    while (still < cycles) begin
+      clk_step();
+      still = u_source.accepted == last_count ? still + 1 : 0;
+      last_count = u_source.accepted;
+      stall_cycles++;
+      if (stall_cycles >= STALL_LIMIT) begin
+        fail($sformatf("%s: input never came to rest", what));
+        return;
+      end
+    end
+  endtask
+
   // Step to the drive point just after the next address handshake
   task automatic wait_address_taken(input bit is_read);
     for (int i = 0; i < STALL_LIMIT; i++) begin
@@ -1002,6 +1021,31 @@ module dcmp_engine_tb;
     u_source.gap_percent = 0;
     u_sink.ready_mode = READY_ALWAYS;
     check_registers("after backpressure");
+
+    // One input beat every 24 cycles, so that a block header meets an empty input
+    load_case("stalls");
+    if (record_count != 7) begin
+      fail($sformatf("case stalls holds %0d records, the test expects 7", record_count));
+      return;
+    end
+    u_source.clear_counts();
+    u_sink.clear_counts();
+    u_source.beat_interval = 24;
+    stream_records(0, 0);
+    u_source.beat_interval = 0;
+    check_registers("after input gaps at block boundaries");
+
+    // Each long record fills both token halves while the packet of the short record ahead of it is held,
+    // and stops the decoder just before the end of the record.
+    for (int first = 1; first < record_count; first += 2) begin
+      u_sink.ready_mode = READY_HELD;
+      queue_records(first, first + 1);
+      wait_output_valid($sformatf("record %0d before its packet is held", first));
+      wait_input_still(100, $sformatf("records %0d and %0d with the output held", first, first + 1));
+      u_sink.ready_mode = READY_ALWAYS;
+      wait_stream_done($sformatf("records %0d and %0d after the output was released", first, first + 1));
+      check_registers($sformatf("after records %0d and %0d behind a held packet", first, first + 1));
+    end
   endtask
 
   task automatic test_registers();
@@ -1269,6 +1313,33 @@ module dcmp_engine_tb;
     write_ctrl(CTRL_ENABLE);
     stream_records(0, record_count - 1);
     check_registers("after the core reset tests");
+
+    // Core reset while the deferred queues hold copies, then the same record whole
+    load_case("chains");
+    queue_records(0, 0);
+    wait_defer_max(0, DEFER_DEPTH / 2, "chained zero runs before the core reset");
+    core_reset_pulse(CORE_RESET_MIN);
+    check_reset_values("after a core reset with deferred copies waiting");
+    write_ctrl(CTRL_ENABLE);
+    stream_records(0, 0);
+    check_registers("after a core reset with deferred copies waiting");
+  endtask
+
+  // Poll STATUS until DEFER_MAX reaches `depth`, which must happen before the packet of `record` begins
+  task automatic wait_defer_max(input int record, input int depth, input string what);
+    logic [31:0] status;
+    status = '0;
+    while (int'(status[15:8]) < depth) begin
+      if (u_sink.next_beat != record_output_start[record]) begin
+        fail($sformatf("%s: STATUS.DEFER_MAX never reached %0d", what, depth));
+        return;
+      end
+      reg_read(REG_STATUS, status);
+      if (int'(status[15:8]) > DEFER_DEPTH) begin
+        fail($sformatf("%s: STATUS.DEFER_MAX is %0d, above the queue depth %0d", what, status[15:8], DEFER_DEPTH));
+      end
+    end
+    $display("%s: DEFER_MAX %0d at cycle %0d", what, status[15:8], cycle);
   endtask
 
   // Register traffic runs alongside the records, and the AXI4-Lite reset

@@ -176,6 +176,16 @@ module dcmp_stream_sink (
     end
   endfunction
 
+  // A beat that waits for tready must stay as it is (AMBA AXI4-Stream Protocol Specification, section
+  // Handshake process). A core reset ends the wait, since the output buffer is reset with it.
+  bit waiting;
+  logic [288:0] waiting_beat;
+
+  initial begin
+    waiting = 0;
+    waiting_beat = '0;
+  end
+
   always begin
     bit fire;
     logic [255:0] data;
@@ -193,7 +203,12 @@ module dcmp_stream_sink (
       end else if (tvalid && $isunknown({tlast, tkeep, tdata})) begin
         fail("m_axis payload unknown while tvalid");
       end
+      if (waiting && (tvalid !== 1'b1 || {tlast, tkeep, tdata} !== waiting_beat)) begin
+        fail($sformatf("beat %0d changed or withdrawn while waiting for tready", next_beat));
+      end
     end
+    waiting = monitor_on && !random_mode && rst_n && tvalid === 1'b1 && tready !== 1'b1;
+    waiting_beat = {tlast, tkeep, tdata};
 
     @(posedge clk);
     #(drive_ns);

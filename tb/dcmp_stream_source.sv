@@ -23,6 +23,8 @@ module dcmp_stream_source (
   int next_beat;
   int end_beat;
   int gap_percent;
+  int beat_interval;
+  int interval_left;
   bit random_mode;
   int unsigned random_state;
 
@@ -43,6 +45,8 @@ module dcmp_stream_source (
     next_beat = 0;
     end_beat = 0;
     gap_percent = 0;
+    beat_interval = 0;
+    interval_left = 0;
     random_mode = 0;
     random_state = 32'h0bad_cafe;
     accepted = 0;
@@ -134,11 +138,14 @@ module dcmp_stream_source (
         end
         next_beat++;
         tvalid = 0;
+        interval_left = beat_interval;
       end
       if (!rst_n) begin
         abort();
       end else if (!tvalid && next_beat < end_beat) begin
-        if (gap_percent == 0 || next_random() % 100 >= gap_percent) begin
+        if (interval_left > 0) begin
+          interval_left--;
+        end else if (gap_percent == 0 || next_random() % 100 >= gap_percent) begin
           present(next_beat);
         end
       end
