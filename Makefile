@@ -4,7 +4,7 @@ SHELL = /bin/bash
 PYTHON ?= python3
 LEVELS = dcmp_lane dcmp_decoder dcmp_engine
 
-.PHONY: all test early ci cases model-test model signoff layout clean
+.PHONY: all test early ci cases model-test model signoff layout clean $(foreach level,$(LEVELS),test-$(level))
 all: layout
 
 include flow/flow.mk
@@ -20,11 +20,14 @@ model-test:
 model:
 	bash model/murphi/run_models.sh
 
-# function checks of every level, as CI runs them
-test: model-test
+# function checks of every level, as CI runs them; the levels are independent
+test: model-test $(foreach level,$(LEVELS),test-$(level))
+
+test-dcmp_engine:
 	signoff run signoff/dcmp_engine.toml --only lock,design,bench,mutants,coverage --out build/signoff/test-dcmp_engine
-	signoff run signoff/dcmp_decoder.toml --only lock,design,bench,coverage --out build/signoff/test-dcmp_decoder
-	signoff run signoff/dcmp_lane.toml --only lock,design,bench,coverage --out build/signoff/test-dcmp_lane
+
+test-dcmp_decoder test-dcmp_lane: test-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage --out build/signoff/test-$*
 
 # constraints and taps of every level before routing
 early: $(FLOW_BUILD_DIR)/dcmp_decoder/synth.v $(FLOW_BUILD_DIR)/dcmp_lane/place.odb $(FLOW_BUILD_DIR)/dcmp_engine/synth.v

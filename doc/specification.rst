@@ -946,10 +946,20 @@ Cells, layers and clock tree
 SLVT cells make up at most 28% of the cells at each level. The partitions route on M1 to M6 and the
 top on M1 to M7, and M8 and M9 carry only power.
 
-The clock enters on the west edge. Each partition builds its own tree, with its SRAM clock pins on the
-register tree. The top's tree drives the band, the north-west region and the five partition clock pins,
-and it is balanced to the partitions' insertion delay from their timing views. Full scan uses ASAP7's
-SDFH flops, so the chains invert.
+The clock enters on the west edge. Each partition builds its own tree of LVT buffers, in clusters of at
+most 24 sinks within 50 um. The tree builder would put the SRAM clock pins on a macro tree of their own,
+well ahead of the flops, so their pins are held off the tree while it is built. Each SRAM then gets a
+BUFx8 of its own beside its clock pin, fed from the net that feeds the nearest register leaf. Hung on the
+leaf itself, an SRAM's clock pin came out 70 ps after the flops in the lane, and the SRAM's 50 ps of hold
+at its inputs then needed about twice the hold buffers. The RTL's clock gates are ICGx1 cells, and the
+branches behind them came out with very different delays, so the tree stage resizes them to ICGx4.
+The top's tree drives the band, the north-west region and the five partition clock pins, and it is
+balanced to the partitions' insertion delay from their timing views.
+
+Full scan uses ASAP7's SDFH flops, so the chains invert. The chains are stitched after the tree, by
+location and one clock leaf at a time. Flops on one leaf share their whole clock path, so a link between
+them needs no hold buffer. In the lane, ordering by location alone needed 4,444 hold buffers and
+ordering by leaf 837.
 
 Protocol models
 ===============

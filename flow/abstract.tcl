@@ -1,8 +1,14 @@
 # Partition views for the top: abstract LEF and a timing model, one corner a session
 source flow/common.tcl
 set corner $::env(ABSTRACT_CORNER)
-load_stage final $corner
-read_spef $build_dir/final.spef
+set source final
+if {[info exists ::env(ABSTRACT_SOURCE)]} {
+  set source $::env(ABSTRACT_SOURCE)
+}
+load_stage $source $corner
+if {$source == "final"} {
+  read_spef $build_dir/final.spef
+}
 
 # The model is written from the SDC without its driving cell. Left in, the
 # BUFx4 is counted into every input arc and, driving the clock port, into the
@@ -16,6 +22,16 @@ set model_sdc $build_dir/${level}_$corner.model.sdc
 set output [open $model_sdc w]
 puts -nonewline $output $constraints
 close $output
+
+# The top's synthesis reads a view of the placed block, which needs only its pins
+if {$source == "place"} {
+  read_sdc $model_sdc
+  set_wire_parasitics
+  estimate_parasitics -placement
+  file mkdir $build_dir/views_place
+  write_timing_model -library_name ${level}_$corner $build_dir/views_place/${level}_$corner.lib
+  exit
+}
 
 set ::clock_tree_built 1
 read_sdc $model_sdc

@@ -355,3 +355,29 @@ proc count_report {file_name} {
   }
   close $file
 }
+
+# Tie cells whose load went away (a scan output once tied low) are removed,
+# since the router stops at a pin that no guide reaches.
+proc remove_dangling_ties {} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net == "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+        if {$net != "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  puts "ties: $removed without a load removed"
+}

@@ -79,6 +79,9 @@ $(FLOW_BUILD_DIR)/$(1)/final.gds: $(FLOW_BUILD_DIR)/$(1)/final.odb flow/gds.py
 	  > $(FLOW_BUILD_DIR)/$(1)/logs/gds.log 2>&1 || (tail -20 $(FLOW_BUILD_DIR)/$(1)/logs/gds.log; exit 1)
 	@cat $(FLOW_BUILD_DIR)/$(1)/logs/gds.time
 
+$(FLOW_BUILD_DIR)/$(1)/views_place/$(1)_slow.lib: $(FLOW_BUILD_DIR)/$(1)/place.odb flow/abstract.tcl
+	$$(call run_stage,$(1),abstract_place,flow/abstract.tcl,ABSTRACT_CORNER=slow ABSTRACT_SOURCE=place)
+
 # Views for the top, one corner a session. Each view replaces the last only
 # where its content changed, so the top rebuilds only on a real change.
 $(FLOW_BUILD_DIR)/$(1)/views.stamp: $(FLOW_BUILD_DIR)/$(1)/final.odb flow/abstract.tcl
@@ -121,9 +124,9 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 PARTITION_VIEWS = $(foreach block,$(PARTITIONS),$(FLOW_BUILD_DIR)/$(block)/$(block).lef \
   $(FLOW_BUILD_DIR)/$(block)/$(block)_slow.lib $(FLOW_BUILD_DIR)/$(block)/$(block)_typical.lib \
   $(FLOW_BUILD_DIR)/$(block)/$(block)_fast.lib)
-# The top's netlist needs only the partitions' pins; its floorplan takes their
-# outlines and its tree their insertion delay.
-$(FLOW_BUILD_DIR)/dcmp_engine/synth.v: | $(PARTITION_VIEWS)
+# The top's netlist needs only the partitions' pins, which their placed views
+# carry; its floorplan takes their outlines and its tree their insertion delay.
+$(FLOW_BUILD_DIR)/dcmp_engine/synth.v: $(foreach block,$(PARTITIONS),$(FLOW_BUILD_DIR)/$(block)/views_place/$(block)_slow.lib)
 $(FLOW_BUILD_DIR)/dcmp_engine/floorplan.odb: $(foreach block,$(PARTITIONS),$(FLOW_BUILD_DIR)/$(block)/$(block).lef)
 $(FLOW_BUILD_DIR)/dcmp_engine/cts.odb: $(PARTITION_VIEWS)
 $(FLOW_BUILD_DIR)/dcmp_engine/final.gds: $(foreach block,$(PARTITIONS),$(FLOW_BUILD_DIR)/$(block)/final.gds)
@@ -154,3 +157,40 @@ ci-place: $(FLOW_BUILD_DIR)/dcmp_lane/place.odb
 	@if grep -E '$(SDC_WARNINGS)' $(CI_LOGS); then \
 	  echo "ci: the SDC names objects that do not exist"; exit 1; fi
 	LEVEL=dcmp_lane $(OPENROAD) -log $(FLOW_BUILD_DIR)/dcmp_lane/logs/check_floorplan.log flow/check_floorplan.tcl
+
+# Flat timing of the engine: the three netlists with each partition copy's own
+# SPEF, the top's SDC of each mode, one corner a session
+FLAT_INPUTS ?= $(FLOW_BUILD_DIR)
+FLAT_STAGE ?= final
+FLAT_REPORTS ?= $(FLOW_BUILD_DIR)/flat_timing
+FLAT_THREADS ?= $(THREADS)
+export FLAT_STAGE FLAT_THREADS
+
+.PHONY: flat-timing flat-timing-bad-input
+flat-timing:
+	@FLAT_INPUTS=$(FLAT_INPUTS) FLAT_REPORTS=$(FLAT_REPORTS) flow/flat_timing.sh
+
+# The same check must fail on two bad inputs: the decoder's SPEF cut down to
+# its first net, and clk tightened to 700 ps in a copy of the functional SDC.
+FLAT_BAD = $(FLAT_REPORTS)/bad_input
+flat-timing-bad-input:
+	rm -rf $(FLAT_BAD)
+	for level in dcmp_engine dcmp_lane dcmp_decoder; do \
+	  mkdir -p $(FLAT_BAD)/inputs/$$level; \
+	  ln -s $(abspath $(FLAT_INPUTS))/$$level/$(FLAT_STAGE).v $(FLAT_BAD)/inputs/$$level/; \
+	done
+	ln -s $(abspath $(FLAT_INPUTS))/dcmp_engine/$(FLAT_STAGE).spef $(FLAT_BAD)/inputs/dcmp_engine/
+	ln -s $(abspath $(FLAT_INPUTS))/dcmp_lane/$(FLAT_STAGE).spef $(FLAT_BAD)/inputs/dcmp_lane/
+	sed '/^\*END/q' $(FLAT_INPUTS)/dcmp_decoder/$(FLAT_STAGE).spef > $(FLAT_BAD)/inputs/dcmp_decoder/$(FLAT_STAGE).spef
+	-FLAT_INPUTS=$(FLAT_BAD)/inputs FLAT_REPORTS=$(FLAT_BAD)/no_decoder_spef FLAT_RUNS=func_slow \
+	  flow/flat_timing.sh > $(FLAT_BAD)/no_decoder_spef.txt
+	cat $(FLAT_BAD)/no_decoder_spef.txt
+	grep -q 'unannotated [1-9][0-9]*: FAIL (.*annotation' $(FLAT_BAD)/no_decoder_spef.txt
+
+	mkdir -p $(FLAT_BAD)/constraints
+	sed 's/^set clk_period 1111$$/set clk_period 700/' $(FLOW_SDC_DIR)/dcmp_engine.func.sdc > $(FLAT_BAD)/constraints/dcmp_engine.func.sdc
+	-FLAT_INPUTS=$(FLAT_INPUTS) FLOW_SDC_DIR=$(FLAT_BAD)/constraints FLAT_REPORTS=$(FLAT_BAD)/tight_clock FLAT_RUNS=func_slow \
+	  flow/flat_timing.sh > $(FLAT_BAD)/tight_clock.txt
+	cat $(FLAT_BAD)/tight_clock.txt
+	grep -q 'FAIL (setup' $(FLAT_BAD)/tight_clock.txt
+	@echo "flat-timing-bad-input: both bad inputs fail as they must"

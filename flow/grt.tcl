@@ -9,7 +9,11 @@ set_wire_parasitics
 set_dont_use $repair_dont_use
 
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+# Detailed routing met 7,600 to 10,000 violations after its first pass with a
+# flat 0.25, so the lower layers keep more room.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$top_routing_layer 0.2
 global_route -congestion_report_file $reports_dir/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
@@ -18,16 +22,19 @@ report_worst_slack -max > $report
 report_worst_slack -min >> $report
 puts [exec cat $report]
 
-# repair on the routed estimate
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -setup_margin 0 -verbose
-set_placement_padding -global -left 1 -right 1
-detailed_placement
+# Repair on the routed estimate, twice: the first round's new routes lengthen
+# some nets again (slews of 420 ps on a 47-pin net in the lane).
+foreach round {1 2} {
+  global_route -start_incremental
+  repair_design -slew_margin 15 -cap_margin 15
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 20 -verbose
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports_dir/grt_congestion_$round.rpt -verbose
+  estimate_parasitics -global_routing
+}
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports_dir/grt_congestion_final.rpt -verbose
-estimate_parasitics -global_routing
 
 report_worst_slack -max >> $report
 report_tns >> $report

@@ -8,6 +8,7 @@ read_flow_constraints
 set_propagated_clock [all_clocks]
 set_wire_parasitics
 set_dont_use $repair_dont_use
+remove_dangling_ties
 estimate_parasitics -placement
 
 set report $reports_dir/repair_timing.txt
