@@ -53,5 +53,5 @@ reason = "The synchronizers are plain scan flops with no reset bypass, so shifti
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "The flow swaps the flops for scan flops and stitches the chains after floorplanning. The RTL ties the scan outputs low."
+reason = "The flow swaps the flops for scan flops after floorplanning and stitches the chains after the clock tree. The RTL ties the scan outputs low."
 

@@ -31,4 +31,4 @@ model = ["tb/models/fakeram_256x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "The flow swaps the flops for scan flops and stitches the chains after floorplanning. The RTL ties the scan outputs low."
+reason = "The flow swaps the flops for scan flops after floorplanning and stitches the chains after the clock tree. The RTL ties the scan outputs low."
