@@ -30,6 +30,7 @@ if {$source == "place"} {
   estimate_parasitics -placement
   file mkdir $build_dir/views_place
   write_timing_model -library_name ${level}_$corner $build_dir/views_place/${level}_$corner.lib
+  write_abstract_lef -bloat_occupied_layers $build_dir/views_place/$level.lef
   exit
 }
 
