@@ -82,7 +82,11 @@ proc view_insertion {master} {
   foreach {match value} [regexp -all -inline {_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]*)"} $view] {
     lappend values $value
   }
-  return [expr {1000.0 * ([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+  set scale 1.0
+  if {[regexp {time_unit\s*:\s*"1ns"} $view]} {
+    set scale 1000.0
+  }
+  return [expr {$scale * ([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
 }
 
 # Mean arrival at the partitions' own flops: pin arrival plus insertion delay
