@@ -26,7 +26,7 @@ set core_area [expr {($x1 - $x0) * ($y1 - $y0)}]
 verdict final_utilization [expr {[llength $unplaced] == 0 && $core_area > 0}] \
   [concat [format "%.1f%% of the core (cells %.1f um2, macros %.1f um2, core %.1f um2)," \
     [expr {100.0 * ($cell_area + $macro_area) / max($core_area, 1e-9)}] $cell_area $macro_area $core_area] \
-    "[llength $unplaced] instances not placed" [lrange $unplaced 0 4]]
+    "[llength $unplaced] instances not placed" [join [lrange $unplaced 0 4] {, }]]
 
 # Cell count against the plan, and the SLVT share, without taps and fill
 set planned [dict create dcmp_lane 20000 dcmp_decoder 20000 dcmp_engine 11000]
@@ -210,7 +210,8 @@ foreach inst [$block getInsts] {
   }
 }
 verdict scan_coverage [expr {[llength $missing] == 0 && [llength $twice] == 0}] \
-  [concat "$scan_flops scan flops, [llength $missing] on no chain, [llength $twice] on two" [lrange [concat $missing $twice] 0 4]]
+  [concat "$scan_flops scan flops, [llength $missing] on no chain, [llength $twice] on two" \
+    [join [lrange [concat $missing $twice] 0 4] {, }]]
 
 # No chain ends on a synchronizer's first stage: the flop of a dcmp_sync
 # instance whose D does not come from another flop of the same synchronizer
@@ -249,7 +250,7 @@ dict for {bit order} $own {
 }
 verdict scan_sync_end [expr {[llength $sync_ends] == 0}] \
   [concat "[llength $sync_ends] chain ends on one of [llength $first_stages] synchronizer first stages" \
-    [concat $sync_ends $first_stages]]
+    [join [concat $first_stages $sync_ends] {, }]]
 
 # Chain length against the documents' figure of about 1,000 flops a chain
 set longest 0
@@ -298,9 +299,9 @@ if {[file exists $spef_file]} {
   set parasitics "no $spef_file, placement estimate"
 }
 
-# Latency of each register clock pin at each corner, in ps, from the paths of
-# the clock's rising edge. Partition clock pins at the top are kept apart,
-# since their registers lie inside the partition.
+# Latency of each register clock pin at each corner, in ps, from the late
+# paths of the clock's rising edge. Partition clock pins at the top are kept
+# apart, since their registers lie inside the partition.
 proc clock_latencies {clock_name} {
   global partitions
   set latencies [dict create]

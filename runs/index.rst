@@ -2,9 +2,11 @@
 Runs
 ====
 
-Every run that decided something is listed here, failed ones too. Slack is at the SS corner with ideal
-clocks and placement parasitics unless the record says otherwise. Overflow is global-route overflow in
-the placement stage's congestion estimate. No level has been routed yet, so DRC counts are not available.
+Every run that decided something is listed here, failed ones too. Up to run 10, slack is at the SS
+corner with ideal clocks and placement parasitics, and overflow is from the placement stage's congestion
+estimate. Runs 11 and 12 give the whole sign-off run's figures on the extracted layout (setup at SS,
+hold at FF) and the router's own violation count; run 13 gives the top's figures after repair with
+propagated clocks and placement parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +111,33 @@ the placement stage's congestion estimate. No level has been routed yet, so DRC 
      - 0
      - n/a
      - 3,491
+   * - 11
+     - lane
+     - GDS and whole sign-off, chains by clock leaf (commit 0192545)
+     - +33.5
+     - 0
+     - +6.5
+     - 0
+     - 0 (router 0)
+     - 4,010
+   * - 12
+     - decoder
+     - GDS and whole sign-off (commit 0192545)
+     - +26.0
+     - 0
+     - +3.8
+     - 0
+     - 0 (router 3)
+     - 3,635
+   * - 13
+     - top
+     - clock tree balanced by hand, repair; global route overflows (commit 0192545)
+     - +20.9
+     - 0
+     - +5.6
+     - 10,858
+     - n/a
+     - see record 8
 
 Records
 =======
@@ -118,3 +147,6 @@ Records
 .. include:: r03_lane_placement.rst
 .. include:: r04_top_placement.rst
 .. include:: r05_testbench.rst
+.. include:: r06_partition_layout.rst
+.. include:: r07_partition_signoff.rst
+.. include:: r08_top_layout.rst

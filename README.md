@@ -9,63 +9,83 @@ interrupt. The design is described in [doc/specification.rst](doc/specification.
 registers in [doc/interface.rst](doc/interface.rst), and how to integrate it in
 [doc/integration.rst](doc/integration.rst).
 
-<img src="runs/img/dcmp_engine_place.png" width="420" alt="placed engine">
+<img src="runs/img/dcmp_lane_final.png" width="420" alt="routed copy lane">
 
-*The engine after placement (run 8): the decoder at the west, lanes 2 and 3 below and lanes 0 and 1
-above the band that holds the top's logic, and the keep-out in the band east of centre.*
+*The routed copy lane (run 11): the four bank SRAMs on the south edge, the lane's logic above them and
+its pins on the band edge to the north.*
 
-**The design is not signed off.** The figures below are from commit `8795180` (runs 7 to 10 in
-[runs/index.rst](runs/index.rst)). No level has a clock tree, routing or GDS yet, so every timing figure
-is at placement with ideal clocks at the slow corner.
+**The design is not signed off.** The partition figures below are from the whole sign-off runs of the
+lane and the decoder (runs 11 and 12 in [runs/index.rst](runs/index.rst)), made from the flow scripts of
+commit `0192545`, stage by stage; `make signoff` has not yet been run from a clean checkout. The top
+reached its clock tree and timing repair (run 13), and its global route overflows, so it has no GDS and
+no sign-off run yet.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| core clock `clk` | 1.111 ns, 30 ps setup, 8 ps hold uncertainty | WNS at placement: top +76.1 ps, lane +82.4 ps, decoder -45.1 ps (two endpoints); hold +10.3 ps or more | placement only |
-| `axil_clk` | 2.222 ns, synchronous, clk/2 | worst AXI4-Lite path +370 ps at placement | placement only |
+| core clock `clk` | 1.111 ns, 30 ps setup, 8 ps hold uncertainty | signed-off setup slack at SS: lane +33.5 ps, decoder +26.0 ps; hold at FF +6.5 and +3.8 ps; top after repair +20.9 / +5.6 ps (placement parasitics) | met in the partitions, top open |
+| `axil_clk` | 2.222 ns, synchronous, clk/2 | top's tree balanced to within 2 ps of `clk` at the slow corner (run 13) | top open |
 | throughput | at least 1,000 bytes per 1,000 cycles | `FIGURE bytes_per_kcycle 1352` (workload run, RTL) | met on RTL |
-| port budgets | 445, 555, 390 ps and 1.0 ns | in the SDC; checked by `signoff --early` | placement only |
-| cells | lane 20,000, decoder 20,000, top 11,000 | placed: lane 23,566, decoder 24,147, top own logic 22,029 | over plan |
-| starting utilization | lane 52%, decoder 54% | lane 51.9%, decoder 53.7% | met |
-| die | about 1.5:1 | about 369 x 225 um, 1.64:1 | open |
+| port budgets | 445, 555, 390 ps and 1.0 ns | met in the partitions' sign-off; top not run | top open |
+| cells | lane 20,000, decoder 20,000, top 11,000 | final lane 26,122, decoder 25,168; top's own logic 22,029 at placement | over plan |
+| starting utilization | lane 52%, decoder 54% | lane 51.9%, decoder 53.7% (final 58.4% and 57.7%) | met |
+| die | about 1.5:1 | 368.9 x 225.0 um, 1.64:1 | open |
 | channels between partitions | at most 12 um | 10 um | met at floorplan |
-| SLVT share | at most 28% of cells a level | placed: lane 24.7%, decoder 21.8%, top 19.9% | met at placement |
-| routing layers | partitions M1-M6, top M1-M7 | set in the flow | not routed |
-| static IR drop | 3% per rail (1% each partition, 2% top) | not run | open |
-| keep-out | 20 x 30 um, no cells, no M1-M4 | placement blockage and routing blockages, checked | met at placement |
+| SLVT share | at most 28% of cells a level | final lane 22.3%, decoder 20.9%; top 19.9% at placement | met in the partitions |
+| routing layers | partitions M1-M6, top M1-M7 | partitions: no signal wire above M6 | met in the partitions |
+| static IR drop | 3% per rail (1% each partition, 2% top) | lane 0.71%, decoder 1.12% | decoder over its share |
+| keep-out | 20 x 30 um, no cells, no M1-M4 | placement and routing blockages, checked at placement | top not routed |
+| scan | full scan, four chains a level | every flop on a chain; chains of 1,104 to 1,299 flops shift correctly in the final netlists | chains longer than planned |
 
 ## What is closed and what is open
 
 Closed at this commit: the specification, the reference model (`model/dcmp_model.py`, checked against
 zlib), both Murphi models of pass two (`make model`), the full RTL of every level, the self-checking
-testbench with all eleven runs passing on the RTL, the four-state reset check, the constraints by mode and level, and the flow
-through placement of every level on its designed floorplan.
+testbench with all eleven runs passing on the RTL, coverage of 99.5% or more of lines and branches at
+every level, the four-state reset check, the constraints by mode and level, and the flow of both
+partitions to GDS with their sign-off runs. The flow has stages for the clock tree, scan stitching,
+repair, routing, GDS and views, and the project's own checks are in `make signoff`: the scan shift
+simulation, the four-state check, flat timing across the hierarchy and the target script.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- clock trees, routing, GDS, abstracts for hand-off and the whole sign-off at every level;
-- the decoder misses by 45.1 ps at placement on two endpoints of the symbol loop's second cycle (run 10);
-- cell counts over plan at every level, and the die at 1.64:1 instead of 1.5:1, because the lane's
-  outline grew with its cell area (run 1);
-- scan chains are not stitched yet (flops are scan flops, scan-in pins are placeholders);
-- coverage, gate simulation and equivalence have not been run; the partitions' timing views are written
-  from placed databases with an ideal clock.
+- the top's global route overflows (10,858 gcells) because its west pins beside the decoder must leave
+  through a 6 um strip; the top has no GDS, no sign-off run, and flat timing has no input yet;
+- gate-level simulation fails at both partitions because an assertion in the top's drain judges its
+  state before the synchronized reset has reached it;
+- the decoder's RTL-to-netlist comparison reports differing registers and SRAM inputs, with the cause
+  not found; the decoder's mutant score is 83.3% against 85%, its IR drop 1.12% against 1%, and three
+  M4 spacing markers remain at its SRAM pins;
+- the lane's clock-pin slew at TT is 69 ps on 4 of 5,174 pins against 60 ps;
+- cell counts and scan chain lengths over plan at every level, and the die at 1.64:1.
+
+## RTL freeze
+
+The RTL is frozen at commit `6f6d61a`, the last change to `rtl/`. The sign-off runs of this session
+called for no RTL change. Later RTL changes need a reason from a report, a review or a failing test; the
+assertion fix for gate-level simulation is the first candidate. The starting utilizations of 52% for the
+lane and 54% for the decoder, with the floorplan's 45 um band, strips and 10 um channels, give a die of
+368.928 um by 225.000 um, 83,008.8 um2.
 
 ## Running it
 
 The project needs the tools of this machine on PATH: the `signoff` command (the project's sign-off),
-OpenROAD with ORFS in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3, and
-rumur for `make model` (Debian package `rumur`).
+OpenROAD with ORFS in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3,
+KLayout, and rumur for `make model` (Debian package `rumur`).
 
 | Command | What it does |
 |---|---|
-| `make test` | model self-test, and `signoff run --only lock,design,bench` at every level (mutants at the top) |
-| `make ci` | `make test`, `signoff run --early` at every level, and the lane through placement with the floorplan check; `.ci/run` calls this |
-| `make place-dcmp_lane` (or `dcmp_decoder`, `dcmp_engine`) | synthesis, floorplan, power grid, scan flop swap and placement of one level, in `build/` |
+| `make test` | model self-test, and `signoff run --only lock,design,bench,coverage` at every level (mutants at the top) |
+| `make ci` | `make test`, `signoff run --early` at every level, and the lane through placement with the floorplan check; `.ci/run` calls this with three jobs |
+| `make final-dcmp_lane` (or `dcmp_decoder`, `dcmp_engine`) | one level through synthesis, floorplan, power grid, scan flops, placement, clock tree, chains, repair, global and detailed routing, the final database, netlist, SPEF and GDS, in `build/` |
+| `make layout` | every level to GDS, partitions first, with the partitions' LEF and Liberty views for the top |
+| `make signoff` | `make layout`, the whole sign-off of every level, and the project's own checks; it fails at the end if any failed |
+| `make scan-dcmp_lane` (or another level) | scan shift simulation through every chain of the level's final netlist |
+| `make flat-timing` | the whole engine in sta, each partition copy with its own SPEF, both modes, slow and fast |
+| `make targets` | the final layout of each level held to the targets that sign-off does not measure |
 | `make cases` | regenerate `tests/cases/` from `model/gen_cases.py` |
 | `make model` | the Murphi models and their planted faults (outside CI) |
 | `bash tests/fourstate/run.sh` | four-state Icarus run: no control output unknown after each reset |
 
-The test command is `make ci`. On commit `8795180`, `.ci/run` passed from a clean checkout with an empty
-HOME in 26.5 minutes on this machine: every function check, mutants at the top (five survivors, see
-[runs/index.rst](runs/index.rst), record 5), the early checks of all three levels and the lane's
-floorplan check.
+The test command is `make ci`. It now also measures coverage at every level, and about 31 minutes
+were measured for its checks on this machine, against an aim of 20; the levels' checks run as separate
+jobs to bring that down.
