@@ -381,3 +381,27 @@ proc remove_dangling_ties {} {
   }
   puts "ties: $removed without a load removed"
 }
+
+# The clock gates drive whole register arrays (146 flops in a FIFO entry), and
+# the RTL's ICGx1 gave branches of very different delay. Each gate becomes an
+# LVT ICGx4 with the same pins.
+proc resize_clock_gates {} {
+  set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+  set gates 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+      $inst swapMaster $gate_master
+      incr gates
+    }
+  }
+  puts "cts: $gates clock gates resized to ICGx4"
+}
+
+# The tree of every level: clustered LVT buffers
+proc build_clock_tree {} {
+  clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 50 \
+    -balance_levels -repair_clock_nets
+  set_propagated_clock [all_clocks]
+}

@@ -20,26 +20,8 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins held off the tree"
 
-# The clock gates drive whole register arrays (146 flops in a FIFO entry), and
-# the RTL's ICGx1 gave branches of very different delay. Each gate becomes an
-# LVT ICGx4 with the same pins.
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
-set gates 0
-foreach inst [$block getInsts] {
-  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
-    $inst swapMaster $gate_master
-    incr gates
-  }
-}
-puts "cts: $gates clock gates resized to ICGx4"
-
-# Clustered tree of LVT buffers. The partitions' clock pins at the top carry
-# their insertion delay in their timing views, which the builder balances.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 50 \
-  -balance_levels -repair_clock_nets
-set_propagated_clock [all_clocks]
+resize_clock_gates
+build_clock_tree
 
 # Trees are walked up through the builder's own buffers
 proc tree_root {net} {

@@ -20,19 +20,8 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $partition_pins] partition clock pins held off the tree"
 
-# clock gates resized as in the partitions
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
-foreach inst [$block getInsts] {
-  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
-    $inst swapMaster $gate_master
-  }
-}
-
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 50 \
-  -balance_levels -repair_clock_nets
-set_propagated_clock [all_clocks]
+resize_clock_gates
+build_clock_tree
 
 # partition clock buffers, beside each pin, on the clock port's net
 set clock_net [[$block findBTerm clk] getNet]
