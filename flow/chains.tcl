@@ -125,9 +125,34 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # A chain may not end on the first stage of a synchronizer, whose output is
-# not meant to be read directly.
+# not meant to be read directly. A synchronizer flop is a first stage when its
+# D does not come from another flop of the same synchronizer.
 proc first_sync_stage {name} {
-  return [regexp {sync[^/]*[./]stage(\\)?\[0\]} $name]
+  if {![regexp {^(.*sync[^./]*)[./]} $name -> prefix]} {
+    return 0
+  }
+  set flop [[ord::get_db_block] findInst $name]
+  set net [[$flop findITerm D] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      return 1
+    }
+    set source [$driver getInst]
+    if {[string match SDFH* [[$source getMaster] getName]]} {
+      return [expr {![string match "$prefix*" [$source getName]]}]
+    }
+    set inputs {}
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return 1
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
 }
 
 set report [open $reports_dir/chains.txt w]

@@ -32,14 +32,19 @@ set strap_pitch 15.0
 # Vt flavours as in ASAP7_USE_VT of common.mk; the first gives taps and ties
 set vt_tags {L R SL}
 
+# Partition views: the final ones, or with partition_views set to views_place
+# the placed ones, which the top's synthesis reads
+set partition_views ""
+
 proc macro_view {master kind} {
-  global platform_dir partitions
+  global platform_dir partitions partition_views
   set build $::env(FLOW_BUILD_DIR)
   if {[lsearch $partitions $master] >= 0} {
+    set folder [file join $build $master {*}$partition_views]
     if {$kind == "lef"} {
-      return $build/$master/$master.lef
+      return $folder/$master.lef
     }
-    return $build/$master/${master}_$kind.lib
+    return $folder/${master}_$kind.lib
   }
   if {$kind == "lef"} {
     return $platform_dir/lef/$master.lef

@@ -1,5 +1,6 @@
 # Cell count of the synthesized netlist, for the plan's per-level figures
 source flow/common.tcl
+set partition_views views_place
 
 read_physical
 read_timing
