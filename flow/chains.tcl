@@ -5,18 +5,15 @@ read_sdc $sdc_file
 
 set block [ord::get_db_block]
 
-# Chains of this level: every scan_out bit that no hardened block drives,
-# looking back through the buffers that repair put on the way
-proc driven_by_block {net} {
+# The cell that drives a net, looking back through buffers and inverters
+# (cells of one input); empty for a port or an undriven net
+proc source_through_buffers {net} {
   while {$net != "NULL"} {
     set driver [$net getFirstOutput]
     if {$driver == "NULL"} {
-      return 0
+      return ""
     }
     set inst [$driver getInst]
-    if {[[$inst getMaster] isBlock]} {
-      return 1
-    }
     set inputs {}
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
@@ -24,11 +21,18 @@ proc driven_by_block {net} {
       }
     }
     if {[llength $inputs] != 1} {
-      return 0
+      return $inst
     }
     set net [[lindex $inputs 0] getNet]
   }
-  return 0
+  return ""
+}
+
+# Chains of this level: every scan_out bit that no hardened block drives,
+# looking back through the buffers that repair put on the way
+proc driven_by_block {net} {
+  set source [source_through_buffers $net]
+  return [expr {$source != "" && [[$source getMaster] isBlock]}]
 }
 
 set chain_ports {}
@@ -132,27 +136,11 @@ proc first_sync_stage {name} {
     return 0
   }
   set flop [[ord::get_db_block] findInst $name]
-  set net [[$flop findITerm D] getNet]
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver == "NULL"} {
-      return 1
-    }
-    set source [$driver getInst]
-    if {[string match SDFH* [[$source getMaster] getName]]} {
-      return [expr {![string match "$prefix*" [$source getName]]}]
-    }
-    set inputs {}
-    foreach iterm [$source getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend inputs $iterm
-      }
-    }
-    if {[llength $inputs] != 1} {
-      return 1
-    }
-    set net [[lindex $inputs 0] getNet]
+  set source [source_through_buffers [[$flop findITerm D] getNet]]
+  if {$source == "" || ![string match SDFH* [[$source getMaster] getName]]} {
+    return 1
   }
+  return [expr {![string match "$prefix*" [$source getName]]}]
 }
 
 set report [open $reports_dir/chains.txt w]

@@ -42,10 +42,14 @@ foreach iterm $partition_pins {
   lappend partition_buffers $buffer
 }
 
-# Mean arrival of a clock at the top's flops, in ps at the slow corner
-proc flop_latency {clock} {
+# Parasitics and arrivals again, after the tree has changed
+proc update_clock_timing {} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
+}
+
+# Mean arrival of a clock at the top's flops, in ps at the slow corner
+proc flop_latency {clock} {
   set sum 0.0
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -80,8 +84,6 @@ proc view_insertion {master} {
 
 # Mean arrival at the partitions' own flops: pin arrival plus insertion delay
 proc partition_latency {pins} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
   set sum 0.0
   foreach iterm $pins {
     set inst [$iterm getInst]
@@ -134,6 +136,7 @@ proc loads_except {net insts} {
 set partition_heads $partition_buffers
 set register_heads {}
 for {set step 0} {$step < 60} {incr step} {
+  update_clock_timing
   set top [flop_latency clk]
   set inside [partition_latency $partition_pins]
   puts [format "cts: top flops %.1f ps, partition flops %.1f ps" $top $inside]
@@ -152,10 +155,13 @@ for {set step 0} {$step < 60} {incr step} {
   }
 }
 
-# axil_clk against clk at the AXI4-Lite handshake
+# axil_clk against clk at the AXI4-Lite handshake. Delay on the axil_clk
+# tree leaves the clk flops where they are, so they are measured once.
 set axil_net [[$block findBTerm axil_clk] getNet]
+update_clock_timing
+set core [flop_latency clk]
 for {set step 0} {$step < 30} {incr step} {
-  set core [flop_latency clk]
+  update_clock_timing
   set axil [flop_latency axil_clk]
   puts [format "cts: clk flops %.1f ps, axil_clk flops %.1f ps" $core $axil]
   if {$axil > $core - 8.0} {
