@@ -107,17 +107,18 @@ foreach row [$block getRows] {
   }
 }
 
-# Pins. West: AXI4-Lite, interrupt, resets and axil_clk beside the north-west
-# region, the compressed stream at the decoder's input port, clk at band height
-# and scan below. East: the decompressed stream round the band.
-set north_west_ports [ports_matching {s_axil_* irq axil_clk axil_rst_n rst_n}]
-place_edge_pins $north_west_ports west M4 [expr {$decoder_height + 1.0}] [expr {$die_height - 1.0}]
+# Pins. West: the compressed stream at the decoder's input port, and every
+# other west port in the north-west region above the decoder, since the
+# decoder's abstract blocks M1 to M6 and the strip beside it is only 6 um wide.
+# There, from south to north: scan (its partition chains start at the
+# decoder's west pins and in the band), clk, then AXI4-Lite, interrupt and
+# resets beside the slave. East: the decompressed stream round the band.
 set stream_ports [ports_matching {s_axis_*}]
 set decoder_middle [expr {$decoder_height / 2}]
 place_edge_pins $stream_ports west M4 [expr {$decoder_middle - 20.0}] [expr {$decoder_middle + 20.0}]
+set north_west_ports [concat [ports_matching {scan_*}] {clk} [ports_matching {s_axil_* irq axil_clk axil_rst_n rst_n}]]
+place_edge_pins $north_west_ports west M4 [expr {$decoder_height + 1.0}] [expr {$die_height - 1.0}]
 set clock_y [expr {($band_y0 + $band_y1) / 2}]
-place_edge_pins {clk} west M4 [expr {$clock_y - 0.5}] [expr {$clock_y + 0.5}]
-place_edge_pins [ports_matching {scan_*}] west M4 1.0 [expr {$decoder_middle - 21.0}]
 set output_ports [ports_matching {m_axis_*}]
 set output_span [expr {0.36 * [llength $output_ports]}]
 place_edge_pins $output_ports east M4 [expr {$clock_y - $output_span / 2}] [expr {$clock_y + $output_span / 2}]
