@@ -310,6 +310,36 @@ module dcmp_engine_tb;
     axil_reset_age <= axil_rst_n ? 0 : axil_reset_age + 1;
   end
 
+  // The design's assertions judge nothing until each reset has been held for
+  // its minimum length once. Before that, a start from a random state, as in
+  // gate-level simulation, holds register states that no reset has cleared.
+  bit core_reset_acted;
+  bit axil_reset_acted;
+  bit assertions_on;
+
+  initial begin
+    core_reset_acted = 0;
+    axil_reset_acted = 0;
+    assertions_on = 0;
+    $assertoff(0);
+  end
+
+  always @(posedge clk) begin
+    if (core_reset_age >= CORE_RESET_MIN) begin
+      core_reset_acted <= 1;
+    end
+    if (core_reset_acted && axil_reset_acted && !assertions_on) begin
+      assertions_on <= 1;
+      $asserton(0);
+    end
+  end
+
+  always @(posedge axil_clk) begin
+    if (axil_reset_age >= AXIL_RESET_MIN) begin
+      axil_reset_acted <= 1;
+    end
+  end
+
   always @(negedge clk) begin
     if (!random_phase) begin
       if (core_reset_age >= CORE_RESET_REACH) begin
