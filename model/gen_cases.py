@@ -622,6 +622,31 @@ def blocks_case():
 
     data = text(2010, 6000)
     case.add(zlib_raw(data, memory_level=1), "zlib memLevel 1, many small dynamic blocks", data=data)
+
+    # code-length code of two 1-bit codes
+    data = text(2011, 300)
+    lengths = [0] + [8] * 256
+    case.add(dynamic_stream(list(data), litlen_lengths=lengths, distance_lengths=[0],
+                            sequence=[(length, 0) for length in lengths + [0]],
+                            length_lengths=[1 if symbol in (0, 8) else 0 for symbol in range(19)]),
+             "code-length code of two 1-bit codes, for code lengths 0 and 8", data=data)
+
+    # Read 3 bits a cycle, these code-length code lengths show a 5-bit field above 29 in the window at every
+    # step, as an out-of-range HLIT or HDIST would. The fixed block ahead leaves the builder's per-length counts
+    # nonzero, so a count that the dynamic header fails to clear breaks the code-length code.
+    head = text(2012, 20)
+    data = bytes(byte for byte in text(2013, 400) if byte >= 32)
+    fields = [0, 0, 7, 7, 1, 7, 7, 3, 0, 7, 7, 3, 4, 7, 7, 3]
+    length_lengths = [0] * 19
+    for index, length in enumerate(fields):
+        length_lengths[model.CODE_LENGTH_ORDER[index]] = length
+    writer = DeflateWriter()
+    writer.fixed(list(head), False)
+    writer.dynamic(list(data), True, litlen_lengths=[0] * 32 + [7] * 31 + [8] * 194, distance_lengths=[0],
+                   sequence=[(18, 21)] + [(7, 0)] * 31 + [(8, 0)] * 194 + [(0, 0)],
+                   length_lengths=length_lengths, hclen=len(fields) - 4)
+    case.add(writer.data(), "fixed block, then a dynamic block whose code-length code lengths look like "
+                            "HLIT or HDIST above 29 at every 3-bit step", data=head + data)
     return case
 
 
@@ -906,6 +931,12 @@ def limits_case():
     head = list(text(6013, 100))
     error(fixed_stream(head + [(5, 101)] + list(text(6014, 300))), "distance one beyond offset 100, then 300 "
           "more literals", model.ERR_DISTANCE)
+
+    # A truncation found in the stored LEN must report its own code, whatever the record before it reported
+    writer = DeflateWriter()
+    writer.stored(b"abc", True, complement=0)
+    error(writer.data(), "stored LEN and NLEN disagree in the first block", model.ERR_STORED_LENGTH)
+    error(stored_stream(text(6015, 40))[:2], "tlast inside the LEN of a first stored block", model.ERR_TRUNCATED)
 
     # each error is followed by a valid record
     for index, (stream, note, code, null_last) in enumerate(errors):
