@@ -43,7 +43,7 @@ layout: $(foreach level,$(LEVELS),final-$(level)) $(foreach block,$(PARTITIONS),
 
 # The whole sign-off of every level and the project's own checks. Every step
 # runs, and the target fails at the end if any of them failed.
-OWN_CHECKS = scan-dcmp_lane scan-dcmp_decoder scan-dcmp_engine fourstate-dcmp_engine fourstate-dcmp_decoder \
+OWN_CHECKS = scan-shift-dcmp_lane scan-shift-dcmp_decoder scan-shift-dcmp_engine fourstate-dcmp_engine fourstate-dcmp_decoder \
   flat-timing targets
 signoff: layout
 	@failed=""; \
@@ -56,7 +56,7 @@ signoff: layout
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and every own check passed"
 
-scan-%:
+scan-shift-%:
 	bash tests/scan/run.sh $*
 
 fourstate-%:
