@@ -442,6 +442,10 @@ module dcmp_header_builder
       repeat_valid <= 1'b0;
       repeat_left <= 8'd0;
       pad_left <= 6'd0;
+      // Reset only so that synthesis keeps bit 8, which every load sets;
+      // a register of constant bits has no partner in the RTL comparison
+      lit_symbols <= 9'd0;
+      total_symbols <= 9'd0;
     end else begin
       done <= 1'b0;
 

@@ -191,6 +191,8 @@ module dcmp_token_writer
       drop_active <= 1'b0;
       abort <= 1'b0;
       close_abort <= 1'b0;
+      // Reset only so that synthesis keeps bit 1, which every load sets
+      close_kind <= TOKEN_LITERAL;
     end else begin
       abort <= 1'b0;
 

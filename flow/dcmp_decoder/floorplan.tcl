@@ -7,8 +7,14 @@ read_verilog $build_dir/synth.v
 link_design $level
 read_sdc $sdc_file
 
-# outline
-set outline [derive_outline 0.54 [expr {60.0 / 195.0}]]
+# Outline, held at its size at RTL freeze (65.664 by 195 um), since the top's
+# floorplan is built round it. derive_outline still reports what the netlist
+# alone would give at 54%.
+derive_outline 0.54 [expr {60.0 / 195.0}]
+set die_width 65.664
+set die_height 195.0
+set rows [expr {int(floor(($die_height - 2 * 0.54) / 0.27 + 1e-6))}]
+set outline [list 0 0 $die_width $die_height 0.54 0.54 [expr {$die_width - 0.54}] [expr {0.54 + 0.27 * $rows}]]
 lassign $outline die_x0 die_y0 die_x1 die_y1 core_x0 core_y0 core_x1 core_y1
 initialize_floorplan -die_area [lrange $outline 0 3] -core_area [lrange $outline 4 7] -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
