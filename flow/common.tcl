@@ -410,3 +410,29 @@ proc build_clock_tree {} {
     -balance_levels -repair_clock_nets
   set_propagated_clock [all_clocks]
 }
+
+# Routing layers and global-route room of every level. Detailed routing in
+# the partitions met 7,600 to 10,000 violations after its first pass with a
+# flat 0.25, so their lower layers keep more room. The top routes in the
+# channels between partitions and overflowed with that setting.
+proc set_global_routing_layers {} {
+  global level top_routing_layer
+  set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+  if {$level == "dcmp_engine"} {
+    set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+  } else {
+    set_global_routing_layer_adjustment M2 0.45
+    set_global_routing_layer_adjustment M3 0.35
+    set_global_routing_layer_adjustment M4-$top_routing_layer 0.2
+  }
+}
+
+# Plain fillers only, of every Vt: decap cells put in after routing can break
+# spacing to the wires already there, and the placer wants a filler of each
+# row's implant.
+proc fill_rows {} {
+  filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL \
+    FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+  check_placement -verbose
+  global_connect
+}

@@ -8,17 +8,7 @@ set_propagated_clock [all_clocks]
 set_wire_parasitics
 set_dont_use $repair_dont_use
 
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-# Detailed routing in the partitions met 7,600 to 10,000 violations after its
-# first pass with a flat 0.25, so their lower layers keep more room. The top
-# routes in the channels between partitions and overflowed with that setting.
-if {$level == "dcmp_engine"} {
-  set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
-} else {
-  set_global_routing_layer_adjustment M2 0.45
-  set_global_routing_layer_adjustment M3 0.35
-  set_global_routing_layer_adjustment M4-$top_routing_layer 0.2
-}
+set_global_routing_layers
 global_route -allow_congestion -congestion_report_file $reports_dir/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 

@@ -36,7 +36,11 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_c
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area >> $report
-puts [exec tail -n +5 $report | head -20]
+# The head of the report, read here: a head in a pipe stops tail with a
+# broken pipe once the report outgrows the pipe's buffer
+set input [open $report]
+puts [join [lrange [split [read $input] "\n"] 4 23] "\n"]
+close $input
 count_report $reports_dir/repair_cells.txt
 
 global_connect

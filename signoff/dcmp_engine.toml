@@ -55,3 +55,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The flow swaps the flops for scan flops after floorplanning and stitches the chains after the clock tree. The RTL ties the scan outputs low."
 
+# Supply bumps: one a rail every 30 um, each on a crossing of that rail's M9
+# and M8 straps (VDD at 7.5 + 15k um, VSS at 15k um in both directions)
+[power]
+sources.VDD = [
+  ["M9", 7.5, 7.5], ["M9", 37.5, 7.5], ["M9", 67.5, 7.5], ["M9", 97.5, 7.5], ["M9", 127.5, 7.5], ["M9", 157.5, 7.5], ["M9", 187.5, 7.5], ["M9", 217.5, 7.5], ["M9", 247.5, 7.5], ["M9", 277.5, 7.5], ["M9", 307.5, 7.5], ["M9", 337.5, 7.5], ["M9", 367.5, 7.5],
+  ["M9", 7.5, 37.5], ["M9", 37.5, 37.5], ["M9", 67.5, 37.5], ["M9", 97.5, 37.5], ["M9", 127.5, 37.5], ["M9", 157.5, 37.5], ["M9", 187.5, 37.5], ["M9", 217.5, 37.5], ["M9", 247.5, 37.5], ["M9", 277.5, 37.5], ["M9", 307.5, 37.5], ["M9", 337.5, 37.5], ["M9", 367.5, 37.5],
+  ["M9", 7.5, 67.5], ["M9", 37.5, 67.5], ["M9", 67.5, 67.5], ["M9", 97.5, 67.5], ["M9", 127.5, 67.5], ["M9", 157.5, 67.5], ["M9", 187.5, 67.5], ["M9", 217.5, 67.5], ["M9", 247.5, 67.5], ["M9", 277.5, 67.5], ["M9", 307.5, 67.5], ["M9", 337.5, 67.5], ["M9", 367.5, 67.5],
+  ["M9", 7.5, 97.5], ["M9", 37.5, 97.5], ["M9", 67.5, 97.5], ["M9", 97.5, 97.5], ["M9", 127.5, 97.5], ["M9", 157.5, 97.5], ["M9", 187.5, 97.5], ["M9", 217.5, 97.5], ["M9", 247.5, 97.5], ["M9", 277.5, 97.5], ["M9", 307.5, 97.5], ["M9", 337.5, 97.5], ["M9", 367.5, 97.5],
+  ["M9", 7.5, 127.5], ["M9", 37.5, 127.5], ["M9", 67.5, 127.5], ["M9", 97.5, 127.5], ["M9", 127.5, 127.5], ["M9", 157.5, 127.5], ["M9", 187.5, 127.5], ["M9", 217.5, 127.5], ["M9", 247.5, 127.5], ["M9", 277.5, 127.5], ["M9", 307.5, 127.5], ["M9", 337.5, 127.5], ["M9", 367.5, 127.5],
+  ["M9", 7.5, 157.5], ["M9", 37.5, 157.5], ["M9", 67.5, 157.5], ["M9", 97.5, 157.5], ["M9", 127.5, 157.5], ["M9", 157.5, 157.5], ["M9", 187.5, 157.5], ["M9", 217.5, 157.5], ["M9", 247.5, 157.5], ["M9", 277.5, 157.5], ["M9", 307.5, 157.5], ["M9", 337.5, 157.5], ["M9", 367.5, 157.5],
+  ["M9", 7.5, 187.5], ["M9", 37.5, 187.5], ["M9", 67.5, 187.5], ["M9", 97.5, 187.5], ["M9", 127.5, 187.5], ["M9", 157.5, 187.5], ["M9", 187.5, 187.5], ["M9", 217.5, 187.5], ["M9", 247.5, 187.5], ["M9", 277.5, 187.5], ["M9", 307.5, 187.5], ["M9", 337.5, 187.5], ["M9", 367.5, 187.5],
+  ["M9", 7.5, 217.5], ["M9", 37.5, 217.5], ["M9", 67.5, 217.5], ["M9", 97.5, 217.5], ["M9", 127.5, 217.5], ["M9", 157.5, 217.5], ["M9", 187.5, 217.5], ["M9", 217.5, 217.5], ["M9", 247.5, 217.5], ["M9", 277.5, 217.5], ["M9", 307.5, 217.5], ["M9", 337.5, 217.5], ["M9", 367.5, 217.5],
+]
+sources.VSS = [
+  ["M9", 15.0, 15.0], ["M9", 45.0, 15.0], ["M9", 75.0, 15.0], ["M9", 105.0, 15.0], ["M9", 135.0, 15.0], ["M9", 165.0, 15.0], ["M9", 195.0, 15.0], ["M9", 225.0, 15.0], ["M9", 255.0, 15.0], ["M9", 285.0, 15.0], ["M9", 315.0, 15.0], ["M9", 345.0, 15.0],
+  ["M9", 15.0, 45.0], ["M9", 45.0, 45.0], ["M9", 75.0, 45.0], ["M9", 105.0, 45.0], ["M9", 135.0, 45.0], ["M9", 165.0, 45.0], ["M9", 195.0, 45.0], ["M9", 225.0, 45.0], ["M9", 255.0, 45.0], ["M9", 285.0, 45.0], ["M9", 315.0, 45.0], ["M9", 345.0, 45.0],
+  ["M9", 15.0, 75.0], ["M9", 45.0, 75.0], ["M9", 75.0, 75.0], ["M9", 105.0, 75.0], ["M9", 135.0, 75.0], ["M9", 165.0, 75.0], ["M9", 195.0, 75.0], ["M9", 225.0, 75.0], ["M9", 255.0, 75.0], ["M9", 285.0, 75.0], ["M9", 315.0, 75.0], ["M9", 345.0, 75.0],
+  ["M9", 15.0, 105.0], ["M9", 45.0, 105.0], ["M9", 75.0, 105.0], ["M9", 105.0, 105.0], ["M9", 135.0, 105.0], ["M9", 165.0, 105.0], ["M9", 195.0, 105.0], ["M9", 225.0, 105.0], ["M9", 255.0, 105.0], ["M9", 285.0, 105.0], ["M9", 315.0, 105.0], ["M9", 345.0, 105.0],
+  ["M9", 15.0, 135.0], ["M9", 45.0, 135.0], ["M9", 75.0, 135.0], ["M9", 105.0, 135.0], ["M9", 135.0, 135.0], ["M9", 165.0, 135.0], ["M9", 195.0, 135.0], ["M9", 225.0, 135.0], ["M9", 255.0, 135.0], ["M9", 285.0, 135.0], ["M9", 315.0, 135.0], ["M9", 345.0, 135.0],
+  ["M9", 15.0, 165.0], ["M9", 45.0, 165.0], ["M9", 75.0, 165.0], ["M9", 105.0, 165.0], ["M9", 135.0, 165.0], ["M9", 165.0, 165.0], ["M9", 195.0, 165.0], ["M9", 225.0, 165.0], ["M9", 255.0, 165.0], ["M9", 285.0, 165.0], ["M9", 315.0, 165.0], ["M9", 345.0, 165.0],
+  ["M9", 15.0, 195.0], ["M9", 45.0, 195.0], ["M9", 75.0, 195.0], ["M9", 105.0, 195.0], ["M9", 135.0, 195.0], ["M9", 165.0, 195.0], ["M9", 195.0, 195.0], ["M9", 225.0, 195.0], ["M9", 255.0, 195.0], ["M9", 285.0, 195.0], ["M9", 315.0, 195.0], ["M9", 345.0, 195.0],
+]

@@ -107,16 +107,15 @@ foreach row [$block getRows] {
   }
 }
 
-# Pins. West: the compressed stream at the decoder's input port, and every
-# other west port in the north-west region above the decoder, since the
-# decoder's abstract blocks M1 to M6 and the strip beside it is only 6 um wide.
-# There, from south to north: scan (its partition chains start at the
-# decoder's west pins and in the band), clk, then AXI4-Lite, interrupt and
-# resets beside the slave. East: the decompressed stream round the band.
-set stream_ports [ports_matching {s_axis_*}]
-set decoder_middle [expr {$decoder_height / 2}]
-place_edge_pins $stream_ports west M4 [expr {$decoder_middle - 20.0}] [expr {$decoder_middle + 20.0}]
-set north_west_ports [concat [ports_matching {scan_*}] {clk} [ports_matching {s_axil_* irq axil_clk axil_rst_n rst_n}]]
+# Pins. West: every west port in the north-west region above the decoder,
+# since the decoder's abstract blocks M1 to M6 over its whole outline and no
+# top wire can cross it. From south to north: the compressed stream (its
+# port logic then stands next to the region's other logic, and only the
+# decoder's input bus runs down the west strip), scan, clk, then AXI4-Lite,
+# interrupt and resets beside the slave. East: the decompressed stream round
+# the band.
+set north_west_ports [concat [ports_matching {s_axis_*}] [ports_matching {scan_*}] {clk} \
+  [ports_matching {s_axil_* irq axil_clk axil_rst_n rst_n}]]
 place_edge_pins $north_west_ports west M4 [expr {$decoder_height + 1.0}] [expr {$die_height - 1.0}]
 set clock_y [expr {($band_y0 + $band_y1) / 2}]
 set output_ports [ports_matching {m_axis_*}]
