@@ -75,6 +75,10 @@ the logic outside the engine may use.
      - ``clk``
      - 555 ps input and output
 
+Every west pin lies between y 196 and 224 um (from the south-west corner), from south to north in the
+order ``s_axis_*``, ``scan_*``, ``clk``, ``axil_clk``, ``axil_rst_n``, ``irq``, ``rst_n`` and ``s_axil_*``. The east pins are
+centred on the band, at y 112.5 um.
+
 Scan
 ====
 

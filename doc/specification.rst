@@ -806,7 +806,7 @@ data flow. Coordinates are in um from the south-west corner.
    * - west strip
      - top
      - 0 to 6, full height
-     - input stream port registers and buffers
+     - the decoder's input bus from the input port, and buffers
    * - decoder
      - decoder
      - 6 to 66, 0 to 195
@@ -815,7 +815,7 @@ data flow. Coordinates are in um from the south-west corner.
    * - north-west region
      - top
      - 6 to 66, 195 to 222
-     - AXI4-Lite slave, registers, interrupt, reset synchronizers
+     - every west pin, input port, AXI4-Lite slave, registers, interrupt, reset synchronizers
    * - lanes 2 and 3
      - lane
      - 76 to 196 and 206 to 326, 0 to 90
@@ -914,7 +914,13 @@ around it. They use M2 and M4 in the 6 um above and below it and M5 to M7 over i
 Every functional port of the top is registered in the top next to its pins, and every partition port
 is registered inside its partition, so each crossing between levels runs from register to register. The
 compressed stream, AXI4-Lite, the interrupt, clocks, resets and scan are on the west edge, and the
-decompressed stream is on the east edge (Integration notes, section Pins).
+decompressed stream is on the east edge (Integration notes, section Pins). The west pins all stand
+beside the north-west region, from y 196 to 224 um, because the decoder's abstract blocks M1 to M6 over
+its whole outline and no top wire can cross it. With the compressed stream's pins beside the decoder,
+the input port's 1,705 cells filled the 6 um strip, and their nets to the band, their scan links and
+their clock clusters overflowed global routing over the decoder (6,464 overflows). In the north-west
+region the input port sits next to the registers and the band, and only the 75 wires of the decoder's
+input bus run down the strip.
 
 Macros are placed on the manufacturing grid with their pins facing the logic they serve. The floorplan,
 the pins and the macros are placed by scripts that find their objects by query.
@@ -932,7 +938,9 @@ multiple of 15 um in y.
 
 The top has its own rails and straps in its regions, uses M7 only in via stacks, and has an M8 and M9
 mesh over the whole die with an M8 strap directly over every partition M6 strap. The mesh is fed from a
-bump array that is given to sign-off as the power sources. Since every partition pin is fed from
+bump array that is given to sign-off as the power sources: one bump a rail every 30 um in both
+directions, each on a crossing of that rail's M8 and M9 straps (VDD at 7.5 + 30k um, VSS at 15 + 30k
+um), 104 VDD and 84 VSS bumps on the die. Since every partition pin is fed from
 directly above, the drop inside a partition and the drop in the top add as planned.
 
 Static IR drop is divided into 1.0% inside each partition and 2.0% in the top, which add up to the 3%
@@ -953,8 +961,15 @@ BUFx8 of its own beside its clock pin, fed from the net that feeds the nearest r
 leaf itself, an SRAM's clock pin came out 70 ps after the flops in the lane, and the SRAM's 50 ps of hold
 at its inputs then needed about twice the hold buffers. The RTL's clock gates are ICGx1 cells, and the
 branches behind them came out with very different delays, so the tree stage resizes them to ICGx4.
-The top's tree drives the band, the north-west region and the five partition clock pins, and it is
-balanced to the partitions' insertion delay from their timing views.
+The top's tree drives the band and the north-west region. The five partition clock pins are held off
+it, and each gets a BUFx12f of its own beside the pin, fed by a chain of BUFx12f buffers at most 45 um
+apart along the free corridors: the decoder's down the west strip, and the lanes' along the north-west
+region, down the channel west of the lanes and along the band's centre to the hub, where it splits into
+equal west and east halves. Every partition blocks M1 to M6, and with plain nets from the port the
+router's detours made the delay to a partition differ by up to 137 ps between the placement estimate
+and global routing. Delay buffers beside the decoder's buffer first bring it to the lanes' arrival
+(pin arrival plus the insertion delay of the timing view), then delay buffers at the port balance the
+top's flops against the partitions' to within 8 ps, and ``axil_clk`` against ``clk`` in the same way.
 
 Full scan uses ASAP7's SDFH flops, so the chains invert. The chains are stitched after the tree, by
 location and one clock leaf at a time. Flops on one leaf share their whole clock path, so a link between

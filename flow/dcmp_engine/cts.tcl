@@ -23,24 +23,128 @@ puts "cts: [llength $partition_pins] partition clock pins held off the tree"
 resize_clock_gates
 build_clock_tree
 
-# partition clock buffers, beside each pin, on the clock port's net
+# Partition clock feeds. Every partition blocks M1 to M6, and with one
+# buffer on the port's net for each partition pin, the router's detours round
+# the blocks made the delay to a partition read 170 ps with placement
+# parasitics and 66 ps at global route (or 137 ps more in one repeated
+# segment), so a balance on the first estimate missed hold by over 100 ps.
+# The feeds are therefore buffer chains laid along the free corridors, a
+# buffer at most 45 um from the last: the decoder's down the west strip, and
+# the lanes' along the north-west region, down the channel west of the lanes
+# and along the band's centre to the hub between the lane columns, where it
+# splits west and east in equal halves. Each partition pin gets a BUFx12f of
+# its own beside it.
 set clock_net [[$block findBTerm clk] getNet]
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set partition_buffers {}
-foreach iterm $partition_pins {
+set feed_step 45.0
+
+# Buffer places along a path: the end of each piece of at most one step
+proc path_points {path} {
+  global feed_step
+  set points {}
+  lassign $path x0 y0
+  foreach {x1 y1} [lrange $path 2 end] {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set pieces [expr {max(1, int(ceil($length / $feed_step - 1e-9)))}]
+    for {set k 1} {$k <= $pieces} {incr k} {
+      lappend points [expr {$x0 + ($x1 - $x0) * $k / $pieces}] [expr {$y0 + ($y1 - $y0) * $k / $pieces}]
+    }
+    set x0 $x1
+    set y0 $y1
+  }
+  return $points
+}
+
+# A chain of buffers at the given places, from a net; returns the first
+# buffer and the last net
+set feed_count 0
+proc clock_chain {net points} {
+  global block buffer_master feed_count
+  set first ""
+  foreach {x y} $points {
+    set buffer [odb::dbInst_create $block $buffer_master clkfeed_$feed_count]
+    set output [odb::dbNet_create $block clkfeednet_$feed_count]
+    incr feed_count
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    if {$first == ""} {
+      set first $buffer
+    }
+    set net $output
+  }
+  return [list $first $net]
+}
+
+# The partition buffer beside a pin, 3 um from it towards the band or strip
+proc partition_buffer {net iterm} {
+  global block buffer_master
   set inst [$iterm getInst]
   set name [regsub -all {[^A-Za-z0-9]} [$inst getName] {}]
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_$name]
-  set net [odb::dbNet_create $block clknet_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $clock_net
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
+  set output [odb::dbNet_create $block clknet_$name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  set box [$inst getBBox]
   lassign [$iterm getAvgXY] found x y
-  $buffer setLocation [expr {$x - 3000}] $y
+  if {$x <= [$box xMin]} {
+    set x [expr {$x - 3000}]
+  } elseif {$y >= [$box yMax]} {
+    set y [expr {$y + 3000}]
+  } else {
+    set y [expr {$y - 3000}]
+  }
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  lappend partition_buffers $buffer
+  return $buffer
 }
+
+# corridors
+lassign [[lindex [$clock_net getBTerms] 0] getFirstPinLocation] found port_x port_y
+set port_x [um $port_x]
+set port_y [um $port_y]
+set decoder_box [[lindex [macros_of dcmp_decoder] 0] getBBox]
+set lane_x0 [tcl::mathfunc::min {*}[lmap lane [macros_of dcmp_lane] {[$lane getBBox] xMin}]]
+set channel_x [expr {([um [$decoder_box xMax]] + [um $lane_x0]) / 2}]
+set decoder_pin {}
+set lane_pins {}
+foreach iterm $partition_pins {
+  if {[[[$iterm getInst] getMaster] getName] == "dcmp_decoder"} {
+    set decoder_pin $iterm
+  } else {
+    lappend lane_pins $iterm
+  }
+}
+set lane_xs [lmap iterm $lane_pins {um [lindex [$iterm getAvgXY] 1]}]
+set lane_ys [lmap iterm $lane_pins {um [lindex [$iterm getAvgXY] 2]}]
+set west_x [tcl::mathfunc::min {*}$lane_xs]
+set east_x [tcl::mathfunc::max {*}$lane_xs]
+set band_y [expr {([tcl::mathfunc::min {*}$lane_ys] + [tcl::mathfunc::max {*}$lane_ys]) / 2}]
+set hub_x [expr {($west_x + $east_x) / 2}]
+set strip_x [expr {$port_x + 3.0}]
+set region_y [expr {$port_y - 8.0}]
+
+# decoder feed
+set decoder_y [um [lindex [$decoder_pin getAvgXY] 2]]
+lassign [clock_chain $clock_net [path_points [list $port_x $port_y $strip_x [expr {$port_y - 4.0}] \
+  $strip_x [expr {$decoder_y + 6.0}]]]] decoder_head decoder_net
+set partition_buffers [list [partition_buffer $decoder_net $decoder_pin]]
+
+# lane feed: trunk to the hub, then west and east halves
+lassign [clock_chain $clock_net [path_points [list $port_x $port_y [expr {$port_x + 8.0}] $region_y \
+  $channel_x $region_y $channel_x $band_y $hub_x $band_y]]] lanes_head hub_net
+lassign [clock_chain $hub_net [path_points [list $hub_x $band_y $west_x $band_y]]] west_head west_net
+lassign [clock_chain $hub_net [path_points [list $hub_x $band_y $east_x $band_y]]] east_head east_net
+foreach iterm $lane_pins x $lane_xs {
+  set net [expr {abs($x - $west_x) < abs($x - $east_x) ? $west_net : $east_net}]
+  lappend partition_buffers [partition_buffer $net $iterm]
+}
+set fed_pins [concat [list $decoder_pin] $lane_pins]
+puts "cts: $feed_count feed buffers to [llength $partition_buffers] partition buffers"
 
 # Parasitics and arrivals again, after the tree has changed
 proc update_clock_timing {} {
@@ -97,7 +201,7 @@ proc partition_latency {pins} {
 # One delay buffer ahead of the given loads of a net; returns the buffer
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set delay_count 0
-proc delay_loads {net loads} {
+proc delay_loads {net loads {beside ""}} {
   global block delay_master delay_count
   set buffer [odb::dbInst_create $block $delay_master clkdelay_$delay_count]
   set delayed [odb::dbNet_create $block clkdelaynet_$delay_count]
@@ -110,7 +214,9 @@ proc delay_loads {net loads} {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $delayed
   set driver [$net getFirstOutput]
-  if {$driver != "NULL"} {
+  if {$beside != ""} {
+    lassign [$beside getLocation] x y
+  } elseif {$driver != "NULL"} {
     lassign [[$driver getInst] getLocation] x y
   } else {
     lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
@@ -131,28 +237,106 @@ proc loads_except {net insts} {
   return $loads
 }
 
-# Balance: the top's flops against the partitions' flops, one delay buffer a
-# step ahead of whichever side is early. Both sides hang on the port's net.
-set partition_heads $partition_buffers
-set register_heads {}
-for {set step 0} {$step < 60} {incr step} {
+# Undo one delay buffer: its loads go back to its input net
+proc remove_delay {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+proc latency_difference {} {
+  global partition_pins
   update_clock_timing
   set top [flop_latency clk]
   set inside [partition_latency $partition_pins]
   puts [format "cts: top flops %.1f ps, partition flops %.1f ps" $top $inside]
-  if {abs($top - $inside) < 8.0} {
+  return [expr {$top - $inside}]
+}
+
+# Balance: the top's flops against the partitions' flops, one delay buffer a
+# step ahead of whichever side is early. Both sides hang on the port's net.
+# A step is about 24 ps, three times the aim, so the step that crosses over
+# tries each delay cell and keeps the closest, or is undone if none is closer.
+# The first buffer ahead of the partitions also unloads the port's net and
+# speeds the top's tree by up to 200 ps, so a jump that large is no crossing.
+# Partitions against each other first: delay buffers beside the partition
+# buffers of all that arrive more than half a step before the latest one.
+proc partition_latencies {} {
+  global fed_pins
+  update_clock_timing
+  return [lmap iterm $fed_pins {partition_latency [list $iterm]}]
+}
+set latencies [partition_latencies]
+set latest [tcl::mathfunc::max {*}$latencies]
+for {set step 0} {$step < 20} {incr step} {
+  puts "cts: partition flops [join [lmap value $latencies {format %.1f $value}] { }] ps"
+  set early 0
+  foreach buffer $partition_buffers latency $latencies {
+    if {$latest - $latency > 12.0} {
+      set input [$buffer findITerm A]
+      delay_loads [$input getNet] [list $input] $buffer
+      incr early
+    }
+  }
+  if {$early == 0} {
     break
   }
-  if {$top < $inside} {
+  set latencies [partition_latencies]
+}
+
+set delay_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set partition_heads [list $decoder_head $lanes_head]
+set difference [latency_difference]
+for {set step 0} {$step < 60 && abs($difference) >= 8.0} {incr step} {
+  if {$difference < 0} {
     set moved [loads_except $clock_net $partition_heads]
-    set register_heads [list [delay_loads $clock_net $moved]]
+    set buffer [delay_loads $clock_net $moved]
   } else {
     set moved {}
     foreach head $partition_heads {
       lappend moved [$head findITerm A]
     }
-    set partition_heads [list [delay_loads $clock_net $moved]]
+    set buffer [delay_loads $clock_net $moved]
   }
+  set last $difference
+  set difference [latency_difference]
+  if {$difference * $last > 0 || abs($difference) > 40.0} {
+    if {$last > 0} {
+      set partition_heads [list $buffer]
+    }
+    continue
+  }
+
+  set best_master [[$buffer getMaster] getName]
+  set best $difference
+  foreach master $delay_masters {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    set trial [latency_difference]
+    if {abs($trial) < abs($best)} {
+      set best $trial
+      set best_master $master
+    }
+  }
+  if {abs($best) < abs($last)} {
+    $buffer swapMaster [[ord::get_db] findMaster $best_master]
+    if {$last > 0} {
+      set partition_heads [list $buffer]
+    }
+    set difference [latency_difference]
+    puts [format "cts: crossed over, %.1f ps left with %s" $difference $best_master]
+  } else {
+    remove_delay $buffer
+    set difference [latency_difference]
+    puts [format "cts: crossed over, last buffer undone, %.1f ps left" $difference]
+  }
+  break
 }
 
 # axil_clk against clk at the AXI4-Lite handshake. Delay on the axil_clk
