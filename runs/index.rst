@@ -6,7 +6,8 @@ Every run that decided something is listed here, failed ones too. Up to run 10, 
 corner with ideal clocks and placement parasitics, and overflow is from the placement stage's congestion
 estimate. Runs 11 and 12 give the whole sign-off run's figures on the extracted layout (setup at SS,
 hold at FF) and the router's own violation count; run 13 gives the top's figures after repair with
-propagated clocks and placement parasitics.
+propagated clocks and placement parasitics, and runs 16, 17 and 19 the top's first estimate at global
+routing, before that stage's repair. Run 18 is a whole sign-off run like 11 and 12.
 
 .. list-table::
    :header-rows: 1
@@ -139,6 +140,61 @@ propagated clocks and placement parasitics.
      - n/a
      - see record 8
 
+   * - 14
+     - top
+     - scan and clk in the north-west region; global-route probe overflows (commit b447c56, record 9)
+     - n/a
+     - n/a
+     - n/a
+     - 6,464
+     - n/a
+     - see record 9
+   * - 15
+     - lane
+     - ECO on the routed lane to split a slow clock leaf; detailed routing not incremental, stopped (record 10)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 612,307 (stopped)
+     - n/a
+   * - 16
+     - top
+     - every west pin in the north-west region; global route, before its repair (record 9)
+     - -25.0
+     - n/a
+     - -173.7
+     - 0
+     - n/a
+     - see record 9
+   * - 17
+     - top
+     - partition root and repeaters; global route, before its repair (record 9)
+     - -10.5
+     - n/a
+     - -120.5
+     - 0
+     - n/a
+     - see record 9
+   * - 18
+     - decoder
+     - flat synthesis, three resets; GDS and whole sign-off (commit b31ec7a, record 10)
+     - +37.3
+     - 0
+     - +5.6
+     - 0
+     - 0 (router 3)
+     - 3,553
+   * - 19
+     - top
+     - partition feeds along the corridors; global route, before its repair (commit 5cdb7f8, record 9)
+     - -14.3
+     - n/a
+     - -35.8
+     - 0
+     - n/a
+     - see record 9
+
 Records
 =======
 
@@ -150,3 +206,5 @@ Records
 .. include:: r06_partition_layout.rst
 .. include:: r07_partition_signoff.rst
 .. include:: r08_top_layout.rst
+.. include:: r09_top_pins_and_tree.rst
+.. include:: r10_decoder_rebuild.rst

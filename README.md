@@ -14,25 +14,28 @@ registers in [doc/interface.rst](doc/interface.rst), and how to integrate it in
 *The routed copy lane (run 11): the four bank SRAMs on the south edge, the lane's logic above them and
 its pins on the band edge to the north.*
 
-**The design is not signed off.** The partition figures below are from the whole sign-off runs of the
-lane and the decoder (runs 11 and 12 in [runs/index.rst](runs/index.rst)), made from the flow scripts of
-commit `0192545`, stage by stage; `make signoff` has not yet been run from a clean checkout. The top
-reached its clock tree and timing repair (run 13), and its global route overflows, so it has no GDS and
-no sign-off run yet.
+**The design is not signed off.** The lane's figures are from its whole sign-off run (run 11, flow of
+commit `0192545`) and the decoder's from its rebuild with flat synthesis (run 18, RTL and flow of commit
+`b31ec7a`), both in [runs/index.rst](runs/index.rst). The top was rebuilt on those final views with all
+west pins in the north-west region and hand-laid partition clock feeds (run 19, commit `5cdb7f8`); its
+figures below are from global routing. `make signoff` has not been run to its end from a clean checkout:
+a clean run of commit `b447c56` reproduced the lane's routed database byte for byte and was then
+stopped.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| core clock `clk` | 1.111 ns, 30 ps setup, 8 ps hold uncertainty | signed-off setup slack at SS: lane +33.5 ps, decoder +26.0 ps; hold at FF +6.5 and +3.8 ps; top after repair +20.9 / +5.6 ps (placement parasitics) | met in the partitions, top open |
-| `axil_clk` | 2.222 ns, synchronous, clk/2 | top's tree balanced to within 2 ps of `clk` at the slow corner (run 13) | top open |
+| core clock `clk` | 1.111 ns, 30 ps setup, 8 ps hold uncertainty | signed-off setup slack at SS: lane +33.5 ps, decoder +37.3 ps; hold at FF +6.5 and +5.6 ps; top at global route -14.3 / -35.8 ps before that stage's repair | met in the partitions, top open |
+| `axil_clk` | 2.222 ns, synchronous, clk/2 | top's tree balanced against `clk` at the slow corner (run 19) | top open |
 | throughput | at least 1,000 bytes per 1,000 cycles | `FIGURE bytes_per_kcycle 1352` (workload run, RTL) | met on RTL |
 | port budgets | 445, 555, 390 ps and 1.0 ns | met in the partitions' sign-off; top not run | top open |
-| cells | lane 20,000, decoder 20,000, top 11,000 | final lane 26,122, decoder 25,168; top's own logic 22,029 at placement | over plan |
-| starting utilization | lane 52%, decoder 54% | lane 51.9%, decoder 53.7% (final 58.4% and 57.7%) | met |
+| cells | lane 20,000, decoder 20,000, top 11,000 | final lane 26,122, decoder 24,357; top's own logic 22,029 at placement | over plan |
+| starting utilization | lane 52%, decoder 54% | lane 51.9%, decoder 53.7% (final 58.4% and 57.1%) | met |
 | die | about 1.5:1 | 368.9 x 225.0 um, 1.64:1 | open |
 | channels between partitions | at most 12 um | 10 um | met at floorplan |
-| SLVT share | at most 28% of cells a level | final lane 22.3%, decoder 20.9%; top 19.9% at placement | met in the partitions |
+| SLVT share | at most 28% of cells a level | final lane 22.3%, decoder 18.6%; top 19.9% at placement | met in the partitions |
 | routing layers | partitions M1-M6, top M1-M7 | partitions: no signal wire above M6 | met in the partitions |
-| static IR drop | 3% per rail (1% each partition, 2% top) | lane 0.71%, decoder 1.12% | decoder over its share |
+| static IR drop | 3% per rail (1% each partition, 2% top) | lane 0.71%, decoder 1.115% | decoder over its share |
+| clock-pin slew | 60 ps at TT (sign-off's limit) | lane 69.0 ps on 4 pins, decoder 93.1 ps on 9 pins | open in both partitions |
 | keep-out | 20 x 30 um, no cells, no M1-M4 | placement and routing blockages, checked at placement | top not routed |
 | scan | full scan, four chains a level | every flop on a chain; chains of 1,104 to 1,299 flops shift correctly in the final netlists | chains longer than planned |
 
@@ -42,29 +45,29 @@ Closed at this commit: the specification, the reference model (`model/dcmp_model
 zlib), both Murphi models of pass two (`make model`), the full RTL of every level, the self-checking
 testbench with all eleven runs passing on the RTL, coverage of 99.5% or more of lines and branches at
 every level, the four-state reset check, the constraints by mode and level, and the flow of both
-partitions to GDS with their sign-off runs. The flow has stages for the clock tree, scan stitching,
-repair, routing, GDS and views, and the project's own checks are in `make signoff`: the scan shift
-simulation, the four-state check, flat timing across the hierarchy and the target script.
+partitions to GDS with their sign-off runs. Gate-level simulation, equivalence, the RTL comparison,
+mutants, DRC, LVS and timing pass in both partitions' sign-off. The flow has stages for the clock tree,
+scan stitching, repair, routing, GDS and views, and the project's own checks are in `make signoff`: the
+scan shift simulation, the four-state check, flat timing across the hierarchy and the target script.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- the top's global route overflows (10,858 gcells) because its west pins beside the decoder must leave
-  through a 6 um strip; the top has no GDS, no sign-off run, and flat timing has no input yet;
-- gate-level simulation fails at both partitions because an assertion in the top's drain judges its
-  state before the synchronized reset has reached it;
-- the decoder's RTL-to-netlist comparison reports differing registers and SRAM inputs, with the cause
-  not found; the decoder's mutant score is 83.3% against 85%, its IR drop 1.12% against 1%, and three
-  M4 spacing markers remain at its SRAM pins;
-- the lane's clock-pin slew at TT is 69 ps on 4 of 5,174 pins against 60 ps;
+- the top: global routing now ends without overflow, but the top has no GDS and no sign-off run yet,
+  and flat timing has no input;
+- the clock-pin slew at TT in both partitions (one leaf of wide spread in each), three M4 spacing
+  markers at decoder SRAM pins, and the decoder's IR drop of 1.115% against its 1% share;
 - cell counts and scan chain lengths over plan at every level, and the die at 1.64:1.
+
+A scripted ECO on the routed lane, to split its slow clock leaf, was tried and stopped: detailed
+routing of the routed database did not stay incremental (run 15).
 
 ## RTL freeze
 
-The RTL is frozen at commit `6f6d61a`, the last change to `rtl/`. The sign-off runs of this session
-called for no RTL change. Later RTL changes need a reason from a report, a review or a failing test; the
-assertion fix for gate-level simulation is the first candidate. The starting utilizations of 52% for the
-lane and 54% for the decoder, with the floorplan's 45 um band, strips and 10 um channels, give a die of
-368.928 um by 225.000 um, 83,008.8 um2.
+The RTL was frozen at commit `6f6d61a`. One change followed, with the decoder's RTL comparison as its
+reason (record 10): `lit_symbols`, `total_symbols` and `close_kind` are reset, so that synthesis keeps
+their always-set bits (commit `78cdfab`). The starting utilizations of 52% for the lane and 54% for the
+decoder, with the floorplan's 45 um band, strips and 10 um channels, give a die of 368.928 um by
+225.000 um, 83,008.8 um2. The decoder's outline is held at its freeze size, 65.664 by 195 um.
 
 ## Running it
 
