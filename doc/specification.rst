@@ -894,6 +894,8 @@ With a 45 um band (three strap pitches), 10 um channels, the 6 um west strip and
 the die comes to about 369 by 225 um, 83,000 um2. That is 1.64:1 against the planned 1.5:1, because
 both partitions came out larger than planned. Lanes 2 and 3 stand at y 0 to 90 um, the band at 90 to
 135 um and lanes 0 and 1 at 135 to 225 um. The keep-out moves with the band to y 97.5 to 127.5 um.
+These outlines are held from RTL freeze on. The decoder's flat synthesis after the freeze (3,107 um2 of
+cells) would give 64.8 um at 54%, and it stays at 65.664 um, 53.0% at the floorplan.
 
 In a lane the four banks stand along the edge away from the band as two facing pairs, with their pins
 towards a bank channel of about 18 um that holds the bank ports and the merge logic. The 48 um towards
