@@ -89,7 +89,6 @@ KLayout, and rumur for `make model` (Debian package `rumur`).
 | `make model` | the Murphi models and their planted faults (outside CI) |
 | `bash tests/fourstate/run.sh` | four-state Icarus run: no control output unknown after each reset |
 
-The test command is `make ci`. On commit `8e070a3`, `.ci/run` passed with an empty HOME in 13.5 minutes
-on a clone whose build folder still held the partitions' synthesized netlists from a clean run of commit
-`0192545`, in which every function check had passed before the top's synthesis stopped on a missing
-abstract (since fixed). Coverage now runs at every level, and the levels' checks run as three jobs.
+The test command is `make ci`. On commit `bc08da9`, `.ci/run` passed on a clean clone with an empty HOME
+in 15.5 minutes (model self-test 1656 passed, every level's function checks, `--early` at every level,
+and the lane through placement with the floorplan check). Later commits change only documents.
