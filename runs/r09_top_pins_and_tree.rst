@@ -41,4 +41,8 @@ lanes and along the band's centre to the hub, where the chain splits into equal 
 The four lanes then arrive within 2 ps of each other (603.3 to 605.1 ps at SS with placement
 parasitics), the decoder is brought up from 417.1 to 612.1 ps by eight delay buffers beside its own
 buffer, and the partitions and the top's flops end 4.2 ps apart at about 598 ps. Global routing starts
-at -14.3 ps setup and -35.8 ps hold, against -25.0 and -173.7 ps in run 16.
+at -14.3 ps setup and -35.8 ps hold, against -25.0 and -173.7 ps in run 16. The stage's first repair
+round ended at +5.3 ps setup and +10.0 ps hold on the global-route estimate, with 1,224 hold buffers
+for 970 endpoints (mostly the input port's registers and the drain's buffer). Its second round had not
+ended after two hours and was stopped, so no global-route database was saved, and detailed routing,
+GDS and the top's sign-off were not run.

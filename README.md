@@ -18,7 +18,7 @@ its pins on the band edge to the north.*
 commit `0192545`) and the decoder's from its rebuild with flat synthesis (run 18, RTL and flow of commit
 `b31ec7a`), both in [runs/index.rst](runs/index.rst). The top was rebuilt on those final views with all
 west pins in the north-west region and hand-laid partition clock feeds (run 19, commit `5cdb7f8`); its
-figures below are from global routing. `make signoff` has not been run to its end from a clean checkout:
+figures below are from global routing, whose repair was stopped in its second round (record 9). `make signoff` has not been run to its end from a clean checkout:
 a clean run of commit `b447c56` reproduced the lane's routed database byte for byte and was then
 stopped.
 
