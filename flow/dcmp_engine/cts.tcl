@@ -260,12 +260,6 @@ proc latency_difference {} {
   return [expr {$top - $inside}]
 }
 
-# Balance: the top's flops against the partitions' flops, one delay buffer a
-# step ahead of whichever side is early. Both sides hang on the port's net.
-# A step is about 24 ps, three times the aim, so the step that crosses over
-# tries each delay cell and keeps the closest, or is undone if none is closer.
-# The first buffer ahead of the partitions also unloads the port's net and
-# speeds the top's tree by up to 200 ps, so a jump that large is no crossing.
 # Partitions against each other first: delay buffers beside the partition
 # buffers of all that arrive more than half a step before the latest one.
 proc partition_latencies {} {
@@ -291,6 +285,12 @@ for {set step 0} {$step < 20} {incr step} {
   set latencies [partition_latencies]
 }
 
+# Balance: the top's flops against the partitions' flops, one delay buffer a
+# step ahead of whichever side is early. Both sides hang on the port's net.
+# A step is about 24 ps, three times the aim, so the step that crosses over
+# tries each delay cell and keeps the closest, or is undone if none is closer.
+# A jump of over 40 ps is no crossing: a buffer ahead of the partitions
+# changes the port's load, which moved the top's tree by up to 200 ps.
 set delay_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set partition_heads [list $decoder_head $lanes_head]
 set difference [latency_difference]
