@@ -35,6 +35,13 @@ the router detours round them, so one segment took 137 ps at global route and ho
      2   51.87   19.32   24.69  131.19 ^ wire2493/Y (BUFx6f_ASAP7_75t_L)
      1    7.04   20.11  137.10  268.29 ^ wire2492/Y (BUFx4f_ASAP7_75t_L)
 
+.. image:: img/dcmp_engine_cts.png
+   :width: 480
+   :alt: the top after its clock tree in run 19
+
+*The top after its clock tree stage in run 19: every west pin at the north-west corner, the decoder
+below it, the band between the lane rows and the keep-out east of the hub.*
+
 **Run 19** (commit 5cdb7f8) lays the feeds along the free corridors as BUFx12f chains at most 45 um a
 step: down the west strip to the decoder, and along the north-west region, down the channel west of the
 lanes and along the band's centre to the hub, where the chain splits into equal west and east halves.
