@@ -36,6 +36,23 @@ lef = "build/dcmp_lane/dcmp_lane.lef"
 gds = "build/dcmp_lane/final.gds"
 lib = { slow = "build/dcmp_lane/dcmp_lane_slow.lib", typical = "build/dcmp_lane/dcmp_lane_typical.lib", fast = "build/dcmp_lane/dcmp_lane_fast.lib" }
 
+# Inputs and outputs fixed by the interface (Interface, AXI4-Lite slave and register map)
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot"]
+reason = "Address bits [1:0] and the protection inputs are ignored by the interface: every register is a word, and protection is not used."
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[3]", "s_axil_wdata[4]", "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+         "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "No register has a writable bit above bit 2 (CTRL has its fields in [2:0] and IRQ_STATUS in [1:0]), so the upper write data and its byte strobes 1 to 3 reach nothing."
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "A response is OKAY (0b00) or SLVERR (0b10), never EXOKAY or DECERR, so bit 0 of each is always 0."
+
 # Resets
 [[crossing]]
 scheme = "reset"
@@ -43,11 +60,6 @@ from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
 reason = "Asynchronous board resets, each taken only by the two-flop synchronizer of its own clock."
 
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "axil_rst_n"]
-modes = ["shift"]
-reason = "The synchronizers are plain scan flops with no reset bypass, so shifting keeps the same structure."
 
 [[inserted]]
 hold = { scan_en = 0 }
