@@ -102,8 +102,9 @@ foreach entry $sram_clocks {
 # behind clock gates, broke sign-off's 60 ps clock-pin slew at TT after routing
 # (lane 69.0 ps, run 11: 7 flops over 31 x 27 um; decoder 93.1 ps, run 18: 24
 # flops over 24 x 64 um). Each such leaf's sinks are cut in two along its
-# longer side, and the far half gets a buffer of the same size beside it, fed
-# from the same net; the tree's other levels stay as built.
+# longer side, and the half farther from the leaf's buffer gets a buffer of the
+# same size at its centre, fed from the same net; the tree's other levels stay
+# as built.
 proc leaf_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {

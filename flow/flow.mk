@@ -32,11 +32,15 @@ level_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(ope
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 level_sdc = $(FLOW_SDC_DIR)/$(1).func.sdc
 
+# ORFS names 1_2_yosys.v and 1_2_yosys.sdc as two targets of one rule, so a
+# parallel make may run its synthesis twice at once into the same files (a
+# CI run under make -j3 stopped on the memory dump's JSON that two Yosys runs
+# had both written); its synthesis therefore runs with one job.
 define level_rules
 $(FLOW_BUILD_DIR)/$(1)/synth.v: flow/common.mk flow/$(1)/config.mk $(call level_files,$(1)) $(call level_sdc,$(1))
 	@mkdir -p $(FLOW_BUILD_DIR)/$(1)/reports $(FLOW_BUILD_DIR)/$(1)/logs
 	$(TIME) -o $(FLOW_BUILD_DIR)/$(1)/logs/synth.time \
-	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+	  $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
 	  WORK_HOME=$(abspath $(FLOW_BUILD_DIR)/$(1)/orfs) FLOW_VARIANT=synth NUM_CORES=$(THREADS) \
 	  DONT_USE_CELLS="$(FLOW_DONT_USE)" synth > $(FLOW_BUILD_DIR)/$(1)/logs/synth.log
 	@cat $(FLOW_BUILD_DIR)/$(1)/logs/synth.time
