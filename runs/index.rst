@@ -7,7 +7,8 @@ corner with ideal clocks and placement parasitics, and overflow is from the plac
 estimate. Runs 11 and 12 give the whole sign-off run's figures on the extracted layout (setup at SS,
 hold at FF) and the router's own violation count; run 13 gives the top's figures after repair with
 propagated clocks and placement parasitics, and runs 16, 17 and 19 the top's first estimate at global
-routing, before that stage's repair. Run 18 is a whole sign-off run like 11 and 12.
+routing, before that stage's repair. Runs 18, 20, 21 and 22 are whole sign-off runs like 11 and 12; the
+DRC column counts sign-off's markers.
 
 .. list-table::
    :header-rows: 1
@@ -194,6 +195,33 @@ routing, before that stage's repair. Run 18 is a whole sign-off run like 11 and 
      - 0
      - n/a
      - see record 9
+   * - 20
+     - top
+     - tree from the rebuilt decoder's views, no global-route repair; GDS and whole sign-off (commit 7394830, record 11)
+     - +16.1
+     - 0
+     - -36.8
+     - 0
+     - 309 (router 0)
+     - 3,799
+   * - 21
+     - lane
+     - leaves wider than 50 um split; GDS and whole sign-off (commit f0e8cdc, record 11)
+     - +44.4
+     - 0
+     - +5.7
+     - 0
+     - 0 (router 0)
+     - 4,018
+   * - 22
+     - decoder
+     - leaves wider than 50 um split; GDS and whole sign-off (commit f0e8cdc, record 11)
+     - +31.5
+     - 0
+     - +5.3
+     - 0
+     - 0 (router 3)
+     - 3,560
 
 Records
 =======
@@ -208,3 +236,4 @@ Records
 .. include:: r08_top_layout.rst
 .. include:: r09_top_pins_and_tree.rst
 .. include:: r10_decoder_rebuild.rst
+.. include:: r11_top_route.rst

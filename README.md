@@ -9,57 +9,58 @@ interrupt. The design is described in [doc/specification.rst](doc/specification.
 registers in [doc/interface.rst](doc/interface.rst), and how to integrate it in
 [doc/integration.rst](doc/integration.rst).
 
-<img src="runs/img/dcmp_lane_final.png" width="420" alt="routed copy lane">
+<img src="runs/img/dcmp_engine_final.png" width="480" alt="routed engine top">
 
-*The routed copy lane (run 11): the four bank SRAMs on the south edge, the lane's logic above them and
-its pins on the band edge to the north.*
+*The routed top (run 20): the decoder at the west, the four copy lanes in two rows, the band between
+them with the top's logic, and the input port at the north-west corner.*
 
-**The design is not signed off.** The lane's figures are from its whole sign-off run (run 11, flow of
-commit `0192545`) and the decoder's from its rebuild with flat synthesis (run 18, RTL and flow of commit
-`b31ec7a`), both in [runs/index.rst](runs/index.rst). The top was rebuilt on those final views with all
-west pins in the north-west region and hand-laid partition clock feeds (run 19, commit `5cdb7f8`); its
-figures below are from global routing, whose repair was stopped in its second round (record 9). `make signoff` has not been run to its end from a clean checkout:
-a clean run of commit `b447c56` reproduced the lane's routed database byte for byte and was then
-stopped.
+**The design is not signed off.** Every level has reached GDS and a whole sign-off run. The lane is
+signed off: its whole run printed SIGNOFF PASS, 28 checks passed (run 21, flow of commit `f0e8cdc`,
+run from commit `58bd016`). The decoder (run 22, same flow) misses only its three M4 markers and its IR share. The top
+(run 20, flow of commit `7394830`, built on the partitions of runs 11 and 18) has its first whole run:
+setup, function, equivalence, LVS and routing pass; hold, one port register's clock skew, slew on
+ten pins, IR drop and 309 DRC markers on the top's own M6 and M7 (maximum width: M6.W.2 266, M7.W.2 43) stand open (record 11 in [runs/index.rst](runs/index.rst)). The
+partitions of runs 21 and 22 split their wide clock leaves and are not yet in the top. `make signoff`
+has not been run to its end from a clean checkout: a clean run of commit `b447c56` reproduced the
+lane's routed database byte for byte and was then stopped.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| core clock `clk` | 1.111 ns, 30 ps setup, 8 ps hold uncertainty | signed-off setup slack at SS: lane +33.5 ps, decoder +37.3 ps; hold at FF +6.5 and +5.6 ps; top at global route -14.3 / -35.8 ps before that stage's repair | met in the partitions, top open |
-| `axil_clk` | 2.222 ns, synchronous, clk/2 | top's tree balanced against `clk` at the slow corner (run 19) | top open |
+| core clock `clk` | 1.111 ns, 30 ps setup, 8 ps hold uncertainty | signed-off setup slack at SS: lane +44.4 ps, decoder +31.5 ps, top +16.1 ps; hold at FF +5.7 and +5.3 ps, top -36.8 ps (runs 20 to 22) | met in the partitions, top hold open |
+| `axil_clk` | 2.222 ns, synchronous, clk/2 | top: 67 register clock pins within 2.3 ps at SS, setup and hold of the handshake met except the -20.6 ps register read path (run 20) | top hold open |
 | throughput | at least 1,000 bytes per 1,000 cycles | `FIGURE bytes_per_kcycle 1352` (workload run, RTL) | met on RTL |
-| port budgets | 445, 555, 390 ps and 1.0 ns | met in the partitions' sign-off; top not run | top open |
-| cells | lane 20,000, decoder 20,000, top 11,000 | final lane 26,122, decoder 24,357; top's own logic 22,029 at placement | over plan |
-| starting utilization | lane 52%, decoder 54% | lane 51.9%, decoder 53.7% (final 58.4% and 57.1%) | met |
+| port budgets | 445, 555, 390 ps and 1.0 ns | met in every level's sign-off; at the top one input register is clocked 81.0 ps from the mean, against 55.6 ps (run 20) | top port skew open |
+| cells | lane 20,000, decoder 20,000, top 11,000 | final lane 26,185, decoder 24,412, top's own 24,401 | over plan |
+| starting utilization | lane 52%, decoder 54% | lane 51.9%, decoder 53.7% (final 58.0% and 56.6%; top 78.5% with the partitions) | met |
 | die | about 1.5:1 | 368.9 x 225.0 um, 1.64:1 | open |
-| channels between partitions | at most 12 um | 10 um | met at floorplan |
-| SLVT share | at most 28% of cells a level | final lane 22.3%, decoder 18.6%; top 19.9% at placement | met in the partitions |
-| routing layers | partitions M1-M6, top M1-M7 | partitions: no signal wire above M6 | met in the partitions |
-| static IR drop | 3% per rail (1% each partition, 2% top) | lane 0.71%, decoder 1.115% | decoder over its share |
-| clock-pin slew | 60 ps at TT (sign-off's limit) | lane 69.0 ps on 4 pins, decoder 93.1 ps on 9 pins | open in both partitions |
-| keep-out | 20 x 30 um, no cells, no M1-M4 | placement and routing blockages, checked at placement | top not routed |
-| scan | full scan, four chains a level | every flop on a chain; chains of 1,104 to 1,299 flops shift correctly in the final netlists | chains longer than planned |
+| channels between partitions | at most 12 um | 10.03 um, checked on the final top | met |
+| SLVT share | at most 28% of cells a level | final lane 22.3%, decoder 18.6%, top 18.0% | met |
+| routing layers | partitions M1-M6, top M1-M7 | no signal wire above M6 in the partitions or above M7 in the top | met |
+| static IR drop | 3% per rail (1% each partition, 2% top) | lane 0.71%, decoder 1.115%, top 5.10% VSS and 4.13% VDD from a bump every 30 um | decoder and top over their shares |
+| clock-pin slew | 60 ps at TT (sign-off's limit) | lane 38.8 ps, decoder 48.8 ps after the leaf split (runs 21, 22); the top's clocks check has no slew miss | met |
+| keep-out | 20 x 30 um, no cells, no M1-M4 | no cell and no M1-M4 wire in it on the routed top | met |
+| scan | full scan, four chains a level | every flop on a chain; chains of 1,098 to 1,393 flops shift correctly in every final netlist, 24 chains at the top | chains longer than planned |
 
 ## What is closed and what is open
 
 Closed at this commit: the specification, the reference model (`model/dcmp_model.py`, checked against
 zlib), both Murphi models of pass two (`make model`), the full RTL of every level, the self-checking
 testbench with all eleven runs passing on the RTL, coverage of 99.5% or more of lines and branches at
-every level, the four-state reset check, the constraints by mode and level, and the flow of both
-partitions to GDS with their sign-off runs. Gate-level simulation, equivalence, the RTL comparison,
-mutants, DRC, LVS and timing pass in both partitions' sign-off. The flow has stages for the clock tree,
-scan stitching, repair, routing, GDS and views, and the project's own checks are in `make signoff`: the
-scan shift simulation, the four-state check, flat timing across the hierarchy and the target script.
+every level, the four-state reset check, the constraints by mode and level, and the flow of every level
+to GDS with a whole sign-off run at each. Gate-level simulation, equivalence, the RTL comparison,
+mutants, LVS, routing and setup pass at every level, and the scan shift simulation passes on every
+chain of every final netlist. The project's own checks are in `make signoff`: the scan shift
+simulation, the four-state check, flat timing across the hierarchy and the target script.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- the top: global routing now ends without overflow, but the top has no GDS and no sign-off run yet,
-  and flat timing has no input;
-- the clock-pin slew at TT in both partitions (one leaf of wide spread in each), three M4 spacing
-  markers at decoder SRAM pins, and the decoder's IR drop of 1.115% against its 1% share;
+- the top's hold (-20.6 ps at SS, -36.8 ps at FF), one input register's port skew and ten slew misses:
+  the input port's registers are clocked late and the top's flops drift from the partitions between the
+  placement estimate that the tree is balanced on and the routed layout, and the top has no repair on
+  global routes (it took hours); flat timing shows the same misses;
+- the top's IR drop (5.10% VSS, 4.13% VDD against 2%) and its 309 DRC markers on the top's own M6 and M7 (maximum width: M6.W.2 266, M7.W.2 43);
+- the decoder's three M4 spacing markers at SRAM pins and its IR drop of 1.115% against its 1% share;
 - cell counts and scan chain lengths over plan at every level, and the die at 1.64:1.
-
-A scripted ECO on the routed lane, to split its slow clock leaf, was tried and stopped: detailed
-routing of the routed database did not stay incremental (run 15).
 
 ## RTL freeze
 
@@ -89,6 +90,7 @@ KLayout, and rumur for `make model` (Debian package `rumur`).
 | `make model` | the Murphi models and their planted faults (outside CI) |
 | `bash tests/fourstate/run.sh` | four-state Icarus run: no control output unknown after each reset |
 
-The test command is `make ci`. On commit `bc08da9`, `.ci/run` passed on a clean clone with an empty HOME
-in 15.5 minutes (model self-test 1656 passed, every level's function checks, `--early` at every level,
-and the lane through placement with the floorplan check). Later commits change only documents.
+The test command is `make ci`. On commit `d473ac7`, `.ci/run` passed on a clean clone with an empty HOME
+in 16.7 minutes (model self-test, every level's function checks with the top's mutants, `--early` at
+every level, and the lane through placement with the floorplan check). Later commits change only
+documents, run records and the text of `signoff/pending` rows.
