@@ -48,7 +48,7 @@ zlib), both Murphi models of pass two (`make model`), the full RTL of every leve
 testbench with all eleven runs passing on the RTL, coverage of 99.5% or more of lines and branches at
 every level, the four-state reset check, the constraints by mode and level, and the flow of every level
 to GDS with a whole sign-off run at each. Gate-level simulation, equivalence, the RTL comparison,
-mutants, LVS, routing and setup pass at every level, and the scan shift simulation passes on every
+mutants, LVS and setup pass at every level, routing at the lane and the top, and the scan shift simulation passes on every
 chain of every final netlist. The project's own checks are in `make signoff`: the scan shift
 simulation, the four-state check, flat timing across the hierarchy and the target script.
 
