@@ -23,6 +23,11 @@ puts "cts: [llength $sram_clocks] SRAM clock pins held off the tree"
 resize_clock_gates
 build_clock_tree
 
+# The builder's own buffers, and the delay buffers of the balance
+proc tree_buffer {inst} {
+  return [expr {[string match clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]]}]
+}
+
 # Trees are walked up through the builder's own buffers
 proc tree_root {net} {
   while {1} {
@@ -31,7 +36,7 @@ proc tree_root {net} {
       return $net
     }
     set source [$driver getInst]
-    if {![string match clkbuf* [$source getName]] && ![string match delaybuf* [$source getName]]} {
+    if {![tree_buffer $source]} {
       return $net
     }
     set net [[$source findITerm A] getNet]
@@ -113,7 +118,7 @@ proc leaf_sinks {net} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]] || [string match ICG* $master]} {
+    if {[tree_buffer $inst] || [string match ICG* $master]} {
       return {}
     }
     lassign [$iterm getAvgXY] found x y

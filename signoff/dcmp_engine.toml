@@ -60,7 +60,6 @@ from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
 reason = "Asynchronous board resets, each taken only by the two-flop synchronizer of its own clock."
 
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
