@@ -8,7 +8,8 @@ estimate. Runs 11 and 12 give the whole sign-off run's figures on the extracted 
 hold at FF) and the router's own violation count; run 13 gives the top's figures after repair with
 propagated clocks and placement parasitics, and runs 16, 17 and 19 the top's first estimate at global
 routing, before that stage's repair. Runs 18, 20, 21 and 22 are whole sign-off runs like 11 and 12; the
-DRC column counts sign-off's markers.
+DRC column counts sign-off's markers. ``runs/signoff.csv`` is generated: ``signoff run --record`` wrote it
+(the lane's figures, run 21), and it is not edited by hand.
 
 .. list-table::
    :header-rows: 1

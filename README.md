@@ -90,7 +90,7 @@ KLayout, and rumur for `make model` (Debian package `rumur`).
 | `make model` | the Murphi models and their planted faults (outside CI) |
 | `bash tests/fourstate/run.sh` | four-state Icarus run: no control output unknown after each reset |
 
-The test command is `make ci`. On commit `d473ac7`, `.ci/run` passed on a clean clone with an empty HOME
-in 16.7 minutes (model self-test, every level's function checks with the top's mutants, `--early` at
+The test command is `make ci`. On commit `621dc3b`, `.ci/run` passed on a clean clone with an empty HOME
+in 13.7 minutes (model self-test, every level's function checks with the top's mutants, `--early` at
 every level, and the lane through placement with the floorplan check). Later commits change only
-documents, run records and the text of `signoff/pending` rows.
+documents and run records.
