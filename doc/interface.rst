@@ -568,7 +568,7 @@ The latencies below are fixed, and assertions in the RTL check them.
    * - Path
      - Latency
    * - ``drain_valid`` to ``drain_rvalid``
-     - exactly 3 cycles (``LANE_DRAIN_LATENCY`` = 2 from the input register to the output register)
+     - exactly 3 cycles (2 from the lane's input register to its output register)
    * - ``serve_valid`` to ``serve_rvalid``, bank free and serve queue empty
      - 3 cycles, more by one for each cycle of waiting
    * - ``read_valid`` to ``read_rvalid0`` or ``read_rvalid1`` through the crossbar, no contention

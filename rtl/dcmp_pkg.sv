@@ -19,9 +19,6 @@ package dcmp_pkg;
   localparam int OP_CREDIT_WINDOW = 8;
   localparam int OP_FIFO_DEPTH = 16;
 
-  // lane drain port, input register to output register
-  localparam int LANE_DRAIN_LATENCY = 2;
-
   // token kinds
   localparam logic [1:0] TOKEN_LITERAL = 2'd0;
   localparam logic [1:0] TOKEN_MATCH = 2'd1;
@@ -31,12 +28,9 @@ package dcmp_pkg;
   // token fields
   localparam int TOKEN_W = 64;
   localparam int TOKEN_KIND_LSB = 62;
-  localparam int TOKEN_OFFSET_LSB = 46;
   localparam int TOKEN_COUNT_LSB = 32;
-  localparam int TOKEN_BYTES_LSB = 0;
   localparam int TOKEN_LENGTH_LSB = 16;
   localparam int TOKEN_DISTANCE_LSB = 0;
-  localparam int TOKEN_STATUS_LSB = 0;
 
   // decoding errors, carried by TOKEN_ERROR and held in ERROR_INFO
   localparam logic [3:0] ERR_NONE = 4'd0;
@@ -94,7 +88,6 @@ package dcmp_pkg;
   localparam int LANE_BANKS = 4;
   localparam int OP_LOW_W = BYTE_ADDR_W;
   localparam int SERVE_QUEUE_DEPTH = 8;
-  localparam int LANE_SERVE_LATENCY = 2;
   localparam int OP_READY_LIMIT = OP_FIFO_DEPTH - OP_CREDIT_WINDOW - 3;
 
   // queue entry of the lane: the op, then what the lane derives from it on arrival
