@@ -96,9 +96,19 @@ set chains {}
 set placed 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set strip {}
-  while {[llength $groups] > 0 && ($chain == $chain_count - 1 || $placed < ($chain + 1) * $per_chain)} {
+  set target [expr {int(round(($chain + 1) * $per_chain))}]
+  while {[llength $groups] > 0 && ($chain == $chain_count - 1 || $placed < $target)} {
     set group [lindex $groups 0]
     set groups [lrange $groups 1 end]
+
+    # the leaf that crosses a chain's share is split, so the chains differ by
+    # at most one flop
+    set members [lindex $group 2]
+    set room [expr {$target - $placed}]
+    if {$chain < $chain_count - 1 && [llength $members] > $room} {
+      set groups [linsert $groups 0 [lreplace $group 2 2 [lrange $members $room end]]]
+      set group [lreplace $group 2 2 [lrange $members 0 [expr {$room - 1}]]]
+    }
     lappend strip $group
     incr placed [llength [lindex $group 2]]
   }

@@ -92,7 +92,7 @@ puts "check: $checked_db, die $die"
 
 # Starting utilization, on the floorplan database: cells and macros over the core
 set targets [dict create dcmp_lane 52.0 dcmp_decoder 54.0]
-set tolerance 1.0
+set tolerance 0.5
 if {[dict exists $targets $level]} {
   set floorplan_db [odb::dbDatabase_create]
   odb::read_db $floorplan_db $build_dir/floorplan.odb
@@ -456,6 +456,81 @@ if {$level == "dcmp_engine"} {
   }
   verdict m8_over_m6 [expr {$pins > 0 && [llength $uncovered] == 0}] \
     "$pins partition M6 pins, [llength $uncovered] without an M8 strap [lrange $uncovered 0 3]"
+
+  # Outline goals, as the locked limits give them
+  set input [open signoff/dcmp_engine.limits.toml]
+  set limits [read $input]
+  close $input
+  set width [expr {$die_x1 - $die_x0}]
+  set height [expr {$die_y1 - $die_y0}]
+  set figures [dict create die_area_um2 [expr {$width * $height}] die_aspect [expr {$width / $height}]]
+  dict for {figure value} $figures {
+    set bounds {}
+    foreach goal [regexp -all -inline {\[\[goal\]\][^\[]*} $limits] {
+      if {[regexp "figure = \"$figure\"" $goal]} {
+        foreach side {min max} {
+          if {[regexp "\n$side = (\[0-9.\]+)" $goal -> bound]} {
+            dict set bounds $side $bound
+          }
+        }
+      }
+    }
+    set passed [expr {[dict size $bounds] > 0}]
+    if {[dict exists $bounds min] && $value < [dict get $bounds min]} {
+      set passed 0
+    }
+    if {[dict exists $bounds max] && $value > [dict get $bounds max]} {
+      set passed 0
+    }
+    verdict $figure $passed [format "%.3f (%.3f x %.3f um), limits %s" $value $width $height $bounds]
+  }
+
+  # Every supply source of the IR run on an M9 and an M8 strap of its net,
+  # and no two sources of a net closer than 30 um
+  set input [open signoff/dcmp_engine.toml]
+  set config [read $input]
+  close $input
+  set m9 [supply_shapes M9]
+  foreach net {VDD VSS} {
+    set points {}
+    if {[regexp "sources.$net = \\\[(\[^=\]*)\n\\\]" $config -> list]} {
+      foreach {match x y} [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $list] {
+        lappend points [list $x $y]
+      }
+    }
+    set off {}
+    foreach point $points {
+      lassign $point x y
+      set on_m9 0
+      set on_m8 0
+      foreach shape $m9 {
+        lassign $shape shape_net sx0 sy0 sx1 sy1
+        if {$shape_net == $net && $sx0 <= $x && $x <= $sx1 && $sy0 <= $y && $y <= $sy1} {
+          set on_m9 1
+        }
+      }
+      foreach shape $m8 {
+        lassign $shape shape_net sx0 sy0 sx1 sy1
+        if {$shape_net == $net && $sx0 <= $x && $x <= $sx1 && $sy0 <= $y && $y <= $sy1} {
+          set on_m8 1
+        }
+      }
+      if {!$on_m9 || !$on_m8} {
+        lappend off "($x, $y)"
+      }
+    }
+    set nearest 1e9
+    foreach a $points {
+      foreach b $points {
+        if {$a != $b} {
+          set nearest [expr {min($nearest, hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1]))}]
+        }
+      }
+    }
+    verdict sources:$net [expr {[llength $points] > 0 && [llength $off] == 0 && $nearest >= 30.0 - 1e-6}] \
+      [format "%d sources, %d off a strap crossing of the net %s, nearest two %.1f um apart" \
+        [llength $points] [llength $off] [lrange $off 0 3] $nearest]
+  }
 }
 
 if {$checked_stage == "final"} {

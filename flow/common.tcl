@@ -26,8 +26,20 @@ set stack_cut_pitch {0.114 0.114}
 
 # The supply strap pitch of every partition. Its M6 straps lie at the same
 # offsets in every orientation, and the top's M8 mesh repeats them die-wide, so
-# partitions must sit at multiples of it in y.
-set strap_pitch 15.0
+# partitions must sit at multiples of it in y. 6 um divides the 30 um of the
+# supply sources, so an M9 strap of each net lies under every source, and it
+# feeds each partition M6 pin from a stack at most 3 um away.
+set strap_pitch 6.0
+
+# The engine's plan in y: two lane rows of 16 pitches (96 um) with a band of 7
+# (42 um) between them, 234 um in all, and the decoder up to a north-west
+# region of 30 um that holds every west pin, so the decoder is 204 um tall
+# (34 pitches). With the widths that 52% and 54% give, the die is about
+# 348.6 x 234 um, 1.49:1.
+set lane_height [expr {16 * $strap_pitch}]
+set band_height [expr {7 * $strap_pitch}]
+set north_west_height 30.0
+set decoder_height [expr {2 * $lane_height + $band_height - $north_west_height}]
 
 # Vt flavours as in ASAP7_USE_VT of common.mk; the first gives taps and ties
 set vt_tags {L R SL}
@@ -173,7 +185,9 @@ proc master_area {master} {
 # Die and core from the synthesized area. The height is a whole number of
 # strap pitches, the core starts and ends on rows, and the width is a multiple
 # of 0.432 um, which holds both the 0.054 um site and the 0.048 um M5 pitch.
-proc derive_outline {utilization aspect} {
+# A fixed height (a whole number of strap pitches) replaces the one from the
+# aspect, where the top's plan sets it.
+proc derive_outline {utilization aspect {fixed_height {}}} {
   global strap_pitch
   set cell_area 0.0
   set macro_area 0.0
@@ -187,6 +201,9 @@ proc derive_outline {utilization aspect} {
   }
   set core_area [expr {($cell_area + $macro_area) / $utilization}]
   set height [expr {$strap_pitch * max(1, round(sqrt($core_area / $aspect) / $strap_pitch))}]
+  if {$fixed_height != ""} {
+    set height $fixed_height
+  }
   set margin 0.54
   set rows [expr {int(floor(($height - 2 * $margin) / 0.27 + 1e-6))}]
   set core_height [expr {$rows * 0.27}]
@@ -196,8 +213,9 @@ proc derive_outline {utilization aspect} {
   set result [expr {100.0 * ($cell_area + $macro_area) / (($width - 2 * $margin) * $core_height)}]
   puts [format "outline: cells %.1f um2 + macros %.1f um2 = %.1f um2, at %.0f%% a core of %.1f um2" \
     $cell_area $macro_area [expr {$cell_area + $macro_area}] [expr {100 * $utilization}] $core_area]
-  puts [format "outline: sqrt(%.1f / %.3f) = %.1f um, rounded to %.0f um (%d strap pitches)" \
-    $core_area $aspect [expr {sqrt($core_area / $aspect)}] $height [expr {round($height / $strap_pitch)}]]
+  puts [format "outline: sqrt(%.1f / %.3f) = %.1f um, height %.0f um (%d strap pitches%s)" \
+    $core_area $aspect [expr {sqrt($core_area / $aspect)}] $height [expr {round($height / $strap_pitch)}] \
+    [expr {$fixed_height != "" ? ", fixed" : ""}]]
   puts [format "outline: core height %.2f um (%d rows), core width %.1f um, die %.3f x %.2f um, utilization %.1f%%" \
     $core_height $rows $core_width $width $height $result]
   return [list 0 0 $width $height {*}$core]
@@ -446,4 +464,96 @@ proc fill_rows {} {
     FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
   check_placement -verbose
   global_connect
+}
+
+# The builder's own buffers, and the delay buffers of the balance
+proc tree_buffer {inst} {
+  return [expr {[string match clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]]}]
+}
+
+# Leaves that the builder left wider than its 50 um cluster diameter, mostly
+# behind clock gates, broke sign-off's 60 ps clock-pin slew at TT after routing
+# (lane 69.0 ps, run 11: 7 flops over 31 x 27 um; decoder 93.1 ps, run 18: 24
+# flops over 24 x 64 um). Each such leaf's sinks are cut in two along its
+# longer side, and the half farther from the leaf's buffer gets a buffer of the
+# same size at its centre, fed from the same net; the tree's other levels stay
+# as built.
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[tree_buffer $inst] || [string match ICG* $master]} {
+      return {}
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  return $sinks
+}
+
+proc split_wide_leaves {limit_um} {
+  set block [ord::get_db_block]
+  set limit [expr {round($limit_um * [$block getDbUnitsPerMicron])}]
+  set wide {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] != "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+      continue
+    }
+    set sinks [leaf_sinks $net]
+    if {[llength $sinks] < 4} {
+      continue
+    }
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {$width + $height > $limit} {
+      lappend wide [list $net $sinks [expr {$width >= $height ? 1 : 2}]]
+    }
+  }
+  set count 0
+  foreach entry $wide {
+    lassign $entry net sinks axis
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] dx dy
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    # the half farther from the driver moves to the new buffer
+    set low_mid [lindex $low [expr {[llength $low] / 2}] $axis]
+    set high_mid [lindex $high [expr {[llength $high] / 2}] $axis]
+    set driver_at [expr {$axis == 1 ? $dx : $dy}]
+    set far [expr {abs($high_mid - $driver_at) >= abs($low_mid - $driver_at) ? $high : $low}]
+    set sx 0
+    set sy 0
+    foreach sink $far {
+      set sx [expr {$sx + [lindex $sink 1]}]
+      set sy [expr {$sy + [lindex $sink 2]}]
+    }
+    set name "clkbuf_split_$count"
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set split_net [odb::dbNet_create $block "clknet_split_$count"]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $split_net
+    foreach sink $far {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    $buffer setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s split, %d of %d sinks on %s" [$net getName] [llength $far] [llength $sinks] $name]
+    incr count
+  }
+  puts "cts: $count leaves wider than $limit_um um split"
 }

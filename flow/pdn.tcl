@@ -13,13 +13,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # repeats them. pdngen takes a strap's offset to its centre from the core edge.
 set core_y0 [um [[[ord::get_db_block] getCoreArea] yMin]]
 set m6_width 0.288
+set m5_pitch 5.4
+source_level_settings pdn
 set vdd_offset [expr {$strap_pitch / 2 - $core_y0}]
 set vss_offset [expr {$strap_pitch - $core_y0}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -nets VDD -width $m6_width -pitch $strap_pitch -offset $vdd_offset
 add_pdn_stripe -grid core -layer M6 -nets VSS -width $m6_width -pitch $strap_pitch -offset $vss_offset
 add_pdn_connect -grid core -layers {M1 M2}

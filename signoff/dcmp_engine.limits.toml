@@ -80,3 +80,15 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_bytes_per_kcycle"
 min = 1000
+
+# Outline from RTL freeze: 52% lane and 54% decoder starting utilization with
+# the band, strips and channels give 83,008.8 um2; a rectangle about 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 83100
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.45
+max = 1.55

@@ -7,39 +7,40 @@ read_verilog $build_dir/synth.v
 link_design $level
 read_sdc $sdc_file
 
-# Outline, held at its size at RTL freeze (65.664 by 195 um), since the top's
-# floorplan is built round it. derive_outline still reports what the netlist
-# alone would give at 54%.
-derive_outline 0.54 [expr {60.0 / 195.0}]
-set die_width 65.664
-set die_height 195.0
-set rows [expr {int(floor(($die_height - 2 * 0.54) / 0.27 + 1e-6))}]
-set outline [list 0 0 $die_width $die_height 0.54 0.54 [expr {$die_width - 0.54}] [expr {0.54 + 0.27 * $rows}]]
+# Outline: the plan's height, from the lanes and the band less the north-west
+# region, and the width from 54%
+set outline [derive_outline 0.54 [expr {62.0 / $decoder_height}] $decoder_height]
 lassign $outline die_x0 die_y0 die_x1 die_y1 core_x0 core_y0 core_x1 core_y1
 initialize_floorplan -die_area [lrange $outline 0 3] -core_area [lrange $outline 4 7] -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Token SRAMs in a column on the east edge, pins facing west, two below and two
-# above a gap that carries the token port into the logic.
+# above a gap that carries the token port into the logic. SRAMs that stand one
+# above the other keep a gap of 2 um: stacked directly, the upper one's
+# rd_out[0] pin, 48 nm above its lower edge, ends next to the lower one's
+# obstruction and breaks M4 spacing.
+set stack_gap 2.0
 set token_srams [macros_of fakeram_256x64]
 set sram_width [um [[[lindex $token_srams 0] getMaster] getWidth]]
 set sram_height [um [[[lindex $token_srams 0] getMaster] getHeight]]
 set column_x [expr {$core_x1 - $sram_width}]
-set gap_bottom [expr {$core_y0 + 2 * $sram_height}]
-set gap_top [expr {$core_y1 - 2 * $sram_height}]
-set token_y [list $core_y0 [expr {$core_y0 + $sram_height}] $gap_top [expr {$gap_top + $sram_height}]]
+set gap_bottom [expr {$core_y0 + 2 * $sram_height + $stack_gap}]
+set gap_top [expr {$core_y1 - 2 * $sram_height - $stack_gap}]
+set token_y [list $core_y0 [expr {$core_y0 + $sram_height + $stack_gap}] $gap_top \
+  [expr {$gap_top + $sram_height + $stack_gap}]]
 foreach sram $token_srams y $token_y {
   place_block $sram $column_x $y R0
 }
 
-# Table SRAMs stacked at mid height, pins facing the bit aligner to their west,
-# with the token writer between them and the token column.
+# Table SRAMs one above the other at mid height, the same gap between them,
+# pins facing the bit aligner to their west, with the token writer between
+# them and the token column.
 set table_srams [macros_of fakeram7_128x64]
 set table_width [um [[[lindex $table_srams 0] getMaster] getWidth]]
 set table_height [um [[[lindex $table_srams 0] getMaster] getHeight]]
 set middle_y [expr {($die_y0 + $die_y1) / 2}]
 set table_x [expr {($core_x0 + $column_x - $table_width) / 2}]
-foreach sram $table_srams y [list [expr {$middle_y - $table_height}] $middle_y] {
+foreach sram $table_srams y [list [expr {$middle_y - $table_height - $stack_gap / 2}] [expr {$middle_y + $stack_gap / 2}]] {
   place_block $sram $table_x $y R0
 }
 

@@ -29,7 +29,7 @@ proc box_text {box} {
 # Outline from the partitions, west to east in data-flow order: a 6 um strip
 # for the input port registers, the decoder, then two lane columns with 10 um
 # plain channels and a 10 um strip at the east edge. The band between the lane
-# rows is three strap pitches, so the upper lanes also start on a pitch.
+# rows is seven strap pitches (42 um), so the upper lanes also start on a pitch.
 set decoder [lindex [macros_of dcmp_decoder] 0]
 set lanes [macros_of dcmp_lane]
 set decoder_width [um [[$decoder getMaster] getWidth]]
@@ -38,7 +38,7 @@ set lane_width [um [[[lindex $lanes 0] getMaster] getWidth]]
 set lane_height [um [[[lindex $lanes 0] getMaster] getHeight]]
 set west_strip 6.0
 set channel 10.0
-set band [expr {3 * $strap_pitch}]
+set band $band_height
 set decoder_x $west_strip
 set west_lane_x [snap_up [expr {$decoder_x + $decoder_width + $channel}] 0.048 0.0]
 set east_lane_x [snap_up [expr {$west_lane_x + $lane_width + $channel}] 0.048 0.024]

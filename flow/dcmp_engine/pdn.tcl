@@ -24,14 +24,18 @@ set vss_offset [expr {$strap_pitch - $core_y0}]
 # the full M8 and M9 strap width under them, run 20 left 266 M6 and 43 M7
 # pads over that width. M5 straps every 2.7 um (5.4 in run 20) feed the west
 # strip, which has no M8 or M9 strap of its own: run 20 dropped 17 mV there.
+# The mesh straps are 0.8 um, 13% of each layer a net at the 6 um pitch (11%
+# in run 26 with 1.6 um at 15 um). At 1.6 um the 1.4 um between the nets left
+# pdngen unable to repair the M5 channels beside the decoder (PDN-0179).
+set mesh_width 0.8
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -nets VDD -width 1.6 -pitch $strap_pitch -offset $vdd_offset
-add_pdn_stripe -grid core -layer M8 -nets VSS -width 1.6 -pitch $strap_pitch -offset $vss_offset
-add_pdn_stripe -grid core -layer M9 -nets VDD -width 1.6 -pitch $strap_pitch -offset [expr {$strap_pitch / 2 - $core_x0}]
-add_pdn_stripe -grid core -layer M9 -nets VSS -width 1.6 -pitch $strap_pitch -offset [expr {$strap_pitch - $core_x0}]
+add_pdn_stripe -grid core -layer M8 -nets VDD -width $mesh_width -pitch $strap_pitch -offset $vdd_offset
+add_pdn_stripe -grid core -layer M8 -nets VSS -width $mesh_width -pitch $strap_pitch -offset $vss_offset
+add_pdn_stripe -grid core -layer M9 -nets VDD -width $mesh_width -pitch $strap_pitch -offset [expr {$strap_pitch / 2 - $core_x0}]
+add_pdn_stripe -grid core -layer M9 -nets VSS -width $mesh_width -pitch $strap_pitch -offset [expr {$strap_pitch - $core_x0}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows 4
@@ -48,7 +52,7 @@ pdngen
 # their M6 pins. Each one meets the stacks that join those pins to M9.
 set block [ord::get_db_block]
 set m8 [[ord::get_db_tech] findLayer M8]
-set half_width [ord::microns_to_dbu 0.8]
+set half_width [ord::microns_to_dbu [expr {$mesh_width / 2}]]
 foreach inst [$block getInsts] {
   if {[lsearch $partitions [[$inst getMaster] getName]] < 0} {
     continue

@@ -7,8 +7,8 @@ read_verilog $build_dir/synth.v
 link_design $level
 read_sdc $sdc_file
 
-# outline
-set outline [derive_outline 0.52 [expr {120.0 / 90.0}]]
+# outline: the plan's height, the width from 52%
+set outline [derive_outline 0.52 [expr {125.0 / 96.0}] $lane_height]
 lassign $outline die_x0 die_y0 die_x1 die_y1 core_x0 core_y0 core_x1 core_y1
 initialize_floorplan -die_area [lrange $outline 0 3] -core_area [lrange $outline 4 7] -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
