@@ -792,8 +792,8 @@ in those cycles, because no record can start before CTRL.ENABLE has been written
 Floorplan
 =========
 
-The die is a rectangle of about 336 by 222 um (1.5:1), laid out from west to east in the order of the
-data flow. Coordinates are in um from the south-west corner.
+The die is a rectangle of 348.6 by 234 um (1.49:1, 81,578 um2), laid out from west to east in the order
+of the data flow. Coordinates are in um from the south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -805,37 +805,37 @@ data flow. Coordinates are in um from the south-west corner.
      - Contents
    * - west strip
      - top
-     - 0 to 6, full height
+     - 0 to 6, 0 to 204
      - the decoder's input bus from the input port, and buffers
    * - decoder
      - decoder
-     - 6 to 66, 0 to 195
+     - 6 to 67.8, 0 to 204
      - table SRAMs beside the bit aligner in the middle, token SRAMs in a column on the east side, token
        port facing the band
    * - north-west region
      - top
-     - 6 to 66, 195 to 222
+     - 0 to 77.8, 204 to 234
      - every west pin, input port, AXI4-Lite slave, registers, interrupt, reset synchronizers
    * - lanes 2 and 3
      - lane
-     - 76 to 196 and 206 to 326, 0 to 90
+     - 77.8 to 203.1 and 213.1 to 338.4, 0 to 96
      - orientations R0 (lane 2) and MY (lane 3)
    * - band
      - top
-     - 66 to 336, 90 to 132
+     - 67.8 to 348.6, 96 to 138
      - dispatcher at the west end, round control and crossbar hub between the lane columns, drain and
        output port registers at the east end
    * - lanes 0 and 1
      - lane
-     - 76 to 196 and 206 to 326, 132 to 222
+     - 77.8 to 203.1 and 213.1 to 338.4, 138 to 234
      - orientations MX (lane 0) and R180 (lane 1)
-   * - east strips
+   * - east strip
      - top
-     - 326 to 336, beside the lanes
+     - 338.4 to 348.6, beside the lanes
      - buffers for the output pins
    * - keep-out
      - top
-     - about 245 to 265, 96 to 126
+     - 245 to 265, 102 to 132
      - voltage and process monitor, no cells and no routing on M1 to M4
 
 Outlines and utilization
@@ -866,10 +866,10 @@ macro is 16.72 by 42.0 um, 702 um2, and a 128x64 macro 361 um2).
      - 3,531 (4 x 256x64, 2 x 128x64)
      - 54%
 
-These outlines rest on the planned counts. They are derived again from the first synthesized areas at
-the same starting utilizations, with the channels held at 10 um. The height of each partition is a
-multiple of the 15 um M6 strap pitch (Power grid and IR drop), and the width then follows from the area.
-The first synthesis (Runs, record 1) gave:
+These outlines rest on the planned counts. They are derived again from the synthesized areas at the
+same starting utilizations, with the channels held at 10 um. The heights come from the plan in y, and
+the width of each partition then follows from its area. The synthesis of the frozen RTL (Runs, record 1
+for the lane, record 10 for the decoder) gives:
 
 .. list-table::
    :header-rows: 1
@@ -882,26 +882,40 @@ The first synthesis (Runs, record 1) gave:
    * - lane (``DEFER_DEPTH`` 12)
      - 24,255
      - 3,296
-     - 133.5 x 90
+     - 125.28 x 96
      - 51.9%
    * - decoder
      - 25,012
-     - 3,195
-     - 65.7 x 195
-     - 53.7%
+     - 3,107
+     - 61.776 x 204
+     - 53.9%
 
-With a 45 um band (three strap pitches), 10 um channels, the 6 um west strip and a 10 um east strip,
-the die comes to about 369 by 225 um, 83,000 um2. That is 1.64:1 against the planned 1.5:1, because
-both partitions came out larger than planned. Lanes 2 and 3 stand at y 0 to 90 um, the band at 90 to
-135 um and lanes 0 and 1 at 135 to 225 um. The keep-out moves with the band to y 97.5 to 127.5 um.
-These outlines are held from RTL freeze on. The decoder's flat synthesis after the freeze (3,107 um2 of
-cells) would give 64.8 um at 54%, and it stays at 65.664 um, 53.0% at the floorplan.
+The plan in y is held to the 6 um strap pitch (Power grid and IR drop). A lane at 52% is 16 pitches
+(96 um) tall, and the band between the lane rows is 7 pitches (42 um), so the upper lanes also start on
+a pitch and the die is 234 um tall. The decoder runs from the south edge up to the north-west region,
+which keeps 30 um for the west pins and the logic behind them, so it is 204 um (34 pitches) tall. West
+to east, the 6 um west strip, the decoder, two lane columns with 10 um channels and the 10 um east strip
+give 348.6 um, so the die is 1.49:1 with an area of 81,578 um2, inside the 83,100 um2 of the outline at
+RTL freeze.
+
+With a 15 um pitch a lane of 52% is six or seven pitches tall, which gives 1.64:1 or 1.26:1 with a band
+of three pitches. A pitch of 13.5 to 14 um would reach 1.5:1, but it does not divide the 30 um spacing of
+the supply sources, so the M9 straps would miss them. The 6 um pitch divides 30 um and lets the band be
+any whole number of pitches.
 
 In a lane the four banks stand along the edge away from the band as two facing pairs, with their pins
-towards a bank channel of about 18 um that holds the bank ports and the merge logic. The 48 um towards
-the band hold the deferred queue and the copy engine. Every lane port is on the band edge, and the
-crossbar group sits at the end nearest the hub. The four orientations (R0, MY, MX, R180) then put every
-lane's crossbar pins next to the hub.
+towards a bank channel of 18 um that holds the bank ports and the merge logic. The 54 um towards the
+band hold the deferred queue and the copy engine, and the 21 um between the pairs hold the crossbar
+logic. Every lane port is on the band edge, and the crossbar group sits at the end nearest the hub. The
+four orientations (R0, MY, MX, R180) then put every lane's crossbar pins next to the hub. Each bank
+channel is filled to the lane's 52%, which leaves room beside each bank port for the cells that the
+functional ECO adds there.
+
+In the decoder the four token SRAMs stand in a column on the east edge, two below and two above the
+token port, and the two table SRAMs stand one above the other at mid height, with the bit aligner to
+their west. SRAMs that stand one above the other keep a 2 um gap. Stacked directly, the upper SRAM's
+``rd_out[0]`` pin, 48 nm above its lower edge, ended next to the lower SRAM's obstruction and broke M4
+spacing (three markers in runs 12, 18 and 25).
 
 Channels, band and keep-out
 ---------------------------
@@ -917,7 +931,7 @@ Every functional port of the top is registered in the top next to its pins, and 
 is registered inside its partition, so each crossing between levels runs from register to register. The
 compressed stream, AXI4-Lite, the interrupt, clocks, resets and scan are on the west edge, and the
 decompressed stream is on the east edge (Integration notes, section Pins). The west pins all stand
-beside the north-west region, from y 196 to 224 um, because the decoder's abstract blocks M1 to M6 over
+beside the north-west region, from y 205 to 233 um, because the decoder's abstract blocks M1 to M6 over
 its whole outline and no top wire can cross it. With the compressed stream's pins beside the decoder,
 the input port's 1,705 cells filled the 6 um strip, and their nets to the band, their scan links and
 their clock clusters overflowed global routing over the decoder (6,464 overflows). In the north-west
@@ -930,25 +944,62 @@ the pins and the macros are placed by scripts that find their objects by query.
 Power grid and IR drop
 ----------------------
 
+Static IR drop is divided into 1.0% inside each partition and 2.0% in the top, which add up to the 3%
+per rail of the requirements. At the typical corner's 0.7 V these are 7 mV and 14 mV. Each 256x64 macro
+is counted at 2.5 mW and each 128x64 macro at 1.5 mW, which gives 10 mW of macros in a lane and 13 mW in
+the decoder. The top's IR run loads each partition's supply pins with that partition's full measured
+power, cells and macros, from its own power run.
+
 Each partition has M1 and M2 rails, vertical M5 straps across the whole partition, and horizontal M6
 straps that are its supply pins. The M5 straps cross every rail, the SRAMs' M4 supply stripes and the M6
-straps, so every cell row reaches a supply pin. The M6 straps lie symmetrically about the partition's
-horizontal centre line at a pitch of 15 um that divides its height: VSS at multiples of 15 um and VDD
-half way between, never on an edge. In a lane of 90 um the VDD straps are at 7.5, 22.5 and so on to
-82.5 um. Every orientation then puts the straps in the same places, provided each partition stands at a
-multiple of 15 um in y.
+straps, so every cell row reaches a supply pin. The M6 straps are 0.288 um wide and lie symmetrically
+about the partition's horizontal centre line at a pitch of 6 um: VSS at multiples of 6 um and VDD half
+way between, never on an edge. Every orientation then puts the straps in the same places, because each
+partition is a whole number of pitches tall and stands at a multiple of 6 um in y. The M5 straps are
+every 5.4 um in the lane and every 2.7 um in the decoder, where each SRAM's M4 supply stripes then meet
+six straps of each net instead of three.
 
-The top has its own rails and straps in its regions, uses M7 only in via stacks, and has an M8 and M9
-mesh over the whole die with an M8 strap directly over every partition M6 strap. The mesh is fed from a
-bump array that is given to sign-off as the power sources: one bump a rail every 30 um in both
-directions, each on a crossing of that rail's M8 and M9 straps (VDD at 7.5 + 30k um, VSS at 15 + 30k
-um), 104 VDD and 84 VSS bumps on the die. Since every partition pin is fed from
-directly above, the drop inside a partition and the drop in the top add as planned.
+The top has its own rails and M5 straps (every 2.7 um) in its regions, uses M7 only in via stacks, and
+has an M8 and M9 mesh over the whole die at the same 6 um pitch and offsets: 1.6 um straps, VSS at
+multiples of 6 um and VDD half way between, in both directions. An M8 strap lies directly over every
+partition M6 pin, and a via stack joins the pin to M9 wherever an M9 strap of its net crosses it, every
+6 um along the pin. The stacks have at most four cuts (0.114 um pitch) across their M6 and M7 pads.
 
-Static IR drop is divided into 1.0% inside each partition and 2.0% in the top, which add up to the 3%
-per rail of the requirements. Each 256x64 macro is counted at 2.5 mW and each 128x64 macro at 1.5 mW,
-which gives 10 mW of macros in a lane and 13 mW in the decoder. The top's IR run loads each partition's
-supply pins with that partition's full measured power, cells and macros, from its own power run.
+The grid is sized from the currents of the power runs at the typical corner (runs 24 and 25):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Power
+     - Current
+     - VDD pins
+     - Current a pin
+   * - lane
+     - 22.1 mW
+     - 31.6 mA
+     - 16
+     - 2.0 mA
+   * - decoder
+     - 34.3 mW
+     - 48.9 mA
+     - 34
+     - 1.4 mA
+
+The top's IR run feeds a partition's current into the middle of each of its M6 pins. A 0.288 um M6 pin
+is about 1.3 ohm per um. The middle of a pin lies between two stacks 6 um apart, at worst 3 um from
+each, and the two halves carry the current in parallel, so a lane pin drops at most about
+2.0 mA x 3 um x 1.3 ohm/um / 2 = 3.9 mV before the stacks. That leaves about 10 mV of
+the top's 14 mV for the stacks and the mesh. With the 15 um pitch of runs 20 and 26 a lane had six VDD
+pins of 5.3 mA each, fed 6 to 9 um from a stack, and the drop on the pin alone was about 28 mV. More cuts
+or wider pins could not close that, and a finer pitch both divides the current and brings the stacks
+closer.
+
+The mesh is fed from supply sources that stand for where the chip's grid meets the engine (Integration
+notes, section Power): one a rail every 30 um in both directions, each on a crossing of that rail's M8
+and M9 straps, VDD at 3 + 30k um and VSS at 18 + 30k um, 96 VDD and 88 VSS sources on the die. Since
+every partition pin is fed from directly above, the drop inside a partition and the drop in the top add
+as planned.
 
 Cells, layers and clock tree
 ----------------------------
@@ -963,19 +1014,31 @@ BUFx8 of its own beside its clock pin, fed from the net that feeds the nearest r
 leaf itself, an SRAM's clock pin came out 70 ps after the flops in the lane, and the SRAM's 50 ps of hold
 at its inputs then needed about twice the hold buffers. The RTL's clock gates are ICGx1 cells, and the
 branches behind them came out with very different delays, so the tree stage resizes them to ICGx4.
+Leaves that the builder leaves wider than its 50 um cluster diameter are cut in two along their longer
+side at every level, and the far half gets a buffer of the same size at its centre.
+
 The top's tree drives the band and the north-west region. The five partition clock pins are held off
 it, and each gets a BUFx12f of its own beside the pin, fed by a chain of BUFx12f buffers at most 45 um
 apart along the free corridors: the decoder's down the west strip, and the lanes' along the north-west
 region, down the channel west of the lanes and along the band's centre to the hub, where it splits into
 equal west and east halves. Every partition blocks M1 to M6, and with plain nets from the port the
 router's detours made the delay to a partition differ by up to 137 ps between the placement estimate
-and global routing. Delay buffers beside the decoder's buffer first bring it to the lanes' arrival
-(pin arrival plus the insertion delay of the timing view), then delay buffers at the port balance the
-top's flops against the partitions' to within 8 ps, and ``axil_clk`` against ``clk`` in the same way.
+and global routing.
+
+A partition's clock latency is its pin arrival plus the mean clock arrival at its port registers on its
+routed database at the slow corner, which the partition's view stage writes beside its timing view.
+The partitions are balanced against the latest of them, each with its own offset between the placement
+estimate and a global route. An early partition gets delay buffers ahead of its partition buffer, each
+sized to land nearest the latest, and the partition buffer's own size then trims what is left, so they
+land within a few ps. Delay buffers at the port then balance the top's flops against the partitions'
+mean to within 8 ps, and ``axil_clk`` against ``clk`` in the same way, again with the offset that a
+global route measures. Run 26 balanced the partitions against each other only on the placement
+estimate, and flat timing found the decoder 37 ps after the lanes.
 
 Full scan uses ASAP7's SDFH flops, so the chains invert. The chains are stitched after the tree, by
 location and one clock leaf at a time. Flops on one leaf share their whole clock path, so a link between
-them needs no hold buffer. In the lane, ordering by location alone needed 4,444 hold buffers and
+them needs no hold buffer. The leaf that crosses a chain's share of the flops is split between two
+chains, so the four chains of a level differ by at most one flop. In the lane, ordering by location alone needed 4,444 hold buffers and
 ordering by leaf 837.
 
 Protocol models
