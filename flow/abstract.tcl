@@ -42,6 +42,59 @@ file mkdir $build_dir/views
 set model_lib $build_dir/views/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner $model_lib
 report_clock_latency > $reports_dir/abstract_${corner}_latency.txt
+
+# Mean clock arrival at the port registers, which the top's tree balances
+# against: the view's clock-tree path spans every sink, SRAMs included, and
+# its midpoint put the decoder 37 ps late against the lanes (run 26)
+proc port_registers {net direction} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$direction == "in" && [$iterm isInputSignal]} {
+      if {[string match BUF* $master]} {
+        set found [concat $found [port_registers [[$inst findITerm Y] getNet] in]]
+      } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] == "D"} {
+        lappend found [$inst getName]
+      }
+    } elseif {$direction == "out" && [$iterm isOutputSignal]} {
+      if {[string match BUF* $master]} {
+        set found [concat $found [port_registers [[$inst findITerm A] getNet] out]]
+      } elseif {[string match SDFH* $master]} {
+        lappend found [$inst getName]
+      }
+    }
+  }
+  return $found
+}
+set registers [dict create]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net == "NULL" || [$net getSigType] != "SIGNAL" || [string match scan_* $name] || [string match *rst_n* $name]} {
+    continue
+  }
+  foreach cell [port_registers $net [expr {[$bterm getIoType] == "INPUT" ? "in" : "out"}]] {
+    dict set registers $cell 1
+  }
+}
+set sum 0.0
+set count 0
+foreach cell [dict keys $registers] {
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $cell/CLK] vertices] 0] rise]
+  if {[dict exists $arrivals clk]} {
+    set sum [expr {$sum + 1e12 * [lindex [dict values [dict get $arrivals clk]] 0]}]
+    incr count
+  }
+}
+if {$count == 0} {
+  puts "abstract: no port register with a clk arrival"
+  exit 1
+}
+set output [open $build_dir/views/${level}_${corner}_latency.txt w]
+puts $output [format "port_registers %d mean_ps %.2f" $count [expr {$sum / $count}]]
+close $output
+puts [format "abstract: %d port registers, clk arrival mean %.1f ps (%s)" $count [expr {$sum / $count}] $corner]
 if {$corner == "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/views/$level.lef
 }

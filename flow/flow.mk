@@ -54,7 +54,7 @@ $(FLOW_BUILD_DIR)/$(1)/synth.v: flow/common.mk flow/$(1)/config.mk $(call level_
 $(FLOW_BUILD_DIR)/$(1)/floorplan.odb: $(FLOW_BUILD_DIR)/$(1)/synth.v $(call stage_script,$(1),floorplan) flow/common.tcl
 	$$(call run_stage,$(1),floorplan,$(call stage_script,$(1),floorplan))
 
-$(FLOW_BUILD_DIR)/$(1)/pdn.odb: $(FLOW_BUILD_DIR)/$(1)/floorplan.odb $(call stage_script,$(1),pdn)
+$(FLOW_BUILD_DIR)/$(1)/pdn.odb: $(FLOW_BUILD_DIR)/$(1)/floorplan.odb $(call stage_script,$(1),pdn) $(call stage_settings,$(1),pdn)
 	$$(call run_stage,$(1),pdn,$(call stage_script,$(1),pdn))
 
 $(FLOW_BUILD_DIR)/$(1)/scan.odb: $(FLOW_BUILD_DIR)/$(1)/pdn.odb $(call stage_script,$(1),scan) $(call stage_settings,$(1),scan)
@@ -95,14 +95,14 @@ $(FLOW_BUILD_DIR)/$(1)/views.stamp: $(FLOW_BUILD_DIR)/$(1)/final.odb flow/abstra
 	$$(call run_stage,$(1),abstract_slow,flow/abstract.tcl,ABSTRACT_CORNER=slow)
 	$$(call run_stage,$(1),abstract_fast,flow/abstract.tcl,ABSTRACT_CORNER=fast)
 	$$(call run_stage,$(1),abstract_typical,flow/abstract.tcl,ABSTRACT_CORNER=typical)
-	for view in $(1).lef $(1)_slow.lib $(1)_fast.lib $(1)_typical.lib; do \
+	for view in $(1).lef $(1)_slow.lib $(1)_fast.lib $(1)_typical.lib $(1)_slow_latency.txt; do \
 	  cmp -s $(FLOW_BUILD_DIR)/$(1)/views/$$$$view $(FLOW_BUILD_DIR)/$(1)/$$$$view || \
 	    cp $(FLOW_BUILD_DIR)/$(1)/views/$$$$view $(FLOW_BUILD_DIR)/$(1)/$$$$view; \
 	done
 	touch $$@
 
 $(FLOW_BUILD_DIR)/$(1)/$(1).lef $(FLOW_BUILD_DIR)/$(1)/$(1)_slow.lib $(FLOW_BUILD_DIR)/$(1)/$(1)_fast.lib \
-  $(FLOW_BUILD_DIR)/$(1)/$(1)_typical.lib: $(FLOW_BUILD_DIR)/$(1)/views.stamp
+  $(FLOW_BUILD_DIR)/$(1)/$(1)_typical.lib $(FLOW_BUILD_DIR)/$(1)/$(1)_slow_latency.txt: $(FLOW_BUILD_DIR)/$(1)/views.stamp
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) cts-$(1) chains-$(1) repair-$(1) grt-$(1) route-$(1) final-$(1) abstract-$(1) check-$(1) clean-$(1)
 synth-$(1): $(FLOW_BUILD_DIR)/$(1)/synth.v
@@ -130,7 +130,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # The top reads the partitions as hardened blocks
 PARTITION_VIEWS = $(foreach block,$(PARTITIONS),$(FLOW_BUILD_DIR)/$(block)/$(block).lef \
   $(FLOW_BUILD_DIR)/$(block)/$(block)_slow.lib $(FLOW_BUILD_DIR)/$(block)/$(block)_typical.lib \
-  $(FLOW_BUILD_DIR)/$(block)/$(block)_fast.lib)
+  $(FLOW_BUILD_DIR)/$(block)/$(block)_fast.lib $(FLOW_BUILD_DIR)/$(block)/$(block)_slow_latency.txt)
 # The top's netlist needs only the partitions' pins, which their placed views
 # carry; its floorplan takes their outlines and its tree their insertion delay.
 $(FLOW_BUILD_DIR)/dcmp_engine/synth.v: $(foreach block,$(PARTITIONS),$(FLOW_BUILD_DIR)/$(block)/views_place/$(block)_slow.lib)

@@ -23,6 +23,11 @@ puts "cts: [llength $partition_pins] partition clock pins held off the tree"
 resize_clock_gates
 build_clock_tree
 
+# Leaves wider than the cluster diameter are split as in the partitions: run
+# 26 had 24 crossbar flops over 81 x 6 um on one BUFx8, 68.2 ps of clock-pin
+# slew at TT against 60 ps.
+split_wide_leaves 50
+
 # The west strip beside the decoder is reached only from the north-west
 # region: the decoder blocks M1 to M6 and the top's one layer above them (M7)
 # runs north-south. The builder balances by distance and hung four of the
@@ -340,21 +345,21 @@ set fed_pins [concat [list $decoder_pin] $lane_pins]
 puts "cts: $feed_count feed buffers to [llength $partition_buffers] partition buffers"
 
 
-# A partition's insertion delay from its slow view: the middle of its clock
-# tree path's min and max
+# A partition's insertion delay: the mean clock arrival at its port registers
+# on its routed database at the slow corner, which its view stage writes
+# beside the view
 proc view_insertion {master} {
-  set input [open [macro_view $master slow]]
-  set view [read $input]
+  set file [file rootname [macro_view $master slow]]_latency.txt
+  if {![file exists $file]} {
+    error "cts: no insertion delay for $master ($file)"
+  }
+  set input [open $file]
+  set line [read $input]
   close $input
-  set values {}
-  foreach {match value} [regexp -all -inline {_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]*)"} $view] {
-    lappend values $value
+  if {![regexp {mean_ps ([0-9.]+)} $line -> value]} {
+    error "cts: no mean_ps in $file"
   }
-  set scale 1.0
-  if {[regexp {time_unit\s*:\s*"1ns"} $view]} {
-    set scale 1000.0
-  }
-  return [expr {$scale * ([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+  return $value
 }
 
 # Mean arrival at the partitions' own flops: pin arrival plus insertion delay
@@ -433,30 +438,104 @@ proc latency_difference {{update 1}} {
   return [expr {$top - $inside}]
 }
 
-# Partitions against each other first: delay buffers beside the partition
-# buffers of all that arrive more than half a step before the latest one.
-proc partition_latencies {} {
-  global fed_pins
-  update_clock_timing
-  return [lmap iterm $fed_pins {partition_latency [list $iterm]}]
+# Partitions against each other first, each against the latest. An early
+# partition gets a delay buffer ahead of its partition buffer, sized to land
+# nearest the latest, and is undone if no size brings it nearer; then the
+# partition buffer's own size trims what is left. A delay buffer is about
+# 15 to 25 ps, so sizes are what lands within a few ps. Each pin's latency is
+# the placement estimate's plus an offset that the global route measures
+# below (0 on the first pass), since the feeds run round the partitions.
+set delay_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set partition_masters {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set partition_offsets [lrepeat [llength $fed_pins] 0.0]
+set partition_delays [lrepeat [llength $fed_pins] {}]
+proc pin_latency {index {update 1}} {
+  global fed_pins partition_offsets
+  if {$update} {
+    update_clock_timing
+  }
+  return [expr {[partition_latency [list [lindex $fed_pins $index]]] + [lindex $partition_offsets $index]}]
 }
-set latencies [partition_latencies]
-set latest [tcl::mathfunc::max {*}$latencies]
-for {set step 0} {$step < 20} {incr step} {
-  puts "cts: partition flops [join [lmap value $latencies {format %.1f $value}] { }] ps"
-  set early 0
-  foreach buffer $partition_buffers latency $latencies {
-    if {$latest - $latency > 12.0} {
-      set input [$buffer findITerm A]
-      delay_loads [$input getNet] [list $input] $buffer
-      incr early
+proc partition_latencies {{update 1}} {
+  global fed_pins
+  if {$update} {
+    update_clock_timing
+  }
+  set latencies {}
+  for {set index 0} {$index < [llength $fed_pins]} {incr index} {
+    lappend latencies [pin_latency $index 0]
+  }
+  return $latencies
+}
+
+# The size of one buffer that brings a pin nearest the target
+proc best_size {buffer masters index target} {
+  set best_master [[$buffer getMaster] getName]
+  set best [expr {abs([pin_latency $index] - $target)}]
+  foreach master $masters {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    set trial [expr {abs([pin_latency $index] - $target)}]
+    if {$trial < $best} {
+      set best $trial
+      set best_master $master
     }
   }
-  if {$early == 0} {
-    break
+  $buffer swapMaster [[ord::get_db] findMaster $best_master]
+  return $best
+}
+
+proc balance_partitions {} {
+  global partition_buffers partition_delays delay_masters partition_masters
+  for {set step 0} {$step < 12} {incr step} {
+    set latencies [partition_latencies]
+    puts "cts: partition flops [join [lmap value $latencies {format %.1f $value}] { }] ps"
+    set latest [tcl::mathfunc::max {*}$latencies]
+
+    # a partition alone at the end gives back its last delay buffer
+    set order [lsort -real -decreasing $latencies]
+    set last [lsearch -exact $latencies $latest]
+    if {[lindex $order 0] - [lindex $order 1] > 4.0 && [lindex $partition_delays $last] != {}} {
+      remove_delay [lindex $partition_delays $last end]
+      lset partition_delays $last [lrange [lindex $partition_delays $last] 0 end-1]
+      puts "cts: partition [lindex $partition_buffers $last] gives back a delay buffer"
+      continue
+    }
+
+    set changed 0
+    for {set index 0} {$index < [llength $latencies]} {incr index} {
+      set buffer [lindex $partition_buffers $index]
+      set gap [expr {$latest - [lindex $latencies $index]}]
+      if {$gap <= 4.0} {
+        continue
+      }
+      set input [$buffer findITerm A]
+      set delay [delay_loads [$input getNet] [list $input] $buffer]
+      set left [best_size $delay $delay_masters $index $latest]
+      if {$left < $gap} {
+        lset partition_delays $index [concat [lindex $partition_delays $index] [list $delay]]
+        incr changed
+      } else {
+        remove_delay $delay
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+
+  # what is left, by the partition buffers' sizes
+  set latencies [partition_latencies]
+  set latest [tcl::mathfunc::max {*}$latencies]
+  for {set index 0} {$index < [llength $latencies]} {incr index} {
+    if {$latest - [lindex $latencies $index] > 2.0} {
+      best_size [lindex $partition_buffers $index] $partition_masters $index $latest
+    }
   }
   set latencies [partition_latencies]
+  puts "cts: partition flops [join [lmap value $latencies {format %.1f $value}] { }] ps, spread [format %.1f \
+    [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}]] ps"
 }
+balance_partitions
 
 # Balance: the top's flops against the partitions' flops, one delay buffer a
 # step ahead of whichever side is early. Both sides hang on the port's net.
@@ -466,7 +545,6 @@ for {set step 0} {$step < 20} {incr step} {
 # changes the port's load, which moved the top's tree by up to 200 ps.
 # The difference is the placement estimate's plus an offset that the global
 # route measures below (0 on the first pass).
-set delay_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set partition_heads [list $decoder_head $lanes_head]
 set balance_offset 0.0
 proc balanced_difference {} {
@@ -562,11 +640,15 @@ proc balance_axil {} {
   }
 }
 
-# The figures that the balance reads, on the estimate in use
+# The figures that the balance reads, on the estimate in use: the top
+# against the partitions, axil_clk against clk, and each partition pin's
+# latency without its offset
 proc balance_figures {{update 1}} {
+  global fed_pins
   set difference [latency_difference $update]
   set axil [expr {[flop_latency axil_clk] - [flop_latency clk]}]
-  return [list $difference $axil]
+  set pins [lmap iterm $fed_pins {partition_latency [list $iterm]}]
+  return [list $difference $axil $pins]
 }
 
 # The same figures on placement parasitics and on a global route, once the
@@ -579,6 +661,8 @@ proc estimate_figures {} {
   set routed [balance_figures 0]
   puts [format "cts: top minus partitions %.1f ps placed, %.1f ps routed; axil_clk minus clk %.1f ps placed, %.1f ps routed" \
     [lindex $placed 0] [lindex $routed 0] [lindex $placed 1] [lindex $routed 1]]
+  puts "cts: partition flops [join [lmap value [lindex $placed 2] {format %.1f $value}] { }] ps placed,\
+    [join [lmap value [lindex $routed 2] {format %.1f $value}] { }] ps routed"
   return [concat $placed $routed]
 }
 
@@ -588,7 +672,10 @@ balance_axil
 # The routes round the partitions are longer than the placement estimate's
 # Steiner trees, so we balance again with the difference between the two
 # estimates as an offset.
-lassign [estimate_figures] placed_difference placed_axil routed_difference routed_axil
+lassign [estimate_figures] placed_difference placed_axil placed_pins routed_difference routed_axil routed_pins
+set partition_offsets [lmap placed $placed_pins routed $routed_pins {expr {$routed - $placed}}]
+balance_partitions
+lassign [estimate_figures] placed_difference placed_axil placed_pins routed_difference routed_axil routed_pins
 set balance_offset [expr {$routed_difference - $placed_difference}]
 set axil_offset [expr {$routed_axil - $placed_axil}]
 balance_top
@@ -600,7 +687,7 @@ balance_axil
 set last_step ""
 set last_axil ""
 for {set trim 0} {$trim < 4} {incr trim} {
-  set routed_axil [lindex [estimate_figures] 3]
+  set routed_axil [lindex [estimate_figures] 4]
   if {$last_step != "" && abs($routed_axil) >= abs($last_axil)} {
     axil_step [expr {$last_step == "out" ? "in" : "out"}]
     puts [format "cts: axil_clk step undone, %.1f ps before it" $last_axil]
