@@ -28,6 +28,30 @@ define run_stage
 	@cat $(FLOW_BUILD_DIR)/$(1)/logs/$(2).time
 endef
 
+# Stages depend on content stamps instead of the dates of their sources, so
+# that a new checkout with build/ restored redoes only the stages whose inputs
+# changed. A stamp holds the file's sha256 and is rewritten only when that
+# changes, and make then sees its old date. The + runs the check under make -n
+# and -q too, so a dry run lists only the stages that would run.
+STAMPS = $(FLOW_BUILD_DIR)/stamps
+sources = $(addprefix $(STAMPS)/,$(1))
+update_hash = hash=$$(sha256sum < $<) && { [ "$$hash" = "$$(cat $@ 2>/dev/null)" ] || echo "$$hash" > $@; }
+
+$(STAMPS)/%: %
+	+@mkdir -p $(@D); $(update_hash)
+
+# The stamp of a removed file, such as a level's own settings, is rewritten
+# once, so that its stage runs again with the shared script alone.
+$(STAMPS)/%: FORCE
+	+@[ "$$(cat $@ 2>/dev/null)" = removed ] || echo removed > $@
+
+FORCE:
+
+# Products carry a hash of the same kind, so a stage that runs again and
+# writes the same file does not force the stages after it.
+$(FLOW_BUILD_DIR)/%.sha256: $(FLOW_BUILD_DIR)/%
+	@$(update_hash)
+
 level_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_DESIGN_DIR)/$(1).json)
 # A level's own script for a stage replaces the shared one (the top's tree
 # stage), and a level's settings file for a shared stage is read by that stage.
@@ -35,12 +59,18 @@ stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 stage_settings = $(wildcard flow/$(1)/$(2)_settings.tcl)
 level_sdc = $(FLOW_SDC_DIR)/$(1).func.sdc
 
+# The sources of a stage: its script and settings, common.tcl, which every
+# stage script sources, and the stamps left by a level's own files for it
+stage_sources = $(sort $(call sources,$(call stage_script,$(1),$(2)) $(call stage_settings,$(1),$(2)) flow/common.tcl) \
+  $(wildcard $(call sources,flow/$(1)/$(2).tcl flow/$(1)/$(2)_settings.tcl)))
+
 # ORFS names 1_2_yosys.v and 1_2_yosys.sdc as two targets of one rule, so a
 # parallel make may run its synthesis twice at once into the same files (a
 # CI run under make -j3 stopped on the memory dump's JSON that two Yosys runs
 # had both written); its synthesis therefore runs with one job.
 define level_rules
-$(FLOW_BUILD_DIR)/$(1)/synth.v: flow/common.mk flow/$(1)/config.mk $(call level_files,$(1)) $(call level_sdc,$(1))
+$(FLOW_BUILD_DIR)/$(1)/synth.v: $(call sources,flow/common.mk flow/$(1)/config.mk $(FLOW_DESIGN_DIR)/$(1).json \
+  $(call level_files,$(1)) $(call level_sdc,$(1)) flow/count_cells.tcl flow/common.tcl)
 	@mkdir -p $(FLOW_BUILD_DIR)/$(1)/reports $(FLOW_BUILD_DIR)/$(1)/logs
 	$(TIME) -o $(FLOW_BUILD_DIR)/$(1)/logs/synth.time \
 	  $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
@@ -51,47 +81,54 @@ $(FLOW_BUILD_DIR)/$(1)/synth.v: flow/common.mk flow/$(1)/config.mk $(call level_
 	cp $(FLOW_BUILD_DIR)/$(1)/orfs/reports/asap7/$(1)/synth/synth_stat.txt $(FLOW_BUILD_DIR)/$(1)/reports/synth_stat.txt
 	LEVEL=$(1) $(OPENROAD) -log $(FLOW_BUILD_DIR)/$(1)/logs/synth_count.log flow/count_cells.tcl > /dev/null
 
-$(FLOW_BUILD_DIR)/$(1)/floorplan.odb: $(FLOW_BUILD_DIR)/$(1)/synth.v $(call stage_script,$(1),floorplan) flow/common.tcl
+$(FLOW_BUILD_DIR)/$(1)/floorplan.odb: $(FLOW_BUILD_DIR)/$(1)/synth.v.sha256 $(call stage_sources,$(1),floorplan) $(call sources,$(call level_sdc,$(1)))
 	$$(call run_stage,$(1),floorplan,$(call stage_script,$(1),floorplan))
 
-$(FLOW_BUILD_DIR)/$(1)/pdn.odb: $(FLOW_BUILD_DIR)/$(1)/floorplan.odb $(call stage_script,$(1),pdn)
+$(FLOW_BUILD_DIR)/$(1)/pdn.odb: $(FLOW_BUILD_DIR)/$(1)/floorplan.odb.sha256 $(call stage_sources,$(1),pdn)
 	$$(call run_stage,$(1),pdn,$(call stage_script,$(1),pdn))
 
-$(FLOW_BUILD_DIR)/$(1)/scan.odb: $(FLOW_BUILD_DIR)/$(1)/pdn.odb $(call stage_script,$(1),scan) $(call stage_settings,$(1),scan)
+$(FLOW_BUILD_DIR)/$(1)/scan.odb: $(FLOW_BUILD_DIR)/$(1)/pdn.odb.sha256 $(call stage_sources,$(1),scan)
 	$$(call run_stage,$(1),scan,$(call stage_script,$(1),scan))
 
-$(FLOW_BUILD_DIR)/$(1)/place.odb: $(FLOW_BUILD_DIR)/$(1)/scan.odb $(call stage_script,$(1),place) $(call stage_settings,$(1),place) $(call level_sdc,$(1))
+$(FLOW_BUILD_DIR)/$(1)/place.odb: $(FLOW_BUILD_DIR)/$(1)/scan.odb.sha256 $(call stage_sources,$(1),place) $(call sources,$(call level_sdc,$(1)))
 	$$(call run_stage,$(1),place,$(call stage_script,$(1),place))
 
-$(FLOW_BUILD_DIR)/$(1)/cts.odb: $(FLOW_BUILD_DIR)/$(1)/place.odb $(call stage_script,$(1),cts) $(call stage_settings,$(1),cts)
+$(FLOW_BUILD_DIR)/$(1)/cts.odb: $(FLOW_BUILD_DIR)/$(1)/place.odb.sha256 $(call stage_sources,$(1),cts) $(call sources,$(call level_sdc,$(1)))
 	$$(call run_stage,$(1),cts,$(call stage_script,$(1),cts))
 
-$(FLOW_BUILD_DIR)/$(1)/chains.odb: $(FLOW_BUILD_DIR)/$(1)/cts.odb $(call stage_script,$(1),chains) $(call stage_settings,$(1),chains)
+$(FLOW_BUILD_DIR)/$(1)/chains.odb: $(FLOW_BUILD_DIR)/$(1)/cts.odb.sha256 $(call stage_sources,$(1),chains) $(call sources,$(call level_sdc,$(1)))
 	$$(call run_stage,$(1),chains,$(call stage_script,$(1),chains))
 
-$(FLOW_BUILD_DIR)/$(1)/repair.odb: $(FLOW_BUILD_DIR)/$(1)/chains.odb $(call stage_script,$(1),repair) $(call stage_settings,$(1),repair)
+$(FLOW_BUILD_DIR)/$(1)/repair.odb: $(FLOW_BUILD_DIR)/$(1)/chains.odb.sha256 $(call stage_sources,$(1),repair) $(call sources,$(call level_sdc,$(1)))
 	$$(call run_stage,$(1),repair,$(call stage_script,$(1),repair))
 
-$(FLOW_BUILD_DIR)/$(1)/grt.odb: $(FLOW_BUILD_DIR)/$(1)/repair.odb $(call stage_script,$(1),grt) $(call stage_settings,$(1),grt)
+$(FLOW_BUILD_DIR)/$(1)/grt.odb: $(FLOW_BUILD_DIR)/$(1)/repair.odb.sha256 $(call stage_sources,$(1),grt) $(call sources,$(call level_sdc,$(1)))
 	$$(call run_stage,$(1),grt,$(call stage_script,$(1),grt))
 
-$(FLOW_BUILD_DIR)/$(1)/route.odb: $(FLOW_BUILD_DIR)/$(1)/grt.odb $(call stage_script,$(1),route) $(call stage_settings,$(1),route)
+$(FLOW_BUILD_DIR)/$(1)/route.odb: $(FLOW_BUILD_DIR)/$(1)/grt.odb.sha256 $(call stage_sources,$(1),route)
 	$$(call run_stage,$(1),route,$(call stage_script,$(1),route))
 
-$(FLOW_BUILD_DIR)/$(1)/final.odb: $(FLOW_BUILD_DIR)/$(1)/route.odb $(call stage_script,$(1),final) $(call stage_settings,$(1),final)
+$(FLOW_BUILD_DIR)/$(1)/final.odb: $(FLOW_BUILD_DIR)/$(1)/route.odb.sha256 $(call stage_sources,$(1),final)
 	$$(call run_stage,$(1),final,$(call stage_script,$(1),final))
 
-$(FLOW_BUILD_DIR)/$(1)/final.gds: $(FLOW_BUILD_DIR)/$(1)/final.odb flow/gds.py
+# The final stage writes these next to its database
+$(FLOW_BUILD_DIR)/$(1)/final.def $(FLOW_BUILD_DIR)/$(1)/final.v $(FLOW_BUILD_DIR)/$(1)/final.spef: $(FLOW_BUILD_DIR)/$(1)/final.odb
+
+$(FLOW_BUILD_DIR)/$(1)/final.gds: $(FLOW_BUILD_DIR)/$(1)/final.def.sha256 $(call sources,flow/gds.py)
 	$(TIME) -o $(FLOW_BUILD_DIR)/$(1)/logs/gds.time $(PYTHON_EXE) flow/gds.py $(1) $(FLOW_BUILD_DIR) \
 	  > $(FLOW_BUILD_DIR)/$(1)/logs/gds.log 2>&1 || (tail -20 $(FLOW_BUILD_DIR)/$(1)/logs/gds.log; exit 1)
 	@cat $(FLOW_BUILD_DIR)/$(1)/logs/gds.time
 
-$(FLOW_BUILD_DIR)/$(1)/views_place/$(1)_slow.lib: $(FLOW_BUILD_DIR)/$(1)/place.odb flow/abstract.tcl
+$(FLOW_BUILD_DIR)/$(1)/views_place/$(1)_slow.lib: $(FLOW_BUILD_DIR)/$(1)/place.odb.sha256 \
+  $(call sources,flow/abstract.tcl flow/common.tcl $(call level_sdc,$(1)))
 	$$(call run_stage,$(1),abstract_place,flow/abstract.tcl,ABSTRACT_CORNER=slow ABSTRACT_SOURCE=place)
+
+$(FLOW_BUILD_DIR)/$(1)/views_place/$(1).lef: $(FLOW_BUILD_DIR)/$(1)/views_place/$(1)_slow.lib
 
 # Views for the top, one corner a session. Each view replaces the last only
 # where its content changed, so the top rebuilds only on a real change.
-$(FLOW_BUILD_DIR)/$(1)/views.stamp: $(FLOW_BUILD_DIR)/$(1)/final.odb flow/abstract.tcl
+$(FLOW_BUILD_DIR)/$(1)/views.stamp: $(FLOW_BUILD_DIR)/$(1)/final.odb.sha256 $(FLOW_BUILD_DIR)/$(1)/final.spef.sha256 \
+  $(call sources,flow/abstract.tcl flow/common.tcl $(call level_sdc,$(1)))
 	$$(call run_stage,$(1),abstract_slow,flow/abstract.tcl,ABSTRACT_CORNER=slow)
 	$$(call run_stage,$(1),abstract_fast,flow/abstract.tcl,ABSTRACT_CORNER=fast)
 	$$(call run_stage,$(1),abstract_typical,flow/abstract.tcl,ABSTRACT_CORNER=typical)
@@ -132,11 +169,14 @@ PARTITION_VIEWS = $(foreach block,$(PARTITIONS),$(FLOW_BUILD_DIR)/$(block)/$(blo
   $(FLOW_BUILD_DIR)/$(block)/$(block)_slow.lib $(FLOW_BUILD_DIR)/$(block)/$(block)_typical.lib \
   $(FLOW_BUILD_DIR)/$(block)/$(block)_fast.lib)
 # The top's netlist needs only the partitions' pins, which their placed views
-# carry; its floorplan takes their outlines and its tree their insertion delay.
-$(FLOW_BUILD_DIR)/dcmp_engine/synth.v: $(foreach block,$(PARTITIONS),$(FLOW_BUILD_DIR)/$(block)/views_place/$(block)_slow.lib)
+# carry; its floorplan takes their outlines, and its tree and every stage
+# after it their timing.
+$(FLOW_BUILD_DIR)/dcmp_engine/synth.v: $(foreach block,$(PARTITIONS),$(FLOW_BUILD_DIR)/$(block)/views_place/$(block)_slow.lib.sha256 \
+  $(FLOW_BUILD_DIR)/$(block)/views_place/$(block).lef.sha256)
 $(FLOW_BUILD_DIR)/dcmp_engine/floorplan.odb: $(foreach block,$(PARTITIONS),$(FLOW_BUILD_DIR)/$(block)/$(block).lef)
-$(FLOW_BUILD_DIR)/dcmp_engine/cts.odb: $(PARTITION_VIEWS)
-$(FLOW_BUILD_DIR)/dcmp_engine/final.gds: $(foreach block,$(PARTITIONS),$(FLOW_BUILD_DIR)/$(block)/final.gds)
+$(foreach stage,cts chains repair grt route final,$(FLOW_BUILD_DIR)/dcmp_engine/$(stage).odb): $(PARTITION_VIEWS)
+$(FLOW_BUILD_DIR)/dcmp_engine/final.gds: $(foreach block,$(PARTITIONS),$(FLOW_BUILD_DIR)/$(block)/final.gds.sha256 \
+  $(FLOW_BUILD_DIR)/$(block)/$(block).lef)
 
 # The project's own targets on the final layout of each level
 define target_rules

@@ -92,6 +92,13 @@ KLayout, and rumur for `make model` (Debian package `rumur`).
 | `make model` | the Murphi models and their planted faults (outside CI) |
 | `bash tests/fourstate/run.sh` | four-state Icarus run: no control output unknown after each reset |
 
+A stage is redone when the content of one of its inputs changes, not its date. Every stage depends on
+a sha256 stamp of each source it reads (in `build/stamps/`) and on a hash of the product before it, and
+both are rewritten only when the content changes. A `build/` restored into a new checkout is therefore
+reused as far as its inputs still match, as long as the copy keeps the files' dates (`cp -a`, `tar` or
+`rsync -a`). Because `touch` no longer redoes a stage, we remove its product instead (for example
+`build/dcmp_lane/place.odb`).
+
 The test command is `make ci`. On commit `4f72354`, `.ci/run` passed on a clean clone with an empty HOME
 in 13.5 minutes on ten cores (model self-test, every level's function checks with the top's mutants,
 `--early` at every level, and the lane through placement with the floorplan check). Later commits
