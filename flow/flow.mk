@@ -111,8 +111,10 @@ $(FLOW_BUILD_DIR)/$(1)/route.odb: $(FLOW_BUILD_DIR)/$(1)/grt.odb.sha256 $(call s
 $(FLOW_BUILD_DIR)/$(1)/final.odb: $(FLOW_BUILD_DIR)/$(1)/route.odb.sha256 $(call stage_sources,$(1),final)
 	$$(call run_stage,$(1),final,$(call stage_script,$(1),final))
 
-# The final stage writes these next to its database
+# The final stage writes these after its database. The empty recipe lets
+# make -n follow a change through them, which it does not for a rule without one.
 $(FLOW_BUILD_DIR)/$(1)/final.def $(FLOW_BUILD_DIR)/$(1)/final.v $(FLOW_BUILD_DIR)/$(1)/final.spef: $(FLOW_BUILD_DIR)/$(1)/final.odb
+	@:
 
 $(FLOW_BUILD_DIR)/$(1)/final.gds: $(FLOW_BUILD_DIR)/$(1)/final.def.sha256 $(call sources,flow/gds.py)
 	$(TIME) -o $(FLOW_BUILD_DIR)/$(1)/logs/gds.time $(PYTHON_EXE) flow/gds.py $(1) $(FLOW_BUILD_DIR) \
@@ -123,7 +125,9 @@ $(FLOW_BUILD_DIR)/$(1)/views_place/$(1)_slow.lib: $(FLOW_BUILD_DIR)/$(1)/place.o
   $(call sources,flow/abstract.tcl flow/common.tcl $(call level_sdc,$(1)))
 	$$(call run_stage,$(1),abstract_place,flow/abstract.tcl,ABSTRACT_CORNER=slow ABSTRACT_SOURCE=place)
 
+# written after the model
 $(FLOW_BUILD_DIR)/$(1)/views_place/$(1).lef: $(FLOW_BUILD_DIR)/$(1)/views_place/$(1)_slow.lib
+	@:
 
 # Views for the top, one corner a session. Each view replaces the last only
 # where its content changed, so the top rebuilds only on a real change.
