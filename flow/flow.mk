@@ -35,10 +35,10 @@ endef
 # and -q too, so a dry run lists only the stages that would run.
 STAMPS = $(FLOW_BUILD_DIR)/stamps
 sources = $(addprefix $(STAMPS)/,$(1))
-update_hash = hash=$$(sha256sum < $<) && { [ "$$hash" = "$$(cat $@ 2>/dev/null)" ] || echo "$$hash" > $@; }
+update_hash = hash=$$(sha256sum < $(1)) && { [ "$$hash" = "$$(cat $@ 2>/dev/null)" ] || echo "$$hash" > $@; }
 
 $(STAMPS)/%: %
-	+@mkdir -p $(@D); $(update_hash)
+	+@mkdir -p $(@D); $(call update_hash,$<)
 
 # The stamp of a removed file, such as a level's own settings, is rewritten
 # once, so that its stage runs again with the shared script alone.
@@ -50,7 +50,7 @@ FORCE:
 # Products carry a hash of the same kind, so a stage that runs again and
 # writes the same file does not force the stages after it.
 $(FLOW_BUILD_DIR)/%.sha256: $(FLOW_BUILD_DIR)/%
-	@$(update_hash)
+	@$(call update_hash,$<)
 
 level_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_DESIGN_DIR)/$(1).json)
 # A level's own script for a stage replaces the shared one (the top's tree
@@ -142,8 +142,13 @@ $(FLOW_BUILD_DIR)/$(1)/views.stamp: $(FLOW_BUILD_DIR)/$(1)/final.odb.sha256 $(FL
 	done
 	touch $$@
 
-$(FLOW_BUILD_DIR)/$(1)/$(1).lef $(FLOW_BUILD_DIR)/$(1)/$(1)_slow.lib $(FLOW_BUILD_DIR)/$(1)/$(1)_fast.lib \
-  $(FLOW_BUILD_DIR)/$(1)/$(1)_typical.lib: $(FLOW_BUILD_DIR)/$(1)/views.stamp
+# The top depends on hashes of the views, read again after every views run.
+# A view is usually unchanged and keeps its old date, so the check runs under
+# make -n as well. A view not yet written (a dry run in an empty build) is
+# left to the stages that read it.
+$(addprefix $(FLOW_BUILD_DIR)/$(1)/$(1),.lef.sha256 _slow.lib.sha256 _fast.lib.sha256 _typical.lib.sha256): \
+  $(FLOW_BUILD_DIR)/$(1)/views.stamp
+	+@[ ! -e $$(@:.sha256=) ] || $$(call update_hash,$$(@:.sha256=))
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) cts-$(1) chains-$(1) repair-$(1) grt-$(1) route-$(1) final-$(1) abstract-$(1) check-$(1) clean-$(1)
 synth-$(1): $(FLOW_BUILD_DIR)/$(1)/synth.v
@@ -169,18 +174,18 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # The top reads the partitions as hardened blocks
-PARTITION_VIEWS = $(foreach block,$(PARTITIONS),$(FLOW_BUILD_DIR)/$(block)/$(block).lef \
-  $(FLOW_BUILD_DIR)/$(block)/$(block)_slow.lib $(FLOW_BUILD_DIR)/$(block)/$(block)_typical.lib \
-  $(FLOW_BUILD_DIR)/$(block)/$(block)_fast.lib)
+PARTITION_VIEWS = $(foreach block,$(PARTITIONS),$(FLOW_BUILD_DIR)/$(block)/$(block).lef.sha256 \
+  $(FLOW_BUILD_DIR)/$(block)/$(block)_slow.lib.sha256 $(FLOW_BUILD_DIR)/$(block)/$(block)_typical.lib.sha256 \
+  $(FLOW_BUILD_DIR)/$(block)/$(block)_fast.lib.sha256)
 # The top's netlist needs only the partitions' pins, which their placed views
 # carry; its floorplan takes their outlines, and its tree and every stage
 # after it their timing.
 $(FLOW_BUILD_DIR)/dcmp_engine/synth.v: $(foreach block,$(PARTITIONS),$(FLOW_BUILD_DIR)/$(block)/views_place/$(block)_slow.lib.sha256 \
   $(FLOW_BUILD_DIR)/$(block)/views_place/$(block).lef.sha256)
-$(FLOW_BUILD_DIR)/dcmp_engine/floorplan.odb: $(foreach block,$(PARTITIONS),$(FLOW_BUILD_DIR)/$(block)/$(block).lef)
+$(FLOW_BUILD_DIR)/dcmp_engine/floorplan.odb: $(foreach block,$(PARTITIONS),$(FLOW_BUILD_DIR)/$(block)/$(block).lef.sha256)
 $(foreach stage,cts chains repair grt route final,$(FLOW_BUILD_DIR)/dcmp_engine/$(stage).odb): $(PARTITION_VIEWS)
 $(FLOW_BUILD_DIR)/dcmp_engine/final.gds: $(foreach block,$(PARTITIONS),$(FLOW_BUILD_DIR)/$(block)/final.gds.sha256 \
-  $(FLOW_BUILD_DIR)/$(block)/$(block).lef)
+  $(FLOW_BUILD_DIR)/$(block)/$(block).lef.sha256)
 
 # The project's own targets on the final layout of each level
 define target_rules
