@@ -32,7 +32,7 @@ endef
 # that a new checkout with build/ restored redoes only the stages whose inputs
 # changed. A stamp holds the file's sha256 and is rewritten only when that
 # changes, and make then sees its old date. The + runs the check under make -n
-# and -q too, so a dry run lists only the stages that would run.
+# and -q too, so that new dates alone do not show in a dry run.
 STAMPS = $(FLOW_BUILD_DIR)/stamps
 sources = $(addprefix $(STAMPS)/,$(1))
 update_hash = hash=$$(sha256sum < $(1)) && { [ "$$hash" = "$$(cat $@ 2>/dev/null)" ] || echo "$$hash" > $@; }
@@ -48,7 +48,8 @@ $(STAMPS)/%: FORCE
 FORCE:
 
 # Products carry a hash of the same kind, so a stage that runs again and
-# writes the same file does not force the stages after it.
+# writes the same file does not force the stages after it. A dry run cannot
+# know that and lists them.
 $(FLOW_BUILD_DIR)/%.sha256: $(FLOW_BUILD_DIR)/%
 	@$(call update_hash,$<)
 
