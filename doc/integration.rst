@@ -75,9 +75,9 @@ the logic outside the engine may use.
      - ``clk``
      - 555 ps input and output
 
-Every west pin lies between y 196 and 224 um (from the south-west corner), from south to north in the
-order ``s_axis_*``, ``scan_*``, ``clk``, ``axil_clk``, ``axil_rst_n``, ``irq``, ``rst_n`` and ``s_axil_*``. The east pins are
-centred on the band, at y 112.5 um.
+The engine is 348.624 by 234 um. Every west pin lies between y 205 and 233 um (from the south-west
+corner), from south to north in the order ``s_axis_*``, ``scan_*``, ``clk``, ``axil_clk``, ``axil_rst_n``, ``irq``,
+``rst_n`` and ``s_axil_*``. The east pins are centred on the band, at y 117 um.
 
 Scan
 ====
@@ -105,10 +105,15 @@ The partitions' chains run straight from the engine's scan pins to the partition
 Power and keep-out
 ==================
 
-The engine's supply is an M8 and M9 mesh over the whole macro, fed from the bump array above it. The
-engine uses M1 to M7 for signals. A keep-out of 20 by 30 um at about x 245 to 265 um, y 96 to 126 um
-(from the south-west corner) is left for the voltage and process monitor, with no cells and no routing
-on M1 to M4. The engine's own signals cross it on M5 to M7.
+The engine's supply is an M8 and M9 mesh over the whole macro, 0.8 um straps at a 6 um pitch in both
+directions (VSS at multiples of 6 um, VDD half way between, from the south-west corner). The engine uses
+M1 to M7 for signals. We assume that the chip's grid meets the mesh at one point a rail every 30 um in
+both directions, each on a crossing of that rail's M8 and M9 straps: VDD at x = 27 + 30i, y = 3 + 30j um
+and VSS at x = 12 + 30i, y = 12 + 30j um, 88 VDD and 96 VSS points. The engine's IR figures rest on
+these points as ideal sources, and a chip grid that meets the engine less densely gives a larger drop.
+
+A keep-out of 20 by 30 um at x 245 to 265 um, y 102 to 132 um is left for the voltage and process
+monitor, with no cells and no routing on M1 to M4. The engine's own signals cross it on M5 to M7.
 
 Hand-off views
 ==============
