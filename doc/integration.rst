@@ -82,9 +82,9 @@ centred on the band, at y 112.5 um.
 Scan
 ====
 
-The engine has 24 scan chains of 1,100 to 1,400 flops each, longer than the 1,000 that the plan allowed,
-because every level has more flops than planned. The chains are built from ASAP7's SDFH flops and
-therefore invert. Each level's chain order is in its ``reports/chains.txt``. Shift runs at 100 MHz on both clocks with ``scan_en`` = 1, and
+The engine has 24 scan chains. Each holds a quarter of its level's flops, at most about 1,400
+(Specification, section Scan chains). The chains are built from ASAP7's SDFH flops and therefore
+invert. Each level's chain order is in its ``reports/chains.txt``. Shift runs at 100 MHz on both clocks with ``scan_en`` = 1, and
 ``scan_en`` also holds every clock gate open.
 
 .. list-table::

@@ -17,34 +17,29 @@ them and holds the logic that ties them together.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 22 10 22 36
+   :widths: 10 24 24 42
 
    * - Level
      - Module and instances
-     - Planned cells
      - SRAMs
      - Units
    * - top
      - ``dcmp_engine``
-     - 11,000
      - none
      - token dispatcher, round control, 4x4 crossbar, output drain, AXI4-Lite slave and registers,
        interrupt, reset synchronizers, port registers
    * - decoder
      - ``dcmp_decoder``, once as ``u_decoder``
-     - 20,000
      - 2 x 128x64 (decode tables), 4 x 256x64 (tokens)
      - bit aligner, dynamic-header table builder, table-driven symbol decoder, token writer with the
        output-offset prefix sum
    * - lane
      - ``dcmp_lane``, four times as ``u_lane0`` to ``u_lane3``
-     - 20,000 each
      - 4 x 256x64 (banks)
      - op input FIFO, copy engine, deferred queue, four bank ports with arbiter and read-modify-write
        merge, serve path for remote reads, drain read port
 
-This comes to about 111,000 placed cells and 22 SRAM macros. The cell counts are hand estimates until the
-first synthesis.
+The engine holds 22 SRAM macros. The size of each level is given in section Cell counts.
 
 Every SRAM is instantiated through ``dcmp_sram_256x64`` or ``dcmp_sram_128x64``, which wrap the kit's
 ``fakeram_256x64`` and ``fakeram7_128x64``. Both macros have a single read/write port and no write mask,
@@ -54,8 +49,197 @@ through ``dcmp_clock_gate`` and synchronizers only through ``dcmp_sync``.
 The design has one sizing parameter, ``DEFER_DEPTH``, the number of entries in each lane's deferred
 queue. It is set in ``dcmp_pkg`` (16 planned, 12 to 32 accepted) and no instance overrides it. Over that
 range the depth moves a lane by only about -900 to +3,700 cells against the depth of 16. We therefore
-set it once, after the first synthesis, to the multiple of 4 that brings the lane nearest 20,000 cells.
-A multiple of 4 keeps the ECO thresholds of three quarters and one half on whole entries.
+set it once, after the first synthesis, to the multiple of 4 that brings the lane nearest the estimate
+of 20,000 cells, which is 12. A multiple of 4 keeps the ECO thresholds of three quarters and one half
+on whole entries.
+
+Cell counts
+-----------
+
+The requirements estimate each partition at about 20,000 cells and the top at about 11,000, which
+makes about 111,000 for the engine. Every level came out larger, and the planned size of a level is
+now its synthesized count with ``DEFER_DEPTH`` at 12, from the netlists of runs 24 to 26 (Runs, record
+12). Counts are of standard cells, without the SRAM macros and, at the top, without the partitions. No
+function was cut to come nearer the estimates. The decoder is 1,210 cells smaller than
+in its first synthesis (section Outlines and utilization), because it has been synthesized flat since
+the rebuild of Runs, record 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized
+     - Flops
+     - Over the estimate
+   * - lane
+     - 20,000
+     - 24,262
+     - 5,174
+     - 21%
+   * - decoder
+     - 20,000
+     - 23,802
+     - 4,438
+     - 19%
+   * - top
+     - 11,000
+     - 22,102
+     - 5,563
+     - 101%
+   * - engine (four lanes, decoder and top)
+     - 111,000
+     - 142,952
+     - 30,697
+     - 29%
+
+The plan is held on the synthesized netlist, because the clock tree, hold buffers and repair add about
+3% to 13% more cells in the layout. Neither scan nor clock gating explains the difference. The scan
+stage replaces every flop by its SDFH twin one for one after synthesis, so full scan adds no cells, and
+the clock gates are 37 ICG cells in a lane, 17 in the decoder and 21 in the top. What the estimates
+missed is mostly storage in flops. The queues and FIFOs below are flops with a read multiplexer over
+their entries.
+
+The lane and the top are synthesized with their hierarchy, and their units are the module counts of
+the synthesis report. Modules below the size that ORFS keeps are flattened into their parent, and
+those are counted with the level's own module.
+
+.. list-table:: Lane
+   :header-rows: 1
+   :widths: 50 20 15 15
+
+   * - Unit
+     - Instance
+     - Cells
+     - Flops
+   * - op input FIFO, 16 entries
+     - ``u_op_fifo``
+     - 6,637
+     - 2,354
+   * - deferred queue, 12 entries
+     - ``u_defer_queue``
+     - 4,991
+     - 1,769
+   * - copy engine, with the op decoders of the FIFO head and the retry head
+     - ``u_engine``
+     - 5,655
+     - 167
+   * - op decoder at the input
+     - ``u_op_decode``
+     - 968
+     - 0
+   * - input and decode registers, two writers, serve queue, bank ports with arbiter and merge, serve
+       and drain read paths, low-byte report
+     - ``dcmp_lane`` itself
+     - 6,011
+     - 884
+
+About half of the lane is its two op queues. An entry holds the 146-bit queue entry (the 113-bit op
+and the 33 bits that the lane derives from it on arrival), so an entry costs about 300 cells, and the
+two queues have 4,123 of the lane's 5,174 flops. ``DEFER_DEPTH`` is already at 12, the least the
+requirements accept, and the planned depth of 16 would add about 1,600 cells (Runs, record 1).
+
+The decoder is synthesized flat. Its flops and macros keep their instance names, so they are counted
+by the first part of the name (``u_header_builder.build_table[0]`` is a flop of the header builder).
+The other cells of the flat netlist are anonymous (``_22170_``), and each of them is counted with the
+unit of the nearest named flop or macro in its fanout. The inverters on the output ports count with
+the decoder's own port registers.
+
+.. list-table:: Decoder
+   :header-rows: 1
+   :widths: 50 20 15 15
+
+   * - Unit
+     - Instance
+     - Cells
+     - Flops
+   * - input FIFO, 16 beats
+     - ``u_input_fifo``
+     - 1,328
+     - 1,117
+   * - bit aligner
+     - ``u_bit_aligner``
+     - 6,143
+     - 137
+   * - header and table builder
+     - ``u_header_builder``
+     - 7,337
+     - 1,303
+   * - code-length store, 316 lengths
+     - ``u_length_store``
+     - 2,630
+     - 1,264
+   * - symbol decoder
+     - ``u_symbol_decoder``
+     - 3,000
+     - 119
+   * - token writer
+     - ``u_token_writer``
+     - 1,418
+     - 226
+   * - token store control
+     - ``u_token_store``
+     - 1,726
+     - 187
+   * - port registers
+     - ``dcmp_decoder`` itself
+     - 220
+     - 85
+
+In the decoder the code-length store, the input FIFO and the header builder, with its limit and base
+registers for both codes, hold 3,684 of the 4,438 flops. The bit aligner's 128-bit window, which can give up any number
+of bits and take a 64-bit refill in the same cycle, is 6,143 cells with only 137 flops.
+
+.. list-table:: Top
+   :header-rows: 1
+   :widths: 50 20 15 15
+
+   * - Unit
+     - Instance
+     - Cells
+     - Flops
+   * - input port
+     - ``u_input_port``
+     - 1,226
+     - 452
+   * - token buffer FIFO, 12 entries
+     - ``u_token_buffer``
+     - 1,451
+     - 456
+   * - token dispatcher
+     - ``u_dispatcher``
+     - 6,880
+     - 1,435
+   * - round control
+     - ``u_round_control``
+     - 1,024
+     - 209
+   * - 4x4 crossbar
+     - ``u_crossbar``
+     - 3,499
+     - 396
+   * - output drain, with its four-beat buffer
+     - ``u_drain``
+     - 3,892
+     - 1,154
+   * - output port
+     - ``u_output_port``
+     - 652
+     - 291
+   * - registers
+     - ``u_registers``
+     - 1,173
+     - 193
+   * - band pipeline registers, AXI4-Lite slave, status and reset synchronizers
+     - ``dcmp_engine`` itself
+     - 2,305
+     - 977
+
+The top is twice its estimate. The dispatcher alone is 6,880 cells. The input and output ports, the
+token buffer and the pipeline registers of the band's buses (783 flops), none of which the
+requirements list for the top, come to about 4,100 cells, and the drain's beat buffer of four 263-bit
+entries to 3,115. The beat buffer is kept at four entries, because a buffer of two drains only 7.9
+bytes a cycle, below the 8 bytes a cycle of one 32-byte beat every four cycles.
 
 Data flow
 =========
@@ -841,7 +1025,7 @@ data flow. Coordinates are in um from the south-west corner.
 Outlines and utilization
 ------------------------
 
-The outlines follow from the planned cell counts, about 0.14 um2 a cell, and the macro areas (a 256x64
+The outlines follow from the estimated cell counts, about 0.14 um2 a cell, and the macro areas (a 256x64
 macro is 16.72 by 42.0 um, 702 um2, and a 128x64 macro 361 um2).
 
 .. list-table::
@@ -866,7 +1050,7 @@ macro is 16.72 by 42.0 um, 702 um2, and a 128x64 macro 361 um2).
      - 3,531 (4 x 256x64, 2 x 128x64)
      - 54%
 
-These outlines rest on the planned counts. They are derived again from the first synthesized areas at
+These outlines rest on the estimates. They are derived again from the first synthesized areas at
 the same starting utilizations, with the channels held at 10 um. The height of each partition is a
 multiple of the 15 um M6 strap pitch (Power grid and IR drop), and the width then follows from the area.
 The first synthesis (Runs, record 1) gave:
@@ -892,7 +1076,7 @@ The first synthesis (Runs, record 1) gave:
 
 With a 45 um band (three strap pitches), 10 um channels, the 6 um west strip and a 10 um east strip,
 the die comes to about 369 by 225 um, 83,000 um2. That is 1.64:1 against the planned 1.5:1, because
-both partitions came out larger than planned. Lanes 2 and 3 stand at y 0 to 90 um, the band at 90 to
+both partitions came out larger than their estimates. Lanes 2 and 3 stand at y 0 to 90 um, the band at 90 to
 135 um and lanes 0 and 1 at 135 to 225 um. The keep-out moves with the band to y 97.5 to 127.5 um.
 These outlines are held from RTL freeze on. The decoder's flat synthesis after the freeze (3,107 um2 of
 cells) would give 64.8 um at 54%, and it stays at 65.664 um, 53.0% at the floorplan.
@@ -973,10 +1157,32 @@ and global routing. Delay buffers beside the decoder's buffer first bring it to 
 (pin arrival plus the insertion delay of the timing view), then delay buffers at the port balance the
 top's flops against the partitions' to within 8 ps, and ``axil_clk`` against ``clk`` in the same way.
 
-Full scan uses ASAP7's SDFH flops, so the chains invert. The chains are stitched after the tree, by
-location and one clock leaf at a time. Flops on one leaf share their whole clock path, so a link between
-them needs no hold buffer. In the lane, ordering by location alone needed 4,444 hold buffers and
-ordering by leaf 837.
+Scan chains
+-----------
+
+Full scan uses ASAP7's SDFH flops, so the chains invert. The engine has 24 scan ports. Every level has four
+chains of its own, the top's four and four in each of the five partitions, and a partition's chains run
+from the engine's scan pins straight to its pins (Integration notes, section Scan). Each level shares
+its flops (section Cell counts) evenly over its four chains, so its longest chain holds a quarter of
+them, rounded up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flops a chain
+   * - lane
+     - 1,294
+   * - decoder
+     - 1,110
+   * - top
+     - 1,391
+
+The chains are stitched after the tree, by location and one clock leaf at a time. Flops on one leaf
+share their whole clock path, so a link between them needs no hold buffer. In the lane, ordering by
+location alone needed 4,444 hold buffers and ordering by leaf 837. A leaf that crosses the end of a
+chain's share is split between that chain and the next, so the chains of a level are balanced to
+within one flop.
 
 Protocol models
 ===============
