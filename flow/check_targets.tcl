@@ -28,8 +28,11 @@ verdict final_utilization [expr {[llength $unplaced] == 0 && $core_area > 0}] \
     [expr {100.0 * ($cell_area + $macro_area) / max($core_area, 1e-9)}] $cell_area $macro_area $core_area] \
     "[llength $unplaced] instances not placed" [join [lrange $unplaced 0 4] {, }]]
 
-# Cell count against the plan, and the SLVT share, without taps and fill
-set planned [dict create dcmp_lane 20000 dcmp_decoder 20000 dcmp_engine 11000]
+# Cell count of the synthesized netlist against the planned sizes of the
+# specification, section Cell counts, within 5% either way. The final count
+# adds the clock tree and repair, so it is only reported.
+set planned [dict create dcmp_lane 24262 dcmp_decoder 23802 dcmp_engine 22102]
+set count_tolerance 5.0
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
@@ -43,7 +46,22 @@ foreach inst [$block getInsts] {
   }
 }
 set plan [dict get $planned $level]
-verdict cell_count [expr {$cells <= $plan}] "$cells standard cells, plan $plan"
+set count_file $reports_dir/synth_cells.txt
+set synthesized ""
+if {[file exists $count_file] && [file exists $build_dir/synth.v] && \
+    [file mtime $count_file] >= [file mtime $build_dir/synth.v]} {
+  set file [open $count_file]
+  regexp -line {^standard cells\s+([0-9]+)} [read $file] -> synthesized
+  close $file
+}
+if {$synthesized == ""} {
+  verdict cell_count 0 "no count of $build_dir/synth.v in $count_file, plan $plan"
+} else {
+  set deviation [expr {100.0 * ($synthesized - $plan) / $plan}]
+  verdict cell_count [expr {abs($deviation) <= $count_tolerance}] \
+    [format "%d standard cells synthesized, plan %d within %.0f%% (%+.1f%%), %d in the final layout" \
+      $synthesized $plan $count_tolerance $deviation $cells]
+}
 set share [expr {100.0 * $slvt / max($cells, 1)}]
 verdict slvt_share [expr {$cells > 0 && $share <= 28.0}] [format "%d of %d standard cells SLVT (%.1f%%), limit 28%%" $slvt $cells $share]
 
@@ -252,17 +270,31 @@ verdict scan_sync_end [expr {[llength $sync_ends] == 0}] \
   [concat "[llength $sync_ends] chain ends on one of [llength $first_stages] synchronizer first stages" \
     [join [concat $first_stages $sync_ends] {, }]]
 
-# Chain length against the documents' figure of about 1,000 flops a chain
+# Chain length and balance against the specification, section Scan chains:
+# a quarter of the level's scan flops rounded up, and the chains within one
+# flop of each other, with one flop of allowance on each
+set chain_limit [expr {($scan_flops + 3) / 4 + 1}]
 set longest 0
 set longest_bit ""
+set shortest ""
 dict for {bit order} $own {
-  if {[llength $order] > $longest} {
-    set longest [llength $order]
+  set length [llength $order]
+  if {$length > $longest} {
+    set longest $length
     set longest_bit $bit
   }
+  if {$shortest == "" || $length < $shortest} {
+    set shortest $length
+  }
 }
-verdict scan_chain_length [expr {[dict size $own] > 0 && $longest <= 1000}] \
-  "longest chain $longest_bit with $longest flops, limit about 1000"
+if {$shortest == ""} {
+  set shortest 0
+}
+set four_chains [expr {[dict size $own] == 4}]
+verdict scan_chain_length [expr {$four_chains && $longest <= $chain_limit}] \
+  "longest chain $longest_bit with $longest flops, limit $chain_limit for $scan_flops scan flops on four chains"
+verdict scan_chain_balance [expr {$four_chains && $longest - $shortest <= 2}] \
+  "chains of $shortest to $longest flops, [expr {$longest - $shortest}] apart, limit 2"
 
 # Clock-path slew needs a measurement of our own only where an SDC limits it
 set limiting {}
