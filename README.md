@@ -39,7 +39,7 @@ of `signoff/pending`, which are now removed.
 | static IR drop | 3% per rail (1% each partition, 2% top) | lane 0.71%, decoder 1.115%, top 5.82% VSS and 4.78% VDD from a bump every 30 um (run 26) | decoder and top over their shares |
 | clock-pin slew | 60 ps at TT (sign-off's limit) | lane 38.8 ps, decoder 48.8 ps, top 68.2 ps on 10 crossbar pins (runs 24 to 26) | top open |
 | keep-out | 20 x 30 um, no cells, no M1-M4 | no cell and no M1-M4 wire in it on the routed top | met |
-| scan | full scan, four chains a level, each a quarter of the level's flops (lane 1,294, decoder 1,110, top 1,391), balanced to within one flop | every flop on a chain; chains of 1,098 to 1,394 flops shift correctly in every final netlist, 24 chains at the top; a level's chains differ by up to 34 flops (decoder) | balance open until the next build |
+| scan | full scan, four chains a level, each a quarter of the level's flops (lane 1,294, decoder 1,110, top 1,391), balanced to within one flop | every flop on a chain; chains of 1,098 to 1,394 flops shift correctly in every final netlist, 24 chains at the top; a level's chains differ by up to 34 flops (decoder) | length and balance open (runs 24 to 26) |
 
 ## What is closed and what is open
 
