@@ -196,3 +196,92 @@ a model or a directed test.
      - The slave confirms the handshake from the valids sampled at the ready edge before it raises its
        request to the registers. A write lands if and only if AW and W were both taken before the reset.
      - ``reset_axil``, ``reset_both``
+
+Review of the closure plan
+==========================
+
+The 1.5:1 outline, the 6 um grid and the top's clock plan change the architecture, so they were read
+against the requirements and this specification before the rebuild, by hand and with read-only runs on
+the new floorplan and grid. C1 and C2 were found on the plan for closure, F1 to F7 on its scripts and
+text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 43 8 26 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A lane at 52% is six or seven 15 um pitches tall, which gives a die of 1.64:1 or 1.26:1 with a
+       band of three pitches. Pitches of 13.5 to 14 um reach 1.5:1 but put the M9 straps off the
+       30 um supply sources.
+     - serious
+     - A 6 um pitch: lanes of 16 pitches, a band of 7 and a decoder of 34, 348.6 x 234 um (1.49:1),
+       and sources on strap crossings.
+     - the floorplan check (``die_aspect``, ``die_area_um2``, ``sources:VDD``, ``sources:VSS``); the
+       top's ``goals`` and ``ir``
+   * - C2
+     - A 0.288 um M6 pin is about 1.3 ohm per um. Where a lane's current enters the middle of the pin,
+       6 to 9 um from a stack, 5.9 mA drops about 28 mV of the 33.5 mV of run 26, against a 14 mV share,
+       and more cuts or wider pins alone leave 15 mV or more.
+     - serious
+     - A stack at every M9 crossing, every 6 um along each pin, and three times the pins, so a lane pin
+       carries 2.0 mA at most 3 um from a stack (about 3.9 mV).
+     - the top's ``ir``, with its drop map
+   * - F1
+     - With the first sources (VDD rows at y 3 to 213 um) the worst VDD node, on lane 1's north pin
+       18 um past the last row, comes to 13.9 mV in a resistor model of the grid, 99% of the 14 mV
+       share; 1% more lane power fails it.
+     - serious
+     - Sources at 15 + 30k um (VDD) and 12 + 30k um (VSS) in both directions, the same density, so
+       no pin is more than 15 um from a source row of its net. Wider M6 pins (0.416 um gave 11.3 mV in
+       the model) remain for the next partition build if the top's IR run needs them.
+     - the top's ``ir``
+   * - F2
+     - The east half of the lanes' clock feed, 90 um from the hub at x 208.1 um, put a buffer at
+       x 253.1 um, inside the keep-out; the legalizer moved it 9 um and left a 54 um step.
+     - minor
+     - A piece whose buffer would stand in a placement blockage is cut into more pieces.
+     - the top's tree stage log (feed points); the floorplan check (``keepout_cells``)
+   * - F3
+     - A partition buffer's side test compared the pin centre, 0.12 um inside the outline, with the
+       outline, so the decoder's and the lower lanes' buffers were placed inside the partitions until
+       the legalizer moved them.
+     - minor
+     - The side test allows half a micron.
+     - the top's tree stage log
+   * - F4
+     - In lanes 1 and 3 (R180, MY) the crossbar pins span x 214.2 to 257.4 um, and about 65 of them
+       entered the 6 um strips beside a keep-out at x 245 to 265 um.
+     - minor
+     - The keep-out moves to x 262 to 282 um, still east of centre between the hub and the drain.
+     - the floorplan check (``keepout_*``)
+   * - F5
+     - The leaf split was one pass: a leaf of 24 x 64 um splits into halves of about 24 x 32 um, still
+       over the 50 um limit.
+     - minor
+     - A half that is still too wide is split again, up to three passes.
+     - sign-off ``clocks`` (clock-pin slew at TT) at each level
+   * - F6
+     - The specification gave 1.6 um mesh straps, the first source set, M5 to M7 over the keep-out
+       (only M6 runs east-west), the input port next to the band, no VSS pin currents, and about
+       28 mV for the old pin drop, where its own figures give 25 mV.
+     - minor
+     - The text now follows the scripts.
+     - (text)
+   * - F7
+     - The decoder's token pins start 1.5 um above the lower token SRAMs, at y 88 um, so 19 of its 67
+       pins face the channel beside lane 2 instead of the band (y 96 to 138 um).
+     - minor
+     - Not fixed in this decoder build, which was already routing. The pins should start at the band
+       at the next decoder build.
+     - (open)
+
+Found sound in the same reading: the outline arithmetic (areas, utilizations of 51.9% and 53.9%, whole
+pitches and rows), channels of 10.0 to 10.2 um, the pin sides, room for the top's logic (about 26% of
+the band and north-west region), an M8 strap over every partition M6 pin in every orientation, a stack
+on every pin every 6 um, at most four cuts across the stack pads, the decoder's SRAM gaps, the clock
+method and the chain balance.

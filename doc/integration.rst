@@ -108,11 +108,11 @@ Power and keep-out
 The engine's supply is an M8 and M9 mesh over the whole macro, 0.8 um straps at a 6 um pitch in both
 directions (VSS at multiples of 6 um, VDD half way between, from the south-west corner). The engine uses
 M1 to M7 for signals. We assume that the chip's grid meets the mesh at one point a rail every 30 um in
-both directions, each on a crossing of that rail's M8 and M9 straps: VDD at x = 27 + 30i, y = 3 + 30j um
-and VSS at x = 12 + 30i, y = 12 + 30j um, 88 VDD and 96 VSS points. The engine's IR figures rest on
+both directions, each on a crossing of that rail's M8 and M9 straps: VDD at 15 + 30k um and VSS at
+12 + 30k um in both directions, 96 points of each. The engine's IR figures rest on
 these points as ideal sources, and a chip grid that meets the engine less densely gives a larger drop.
 
-A keep-out of 20 by 30 um at x 245 to 265 um, y 102 to 132 um is left for the voltage and process
+A keep-out of 20 by 30 um at x 262 to 282 um, y 102 to 132 um is left for the voltage and process
 monitor, with no cells and no routing on M1 to M4. The engine's own signals cross it on M5 to M7.
 
 Hand-off views

@@ -1019,7 +1019,7 @@ of the data flow. Coordinates are in um from the south-west corner.
      - buffers for the output pins
    * - keep-out
      - top
-     - 245 to 265, 102 to 132
+     - 262 to 282, 102 to 132
      - voltage and process monitor, no cells and no routing on M1 to M4
 
 Outlines and utilization
@@ -1109,7 +1109,9 @@ The plain channels between partitions (decoder to lanes, lane 0 to lane 1, lane 
 a plain channel. It holds the top's logic and carries the op, crossbar and drain buses, about 500 wires
 across at its busiest, and a bus that runs more than about 100 um along it gets a pipeline register.
 The keep-out lies east of centre, between the hub and the drain, so the drain bus and the crossbar pass
-around it. They use M2 and M4 in the 6 um above and below it and M5 to M7 over it.
+around it. It starts 4.6 um east of the crossbar pins of lanes 1 and 3 (x 214.2 to 257.4 um), so those
+pins leave the lanes into the open band. The east-west buses use M2 and M4 in the 6 um above and below
+the keep-out and M6 over it.
 
 Every functional port of the top is registered in the top next to its pins, and every partition port
 is registered inside its partition, so each crossing between levels runs from register to register. The
@@ -1119,7 +1121,7 @@ beside the north-west region, from y 205 to 233 um, because the decoder's abstra
 its whole outline and no top wire can cross it. With the compressed stream's pins beside the decoder,
 the input port's 1,705 cells filled the 6 um strip, and their nets to the band, their scan links and
 their clock clusters overflowed global routing over the decoder (6,464 overflows). In the north-west
-region the input port sits next to the registers and the band, and only the 75 wires of the decoder's
+region the input port sits next to the registers and reaches the band down the 10 um channel, and only the 75 wires of the decoder's
 input bus run down the strip.
 
 Macros are placed on the manufacturing grid with their pins facing the logic they serve. The floorplan,
@@ -1144,7 +1146,7 @@ every 5.4 um in the lane and every 2.7 um in the decoder, where each SRAM's M4 s
 six straps of each net instead of three.
 
 The top has its own rails and M5 straps (every 2.7 um) in its regions, uses M7 only in via stacks, and
-has an M8 and M9 mesh over the whole die at the same 6 um pitch and offsets: 1.6 um straps, VSS at
+has an M8 and M9 mesh over the whole die at the same 6 um pitch and offsets: 0.8 um straps, VSS at
 multiples of 6 um and VDD half way between, in both directions. An M8 strap lies directly over every
 partition M6 pin, and a via stack joins the pin to M9 wherever an M9 strap of its net crosses it, every
 6 um along the pin. The stacks have at most four cuts (0.114 um pitch) across their M6 and M7 pads.
@@ -1158,30 +1160,34 @@ The grid is sized from the currents of the power runs at the typical corner (run
      - Power
      - Current
      - VDD pins
+     - VSS pins
      - Current a pin
    * - lane
      - 22.1 mW
      - 31.6 mA
      - 16
-     - 2.0 mA
+     - 15
+     - 2.0 mA (VDD), 2.1 mA (VSS)
    * - decoder
      - 34.3 mW
      - 48.9 mA
      - 34
-     - 1.4 mA
+     - 33
+     - 1.4 mA (VDD), 1.5 mA (VSS)
 
 The top's IR run feeds a partition's current into the middle of each of its M6 pins. A 0.288 um M6 pin
 is about 1.3 ohm per um. The middle of a pin lies between two stacks 6 um apart, at worst 3 um from
 each, and the two halves carry the current in parallel, so a lane pin drops at most about
 2.0 mA x 3 um x 1.3 ohm/um / 2 = 3.9 mV before the stacks. That leaves about 10 mV of
 the top's 14 mV for the stacks and the mesh. With the 15 um pitch of runs 20 and 26 a lane had six VDD
-pins of 5.3 mA each, fed 6 to 9 um from a stack, and the drop on the pin alone was about 28 mV. More cuts
+pins of 5.3 mA each, fed 6 to 9 um from a stack, and the drop on the pin alone was about 25 mV. More cuts
 or wider pins could not close that, and a finer pitch both divides the current and brings the stacks
 closer.
 
 The mesh is fed from supply sources that stand for where the chip's grid meets the engine (Integration
 notes, section Power): one a rail every 30 um in both directions, each on a crossing of that rail's M8
-and M9 straps, VDD at 3 + 30k um and VSS at 18 + 30k um, 96 VDD and 88 VSS sources on the die. Since
+and M9 straps, VDD at 15 + 30k um and VSS at 12 + 30k um in both directions, 96 of each on the die,
+so no partition pin is more than 15 um from a source row of its net in y. Since
 every partition pin is fed from directly above, the drop inside a partition and the drop in the top add
 as planned.
 

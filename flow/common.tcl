@@ -495,7 +495,10 @@ proc leaf_sinks {net} {
   return $sinks
 }
 
-proc split_wide_leaves {limit_um} {
+# A half that is still too wide is cut again, up to three times.
+set split_count 0
+proc split_wide_leaves {limit_um {passes 3}} {
+  global split_count
   set block [ord::get_db_block]
   set limit [expr {round($limit_um * [$block getDbUnitsPerMicron])}]
   set wide {}
@@ -539,9 +542,9 @@ proc split_wide_leaves {limit_um} {
       set sx [expr {$sx + [lindex $sink 1]}]
       set sy [expr {$sy + [lindex $sink 2]}]
     }
-    set name "clkbuf_split_$count"
+    set name "clkbuf_split_$split_count"
     set buffer [odb::dbInst_create $block [$driver getMaster] $name]
-    set split_net [odb::dbNet_create $block "clknet_split_$count"]
+    set split_net [odb::dbNet_create $block "clknet_split_$split_count"]
     $split_net setSigType CLOCK
     [$buffer findITerm A] connect [[$driver findITerm A] getNet]
     [$buffer findITerm Y] connect $split_net
@@ -554,6 +557,10 @@ proc split_wide_leaves {limit_um} {
     $buffer setPlacementStatus PLACED
     puts [format "cts: %s split, %d of %d sinks on %s" [$net getName] [llength $far] [llength $sinks] $name]
     incr count
+    incr split_count
   }
   puts "cts: $count leaves wider than $limit_um um split"
+  if {$count > 0 && $passes > 1} {
+    split_wide_leaves $limit_um [expr {$passes - 1}]
+  }
 }

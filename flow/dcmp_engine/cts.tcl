@@ -238,6 +238,23 @@ set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set feed_step 45.0
 
 # Buffer places along a path: the end of each piece of at most one step
+# A point is kept out of the placement blockages (the keep-out): a piece
+# that would put a buffer there is cut into more, shorter pieces.
+set blockage_boxes [lmap blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}]
+proc blocked {x y} {
+  global blockage_boxes
+  foreach box $blockage_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 - 1.0 && $x <= $x1 + 1.0 && $y >= $y0 - 1.0 && $y <= $y1 + 1.0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc path_points {path} {
   global feed_step
   set points {}
@@ -245,9 +262,23 @@ proc path_points {path} {
   foreach {x1 y1} [lrange $path 2 end] {
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     set pieces [expr {max(1, int(ceil($length / $feed_step - 1e-9)))}]
-    for {set k 1} {$k <= $pieces} {incr k} {
-      lappend points [expr {$x0 + ($x1 - $x0) * $k / $pieces}] [expr {$y0 + ($y1 - $y0) * $k / $pieces}]
+    for {set extra 0} {$extra < 4} {incr extra} {
+      set piece_points {}
+      set clear 1
+      for {set k 1} {$k <= $pieces} {incr k} {
+        set x [expr {$x0 + ($x1 - $x0) * $k / $pieces}]
+        set y [expr {$y0 + ($y1 - $y0) * $k / $pieces}]
+        if {[blocked $x $y]} {
+          set clear 0
+        }
+        lappend piece_points $x $y
+      }
+      if {$clear} {
+        break
+      }
+      incr pieces
     }
+    lappend points {*}$piece_points
     set x0 $x1
     set y0 $y1
   }
@@ -290,9 +321,10 @@ proc partition_buffer {net iterm} {
   $iterm connect $output
   set box [$inst getBBox]
   lassign [$iterm getAvgXY] found x y
-  if {$x <= [$box xMin]} {
+  set edge [ord::microns_to_dbu 0.5]
+  if {$x <= [$box xMin] + $edge} {
     set x [expr {$x - 3000}]
-  } elseif {$y >= [$box yMax]} {
+  } elseif {$y >= [$box yMax] - $edge} {
     set y [expr {$y + 3000}]
   } else {
     set y [expr {$y - 3000}]

@@ -70,8 +70,10 @@ foreach lane $lanes {
 }
 
 # Keep-out for the voltage and process monitor, centred in the band between
-# the hub and the drain: no cells, and no wires on M1 to M4.
-set keepout [list 245.0 [expr {$band_y0 + ($band - 30.0) / 2}] 265.0 [expr {$band_y0 + ($band + 30.0) / 2}]]
+# the hub and the drain: no cells, and no wires on M1 to M4. It starts east of
+# the crossbar pins of lanes 1 and 3 (x 214.2 to 257.4 um), which would
+# otherwise enter the 6 um strips beside it.
+set keepout [list 262.0 [expr {$band_y0 + ($band - 30.0) / 2}] 282.0 [expr {$band_y0 + ($band + 30.0) / 2}]]
 set block [ord::get_db_block]
 set keepout_dbu [lmap value $keepout {ord::microns_to_dbu $value}]
 odb::dbBlockage_create $block {*}$keepout_dbu
