@@ -278,7 +278,8 @@ as 0 and ignore writes.
      - DEFERRALS
      - RO
      - 0x0
-     - ops moved into a deferred queue since reset, all lanes, wraps at 2^32
+     - ops moved into a deferred queue since reset, all lanes, wraps at 2^32 (section Deferral
+       statistics)
    * - 0x20
      - LAST_LENGTH
      - RO
@@ -320,7 +321,7 @@ as 0 and ignore writes.
    * - STATUS
      - [15:8]
      - DEFER_MAX
-     - largest current ``defer_count`` of the four lanes
+     - largest ``defer_count`` of the four lanes, 6 ``clk`` cycles late (section Deferral statistics)
    * - IRQ_STATUS
      - [0]
      - DONE
@@ -341,8 +342,71 @@ as 0 and ignore writes.
 
 Within 4 ``clk`` cycles after the last beat of a packet is taken, IRQ_STATUS.DONE is set, RECORDS counts
 up and LAST_LENGTH is loaded, and for an error record IRQ_STATUS.ERROR is set and ERROR_INFO loaded as well. BYTES_OUT holds
-every byte of a packet by the time its DONE bit is set. DEFERRALS counts every ``defer_event`` of the
-four lanes, up to four in a cycle.
+every byte of a packet by the time its DONE bit is set.
+
+Deferral statistics
+-------------------
+
+A lane pulses ``defer_event`` for one cycle each time its copy engine moves the head of its input FIFO
+into the deferred queue (Specification, section Deferral, retries and rounds), and ``defer_count`` rises
+by one in the same cycle. DEFERRALS adds up these pulses over the four lanes, and STATUS.DEFER_MAX shows
+the largest of the four ``defer_count`` values. Both reach the registers through the same band
+pipeline, so they lag the lane pins by a fixed number of cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * -
+     - DEFERRALS
+     - STATUS.DEFER_MAX
+   * - source
+     - ``defer_event`` of lanes 0 to 3
+     - ``defer_count`` of lanes 0 to 3
+   * - update
+     - adds the number of lanes pulsing in a cycle, 0 to 4
+     - the largest of the four counts, rising and falling with them
+   * - lag from the lane pins
+     - a pulse in cycle c is included from cycle c + 5
+     - the value in cycle c + 6 is the largest count of cycle c
+   * - range
+     - 0 to 2^32 - 1, wraps to 0, never saturates
+     - 0 to ``DEFER_DEPTH`` (12)
+   * - value while the engine is idle
+     - holds
+     - 0
+   * - core reset (``rst_n``)
+     - 0
+     - 0
+   * - AXI4-Lite reset alone
+     - no effect
+     - no effect
+   * - writes
+     - ignored, there is no clear
+     - ignored
+
+An op leaves the deferred queue only into the copy engine, so each op is counted at most once, and a
+retry is not counted. Literal-only ops never defer. A record's count therefore lies between the ops that
+must defer in any timing and the ops that read bytes below their own ``op_low``. Where it falls between
+the two depends on how early ``F`` reaches each lane, and no further value is specified.
+
+Two cases are fixed in any timing, and the testbench builds records from them:
+
+* An op whose sources all lie below ``F`` when it first reaches the copy engine never defers. A copy
+  that reads only bytes of the first half of the token store is such an op once the second half is
+  sent late, because the second half waits for the decoder to fill it and ``F`` reaches the half
+  boundary in the meantime.
+* An op that reads bytes of the op just ahead of it in the same lane always defers, exactly once. The
+  copy engine looks at the next op in the cycle after it hands the first one to a writer, while ``F``
+  passes the first op's bytes only several cycles after its bank write.
+
+A record's deferrals all happen before its last op completes, which is before its drain starts, so
+DEFERRALS holds every deferral of a record by the time that record's DONE bit is set. The next record's
+pass two can start while this packet is still sent, so the count of one record alone is read once the
+engine is idle. DEFER_MAX is a level and not a high-water mark. It is 0 whenever every deferred queue is
+empty, and during a record a read returns the occupancy of one cycle. If every op that can defer in a
+record lies in one lane and n of them must defer, no read during that record returns more than n, and a
+read taken while all n wait returns exactly n.
 
 Interrupt
 =========
@@ -389,7 +453,9 @@ Requests that meet
      - The event wins and the bit stays 1.
    * - a counter read (RECORDS, BYTES_OUT, DEFERRALS) while it is updated
      - Either the old or the new value is returned, never a mixture, since the register is read whole in
-       one ``clk`` cycle. Which one is free.
+       one ``clk`` cycle and the update at the end of that cycle is not included. Which one is returned
+       is free, because the interface does not fix where that cycle falls against the AXI4-Lite
+       handshake.
    * - a write and a read arriving together
      - The write goes first, then the read.
    * - AW and W in either order

@@ -46,6 +46,12 @@ module dcmp_engine_tb;
   localparam int ERROR_LIMIT = 10;
   localparam int RECORD_CAPACITY = 4096;
 
+  // Built records with deferrals fixed by the ordering rules
+  localparam int DEFERRALS_OPEN = -1;
+  localparam int FORCED_DEFERRALS = 4;
+  localparam int HELD_ROWS = 24;
+  localparam int FAR_DISTANCE = 1021;
+
   localparam int ORDER_TOGETHER = 0;
   localparam int ORDER_AW_FIRST = 1;
   localparam int ORDER_W_FIRST = 2;
@@ -387,6 +393,7 @@ module dcmp_engine_tb;
   int record_length [RECORD_CAPACITY];
   int record_input_start [RECORD_CAPACITY + 1];
   int record_output_start [RECORD_CAPACITY + 1];
+  int record_deferrals [RECORD_CAPACITY];
   string case_name;
 
   initial begin
@@ -425,6 +432,7 @@ module dcmp_engine_tb;
 
       record_code[r] = int'(record_lines[r + 1][19:16]);
       record_length[r] = int'(record_lines[r + 1][15:0]);
+      record_deferrals[r] = DEFERRALS_OPEN;
       record_input_start[r] = input_beat;
       record_output_start[r] = output_beat;
 
@@ -501,10 +509,16 @@ module dcmp_engine_tb;
     return code < 4 ? code + 1 : ((2 + code % 2) << (code / 2 - 1)) + 1;
   endfunction
 
-  // Lengths 3 to 10, which have no extra bits
+  // Lengths 3 to 34, whose length codes are all 7 bits long
   function automatic void put_match(input int length, input int distance);
     int code;
-    put_code(32'(length - 2), 7);
+    int extra;
+    int base;
+    extra = length < 11 ? 0 : length < 19 ? 1 : 2;
+    base = length < 11 ? length : length < 19 ? 11 + (length - 11) / 2 * 2 : 19 + (length - 19) / 4 * 4;
+    code = length < 11 ? length - 2 : length < 19 ? 9 + (length - 11) / 2 : 13 + (length - 19) / 4;
+    put_code(32'(code), 7);
+    put_bits(32'(length - base), extra);
     code = 0;
     for (int c = 0; c < 30; c++) begin
       if (distance_base(c) <= distance) begin
@@ -519,12 +533,13 @@ module dcmp_engine_tb;
   endfunction
 
   // Close the block and add the record behind the loaded case
-  function automatic void end_record();
+  function automatic void end_record(input int deferrals = DEFERRALS_OPEN);
     int r;
     put_code(0, 7);
     r = record_count;
     record_code[r] = 0;
     record_length[r] = built_output.size();
+    record_deferrals[r] = deferrals;
     for (int first = 0; first < built_stream.size(); first += 8) begin
       logic [63:0] data;
       int count;
@@ -550,6 +565,59 @@ module dcmp_engine_tb;
     record_count++;
     record_input_start[record_count] = u_source.beat_count;
     record_output_start[record_count] = u_sink.expected_count;
+  endfunction
+
+  // Literal tokens of four bytes that fill one half of the token store
+  function automatic void put_literal_half();
+    for (int i = 0; i < 4 * HALF_TOKENS; i++) begin
+      put_literal(8'((7 * i + 3) % 251));
+    end
+  endfunction
+
+  // Records whose deferrals the ordering rules fix in any timing. The first half of the token store
+  // holds literals only, and the second half is sent only once the decoder has filled it, so F has
+  // reached the end of the first half before any of the copies below arrive. A copy that reads only
+  // the first half then never defers. The second op of a granule whose first op is a self-seeded run
+  // reads that first op, which is still in its lane when the copy engine comes free, so it always
+  // defers, exactly once.
+  function automatic void put_forced_deferral(input logic [7:0] value);
+    put_literal(value);
+    put_match(3, 1);
+    put_match(4, 4);
+  endfunction
+
+  // Lane `lane` holds FORCED_DEFERRALS deferred copies together. Each row gives the other three lanes
+  // one 24-byte copy that reads two first-half granules in each of them. The dispatcher expands it in
+  // two cycles, and the lanes take several times that to execute it, so the dispatcher runs ahead by
+  // its credit window and the deferred copies wait together until the slow lanes reach their rows.
+  function automatic void build_held_deferrals(input int lane);
+    begin_record();
+    put_literal_half();
+    if (lane > 0) begin
+      put_match(8 * lane, FAR_DISTANCE);
+    end
+    for (int row = 0; row < HELD_ROWS; row++) begin
+      if (row < HELD_ROWS - FORCED_DEFERRALS) begin
+        for (int b = 0; b < 8; b++) begin
+          put_literal(8'h61 + 8'((row + b) % 26));
+        end
+      end else begin
+        put_forced_deferral(8'h30 + 8'(row));
+      end
+      put_match(24, FAR_DISTANCE);
+    end
+    put_literal_half();
+    end_record(FORCED_DEFERRALS);
+  endfunction
+
+  // A copy at the half boundary whose length passes its distance. Its segment ends at the seed wrap,
+  // so the wrapped bytes read the first half again and the record has no deferral at all.
+  function automatic void build_seed_wrap();
+    begin_record();
+    put_literal_half();
+    put_match(10, 8);
+    put_literal_half();
+    end_record(0);
   endfunction
 
   function automatic int input_beats(input int record);
@@ -588,6 +656,8 @@ module dcmp_engine_tb;
   logic [31:0] model_error_info;
   logic [31:0] model_bytes;
   logic [31:0] model_last_length;
+  logic [31:0] model_deferrals;
+  bit          deferrals_exact;
 
   function automatic void model_reset();
     u_sink.done_records.delete();
@@ -598,6 +668,8 @@ module dcmp_engine_tb;
     model_error_info = '0;
     model_bytes = '0;
     model_last_length = '0;
+    model_deferrals = '0;
+    deferrals_exact = 1;
   endfunction
 
   initial begin
@@ -623,6 +695,11 @@ module dcmp_engine_tb;
     end else begin
       model_bytes += 32'(record_length[record]);
       model_last_length = 32'(record_length[record]);
+    end
+    if (record_deferrals[record] == DEFERRALS_OPEN) begin
+      deferrals_exact = 0;
+    end else begin
+      model_deferrals += 32'(record_deferrals[record]);
     end
     model_irq_status |= IRQ_DONE;
     model_records++;
@@ -768,7 +845,24 @@ module dcmp_engine_tb;
     reg_expect(REG_IRQ_STATUS, model_irq_status, {"IRQ_STATUS ", when});
     reg_expect(REG_CTRL, model_ctrl, {"CTRL ", when});
     reg_expect(REG_STATUS, 32'h0, {"STATUS ", when});
+    check_deferrals(when);
     check_irq(when);
+  endtask
+
+  // DEFERRALS is exact after records with a fixed count. A record whose count depends on timing makes
+  // the value read the new base, which may only have grown.
+  task automatic check_deferrals(input string when);
+    logic [31:0] data;
+    if (deferrals_exact) begin
+      reg_expect(REG_DEFERRALS, model_deferrals, {"DEFERRALS ", when});
+    end else begin
+      reg_read(REG_DEFERRALS, data);
+      if (data < model_deferrals) begin
+        fail($sformatf("DEFERRALS %s is %0d, below the %0d counted before", when, data, model_deferrals));
+      end
+      model_deferrals = data;
+      deferrals_exact = 1;
+    end
   endtask
 
   task automatic check_reset_values(input string when);
@@ -972,6 +1066,9 @@ module dcmp_engine_tb;
   task automatic test_chains();
     logic [31:0] deferrals;
     logic [31:0] later;
+    int highest;
+    int at_bound;
+    int reads;
     test_stream("chains");
     reg_read(REG_DEFERRALS, deferrals);
     $display("chains: DEFERRALS %0d", deferrals);
@@ -980,7 +1077,8 @@ module dcmp_engine_tb;
     end
 
     // Copies in lane 3 alone. The second copy of each lane 3 granule reads the first, which is still
-    // ahead of F when the copy engine comes free, so the lane must defer it.
+    // ahead of F when the copy engine comes free, so the lane must defer it. The first copy may defer
+    // as well, so the four granules give 4 to 8 deferrals.
     begin_record();
     for (int granule = 0; granule < 16; granule++) begin
       if (granule % 4 != 3) begin
@@ -997,9 +1095,57 @@ module dcmp_engine_tb;
     check_registers("after copies in lane 3 alone");
     reg_read(REG_DEFERRALS, later);
     $display("chains: lane 3 copies, DEFERRALS %0d", later - deferrals);
-    if (later == deferrals) begin
-      fail("DEFERRALS unchanged after copies that lane 3 must defer");
+    if (later - deferrals < 32'd4 || later - deferrals > 32'd8) begin
+      fail($sformatf("DEFERRALS grew by %0d after copies that lane 3 must defer, expected 4 to 8",
+                     later - deferrals));
     end
+
+    // Four deferred copies held together in one lane at a time, while STATUS is polled
+    for (int lane = 0; lane < 4; lane++) begin
+      build_held_deferrals(lane);
+      stream_polling_defer_max(record_count - 1, FORCED_DEFERRALS, highest, at_bound, reads);
+      $display("chains: %0d copies held in lane %0d, DEFER_MAX %0d in %0d of %0d reads",
+               FORCED_DEFERRALS, lane, FORCED_DEFERRALS, at_bound, reads);
+      if (highest != FORCED_DEFERRALS) begin
+        fail($sformatf("STATUS.DEFER_MAX peaked at %0d with %0d copies held in lane %0d alone",
+                       highest, FORCED_DEFERRALS, lane));
+      end
+      check_registers($sformatf("after %0d copies held in lane %0d", FORCED_DEFERRALS, lane));
+    end
+
+    build_seed_wrap();
+    stream_records(record_count - 1, record_count - 1);
+    check_registers("after a copy that wraps its seed at the half boundary");
+  endtask
+
+  // Stream one record and read STATUS until its packet is done. No lane may hold more than `bound`
+  // deferred copies. `highest` is the largest DEFER_MAX read, and `at_bound` counts the reads of `bound`.
+  task automatic stream_polling_defer_max(input int record, input int bound, output int highest,
+                                          output int at_bound, output int reads);
+    bit finished;
+    finished = 0;
+    highest = 0;
+    at_bound = 0;
+    reads = 0;
+    fork
+      begin
+        stream_records(record, record);
+        finished = 1;
+      end
+      begin
+        logic [31:0] status;
+        while (!finished) begin
+          reg_read(REG_STATUS, status);
+          if (int'(status[15:8]) > bound) begin
+            fail($sformatf("STATUS.DEFER_MAX is %0d in record %0d, which can hold at most %0d in a lane",
+                           status[15:8], record, bound));
+          end
+          highest = int'(status[15:8]) > highest ? int'(status[15:8]) : highest;
+          at_bound += int'(status[15:8]) == bound;
+          reads++;
+        end
+      end
+    join
   endtask
 
   // Each error record goes with the record after it, back to back, and the
