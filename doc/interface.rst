@@ -396,9 +396,10 @@ Two cases are fixed in any timing, and the testbench builds records from them:
   that reads only bytes of the first half of the token store is such an op once the second half is
   sent late, because the second half waits for the decoder to fill it and ``F`` reaches the half
   boundary in the meantime.
-* An op that reads bytes of the op just ahead of it in the same lane always defers, exactly once. The
-  copy engine looks at the next op in the cycle after it hands the first one to a writer, while ``F``
-  passes the first op's bytes only several cycles after its bank write.
+* An op that reads bytes of the op just ahead of it in the same lane, issued right behind it as the
+  two ops of one granule are, always defers, exactly once. The copy engine looks at the next op in the
+  cycle after it hands the first one to a writer, while ``F`` passes the first op's bytes only several
+  cycles after its bank write.
 
 A record's deferrals all happen before its last op completes, which is before its drain starts, so
 DEFERRALS holds every deferral of a record by the time that record's DONE bit is set. The next record's
@@ -406,7 +407,7 @@ pass two can start while this packet is still sent, so the count of one record a
 engine is idle. DEFER_MAX is a level and not a high-water mark. It is 0 whenever every deferred queue is
 empty, and during a record a read returns the occupancy of one cycle. If every op that can defer in a
 record lies in one lane and n of them must defer, no read during that record returns more than n, and a
-read taken while all n wait returns exactly n.
+read taken 6 or more cycles after all n have started to wait, while they still do, returns exactly n.
 
 Interrupt
 =========
