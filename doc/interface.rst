@@ -357,6 +357,9 @@ bits of IRQ_STATUS that are set, or by clearing the enables.
 Requests that meet
 ==================
 
+The outcomes below are those of revision A, the frozen design. Revision B changes the outcomes at a
+lane's banks while it holds off the dispatcher (section dcmp_lane in revision B).
+
 .. list-table::
    :header-rows: 1
    :widths: 35 65
@@ -547,9 +550,9 @@ dcmp_lane
      - out
      - the word of lane-local index k, which is granule 4k + lane of the record
    * - ``defer_count``
-     - 5
+     - 4
      - out
-     - occupancy of the deferred queue (``DEFER_COUNT_W`` bits)
+     - occupancy of the deferred queue (``DEFER_COUNT_W`` bits, 4 at ``DEFER_DEPTH`` = 12)
    * - ``defer_event``
      - 1
      - out
@@ -573,3 +576,116 @@ The latencies below are fixed, and assertions in the RTL check them.
      - 3 cycles, more by one for each cycle of waiting
    * - ``read_valid`` to ``read_rvalid0`` or ``read_rvalid1`` through the crossbar, no contention
      - 5 cycles at the lane ports, 7 from the request register to the input register
+
+dcmp_lane in revision B
+-----------------------
+
+The functional ECO (Specification, section Functional ECO) has the same ports as revision A, and
+everything above holds for it except what follows. Revision B holds off the dispatcher while its
+deferred queue is full to three quarters. The hold is a register inside the lane, and it can be
+followed from ``defer_count`` alone. With H(t) the hold in cycle t,
+
+``H(t+1) = defer_count(t) >= 9 || (H(t) && defer_count(t) > 6)``
+
+and H is 0 after reset. The thresholds are 3 x ``DEFER_DEPTH`` / 4 and ``DEFER_DEPTH`` / 2.
+``defer_count`` changes by at most one a cycle, so H rises in the cycle after the first cycle with a
+count of 9 and falls in the cycle after the first cycle with a count of 6. ``op_ready`` is low in
+every cycle in which H is 1. In a cycle in which H is 0 it is exactly what revision A would give for
+the same ops held. The credit window is unchanged, so up to ``OP_CREDIT_WINDOW`` = 8 ops may still
+arrive after the first low cycle, and the lane takes them.
+
+.. list-table:: Example of a hold at ``DEFER_DEPTH`` = 12
+   :header-rows: 1
+   :widths: 22 8 8 8 8 8 8 8 8 8 8
+
+   * - Cycle
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - ``defer_count``
+     - 8
+     - 9
+     - 10
+     - 9
+     - 8
+     - 7
+     - 6
+     - 6
+     - 7
+     - 8
+   * - H
+     - 0
+     - 0
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0
+     - 0
+     - 0
+   * - ``op_ready``
+     - A
+     - A
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - A
+     - A
+     - A
+
+Here "A" stands for revision A's value. The count of 7 and 8 in cycles 8 and 9 does not start a new
+hold, since H is 0 and the count is below 9.
+
+While H is 1 the lane's bank ports serve deferred read-modify-writes first, then remote reads, then
+dispatcher writes. A serve request then waits for its bank only behind the writer of retried ops, for
+at most two cycles, and the path from ``serve_valid`` to ``serve_rvalid`` takes at most
+3 + 2 + 3k cycles, where k (at most 7) is the number of serve requests queued ahead of it. This bound
+holds while H stays 1. While H is 0 the order and the latencies are revision A's.
+
+The output of every record is the same in both revisions, byte for byte and packet for packet, and the
+drain reads the same words. Only the cycles change: when ``op_ready`` is low, when ops reach the banks,
+and the latency of remote reads. At the engine's ports this shows only as the cycle in which each
+output beat is sent, and in DEFERRALS and STATUS.DEFER_MAX, which depend on timing in both revisions.
+The registers, ID included, read the same in both revisions.
+
+.. list-table:: Requests that meet on one bank of a lane in revision B
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - a deferred read-modify-write and a dispatcher write, H = 1
+     - The deferred write goes first. For two ops of one granule the masks are disjoint and the
+       interlock keeps their read-modify-writes apart, so the word ends the same in either order.
+   * - a deferred read-modify-write and a remote read, H = 1
+     - The deferred write goes first and the read waits, at most two cycles. For one word the order
+       of the read against the write is free, as in revision A, because the reader uses only bytes
+       below ``F``.
+   * - a remote read and a dispatcher write, H = 1
+     - The read goes first and the write waits. The data the read returns are the same either way.
+   * - any two of these, H = 0
+     - As in revision A (section Requests that meet).
+   * - a dispatcher read-modify-write between its read and its write-back when H rises
+     - Its write-back now comes last. A deferred read-modify-write of the same word waits for it
+       through the interlock, and the word ends the same.
+   * - a drain read and a held lane
+     - They cannot meet. The drain reads only an idle lane, whose count is 0 and whose H is 0.
+   * - a push or a pop of the deferred queue in a cycle that H is computed from
+     - H takes the count of that cycle. The push or pop counts one cycle later.
+   * - an op at ``op_valid`` in the first cycle with H = 1, or within the credit window after it
+     - The lane takes it into its FIFO.
+
+Which of two requests at one bank goes first is fixed by the arbiter, but it shows at no pin except
+as timing, and the bytes are the same either way. A testbench of revision B therefore checks the
+output bytes, H against ``defer_count``, ``op_ready`` against H and the serve latency bound, and it
+must not expect one order of bank accesses.

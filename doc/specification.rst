@@ -491,13 +491,17 @@ and the rest are its own literals, so X can execute. It only has to reach the co
 The copy engine holds only ops that can execute, and each of them finishes. A bank request waits only
 behind higher-priority requests of the same record, which are finitely many, and a remote read is
 always answered (section Crossbar). X completes, ``F`` moves on to the next oldest op, and so on to the record end.
-The same reasoning holds after the ECO, because the oldest op is never behind the dispatcher hold
-(section Functional ECO).
+
+This is the argument for revision A, the frozen design. Revision B adds the dispatcher hold and a
+second bank-port order, and section Functional ECO, under Freedom from deadlock in revision B, carries
+the argument over to it.
 
 Bank ports
 ----------
 
-Each bank serves one access a cycle. Requests are served in this order of priority:
+Each bank serves one access a cycle. In revision A, the frozen design, requests are served in this order
+of priority, and revision B keeps it while its lane does not hold off the dispatcher (section Functional
+ECO):
 
 .. list-table::
    :header-rows: 1
@@ -1007,14 +1011,125 @@ first op must not reach a lane before the drain's last read of it.
 Functional ECO
 ==============
 
-The functional ECO changes the lane's priorities under a full deferred queue. Once ``defer_count``
-reaches three quarters of ``DEFER_DEPTH``, deferred copies go first at every bank port of the lane. The dispatcher is held off through ``op_ready`` until the queue has fallen to one half. At
-the planned depth of 16 the hold starts at 12 entries and ends at 8, and at 12 and 32 the thresholds
-are 9 and 6, and 24 and 16. While the hold lasts, the bank-port order is drain read, deferred
-read-modify-write, dispatcher write, remote read.
+The functional ECO is revision B of the lane's bank-port arbiter. Revision A is the frozen design, and
+both revisions are delivered, because revision B waits for a storage customer's firmware
+qualification. Revision B changes only the lane. A lane whose deferred queue is filling up is given
+the means to empty it: its deferred read-modify-writes go first at its bank ports, and the dispatcher
+is held off through ``op_ready`` until the queue has fallen back. Every record gives the same bytes in
+both revisions, and only the timing changes.
 
-The argument in section Freedom from deadlock still holds. Every entry in a held lane's queue is older
-than any op the dispatcher is holding back, so the oldest op is never behind the hold.
+Hold
+----
+
+Revision B adds one register to the lane, ``defer_hold``. It is set when the queue occupancy
+``defer_count``, itself a register, reaches three quarters of ``DEFER_DEPTH``, and cleared when the
+occupancy has fallen to one half. At the depth of 12 in ``dcmp_pkg`` these are 9 and 6 entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Threshold
+     - Rule
+     - At ``DEFER_DEPTH`` = 12
+   * - ``DEFER_HOLD_ENTER``
+     - 3 x ``DEFER_DEPTH`` / 4
+     - 9
+   * - ``DEFER_HOLD_LEAVE``
+     - ``DEFER_DEPTH`` / 2
+     - 6
+
+At each clock edge the register takes
+
+``defer_hold <= defer_count >= DEFER_HOLD_ENTER || (defer_hold && defer_count > DEFER_HOLD_LEAVE)``
+
+and ``op_ready`` takes revision A's rule (section Credit) gated by the same next value, so both change
+at the same edge. The hold thus starts in the cycle after the first cycle in which ``defer_count`` shows
+9, and it ends in the cycle after the first cycle in which it shows 6. The queue never takes a push and
+a pop in one cycle, because a retry and a deferral both need the free copy engine and exclude each
+other. ``defer_count`` therefore moves by at most one a cycle and passes through both thresholds
+exactly. The gap of three entries keeps the hold from toggling with every push and pop, which would
+let an op in every other cycle and keep the queue near full.
+
+Only ``op_ready`` is held. The copy engine keeps its order of section Deferral, retries and rounds
+throughout. It still executes FIFO ops that can execute, which are written by the dispatcher-write
+path, and it still defers those that cannot while the queue has room, so ``defer_count`` can go on to
+12 during a hold. Up to ``OP_CREDIT_WINDOW`` ops that the dispatcher had already sent still reach the
+FIFO after ``op_ready`` falls, and revision A's rule keeps room for them. Because the dispatcher issues
+in output order, a hold in one lane stops the issue to every lane at the first op for the held lane.
+
+Bank ports in revision B
+------------------------
+
+While ``defer_hold`` is low the four bank ports of the lane use revision A's order (section Bank
+ports). While it is high they use a second order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Priority
+     - ``defer_hold`` low (as revision A)
+     - ``defer_hold`` high
+   * - 1
+     - drain read
+     - drain read
+   * - 2
+     - dispatcher write
+     - deferred read-modify-write
+   * - 3
+     - remote read
+     - remote read
+   * - 4
+     - deferred read-modify-write
+     - dispatcher write
+
+The drain reads only an idle lane, whose queue is empty and whose hold is off, so in practice the
+drain never meets a held lane. Remote reads stay ahead of dispatcher writes in the hold because they
+are the source reads of the other lanes' copies. A held lane's deferred ops wait for ``F``, and ``F``
+rises only as the oldest ops complete, which may sit in other lanes and read this lane's banks.
+
+The arbiter selects its order from the ``defer_hold`` flop and not from the comparison, so the ECO
+adds a select from a register to the arbiter's paths at the macro pins. The read-modify-write
+interlock between the two writers is the same in both revisions.
+
+Freedom from deadlock in revision B
+-----------------------------------
+
+We take again the oldest incomplete op X of section Freedom from deadlock. Revision B adds the hold,
+which keeps ops out of a lane, and the second order, in which dispatcher writes come last and remote
+reads wait behind deferred copies.
+
+**Held writes.** The hold acts on ``op_ready`` alone, so it delays only ops that the dispatcher has not
+yet issued. X is such an op only when every deferred queue is empty. If X has not been issued, every
+older op is complete, and no younger op has been issued because issue is in output order, so no lane
+holds a deferred entry. ``defer_hold`` is then low, or falls within one cycle, ``op_ready`` rises and X
+is issued. Inside a held
+lane X cannot be in the FIFO either. ``defer_hold`` is high only when ``defer_count`` was above 6 in
+the cycle before, so the queue still holds at least 6 entries, and each of them is older than every
+FIFO entry. X is therefore at the deferred head, in the copy engine or in a writer, and the copy engine
+takes the deferred head first in both revisions.
+
+**Dispatcher writes last.** A held lane's dispatcher write waits behind deferred writes and remote
+reads. Both are finite in a record. An op is deferred at most once and reads its one or two source
+granules once, and only ops whose need is at most ``F``, which is at most ``op_low`` of X, can start.
+A dispatcher write that is X therefore waits behind finitely many requests, as in revision A.
+
+**Remote reads behind deferred copies.** A remote read from another lane can wait at a bank of a held
+lane while deferred copies go first. It loses the bank only to the writer of retried ops, which holds
+one op and, at the first priority, needs the bank for at most two cycles in a row (the read and the
+write-back of a read-modify-write). That writer is then idle for at least one cycle before it can take
+the next op. The read at the head of the serve queue is therefore granted within three cycles, and
+with at most seven requests ahead of it a read waits at most 2 + 3 x 7 = 23 cycles in the serve path
+while its owner stays held.
+
+No wait closes a cycle between lanes. A bank request waits only for other requests at the same bank of
+the same lane, and once granted an access finishes without waiting for anything. A copy engine waits
+only for read answers, and these need only their bank. Since X always completes, every deferred entry
+is retried in time, ``defer_count`` falls to 6 and the hold ends, so no hold lasts for ever.
+
+Preparation and limits
+----------------------
 
 The change rewrites the arbiter and the SRAM enables at the macro pins, on the lane's worst paths, and
 it is made on the frozen layout. The lane is therefore prepared from the start:
@@ -1023,6 +1138,11 @@ it is made on the frozen layout. The lane is therefore prepared from the start:
 * Spare cells are placed next to each bank port.
 * The arbiter's paths keep setup margin after routing.
 
-At most 250 lane cells may be added or moved, and new flops join existing clock leaves and scan
-chains. Outlines, pins, macro placement, power grid, clock tree, the decoder and the top stay frozen, and
-both revisions are delivered.
+Revision B adds the ``defer_hold`` flop, two comparisons on the 4-bit ``defer_count``, a gate at the
+input of the ``op_ready`` flop and the second order in each of the four arbiters. At most 250 lane
+cells may be added or moved, and new flops join existing clock leaves and scan chains. Outlines, pins,
+macro placement, power grid, clock tree, the decoder and the top stay frozen.
+
+The registers are the same in both revisions, including ID, because the top is frozen, so software
+cannot read which revision it runs on. DEFERRALS and STATUS.DEFER_MAX depend on timing in either
+revision and may differ between them. The output packets do not.
