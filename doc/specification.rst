@@ -1143,6 +1143,12 @@ input of the ``op_ready`` flop and the second order in each of the four arbiters
 cells may be added or moved, and new flops join existing clock leaves and scan chains. Outlines, pins,
 macro placement, power grid, clock tree, the decoder and the top stay frozen.
 
+The reference model runs revision B with ``--revision B`` (and the depth with ``--depth 12``). It has
+no bank ports, so it shows the hold but not the second order. On the workload case at depth 12 it gives
+1,134 bytes per 1,000 cycles in both revisions, with 38 holds, because pass two stays hidden behind
+pass one. Pass two alone gives 1,746 in revision A and 1,744 in revision B. These are model estimates
+without bank contention, and the throughput of revision B is measured by the workload run on its RTL.
+
 The registers are the same in both revisions, including ID, because the top is frozen, so software
 cannot read which revision it runs on. DEFERRALS and STATUS.DEFER_MAX depend on timing in either
 revision and may differ between them. The output packets do not.

@@ -18,6 +18,12 @@
 # segment, overlapping or not. A linear segment has phase 0, and data holds literal bytes only.
 # An error record is expanded like any other and its error token closes it like an end token.
 #
+# Revision B, the functional ECO, holds off the issue to a lane once its deferred count reaches 3/4 of
+# the depth, until it has fallen to 1/2. The dispatcher sees the hold in the cycle of the count, without
+# the registers between the lane and the dispatcher, as it sees the FIFO room. The model has no bank
+# ports, so the second bank order of revision B is not modelled, and the hold shows only as ops issued
+# later. The bytes of every record are the same in both revisions.
+#
 # Pass one costs 2 cycles per Huffman symbol and one cycle per 4 stored bytes. Header and table build
 # of a block cost 3 cycles if stored, 1 + 320 + build(288) + build(32) = 673 if fixed, and
 # 2 + (HCLEN + 4) + build(19) + 2 * S + build(HLIT + 257) + build(HDIST + 1) if dynamic, where S is the
@@ -600,6 +606,7 @@ class Lane:
         self.done_at = 0
         self.free_at = 0
         self.values = None
+        self.hold = False
 
 
 class RecordStats:
@@ -618,9 +625,18 @@ class RecordStats:
         self.drain_start = 0
         self.last_beat = 0
         self.beats = 0
+        self.holds = 0
+        self.held_cycles = 0
 
 
-def simulate(records, defer_depth=DEFER_DEPTH, decode=True, check=True):
+def hold_thresholds(defer_depth):
+    return 3 * defer_depth // 4, defer_depth // 2
+
+
+def simulate(records, defer_depth=DEFER_DEPTH, decode=True, check=True, revision="A", trace=None):
+    if revision not in ("A", "B"):
+        raise ValueError("revision must be A or B")
+    enter, leave = hold_thresholds(defer_depth)
     plans = [OpPlan(expand(record.tokens)) for record in records]
     stats = [RecordStats(record) for record in records]
     count = len(records)
@@ -750,6 +766,17 @@ def simulate(records, defer_depth=DEFER_DEPTH, decode=True, check=True):
                 lane.free_at = cycle + duration
                 progress = cycle
 
+            # revision B hold, registered from this cycle's count
+            if revision == "B":
+                for number, lane in enumerate(lanes):
+                    occupancy = len(lane.deferred)
+                    hold = occupancy >= enter or (lane.hold and occupancy > leave)
+                    stat.holds += hold and not lane.hold
+                    stat.held_cycles += hold
+                    if trace is not None:
+                        trace.append(("hold", cycle, number, occupancy, hold))
+                    lane.hold = hold
+
             # dispatcher issue
             while available < len(plan.ops) and plan.close[available] < tokens_read:
                 available += 1
@@ -757,9 +784,11 @@ def simulate(records, defer_depth=DEFER_DEPTH, decode=True, check=True):
             while issued < available:
                 lane = lanes[plan.ops[issued].granule & 3]
                 bit = 1 << (plan.ops[issued].granule & 3)
-                if used & bit or len(lane.fifo) + len(lane.inflight) >= OP_FIFO_DEPTH:
+                if used & bit or len(lane.fifo) + len(lane.inflight) >= OP_FIFO_DEPTH or lane.hold:
                     break
                 used |= bit
+                if trace is not None:
+                    trace.append(("issue", cycle, plan.ops[issued].granule & 3))
                 lane.inflight.append((cycle + DISPATCH_LATENCY, issued))
                 issued += 1
                 progress = cycle
@@ -851,14 +880,15 @@ def read_hex(path):
 
 def main(arguments):
     if not arguments or arguments[0] in ("-h", "--help"):
-        print("usage: dcmp_model.py CASE_DIR [--tokens FILE] [--ops FILE]")
+        print("usage: dcmp_model.py CASE_DIR [--tokens FILE] [--ops FILE] [--revision A|B] [--depth N]")
         return 0
     case = arguments[0]
     options = dict(zip(arguments[1::2], arguments[2::2]))
     beats = [((word >> 72) & 1, (word >> 64) & 0xff, word & ((1 << 64) - 1))
              for word in read_hex(os.path.join(case, "input.hex"))]
     records = [inflate(data) for data in split_beats(beats)]
-    result = simulate(records)
+    revision = options.get("--revision", "A")
+    result = simulate(records, defer_depth=int(options.get("--depth", DEFER_DEPTH)), revision=revision)
 
     print("%4s %6s %5s %6s %6s %6s %5s %6s %7s %7s" % (
         "rec", "length", "error", "tokens", "ops", "defer", "depth", "rounds", "pass1", "pass2"))
@@ -869,6 +899,9 @@ def main(arguments):
             stat.defer_max, stat.rounds, stat.pass_one_cycles, stat.pass_two_cycles))
     print("bytes %d cycles %d bytes_per_kcycle %.0f" % (
         result["bytes"], result["cycles"], result["bytes_per_kcycle"]))
+    if revision == "B":
+        print("revision B: %d holds, %d lane cycles held" % (
+            sum(stat.holds for stat in result["records"]), sum(stat.held_cycles for stat in result["records"])))
 
     if "--tokens" in options:
         tokens = [token for record in records for token in record.tokens]

@@ -171,6 +171,44 @@ def check_case(tally, folder):
                 "case %s records.hex" % name)
 
 
+def stat_rows(result):
+    return [(stat.deferrals, stat.defer_max, stat.rounds, stat.pass_two_cycles, stat.last_beat)
+            for stat in result["records"]] + [result["cycles"]]
+
+
+def check_revisions(tally, folder, depth=12):
+    name = os.path.basename(folder)
+    beats = [((word >> 72) & 1, (word >> 64) & 0xff, word & ((1 << 64) - 1))
+             for word in model.read_hex(os.path.join(folder, "input.hex"))]
+    records = [model.inflate(stream) for stream in model.split_beats(beats)]
+
+    # revision A stays the default
+    plain = model.simulate(records, defer_depth=depth)
+    named = model.simulate(records, defer_depth=depth, revision="A")
+    tally.check(stat_rows(plain) == stat_rows(named), "case %s revision A is the default" % name)
+
+    # revision B writes the same bytes, and the hold follows its rule
+    trace = []
+    try:
+        result = model.simulate(records, defer_depth=depth, revision="B", trace=trace)
+    except AssertionError as problem:
+        tally.check(False, "case %s revision B: %s" % (name, problem))
+        return
+    enter, leave = model.hold_thresholds(depth)
+    held = [False] * model.LANES
+    rule = True
+    for entry in trace:
+        if entry[0] == "hold":
+            _, _, lane, occupancy, hold = entry
+            rule = rule and hold == (occupancy >= enter or (held[lane] and occupancy > leave))
+            held[lane] = hold
+        else:
+            rule = rule and not held[entry[2]]
+    tally.check(rule, "case %s revision B hold rule and issue" % name)
+    tally.check(sum(stat.holds for stat in result["records"]) > 0, "case %s revision B enters a hold" % name)
+    tally.check(not any(held), "case %s revision B releases every hold" % name)
+
+
 def main(arguments):
     folder = arguments[0] if arguments else cases.CASES_DIR
     rng = random.Random(1951)
@@ -203,6 +241,10 @@ def main(arguments):
     # committed cases
     for case in sorted(glob.glob(os.path.join(folder, "*", "input.hex"))):
         check_case(tally, os.path.dirname(case))
+
+    # revision B on the cases that fill the deferred queues
+    for name in ("chains", "zeroruns"):
+        check_revisions(tally, os.path.join(folder, name))
 
     print("%d passed, %d failed" % (tally.passed, tally.failed))
     return 1 if tally.failed else 0
