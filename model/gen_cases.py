@@ -393,10 +393,11 @@ def zero_run(copies, tail=()):
 
 
 class Case:
-    def __init__(self, name, summary, forces_deferrals=False):
+    def __init__(self, name, summary, forces_deferrals=False, holds=False):
         self.name = name
         self.summary = summary
         self.forces_deferrals = forces_deferrals
+        self.holds = holds
         self.entries = []
 
     def add(self, stream, note, expect=None, data=None, null_last=False):
@@ -509,6 +510,10 @@ def write_case(case, directory):
     ]
     if case.forces_deferrals:
         lines.append("The case forces deferrals in any timing, so DEFERRALS must be nonzero after it.")
+    if case.holds:
+        held = model.simulate(records, defer_depth=ECO_DEPTH, revision="B")["records"]
+        lines.append("Revision B at depth %d in the model: holds per record %s, lane cycles held %d." % (
+            ECO_DEPTH, ", ".join(str(stat.holds) for stat in held), sum(stat.held_cycles for stat in held)))
     lines += [
         "",
         "%3s %6s %6s %5s %6s %6s %6s %5s %6s  %s" % (
@@ -741,6 +746,34 @@ def chains_case():
 
     items = list(b"ab") + [(258, 2)] * 12 + [(258, 7)] * 8
     case.add(fixed_stream(items), "ab then chained copies of distance 2 and 7", data=items_bytes(items))
+    return case
+
+
+ECO_DEPTH = 12
+
+
+def eco_case():
+    case = Case("eco", "Revision B: deferred queues that pass 9 of 12 while other lanes read them and ops "
+                       "wait for the held lane, partial granules in flight when a hold starts, and a record "
+                       "that starts right after one that ended in a hold.", forces_deferrals=True, holds=True)
+    rng = random.Random(9000)
+    items = [rng.randrange(97, 123) for _ in range(40)]
+    while items_length(items) < 3000:
+        items.append((rng.randint(8, 16), rng.randint(9, 40)))
+    case.add(dynamic_stream(items), "copies of distance 9 to 40, a whole granule or more, reading other lanes",
+             data=items_bytes(items))
+
+    items = [rng.randrange(97, 123) for _ in range(40)]
+    while items_length(items) < 3000:
+        items.append(rng.randrange(97, 123))
+        items.append((rng.randint(3, 5), rng.randint(9, 24)))
+    case.add(dynamic_stream(items), "a literal, then a copy of 3 to 5 bytes at distance 9 to 24, partial granules",
+             data=items_bytes(items))
+
+    items = zero_run(12)
+    case.add(fixed_stream(items), "0x00 then 12 chained copies of distance 1 length 258", data=items_bytes(items))
+    data = text(9001, 600)
+    case.add(zlib_raw(data), "600 bytes of text right after the zero run", data=data)
     return case
 
 
@@ -1019,7 +1052,7 @@ def mixed_case():
 def main(arguments):
     directory = arguments[0] if arguments else CASES_DIR
     builders = [workload_case, blocks_case, short_case, zeroruns_case, chains_case, limits_case, mixed_case,
-                stalls_case]
+                stalls_case, eco_case]
     headers = {0: 0, 1: 0, 2: 0}
     print("%-9s %7s %7s %7s %8s %6s %6s %8s %8s" % (
         "case", "records", "beats", "beats", "bytes", "defer", "depth", "bytes", "model"))

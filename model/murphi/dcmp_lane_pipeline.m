@@ -7,11 +7,19 @@
 -- are answered after any delay, so the crossbar and the other lanes are not modelled here. Liveness is checked
 -- by a cooperating environment with a progress bound, because rumur's liveness check does not finish at this size.
 
+-- ECO 1 checks revision B, the functional ECO, with a deferred queue of 4 that holds off op_ready from a count
+-- of 3 and releases it at 2, three quarters and one half as at the real depth. The environment rebuilds the
+-- hold from the defer_count pin and checks op_ready against it, and it bounds the wait of a serve request
+-- while the hold is on.
+
 -- Ops pass the input register and the decode register before the FIFO, and neither ever stalls. A serve
 -- request in its port register is offered to the banks only while the serve queue is empty, so it reaches the
 -- SRAM pins one cycle after serve_valid, as the seven-cycle remote read needs.
 
 const
+  -- 0 is revision A, the frozen lane, and 1 is revision B
+  ECO: 0;
+
   -- 0 is the lane as specified. A value from the list below plants exactly that fault.
   BUG: 0;
 
@@ -23,6 +31,15 @@ const
   LATE_FRONTIER_CLEAR: 6;
   READY_WITHOUT_DECODE: 7;
 
+  -- faults of revision B
+  HOLD_NEVER_RELEASED: 8;
+  HOLD_ENTER_EARLY: 9;
+  HOLD_LEAVE_LATE: 10;
+  HOLD_READY_LATE: 11;
+  SERVE_BEHIND_DISPATCH: 12;
+  RETRY_NOT_FIRST: 13;
+  SERVE_MASKED_IN_HOLD: 14;
+
   -- sizes
   BANKS: 2;
   GRANULES: 3;
@@ -31,7 +48,9 @@ const
   NONE: 8;
   OP_FIFO_DEPTH: 4;
   OP_CREDIT_WINDOW: 1;
-  DEFER_DEPTH: 2;
+  DEFER_DEPTH: ECO = 1 ? 4 : 2;
+  HOLD_ENTER: 3 * DEFER_DEPTH / 4;
+  HOLD_LEAVE: DEFER_DEPTH / 2;
   SERVE_TAGS: 2;
   SERVE_DEPTH: 2;
 
@@ -48,6 +67,9 @@ const
 
   -- cycles a cooperating environment may wait for the next written byte, F step or drain response
   PROGRESS_BOUND: 16;
+
+  -- cycles a serve request may wait for its bank while the hold is on
+  SERVE_HOLD_WAIT: 2;
 
   -- environment choices: none, an op of one of 3 kinds in one of 2 shapes, or the end of the record
   OP_CHOICES: 7;
@@ -132,6 +154,7 @@ type
     frontier: Position;
     op_ready: boolean;
     low: Position;
+    hold: boolean;
   end;
 
   Phase: enum {SENDING, WAITING, DRAINING, DONE};
@@ -150,6 +173,8 @@ type
     drain_pipe: array [1..DRAIN_LATENCY] of DrainEntry;
     cooperating: boolean;
     watch: 0..PROGRESS_BOUND;
+    hold: boolean;
+    serve_wait: 0..SERVE_HOLD_WAIT;
   end;
 
 var
@@ -353,21 +378,38 @@ begin
       return s.writer[0].stage != WRITE_IDLE & BankOf(s.writer[0].op.granule) = b
         & !(s.writer[0].stage = WRITE_PENDING & Partial(s.writer[0].op) & Interlocked(s, 0));
     case 2:
-      return (s.serve_queue > 0 | s.serve_port) & b = 0;
+      return (s.serve_queue > 0 | s.serve_port) & b = 0 & !(BUG = SERVE_MASKED_IN_HOLD & s.hold);
   else
     return s.writer[1].stage != WRITE_IDLE & BankOf(s.writer[1].op.granule) = b
       & !(s.writer[1].stage = WRITE_PENDING & Partial(s.writer[1].op) & Interlocked(s, 1));
   endswitch;
 end;
 
+-- Revision B serves deferred writes, remote reads and then dispatcher writes while the hold is on
+function Requester(var s: Lane; rank: 0..3): 0..3;
+begin
+  if !s.hold | BUG = RETRY_NOT_FIRST | rank = 0 then
+    return rank;
+  endif;
+  if BUG = SERVE_BEHIND_DISPATCH then
+    return rank = 1 ? 3 : rank - 1;
+  endif;
+  return 4 - rank;
+end;
+
 function Grant(var s: Lane; b: BankId): 0..4;
 begin
-  for r: 0..3 do
-    if WantsBank(s, r, b) then
-      return r;
+  for rank: 0..3 do
+    if WantsBank(s, Requester(s, rank), b) then
+      return Requester(s, rank);
     endif;
   endfor;
   return 4;
+end;
+
+function HoldNext(count: 0..DEFER_DEPTH; hold: boolean): boolean;
+begin
+  return count >= HOLD_ENTER | (hold & count > HOLD_LEAVE);
 end;
 
 -- a copy may start only when every byte below its need is final, so no held op lies below it
@@ -455,6 +497,8 @@ do
     serve_granted: boolean;
     serve_push: boolean;
     serve_fill: 0..SERVE_DEPTH;
+    ready_rule: boolean;
+    hold_pin: boolean;
   begin
     o := lane;
     n := lane;
@@ -574,6 +618,9 @@ do
     n.serve_sram := false;
     for b: BankId do
       r := Grant(o, b);
+      if ECO = 1 & env.hold & WantsBank(o, 3, b) & r != 3 then
+        error "deferred write waits during the hold";
+      endif;
       if r = 0 then
         n.drain_sram := o.drain_in;
         n.drain_sram.data := o.bank[o.drain_in.index];
@@ -621,9 +668,40 @@ do
     n.in_op := pin_op;
     n.in_fresh := pin_op.valid;
 
-    -- registered outputs
-    n.op_ready := Occupancy(o) <= (BUG = LATE_READY ? READY_LIMIT + 1 : READY_LIMIT);
+    -- registered outputs, op_ready gated by the next hold in revision B
+    ready_rule := Occupancy(o) <= (BUG = LATE_READY ? READY_LIMIT + 1 : READY_LIMIT);
+    n.op_ready := ready_rule;
+    if ECO = 1 then
+      if BUG = HOLD_NEVER_RELEASED then
+        n.hold := o.hold | o.deferred.count >= HOLD_ENTER;
+      elsif BUG = HOLD_ENTER_EARLY then
+        n.hold := o.deferred.count >= HOLD_ENTER - 1 | (o.hold & o.deferred.count > HOLD_LEAVE);
+      elsif BUG = HOLD_LEAVE_LATE then
+        n.hold := o.deferred.count >= HOLD_ENTER | (o.hold & o.deferred.count >= HOLD_LEAVE);
+      else
+        n.hold := HoldNext(o.deferred.count, o.hold);
+      endif;
+      n.op_ready := ready_rule & !(BUG = HOLD_READY_LATE ? o.hold : n.hold);
+    endif;
     n.low := ReportLow(o);
+
+    -- The environment rebuilds the hold from the defer_count pin and holds op_ready to it
+    if ECO = 1 then
+      hold_pin := HoldNext(o.deferred.count, env.hold);
+      if n.op_ready != (ready_rule & !hold_pin) then
+        error "op_ready does not follow the hold";
+      endif;
+
+      if env.hold & (o.serve_queue > 0 | o.serve_port) & !serve_granted then
+        if env.serve_wait = SERVE_HOLD_WAIT then
+          error "remote read waits too long behind deferred copies";
+        endif;
+        env.serve_wait := env.serve_wait + 1;
+      else
+        env.serve_wait := 0;
+      endif;
+      env.hold := hold_pin;
+    endif;
 
     -- environment sees the output pins
     if o.read_request.valid then
@@ -765,6 +843,7 @@ begin
   lane.frontier := RECORD_END;
   lane.op_ready := true;
   lane.low := NONE;
+  lane.hold := false;
 
   undefine env;
   env.phase := SENDING;
@@ -781,6 +860,8 @@ begin
   for k: 1..DRAIN_LATENCY do env.drain_pipe[k] := IdleDrain(); endfor;
   env.cooperating := false;
   env.watch := 0;
+  env.hold := false;
+  env.serve_wait := 0;
 end;
 
 
@@ -793,8 +874,9 @@ invariant "deferred queue within its depth"
 invariant "low_byte covers every op held for two cycles"
   lane.low <= SettledLow(lane);
 
+-- In revision B every op that can defer fits in the queue of 4, so a full queue never has a copy behind it
 cover "deferred queue full behind a waiting FIFO head"
-  lane.deferred.count = DEFER_DEPTH & lane.fifo.count > 0 & lane.fifo.entry[0].need > lane.frontier;
+  ECO = 1 | (lane.deferred.count = DEFER_DEPTH & lane.fifo.count > 0 & lane.fifo.entry[0].need > lane.frontier);
 
 cover "op FIFO full"
   lane.fifo.count = OP_FIFO_DEPTH;
@@ -808,3 +890,14 @@ cover "serve queue full"
 
 cover "FIFO head still in the ring"
   lane.fifo.head_late & lane.decode_op.valid;
+
+cover "held lane with a full queue, a serve request waiting and an op held off"
+  ECO = 0
+  | (lane.hold & lane.deferred.count = DEFER_DEPTH & (lane.serve_queue > 0 | lane.serve_port)
+     & env.phase = SENDING & env.next_pos < RECORD_END & !lane.op_ready & !env.prev_ready & env.budget = 0);
+
+cover "hold rises while the dispatcher path is between read and write-back"
+  ECO = 0 | (lane.hold & lane.writer[0].stage = WRITE_MERGE & !lane.op_ready);
+
+cover "queue falls to half during a hold with ops still to send"
+  ECO = 0 | (lane.hold & lane.deferred.count = HOLD_LEAVE & env.phase = SENDING);

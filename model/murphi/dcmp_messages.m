@@ -4,7 +4,17 @@
 -- the op_ready window (op_ready is an exact credit here, the window is checked in dcmp_lane_pipeline.m),
 -- tokens and the dispatcher's expansion of them (ops come from a table per record), errors and resets.
 
+-- ECO 1 adds the hold of revision B, the functional ECO. A lane's hold register follows its deferred count
+-- after any delay and keeps the dispatcher from issuing to that lane. With a deferred queue of 2 the hold
+-- starts when the queue is full and ends when it holds 1, which keeps the gap between the thresholds. The
+-- bank order of revision B needs no change here, because every order of bank accesses is explored. Revision B
+-- adds a record in which a lane defers two copies while another lane reads its banks and the dispatcher
+-- holds a third op for it, which takes six ops and five tokens.
+
 const
+  -- 0 is revision A, the frozen design, and 1 is revision B
+  ECO: 0;
+
   -- 0 is the protocol as specified. A value from the list below plants exactly that fault.
   BUG: 0;
 
@@ -17,6 +27,10 @@ const
   SHORT_FRONTIER_DELAY: 7;
   NO_DRAIN_WAIT: 8;
 
+  -- faults of revision B
+  HOLD_NEVER_RELEASED: 9;
+  HOLD_STOPS_RETRIES: 10;
+
   -- sizes
   LANES: 2;
   GRANULE_BYTES: 4;
@@ -24,14 +38,16 @@ const
   RECORD_BYTES: 16;
   BEAT_BYTES: 8;
   RECORDS: 2;
-  MAX_OPS: 5;
-  MAX_TOKENS: 4;
+  MAX_OPS: ECO = 1 ? 6 : 5;
+  MAX_TOKENS: ECO = 1 ? 5 : 4;
   QUEUE_MAX: 2;
   BAND_DEPTH: 2;
   OP_FIFO_DEPTH: 2;
   DEFER_DEPTH: 2;
+  HOLD_ENTER: 2;
+  HOLD_LEAVE: 1;
   SERVE_DEPTH: 4;
-  PAIRS: 10;
+  PAIRS: ECO = 1 ? 12 : 10;
   NONE: 17;
 
 type
@@ -51,7 +67,7 @@ type
   Value: 0..RECORDS*RECORD_BYTES;
   WordData: array [Position] of Value;
 
-  Scenario: enum {ZERO_RUN, ABC_RUN, CHAIN, TINY, SHORT_COPY};
+  Scenario: enum {ZERO_RUN, ABC_RUN, CHAIN, TINY, SHORT_COPY, HOLD_READ};
 
   TokenKind: enum {LITERAL_TOKEN, MATCH_TOKEN};
   TokenDesc: record
@@ -138,6 +154,7 @@ var
   frontier_delayed: Offset;
   report: array [LaneId] of Offset;
   lane_f: array [LaneId] of Offset;
+  hold: array [LaneId] of boolean;
 
   -- drain
   draining: boolean;
@@ -163,6 +180,9 @@ var
 
 function FirstScenario(pair: 0..PAIRS-1): Scenario;
 begin
+  if pair >= 10 then
+    return HOLD_READ;
+  endif;
   switch pair % 5
     case 0: return ZERO_RUN;
     case 1: return ABC_RUN;
@@ -175,7 +195,7 @@ end;
 
 function SecondScenario(pair: 0..PAIRS-1): Scenario;
 begin
-  if pair < 5 then
+  if pair < 5 | pair = 10 then
     return SHORT_COPY;
   endif;
   return TINY;
@@ -209,6 +229,13 @@ begin
       -- "ABCD" then distance 4, length 4
       if i = 0 then t.length := 4; endif;
       if i = 1 then t.kind := MATCH_TOKEN; t.length := 4; t.distance := 4; endif;
+    case HOLD_READ:
+      -- "ABCDEFGH", then four copies of distance 4 that split the last granule three ways
+      if i = 0 then t.length := 8; endif;
+      if i = 1 then t.kind := MATCH_TOKEN; t.length := 4; t.distance := 4; endif;
+      if i = 2 then t.kind := MATCH_TOKEN; t.length := 2; t.distance := 4; endif;
+      if i = 3 then t.kind := MATCH_TOKEN; t.length := 1; t.distance := 4; endif;
+      if i = 4 then t.kind := MATCH_TOKEN; t.length := 1; t.distance := 4; endif;
   endswitch;
   return t;
 end;
@@ -272,6 +299,7 @@ begin
     case ABC_RUN: return 3;
     case CHAIN: return 5;
     case TINY: return 2;
+    case HOLD_READ: return 6;
   else
     return 2;
   endswitch;
@@ -326,6 +354,13 @@ begin
     case SHORT_COPY:
       if i = 0 then SetOp(d, 0, 0, 3); endif;
       if i = 1 then SetOp(d, 1, 0, 3); SetCopy(d, 0, 3, 0, 0, 0); endif;
+    case HOLD_READ:
+      if i = 0 then SetOp(d, 0, 0, 3); endif;
+      if i = 1 then SetOp(d, 1, 0, 3); endif;
+      if i = 2 then SetOp(d, 2, 0, 3); SetCopy(d, 0, 3, 4, 0, 0); endif;
+      if i = 3 then SetOp(d, 3, 0, 1); SetCopy(d, 0, 1, 8, 0, 0); endif;
+      if i = 4 then SetOp(d, 3, 2, 2); SetCopy(d, 2, 2, 10, 0, 0); endif;
+      if i = 5 then SetOp(d, 3, 3, 3); SetCopy(d, 3, 3, 11, 0, 0); endif;
   endswitch;
   return d;
 end;
@@ -509,7 +544,18 @@ end;
 
 function RetryReady(l: LaneId): boolean;
 begin
+  if BUG = HOLD_STOPS_RETRIES & hold[l] then
+    return false;
+  endif;
   return deferred[l].count > 0 & Need(Desc(deferred[l].entry[0])) <= lane_f[l];
+end;
+
+function HoldNext(l: LaneId): boolean;
+begin
+  if BUG = HOLD_NEVER_RELEASED & hold[l] then
+    return true;
+  endif;
+  return deferred[l].count >= HOLD_ENTER | (hold[l] & deferred[l].count > HOLD_LEAVE);
 end;
 
 function FifoReady(l: LaneId): boolean;
@@ -673,6 +719,13 @@ ruleset l: LaneId do
   begin
     lane_f[l] := Frontier();
   end;
+
+  rule "lane hold register follows the deferred count"
+    ECO = 1 & hold[l] != HoldNext(l)
+  ==>
+  begin
+    hold[l] := HoldNext(l);
+  end;
 endruleset;
 
 rule "pass two complete, drain starts"
@@ -729,6 +782,15 @@ end;
 
 -- Dispatcher
 
+-- lane of the next op to issue, for the cover below
+function NextLane(): LaneId;
+var x: OpRef;
+begin
+  x.rec := rec;
+  x.index := next_op;
+  return LaneOf(GranuleOf(x));
+end;
+
 function CanIssue(): boolean;
 var
   x: OpRef;
@@ -745,11 +807,11 @@ begin
     endfor;
   endif;
 
-  -- op_ready as an exact credit: FIFO room for every op in the band
+  -- op_ready as an exact credit: FIFO room for every op in the band, and no hold in revision B
   x.rec := rec;
   x.index := next_op;
   l := LaneOf(GranuleOf(x));
-  return band[l].count < BAND_DEPTH & fifo[l].count + band[l].count < OP_FIFO_DEPTH;
+  return band[l].count < BAND_DEPTH & fifo[l].count + band[l].count < OP_FIFO_DEPTH & !hold[l];
 end;
 
 rule "dispatcher issues an op"
@@ -977,6 +1039,7 @@ ruleset pair: 0..PAIRS-1 do
     for l: LaneId do
       report[l] := NONE;
       lane_f[l] := 0;
+      hold[l] := false;
       undefine band[l];
       band[l].count := 0;
       undefine fifo[l];
@@ -1035,3 +1098,11 @@ cover "both write paths hold read-modify-writes of one word"
 
 cover "lane still holds the previous record's F"
   pass = PASS_RUN & rec = 1 & next_op = 0 & (lane_f[0] > 0 | lane_f[1] > 0);
+
+cover "held lane with a full queue, a read waiting at it and the next op held"
+  ECO = 0
+  | exists l: LaneId do
+      hold[l] & deferred[l].count = DEFER_DEPTH & pass = PASS_RUN & next_op < OpCount(scenario[rec])
+      & (exists r: LaneId do exists s: SlotId do pending[l][r][s].valid endexists endexists | serve[l].count > 0)
+      & NextLane() = l
+    endexists;

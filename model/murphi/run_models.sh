@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Model-check pass two with rumur: both models as written must pass, every planted fault must fail
+# Model-check pass two with rumur: both models in both revisions must pass, every planted fault must fail
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -60,11 +60,20 @@ variant() {
   check "$name" "$work/$name.m" "$expect"
 }
 
+# revision NAME SOURCE BUG EXPECT: revision B of the model, with one planted fault unless BUG is 0
+revision() {
+  local name=$1 source=$2 bug=$3 expect=$4
+  sed -e "s/^  ECO: 0;/  ECO: 1;/" -e "s/^  BUG: 0;/  BUG: $bug;/" "$source" > "$work/$name.m"
+  check "$name" "$work/$name.m" "$expect"
+}
+
 messages=$here/dcmp_messages.m
 pipeline=$here/dcmp_lane_pipeline.m
 
 check messages "$messages" pass
 check lane_pipeline "$pipeline" pass
+revision messages_b "$messages" 0 pass
+revision lane_pipeline_b "$pipeline" 0 pass
 
 variant messages_f_not_cleared "$messages" 1 'byte below F|drained byte'
 variant messages_no_first_op_hold "$messages" 2 'byte below F|drained byte'
@@ -82,6 +91,17 @@ variant lane_late_ready "$pipeline" 4 'op FIFO overflow'
 variant lane_short_report_cover "$pipeline" 5 'source bytes are final|lane holds an op|not written'
 variant lane_late_frontier_clear "$pipeline" 6 'frontier that is not this record'
 variant lane_ready_without_decode "$pipeline" 7 'op FIFO overflow'
+
+revision messages_b_hold_never_released "$messages" 9 'deadlock|every record is drained'
+revision messages_b_hold_stops_retries "$messages" 10 'deadlock|every record is drained'
+
+revision lane_b_hold_never_released "$pipeline" 8 'op_ready does not follow the hold'
+revision lane_b_hold_enter_early "$pipeline" 9 'op_ready does not follow the hold'
+revision lane_b_hold_leave_late "$pipeline" 10 'op_ready does not follow the hold'
+revision lane_b_hold_ready_late "$pipeline" 11 'op_ready does not follow the hold'
+revision lane_b_serve_behind_dispatch "$pipeline" 12 'remote read waits too long'
+revision lane_b_retry_not_first "$pipeline" 13 'deferred write waits during the hold'
+revision lane_b_serve_masked_in_hold "$pipeline" 14 'remote read waits too long'
 
 if [ $status -eq 0 ]; then
   echo "models: PASS"
