@@ -1002,6 +1002,22 @@ F not cleared at a record start, the first op not held, retry behind the FIFO he
 interlock, one shared response port, a short frontier history, a late ready, ``op_ready`` ignoring the
 decode register and others), and ``make model`` requires every one of them to be caught.
 
+Revision B is checked by the same two models with their constant ``ECO`` set to 1. The lane model then
+has a deferred queue of 4, which holds off ``op_ready`` from a count of 3 and releases it at 2, three
+quarters and one half as at the real depth. Its other sizes are revision A's, which is the smallest
+size at which a full queue meets a held op and a waiting serve request. Its environment rebuilds the
+hold from the ``defer_count`` pin, checks ``op_ready`` against it, and fails a serve request that waits
+more than two cycles for its bank during a hold. It passes with 2,910,718 states. The message model
+keeps its queue of 2, so there the hold starts at a full queue and ends at 1, and it adds a record in
+which one lane defers two copies while the other lane reads its banks and the dispatcher holds a third
+op for it. It passes with 368,372 states. Nine planted faults of revision B must be caught as well: a
+hold that is never released, one entered a count early, one released a count late, ``op_ready`` a
+cycle behind the hold, a serve request behind dispatcher writes or masked during the hold, deferred
+writes not first, and, in the message model, a hold that is never released and one that stops the
+lane's retries. At the lane model's size every op that can defer fits in the queue, so in revision B
+a full queue never has a copy waiting behind it. That case is the same in both revisions and is
+checked by revision A's run.
+
 The models fixed these details. ``op_ready`` is high while the input register, the decode register and
 the FIFO together hold at most ``OP_FIFO_DEPTH - OP_CREDIT_WINDOW - 3`` ops, and one more overflows the
 FIFO. The cleared F must reach a lane's ``frontier`` pin no later than 2 cycles after the record's first

@@ -276,3 +276,4 @@ Records
 .. include:: r10_decoder_rebuild.rst
 .. include:: r11_top_route.rst
 .. include:: r12_clean_run.rst
+.. include:: r13_eco_models.rst
