@@ -276,4 +276,6 @@ Records
 .. include:: r10_decoder_rebuild.rst
 .. include:: r11_top_route.rst
 .. include:: r12_clean_run.rst
+.. include:: r13_eco_models.rst
+
 .. include:: r14_defer_statistics.rst
