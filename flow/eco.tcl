@@ -31,77 +31,79 @@ set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
 set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps on extracted parasitics" $setup $hold]
 
-if {$setup >= $setup_target && $hold >= $hold_target} {
-  puts "eco: nothing to mend"
-  save_stage eco
-  return
-}
-
-# Only new and resized cells may move: the rest are locked while the
-# legalizer runs, as are the wires of every net that no change touches.
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
-}
-
-remove_fillers
-global_route -start_incremental
-if {$setup < $setup_target} {
-  repair_timing -setup -setup_margin 0 -verbose
-}
-if {$hold < $hold_target} {
-  repair_timing -hold -hold_margin [expr {$hold_target + $hold_margin}] -setup_margin 0 -verbose
-}
-
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 1] != [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] == "PLACED"} {
-    $inst setPlacementStatus LOCKED
+proc mend_timing {} {
+  global setup hold setup_target hold_target hold_margin top_routing_layer reports_dir
+  # Only new and resized cells may move: the rest are locked while the
+  # legalizer runs, as are the wires of every net that no change touches.
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
   }
-}
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] == "LOCKED" \
-      && [lindex [dict get $before $name] 2] == "PLACED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
 
-# every net with a new, resized or moved pin loses its wire and is routed again
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  remove_fillers
+  global_route -start_incremental
+  if {$setup < $setup_target} {
+    repair_timing -setup -setup_margin 0 -verbose
+  }
+  if {$hold < $hold_target} {
+    repair_timing -hold -hold_margin [expr {$hold_target + $hold_margin}] -setup_margin 0 -verbose
+  }
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 1] != [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] == "PLACED"} {
+      $inst setPlacementStatus LOCKED
     }
   }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] == "LOCKED" \
+        && [lindex [dict get $before $name] 2] == "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
-}
-puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets routed again"
-if {[llength $changed] == 0} {
-  global_route -end_incremental
-  fill_rows
-  save_stage eco
-  return
-}
-global_route -end_incremental
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-detailed_route -output_drc $reports_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1
-fill_rows
 
-read_extracted
+  # every net with a new, resized or moved pin loses its wire and is routed again
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets routed again"
+  if {[llength $changed] == 0} {
+    global_route -end_incremental
+    fill_rows
+    return
+  }
+  global_route -end_incremental
+  set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+  detailed_route -output_drc $reports_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1
+  fill_rows
+  read_extracted
+}
+
+if {$setup < $setup_target || $hold < $hold_target} {
+  mend_timing
+} else {
+  puts "eco: nothing to mend"
+}
+
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
 report_tns >> $report
