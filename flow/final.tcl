@@ -1,6 +1,6 @@
 # Hand-off views: database, DEF, netlist, parasitics and GDS
 source flow/common.tcl
-load_stage route
+load_stage eco
 
 # The database and DEF go out ahead of extraction, which drops the router's patches
 write_db $build_dir/final.odb

@@ -109,7 +109,10 @@ $(FLOW_BUILD_DIR)/$(1)/grt.odb: $(FLOW_BUILD_DIR)/$(1)/repair.odb.sha256 $(call 
 $(FLOW_BUILD_DIR)/$(1)/route.odb: $(FLOW_BUILD_DIR)/$(1)/grt.odb.sha256 $(call stage_sources,$(1),route)
 	$$(call run_stage,$(1),route,$(call stage_script,$(1),route))
 
-$(FLOW_BUILD_DIR)/$(1)/final.odb: $(FLOW_BUILD_DIR)/$(1)/route.odb.sha256 $(call stage_sources,$(1),final)
+$(FLOW_BUILD_DIR)/$(1)/eco.odb: $(FLOW_BUILD_DIR)/$(1)/route.odb.sha256 $(call stage_sources,$(1),eco) $(call sources,$(call level_sdc,$(1)))
+	$$(call run_stage,$(1),eco,$(call stage_script,$(1),eco))
+
+$(FLOW_BUILD_DIR)/$(1)/final.odb: $(FLOW_BUILD_DIR)/$(1)/eco.odb.sha256 $(call stage_sources,$(1),final)
 	$$(call run_stage,$(1),final,$(call stage_script,$(1),final))
 
 # The final stage writes these after its database. The empty recipe lets
@@ -151,7 +154,7 @@ $(addprefix $(FLOW_BUILD_DIR)/$(1)/$(1),.lef.sha256 _slow.lib.sha256 _fast.lib.s
   $(FLOW_BUILD_DIR)/$(1)/views.stamp
 	+@[ ! -e $$(@:.sha256=) ] || $$(call update_hash,$$(@:.sha256=))
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) cts-$(1) chains-$(1) repair-$(1) grt-$(1) route-$(1) final-$(1) abstract-$(1) check-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) cts-$(1) chains-$(1) repair-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) abstract-$(1) check-$(1) clean-$(1)
 synth-$(1): $(FLOW_BUILD_DIR)/$(1)/synth.v
 floorplan-$(1): $(FLOW_BUILD_DIR)/$(1)/floorplan.odb
 pdn-$(1): $(FLOW_BUILD_DIR)/$(1)/pdn.odb
@@ -162,6 +165,7 @@ chains-$(1): $(FLOW_BUILD_DIR)/$(1)/chains.odb
 repair-$(1): $(FLOW_BUILD_DIR)/$(1)/repair.odb
 grt-$(1): $(FLOW_BUILD_DIR)/$(1)/grt.odb
 route-$(1): $(FLOW_BUILD_DIR)/$(1)/route.odb
+eco-$(1): $(FLOW_BUILD_DIR)/$(1)/eco.odb
 final-$(1): $(FLOW_BUILD_DIR)/$(1)/final.odb $(FLOW_BUILD_DIR)/$(1)/final.gds
 abstract-$(1): $(FLOW_BUILD_DIR)/$(1)/views.stamp
 

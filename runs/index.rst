@@ -277,5 +277,4 @@ Records
 .. include:: r11_top_route.rst
 .. include:: r12_clean_run.rst
 .. include:: r13_eco_models.rst
-
 .. include:: r14_defer_statistics.rst
