@@ -285,3 +285,129 @@ pitches and rows), channels of 10.0 to 10.2 um, the pin sides, room for the top'
 the band and north-west region), an M8 strap over every partition M6 pin in every orientation, a stack
 on every pin every 6 um, at most four cuts across the stack pads, the decoder's SRAM gaps, the clock
 method and the chain balance.
+
+Review of the functional ECO
+============================
+
+Revision B holds off the dispatcher and reorders a lane's bank ports, which changes the ordering of
+pass two, so the specification's Functional ECO section, the interface's revision-B parts, the
+reference model and both protocol models were read against the requirements and revision A's lane
+RTL. Cases were worked by hand, with the reference model and with the two revision-B Murphi runs.
+C3 to C5 concern the ECO as the requirements set it, and E1 to E5 the revision-B documents and models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 43 8 26 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C3
+     - If a revision A target stays open after three attempts, an ECO applied only to a signed-off
+       revision A is never built.
+     - serious
+     - The ECO goes on from revision A's best routed database.
+     - the release run (not yet run)
+   * - C4
+     - The hold-off changes pass two's ordering and needs its own review and a redone deadlock
+       argument.
+     - serious
+     - This review of the Functional ECO section and its deadlock argument.
+     - the lane model of revision B, this review
+   * - C5
+     - With 150 cells added, 60 moved and 80 resized, a budget that counts resizes reads 290 against
+       the 250 that the requirement counts as 210. A frozen clock-tree check that counts sinks fails on
+       the new hysteresis flop.
+     - minor
+     - The budget counts added and moved cells and reports resized and removed ones beside it. The new
+       flops stand under the frozen table's exceptions with their reason.
+     - the ECO's cell report and revision B's frozen check (both not yet run)
+   * - E1
+     - The section says the lane was prepared with spare cells next to each bank port. No stage of the
+       lane's flow places one, so revision A's signed-off layout has none, and the gates of the four
+       arbiters must go into free sites of the routed lane. The only ECO tried on the routed lane
+       (Runs, record 10) changed 9 nets. Detailed routing did not stay incremental: one attempt stopped
+       with signal 11 at 12.7 GB, and the other reported 612,307 violations on unchanged nets at 60% of
+       its first pass.
+     - serious
+     - The ECO script places its cells in free sites beside each bank port and routes only the changed
+       nets, keeping every other route. It is tried on a copy of revision A's routed lane first, and
+       the section no longer promises spare cells.
+     - revision B's ECO run and its frozen check (not yet run)
+   * - E2
+     - ``defer_hold`` is 1. The retried-op writer reads a word of bank 2 in cycle 1 and writes it back
+       in cycle 2. A remote read of bank 2 reaches the empty serve queue in cycle 1, with no drain or
+       dispatcher request on bank 2, and rightly waits. The lane's check "serve request delayed with
+       its bank free" counts only drain and dispatcher requests as blockers, so it fails the run. The
+       section's list of changes leaves this check out.
+     - minor
+     - The revision-B patch counts as blocker the request that outranks the serve path in the order in
+       use: the drain, or the retried-op writer while ``defer_hold`` is 1, or the dispatcher-path writer
+       while it is 0. The section lists the change.
+     - the ``eco`` case on revision B's RTL (not yet run)
+   * - E3
+     - The revision-B argument says that a copy engine waits only for read answers and that it takes
+       the deferred head first. It also waits for an idle writer. A held lane's engine finishes a
+       literal FIFO op in cycle 1 while the dispatcher-path writer still holds a partial op for bank 2.
+       Six remote reads from the other three lanes take bank 2 in cycles 1 to 6, the writer reads in
+       cycle 7 and writes back in cycle 8, and the engine hands its op over in cycle 9. The oldest op,
+       ready at the deferred head from cycle 2, is taken in cycle 10 at the earliest. The conclusion
+       holds, but the argument leaves this wait out.
+     - minor
+     - The argument adds the wait for an idle writer and bounds it. A waiting engine feeds no writer,
+       so the retried-op writer empties after its one op, and the dispatcher-path writer then meets
+       only remote reads. Each requester slot gets at most one grant in eight cycles, so the other
+       lanes take at most six of any eight cycles of a bank.
+     - the lane model of revision B (hand-over to a busy writer, at its size), this review
+   * - E4
+     - At ``DEFER_DEPTH`` = 14, which the requirements accept, 3 x 14 / 4 rounds down to 10, so the
+       hold starts at 10 of 14 entries (71%), before the queue is three quarters full. Every depth that
+       is not a multiple of 4 does the same (9 of 13, 11 of 15, 12 of 17). The reference model's
+       thresholds round the same way.
+     - minor
+     - ``DEFER_HOLD_ENTER`` is 3 x ``DEFER_DEPTH`` / 4 rounded up, (3 x ``DEFER_DEPTH`` + 3) / 4 in
+       integer arithmetic, in the section, the interface and the model. It stays 9 at 12, 12 at 16 and
+       24 at 32. ``DEFER_HOLD_LEAVE`` keeps rounding down.
+     - the reference model's self-test of the hold rule (run at depth 12 only)
+   * - E5
+     - The specification says that a full deferred queue with a copy waiting behind it is the same in
+       both revisions and is checked by revision A's run. It is not the same. At 12 entries
+       ``defer_hold`` is always 1, so the dispatcher-path writer comes last. With that writer between
+       its read and its write-back, the retried-op writer and a remote read on the same bank are served
+       first in revision B and after it in revision A. Revision A's run never orders them so, and the
+       revision-B lane model cannot fill its queue of 4 behind a waiting copy (at most four ops can
+       defer, and its cover is switched off).
+     - minor
+     - The specification names the state as left out of the models. A fifth op that can defer is added
+       to the revision-B lane model if its run stays within five minutes, and the ``eco`` case, which the
+       reference model takes to 12 entries in every record, covers it on the RTL.
+     - the ``eco`` case on revision B's RTL (not yet run)
+
+Found sound in the same reading. The thresholds at depth 12 are 9 and 6, and the interface's example
+follows the rule (H is 1 in cycles 2 to 6, and ``op_ready`` is revision A's again in cycle 7). A retry
+needs a ready deferred head and a deferral needs one that is not ready, so the queue never takes a push
+and a pop together, ``defer_count`` moves by at most one a cycle, 9 and 6 are always seen, and a lane
+whose H is 1 holds at least 6 entries. No op is lost. ``op_ready`` low at the lane pin in cycle t
+reaches the dispatcher's ready register in cycle t + 2, so the sends of cycles t - 1 to t + 1 still
+arrive, 3 against a window of 8. With at most 5 ops held when ``op_ready`` was last high, the lane then
+holds at most 11 against a FIFO of 16. Revision B's ``op_ready`` is never high where revision A's is low. Freedom from
+deadlock holds for held writes (the oldest op is never in a held lane's FIFO), for four lanes held at
+once (the oldest op is then issued and at a deferred head, in an engine or in a writer), for a held lane
+reading another held lane, for the drain and the record end (an idle lane has a count of 0 and H of 0)
+and for ``F`` (a deferred op needs no byte at or above its own ``op_low``, which lies below every op that
+a hold keeps out). The remote-read bound is right: the retried-op writer uses a bank for at most two
+cycles and is idle for one before its next op, so a serve head waits at most 2 cycles and the eighth
+request at most 2 + 3 x 7 = 23. In both orders the masks of one granule are disjoint, the interlock
+keeps their read-modify-writes apart, a whole-granule op is the only op of its granule, and a remote
+read uses only bytes below ``F``, so the bytes out are the same. Revision A's RTL is unchanged, and its
+text changed only in pointers to the ECO section and in the width of ``defer_count``, corrected from 5
+to 4 bits, which is ``DEFER_COUNT_W`` at depth 12. A reset during a hold clears the count and
+``op_ready`` with the lane, and H is 0 from the first cycle after it. The reference model reproduces
+1,134 bytes per 1,000 cycles on the workload case in both revisions with 38 holds, and 1,746 and 1,744
+for pass two alone. With the three cycles from the count to the dispatcher's ready register added to
+the model, revision B gives 1,134 and 1,745. Both revision-B Murphi models were run again and pass,
+the message model with 368,372 states in 89 s and the lane model with 2,910,718 states in 200 s, and
+they follow the section's rule, order and serve bound, except as E5 says. No RTL of revision B exists,
+so nothing was simulated, and revision A's models and the planted faults were not run again.
