@@ -654,7 +654,8 @@ followed from ``defer_count`` alone. With H(t) the hold in cycle t,
 
 ``H(t+1) = defer_count(t) >= 9 || (H(t) && defer_count(t) > 6)``
 
-and H is 0 after reset. The thresholds are 3 x ``DEFER_DEPTH`` / 4 and ``DEFER_DEPTH`` / 2.
+and H is 0 after reset. The thresholds are (3 x ``DEFER_DEPTH`` + 3) / 4 and ``DEFER_DEPTH`` / 2, rounded
+down.
 ``defer_count`` changes by at most one a cycle, so H rises in the cycle after the first cycle with a
 count of 9 and falls in the cycle after the first cycle with a count of 6. ``op_ready`` is low in
 every cycle in which H is 1. In a cycle in which H is 0 it is exactly what revision A would give for

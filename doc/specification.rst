@@ -1323,7 +1323,7 @@ occupancy has fallen to one half. At the depth of 12 in ``dcmp_pkg`` these are 9
      - Rule
      - At ``DEFER_DEPTH`` = 12
    * - ``DEFER_HOLD_ENTER``
-     - 3 x ``DEFER_DEPTH`` / 4
+     - (3 x ``DEFER_DEPTH`` + 3) / 4, rounded down, so never below three quarters
      - 9
    * - ``DEFER_HOLD_LEAVE``
      - ``DEFER_DEPTH`` / 2
@@ -1425,7 +1425,8 @@ The change rewrites the arbiter and the SRAM enables at the macro pins, on the l
 it is made on the frozen layout. The lane is therefore prepared from the start:
 
 * The queue occupancy ``defer_count`` is a register.
-* Spare cells are placed next to each bank port.
+* Each bank channel is filled only to the lane's 52%, which leaves free sites beside each bank port
+  for the new cells. No spare cells are placed.
 * The arbiter's paths keep setup margin after routing.
 
 Revision B adds the ``defer_hold`` flop, two comparisons on the 4-bit ``defer_count``, a gate at the

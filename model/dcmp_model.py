@@ -630,7 +630,7 @@ class RecordStats:
 
 
 def hold_thresholds(defer_depth):
-    return 3 * defer_depth // 4, defer_depth // 2
+    return (3 * defer_depth + 3) // 4, defer_depth // 2
 
 
 def simulate(records, defer_depth=DEFER_DEPTH, decode=True, check=True, revision="A", trace=None):
