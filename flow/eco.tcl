@@ -7,6 +7,11 @@ read_flow_constraints
 set_propagated_clock [all_clocks]
 set_dont_use $repair_dont_use
 
+# Extraction drops the router's patches from the database in memory (run
+# 28's decoder read 7,069 M2 min-area markers from an eco.odb saved after it),
+# so the database is written before every extraction.
+write_db $build_dir/eco.odb
+
 proc read_extracted {} {
   global platform_dir build_dir
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -87,14 +92,14 @@ proc mend_timing {} {
   }
   puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets routed again"
   if {[llength $changed] == 0} {
-    global_route -end_incremental
-    fill_rows
     return
   }
   global_route -end_incremental
   set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
   detailed_route -output_drc $reports_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1
   fill_rows
+  global build_dir
+  write_db $build_dir/eco.odb
   read_extracted
 }
 
@@ -109,4 +114,4 @@ report_worst_slack -min >> $report
 report_tns >> $report
 count_report $reports_dir/eco_cells.txt
 check_antennas -report_file $reports_dir/eco_antennas.rpt
-save_stage eco
+save_picture eco
