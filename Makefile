@@ -78,5 +78,20 @@ $(foreach level,$(LEVELS),scan-shift-$(level)): scan-shift-%:
 fourstate-dcmp_engine fourstate-dcmp_decoder: fourstate-%:
 	bash tests/fourstate/run.sh $*
 
+# Revision B's sources: a copy of revision A's with every patch in eco/ applied
+# in name order. A hunk that does not apply exactly stops the target.
+ECO_SOURCES = $(FLOW_BUILD_DIR)/eco/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-sources
+eco-sources:
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb tests designs $(ECO_SOURCES)/
+	set -e; for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCES) -i $(CURDIR)/$$patch; \
+	done
+
 clean:
 	rm -rf build/*
