@@ -497,8 +497,7 @@ proc leaf_sinks {net} {
 
 # A half that is still too wide is cut again, up to three times.
 set split_count 0
-proc split_wide_leaves {limit_um {passes 3}} {
-  global split_count
+proc wide_leaves {limit_um} {
   set block [ord::get_db_block]
   set limit [expr {round($limit_um * [$block getDbUnitsPerMicron])}]
   set wide {}
@@ -522,6 +521,13 @@ proc split_wide_leaves {limit_um {passes 3}} {
       lappend wide [list $net $sinks [expr {$width >= $height ? 1 : 2}]]
     }
   }
+  return $wide
+}
+
+proc split_wide_leaves {limit_um {passes 3}} {
+  global split_count
+  set block [ord::get_db_block]
+  set wide [wide_leaves $limit_um]
   set count 0
   foreach entry $wide {
     lassign $entry net sinks axis

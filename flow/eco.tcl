@@ -36,8 +36,28 @@ set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
 set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps on extracted parasitics" $setup $hold]
 
-proc mend_timing {} {
-  global setup hold setup_target hold_target hold_margin top_routing_layer reports_dir
+# The pins on each signal and clock net, to find the nets that an edit rewires
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $pins
+}
+
+# Leaves that the tree stage left wider than 50 um, which broke the 60 ps
+# clock-pin slew at TT (run 28's decoder: 8 flops over 13 x 101 um on one
+# BUFx8, 64.8 ps), are split here as the tree stage now does.
+set wide [llength [wide_leaves 50]]
+puts "eco: $wide clock leaves wider than 50 um"
+
+proc mend {} {
+  global setup hold setup_target hold_target hold_margin wide top_routing_layer reports_dir
   # Only new and resized cells may move: the rest are locked while the
   # legalizer runs, as are the wires of every net that no change touches.
   set block [ord::get_db_block]
@@ -45,9 +65,13 @@ proc mend_timing {} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
   }
+  set pins_before [net_pins]
 
   remove_fillers
   global_route -start_incremental
+  if {$wide > 0} {
+    split_wide_leaves 50
+  }
   if {$setup < $setup_target} {
     repair_timing -setup -setup_margin 0 -verbose
   }
@@ -74,7 +98,8 @@ proc mend_timing {} {
     }
   }
 
-  # every net with a new, resized or moved pin loses its wire and is routed again
+  # every net with a new, resized or moved pin, or with pins added or taken
+  # off, loses its wire and is routed again
   set touched [dict create]
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -82,6 +107,11 @@ proc mend_timing {} {
       if {$net != "NULL" && ![$net isSpecial]} {
         dict set touched [$net getName] $net
       }
+    }
+  }
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins} {
+      dict set touched $name [$block findNet $name]
     }
   }
   foreach net [dict values $touched] {
@@ -103,8 +133,8 @@ proc mend_timing {} {
   read_extracted
 }
 
-if {$setup < $setup_target || $hold < $hold_target} {
-  mend_timing
+if {$setup < $setup_target || $hold < $hold_target || $wide > 0} {
+  mend
 } else {
   puts "eco: nothing to mend"
 }
