@@ -103,6 +103,47 @@ split_wide_leaves 50
 estimate_parasitics -placement
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+
+# A leaf buffer that the legalizer moved away from its flops gives them a
+# long net: run 27's lane had a BUFx12f 23 um from its 14 defer-queue flops in
+# the bank channel, 72.5 ps of clock-pin slew at TT. Each leaf buffer more than
+# 10 um outside its flops' box goes back to their centre and is legalized again.
+proc distance_to_box {x y box} {
+  lassign $box x0 y0 x1 y1
+  return [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+}
+proc far_leaf_buffers {limit_um} {
+  set far {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] != "CLOCK" || $driver == "NULL" || ![tree_buffer [$driver getInst]]} {
+      continue
+    }
+    set sinks [leaf_sinks $net]
+    if {$sinks == {}} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    lassign [[$driver getInst] getLocation] x y
+    set distance [um [distance_to_box $x $y $box]]
+    if {$distance > $limit_um} {
+      set centre_x [expr {round(([lindex $box 0] + [lindex $box 2]) / 2)}]
+      set centre_y [expr {round(([lindex $box 1] + [lindex $box 3]) / 2)}]
+      lappend far [list [$driver getInst] $distance $centre_x $centre_y]
+    }
+  }
+  return $far
+}
+set far [far_leaf_buffers 10.0]
+foreach entry $far {
+  lassign $entry inst distance x y
+  $inst setLocation $x $y
+  puts [format "cts: %s was %.1f um from its flops" [$inst getName] $distance]
+}
+detailed_placement
+puts "cts: [llength $far] leaf buffers moved back to their flops, [llength [far_leaf_buffers 10.0]] still over 10 um away"
 check_placement -verbose
 
 # tree report
