@@ -548,6 +548,9 @@ proc split_wide_leaves {limit_um {passes 3}} {
       set sx [expr {$sx + [lindex $sink 1]}]
       set sy [expr {$sy + [lindex $sink 2]}]
     }
+    while {[$block findInst clkbuf_split_$split_count] != "NULL" || [$block findNet clknet_split_$split_count] != "NULL"} {
+      incr split_count
+    }
     set name "clkbuf_split_$split_count"
     set buffer [odb::dbInst_create $block [$driver getMaster] $name]
     set split_net [odb::dbNet_create $block "clknet_split_$split_count"]

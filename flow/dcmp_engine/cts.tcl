@@ -500,39 +500,61 @@ proc partition_latencies {{update 1}} {
   return $latencies
 }
 
-# The size of one buffer that brings a pin nearest the target
+# The size of one buffer that brings a pin nearest the target without
+# passing it by more than 2 ps, which would make this pin the new latest;
+# returns how far from the target it lands, or a large value if no size does
 proc best_size {buffer masters index target} {
-  set best_master [[$buffer getMaster] getName]
-  set best [expr {abs([pin_latency $index] - $target)}]
+  set best_master ""
+  set best 1e9
   foreach master $masters {
     $buffer swapMaster [[ord::get_db] findMaster $master]
-    set trial [expr {abs([pin_latency $index] - $target)}]
-    if {$trial < $best} {
-      set best $trial
+    set latency [pin_latency $index]
+    if {$latency <= $target + 2.0 && abs($latency - $target) < $best} {
+      set best [expr {abs($latency - $target)}]
       set best_master $master
     }
+  }
+  if {$best_master == ""} {
+    set best_master [lindex $masters 0]
   }
   $buffer swapMaster [[ord::get_db] findMaster $best_master]
   return $best
 }
 
+proc spread {latencies} {
+  return [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}]
+}
+
 proc balance_partitions {} {
   global partition_buffers partition_delays delay_masters partition_masters
+  set latencies [partition_latencies]
+
+  # A partition that the global route's offset made the latest by a wide
+  # margin gives back its last delay buffer, if the spread shrinks.
+  set order [lsort -real -decreasing $latencies]
+  set last [lsearch -exact $latencies [lindex $order 0]]
+  if {[lindex $order 0] - [lindex $order 1] > 8.0 && [lindex $partition_delays $last] != {}} {
+    set buffer [lindex $partition_delays $last end]
+    set master [[$buffer getMaster] getName]
+    set before [spread $latencies]
+    remove_delay $buffer
+    set trial [partition_latencies]
+    if {[spread $trial] < $before} {
+      lset partition_delays $last [lrange [lindex $partition_delays $last] 0 end-1]
+      set latencies $trial
+      puts "cts: [[lindex $partition_buffers $last] getName] gives back a delay buffer"
+    } else {
+      set input [[lindex $partition_buffers $last] findITerm A]
+      set again [delay_loads [$input getNet] [list $input] [lindex $partition_buffers $last]]
+      $again swapMaster [[ord::get_db] findMaster $master]
+      lset partition_delays $last [lreplace [lindex $partition_delays $last] end end $again]
+      set latencies [partition_latencies]
+    }
+  }
+
   for {set step 0} {$step < 12} {incr step} {
-    set latencies [partition_latencies]
     puts "cts: partition flops [join [lmap value $latencies {format %.1f $value}] { }] ps"
     set latest [tcl::mathfunc::max {*}$latencies]
-
-    # a partition alone at the end gives back its last delay buffer
-    set order [lsort -real -decreasing $latencies]
-    set last [lsearch -exact $latencies $latest]
-    if {[lindex $order 0] - [lindex $order 1] > 4.0 && [lindex $partition_delays $last] != {}} {
-      remove_delay [lindex $partition_delays $last end]
-      lset partition_delays $last [lrange [lindex $partition_delays $last] 0 end-1]
-      puts "cts: partition [lindex $partition_buffers $last] gives back a delay buffer"
-      continue
-    }
-
     set changed 0
     for {set index 0} {$index < [llength $latencies]} {incr index} {
       set buffer [lindex $partition_buffers $index]
@@ -553,6 +575,7 @@ proc balance_partitions {} {
     if {$changed == 0} {
       break
     }
+    set latencies [partition_latencies]
   }
 
   # what is left, by the partition buffers' sizes
@@ -560,12 +583,15 @@ proc balance_partitions {} {
   set latest [tcl::mathfunc::max {*}$latencies]
   for {set index 0} {$index < [llength $latencies]} {incr index} {
     if {$latest - [lindex $latencies $index] > 2.0} {
-      best_size [lindex $partition_buffers $index] $partition_masters $index $latest
+      set buffer [lindex $partition_buffers $index]
+      set kept [[$buffer getMaster] getName]
+      if {[best_size $buffer $partition_masters $index $latest] > $latest - [lindex $latencies $index]} {
+        $buffer swapMaster [[ord::get_db] findMaster $kept]
+      }
     }
   }
   set latencies [partition_latencies]
-  puts "cts: partition flops [join [lmap value $latencies {format %.1f $value}] { }] ps, spread [format %.1f \
-    [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}]] ps"
+  puts "cts: partition flops [join [lmap value $latencies {format %.1f $value}] { }] ps, spread [format %.1f [spread $latencies]] ps"
 }
 balance_partitions
 
