@@ -278,3 +278,4 @@ Records
 .. include:: r12_clean_run.rst
 .. include:: r13_eco_models.rst
 .. include:: r14_defer_statistics.rst
+.. include:: r16_eco_bench.rst
