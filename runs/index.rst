@@ -279,3 +279,4 @@ Records
 .. include:: r13_eco_models.rst
 .. include:: r14_defer_statistics.rst
 .. include:: r15_eco_rtl.rst
+.. include:: r16_eco_bench.rst
