@@ -25,6 +25,7 @@ read_extracted
 set setup_target 0.0
 set hold_target 0.0
 set hold_margin 3
+set mend_allowed 1
 source_level_settings eco
 
 set report $reports_dir/eco_timing.txt
@@ -133,7 +134,9 @@ proc mend {} {
   read_extracted
 }
 
-if {$setup < $setup_target || $hold < $hold_target || $wide > 0} {
+if {($setup < $setup_target || $hold < $hold_target || $wide > 0) && !$mend_allowed} {
+  puts "eco: a mend is needed but not allowed at this level; the routed database is kept"
+} elseif {$setup < $setup_target || $hold < $hold_target || $wide > 0} {
   mend
 } else {
   puts "eco: nothing to mend"
