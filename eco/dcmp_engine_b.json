@@ -69,6 +69,7 @@
       "build/eco/src/tb/dcmp_axil_master.sv",
       "build/eco/src/tb/dcmp_stream_sink.sv",
       "build/eco/src/tb/dcmp_stream_source.sv",
+      "build/eco/src/tb/dcmp_lane_eco_checker.sv",
       "build/eco/src/tb/dcmp_engine_tb.sv"
     ],
     "inc": [],
@@ -80,14 +81,15 @@
       "+test=workload",
       "+test=blocks",
       "+test=short",
-      "+test=zeroruns",
       "+test=chains",
       "+test=limits",
       "+test=backpressure",
       "+test=registers",
       "+test=reset_core",
       "+test=reset_axil",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=hold",
+      "+test=eco"
     ]
   },
   "spec": "doc/specification.rst",
