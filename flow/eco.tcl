@@ -25,7 +25,11 @@ read_extracted
 set setup_target 0.0
 set hold_target 0.0
 set hold_margin 3
-set mend_allowed 1
+# The mend stays off at every level for now: detailed routing of a routed
+# database after an edit did not stay incremental (run 28's decoder: 12 split
+# buffers, 320,311 violations at 40% of the first pass), so the stage only
+# measures and reports what it would mend.
+set mend_allowed 0
 source_level_settings eco
 
 set report $reports_dir/eco_timing.txt
