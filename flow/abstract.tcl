@@ -46,27 +46,6 @@ report_clock_latency > $reports_dir/abstract_${corner}_latency.txt
 # Mean clock arrival at the port registers, which the top's tree balances
 # against: the view's clock-tree path spans every sink, SRAMs included, and
 # its midpoint put the decoder 37 ps late against the lanes (run 26)
-proc port_registers {net direction} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {$direction == "in" && [$iterm isInputSignal]} {
-      if {[string match BUF* $master]} {
-        set found [concat $found [port_registers [[$inst findITerm Y] getNet] in]]
-      } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] == "D"} {
-        lappend found [$inst getName]
-      }
-    } elseif {$direction == "out" && [$iterm isOutputSignal]} {
-      if {[string match BUF* $master]} {
-        set found [concat $found [port_registers [[$inst findITerm A] getNet] out]]
-      } elseif {[string match SDFH* $master]} {
-        lappend found [$inst getName]
-      }
-    }
-  }
-  return $found
-}
 set registers [dict create]
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
@@ -74,8 +53,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   if {$net == "NULL" || [$net getSigType] != "SIGNAL" || [string match scan_* $name] || [string match *rst_n* $name]} {
     continue
   }
-  foreach cell [port_registers $net [expr {[$bterm getIoType] == "INPUT" ? "in" : "out"}]] {
-    dict set registers $cell 1
+  foreach inst [through_buffers $net [expr {[$bterm getIoType] == "INPUT" ? "in" : "out"}]] {
+    dict set registers [$inst getName] 1
   }
 }
 set sum 0.0

@@ -573,3 +573,27 @@ proc split_wide_leaves {limit_um {passes 3}} {
     split_wide_leaves $limit_um [expr {$passes - 1}]
   }
 }
+
+# The flops that a net reaches through buffers: in, the flops whose D it
+# feeds; out, the flop that drives it
+proc through_buffers {net direction} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$direction == "in" && [$iterm isInputSignal]} {
+      if {[string match BUF* $master]} {
+        set found [concat $found [through_buffers [[$inst findITerm Y] getNet] in]]
+      } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] == "D"} {
+        lappend found $inst
+      }
+    } elseif {$direction == "out" && [$iterm isOutputSignal]} {
+      if {[string match BUF* $master]} {
+        set found [concat $found [through_buffers [[$inst findITerm A] getNet] out]]
+      } elseif {[string match SDFH* $master]} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}

@@ -766,27 +766,6 @@ estimate_figures
 # Port registers on the global route: the flops that a port or a partition's
 # output reaches through buffers, or that reach a port or a partition's input
 # through buffers, and their clock's spread
-proc through_buffers {net direction} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {$direction == "in" && [$iterm isInputSignal]} {
-      if {[string match BUF* $master]} {
-        set found [concat $found [through_buffers [[$inst findITerm Y] getNet] in]]
-      } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] == "D"} {
-        lappend found $inst
-      }
-    } elseif {$direction == "out" && [$iterm isOutputSignal]} {
-      if {[string match BUF* $master]} {
-        set found [concat $found [through_buffers [[$inst findITerm A] getNet] out]]
-      } elseif {[string match SDFH* $master]} {
-        lappend found $inst
-      }
-    }
-  }
-  return $found
-}
 proc port_register_spread {} {
   global block
   set registers {}
