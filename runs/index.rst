@@ -8,8 +8,8 @@ estimate. Runs 11 and 12 give the whole sign-off run's figures on the extracted 
 hold at FF) and the router's own violation count; run 13 gives the top's figures after repair with
 propagated clocks and placement parasitics, and runs 16, 17 and 19 the top's first estimate at global
 routing, before that stage's repair, and run 23 the top's at global routing after its repair round.
-Runs 18, 20 to 22 and 24 to 26 are whole sign-off runs like 11 and 12; the DRC column counts sign-off's
-markers. ``runs/signoff.csv`` is generated: ``signoff run --record`` wrote it
+Runs 18, 20 to 22, 24 to 27, 29 and 30 are whole sign-off runs like 11 and 12; the DRC column counts
+sign-off's markers. ``runs/signoff.csv`` is generated: ``signoff run --record`` wrote it
 (the lane's figures, run 21), and it is not edited by hand.
 
 .. list-table::
@@ -260,6 +260,51 @@ markers. ``runs/signoff.csv`` is generated: ``signoff run --record`` wrote it
      - 0
      - 0 (router 0)
      - 3,853
+   * - 27
+     - lane
+     - 1.49:1 outline, 6 um grid; GDS and whole sign-off (record 17)
+     - +46.9
+     - 0
+     - +5.5
+     - 0
+     - 0 (router 0)
+     - 4,015
+   * - 28
+     - decoder
+     - 1.49:1 outline, 6 um grid; GDS, sign-off on a database saved after extraction (record 17)
+     - +27.6
+     - 0
+     - +5.5
+     - 0
+     - 7,069 M2 min-area (extraction)
+     - 3,591
+   * - 29
+     - lane
+     - tree stage again: leaf buffers back at their flops, repeated split; GDS and whole sign-off (record 17)
+     - +43.6
+     - 0
+     - +5.3
+     - 0
+     - 0 (router 0)
+     - 4,019
+   * - 30
+     - decoder
+     - tree stage again; GDS and whole sign-off (record 17)
+     - +11.9
+     - 0
+     - -1.4
+     - 0
+     - 0 (router 0)
+     - 3,592
+   * - 31
+     - top
+     - 1.49:1 outline; partitions balanced on the global route; global route after its repair round (record 17)
+     - -11.8
+     - -18.3
+     - -11.5
+     - 0
+     - n/a
+     - 3,785
 
 Records
 =======
@@ -280,3 +325,4 @@ Records
 .. include:: r14_defer_statistics.rst
 .. include:: r15_eco_rtl.rst
 .. include:: r16_eco_bench.rst
+.. include:: r17_closure_outline.rst

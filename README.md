@@ -11,69 +11,67 @@ registers in [doc/interface.rst](doc/interface.rst), and how to integrate it in
 
 <img src="runs/img/dcmp_engine_final.png" width="480" alt="routed engine top">
 
-*The routed top (run 26): the decoder at the west, the four copy lanes in two rows, the band between
-them with the top's logic, and the input port at the north-west corner.*
+*The routed top of run 26, at the earlier 1.64:1 outline: the decoder at the west, the four copy lanes
+in two rows, the band between them with the top's logic, and the input port at the north-west corner.
+The top at the 1.49:1 outline has not been routed yet.*
 
-**The design is not signed off.** `make signoff` has run from a clean checkout to its end (runs 24 to
-26, record 12 in [runs/index.rst](runs/index.rst)): the partitions at commit `d932807`, the top's layout
-and checks at commit `7542556`. The commits between change the top's own stages and settings, and the
-repair and global-route stages of every level only by settings whose defaults keep the partitions' commands. The
-lane is signed off: `SIGNOFF PASS dcmp_lane: 27 passed` (run 24, the same netlist and DEF as run 21). The
-decoder misses only its three M4 markers and its IR share (run 25). The top (run 26) passes setup at TT
-and FF and every layout check but IR; it misses setup at SS by 31.4 ps on two endpoints, hold by 8.7 ps at SS and 9.2 ps at FF, the clock-pin slew at TT on 10 pins, and IR drop
-(5.82% against 2%). Its `drc` and `electrical` checks found nothing and failed only on two stale rows
-of `signoff/pending`, which are now removed.
+**The design is not signed off.** The floorplan moved to a 1.49:1 die on a 6 um supply pitch
+(record 17 in [runs/index.rst](runs/index.rst)), and every level was rebuilt from synthesis in
+development runs (runs 27 to 31, not one clean `make signoff` at one commit). The lane is signed off at the new outline: `SIGNOFF PASS dcmp_lane: 28 passed` (run 29). The decoder misses one hold endpoint at FF by 1.4 ps (run 30) and passes every other check, its IR drop and clock-pin slew included. The top was placed, given its clock tree and globally routed at the new outline (run 31); its detailed route had not finished at this commit, so it has no sign-off at 1.49:1. The top's last sign-off (run 26) was at the earlier 1.64:1 outline.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| core clock `clk` | 1.111 ns, 30 ps setup, 8 ps hold uncertainty | setup slack at SS: lane +44.4 ps, decoder +31.5 ps, top -31.4 ps; hold at FF +5.7, +5.3 and -9.2 ps (runs 24 to 26) | met in the partitions, top open |
-| `axil_clk` | 2.222 ns, synchronous, clk/2 | top: 67 register clock pins within 2.5 ps at SS; the register read path misses hold by 8.7 ps at SS (run 26) | top hold open |
-| throughput | at least 1,000 bytes per 1,000 cycles | `FIGURE bytes_per_kcycle 1352` (workload run, RTL) | met on RTL |
-| port budgets | 445, 555, 390 ps and 1.0 ns | met in every level's sign-off; the top's port registers within 51.2 ps of their mean at SS, against 55.6 ps (run 26) | met |
-| cells | synthesized lane 24,262, decoder 23,802, top 22,102, engine 142,952 (the requirements' estimates 20,000, 20,000, 11,000 and 111,000) | synthesized as planned; final lane 26,185, decoder 24,412, top's own 25,012, engine 154,164 | met on the synthesized plan, 29% over the estimate |
-| starting utilization | lane 52%, decoder 54% | lane 51.9%, decoder 53.7% (final 58.0% and 56.6%; top 78.6% with the partitions) | met |
-| die | about 1.5:1 | 368.9 x 225.0 um, 1.64:1 | open |
-| channels between partitions | at most 12 um | 10.03 um, checked on the final top | met |
-| SLVT share | at most 28% of cells a level | final lane 22.3%, decoder 18.6%, top 17.5% | met |
-| routing layers | partitions M1-M6, top M1-M7 | no signal wire above M6 in the partitions or above M7 in the top | met |
-| static IR drop | 3% per rail (1% each partition, 2% top) | lane 0.71%, decoder 1.115%, top 5.82% VSS and 4.78% VDD from a bump every 30 um (run 26) | decoder and top over their shares |
-| clock-pin slew | 60 ps at TT (sign-off's limit) | lane 38.8 ps, decoder 48.8 ps, top 68.2 ps on 10 crossbar pins (runs 24 to 26) | top open |
-| keep-out | 20 x 30 um, no cells, no M1-M4 | no cell and no M1-M4 wire in it on the routed top | met |
-| scan | full scan, four chains a level, each a quarter of the level's flops (lane 1,294, decoder 1,110, top 1,391), balanced to within one flop | every flop on a chain; chains of 1,098 to 1,394 flops shift correctly in every final netlist, 24 chains at the top; a level's chains differ by up to 34 flops (decoder) | length and balance open (runs 24 to 26) |
+| core clock `clk` | 1.111 ns, 30 ps setup, 8 ps hold uncertainty | setup slack at SS: lane +43.6 ps, decoder +11.9 ps (runs 29, 30); hold at FF +5.3 and -1.4 ps (one decoder input port endpoint); top at global route -11.8 ps setup, -11.5 ps hold (run 31) | lane met; decoder hold and top open |
+| `axil_clk` | 2.222 ns, synchronous, clk/2 | run 26 at the earlier outline: 67 register clock pins within 2.5 ps at SS, register read path 8.7 ps short of hold at SS; the new top not yet signed off | top open |
+| throughput | at least 1,000 bytes per 1,000 cycles | `FIGURE bytes_per_kcycle 1352` (workload run, RTL), the same on revision B's RTL | met on RTL |
+| port budgets | 445, 555, 390 ps and 1.0 ns | met in the partitions' sign-off (runs 27 to 30); the new top not yet signed off | partitions met, top open |
+| cells | synthesized lane 24,262, decoder 23,802, top 22,102, engine 142,952 (the requirements' estimates 20,000, 20,000, 11,000 and 111,000) | synthesized as planned | met on the synthesized plan, 29% over the estimate |
+| starting utilization | lane 52%, decoder 54%, within half a point | lane 51.9%, decoder 53.9% at the floorplan | met |
+| die | about 1.5:1, at most 83,100 um2 (the specification's goals) | 348.624 x 234.000 um, 1.490:1, 81,578 um2 (floorplan check) | met |
+| channels between partitions | at most 12 um | 10.03 um at the top's floorplan | met |
+| SLVT share | at most 28% of cells a level | top 18.0% after repair; partitions as before (lane 22.3%, decoder 18.6%, run 24/25) | met |
+| routing layers | partitions M1-M6, top M1-M7 | no signal wire above M6 in the partitions (runs 27 to 30) | met in the partitions |
+| static IR drop | 3% per rail (1% each partition, 2% top) | lane 0.39% VSS and 0.33% VDD, decoder 0.25% and 0.23% (runs 29, 30, drop maps in `runs/img`); top not measured at the new outline (5.82% VSS at the 15 um grid, run 26) | partitions met, top open |
+| clock-pin slew | 60 ps at TT (sign-off's limit) | lane 54.7 ps, decoder 52.2 ps (runs 29, 30); top not measured at the new outline (68.2 ps, run 26) | partitions met, top open |
+| keep-out | 20 x 30 um, no cells, no M1-M4 | at x 262 to 282, y 102 to 132 um; no cell and no M1-M4 wire in it at the top's placement | met at placement |
+| scan | full scan, four chains a level, each a quarter of the level's flops (lane 1,294, decoder 1,110, top 1,391), balanced to within one flop | lane 1,294/1,293/1,294/1,293, decoder 1,110/1,109/1,110/1,109, top 1,391/1,391/1,390/1,391 flops (chains stage of runs 29 to 31) | met at the chains stage; shift simulation passes on the lane's and decoder's final netlists (runs 29, 30) |
 
 ## What is closed and what is open
 
-Closed at this commit: the specification, the reference model (`model/dcmp_model.py`, checked against
-zlib), both Murphi models of pass two (`make model`), the full RTL of every level, the self-checking
-testbench with all eleven runs passing on the RTL, coverage of 99.5% or more of lines and branches at
-every level, the four-state reset check, the constraints by mode and level, and the flow of every level
-to GDS with a whole sign-off run at each. Gate-level simulation, equivalence, the RTL comparison,
-mutants, LVS and DRC pass at every level, setup in both partitions and routing at the lane and the top,
-and the scan shift simulation passes on every chain of every final netlist. The project's own checks are in `make signoff`: the scan shift
-simulation, the four-state check, flat timing across the hierarchy and the target script.
+Closed at this commit: the specification with the 1.49:1 floorplan, the grid sized from the partition
+currents and the top's clock plan, all reviewed before the rebuild (design review, section Review of
+the closure plan); the reference model; the Murphi models of pass two for both revisions; the full RTL
+of every level; the self-checking testbench with all eleven runs passing and the deferral statistics
+defined exactly enough to catch their two mutants (record 14); coverage; the four-state reset check;
+the constraints by mode and level; and the flow of both partitions to GDS and of the top through global
+routing. Revision B of the
+lane's bank-port arbiter (the functional ECO) is specified, reviewed (design review, section Review of
+the functional ECO), model-checked, and written as patches in `eco/` that pass revision A's bench and
+their own twelve runs (records 13, 15 and 16).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- the top's timing: setup -31.4 ps at SS on two input port registers, hold -8.7 ps at SS and -9.2 ps
-  at FF. Flat timing shows the cause: the decoder's registers are clocked about 37 ps after the lanes'
-  and 67 ps after the top's mean, because the partitions are balanced against each other only on the
-  placement estimate of their feeds;
-- the top's clock-pin slew (68.2 ps on 10 crossbar pins at TT) and its IR drop (5.82% VSS, 4.78% VDD
-  against 2%), worst where sign-off feeds each lane's current into the middle of its supply pins;
-- the decoder's three M4 spacing markers at the pins of its stacked SRAMs and its IR drop of 1.115%
-  against its 1% share;
-- the chains of runs 24 to 26, which are not balanced to within one flop: they are up to 17 (lane),
-  34 (decoder) and 9 (top) flops apart and up to 22 flops over a quarter of their level's
-  flops; the engine at 142,952 synthesized cells against the requirements' estimate of about 111,000;
-  and the die at 1.64:1.
+- the top at the new outline: its detailed route, GDS and whole sign-off, so its IR drop with the
+  6 um grid, port skew (the global route put `u_input_port/beat[15]` 59.1 ps from the port registers'
+  mean, against 55.6 ps), timing (setup -11.8 ps at two clock-gate enables and hold -11.5 ps at FF at
+  global route), flat timing and the target script;
+- the decoder's hold at FF, -1.4 ps on `token_ready` to `token_ready_q`;
+- the ECO stage's mend (`flow/eco.tcl`): detailed routing of a routed database after an edit did not
+  stay incremental (320,311 violations at 40% of its first pass on the decoder), so the stage measures
+  and reports at every level and mends nothing;
+- one clean `make signoff` at one commit, and `signoff run --record` for the decoder and the top;
+- the engine at 142,952 synthesized cells against the requirements' estimate of about 111,000;
+- revision B's physical ECO, its sign-off configurations' `[files]` and `[frozen]` tables, the lane
+  checker's instance, and the hand-off views (`make handoff`).
 
 ## RTL freeze
 
-The RTL was frozen at commit `6f6d61a`. One change followed, with the decoder's RTL comparison as its
-reason (record 10): `lit_symbols`, `total_symbols` and `close_kind` are reset, so that synthesis keeps
-their always-set bits (commit `78cdfab`). The starting utilizations of 52% for the lane and 54% for the
-decoder, with the floorplan's 45 um band, strips and 10 um channels, give a die of 368.928 um by
-225.000 um, 83,008.8 um2. The decoder's outline is held at its freeze size, 65.664 by 195 um.
+The RTL was frozen at commit `6f6d61a`. Two changes followed: `lit_symbols`, `total_symbols` and
+`close_kind` are reset, so that the decoder's RTL comparison can pair their always-set bits (commit
+`78cdfab`, record 10), and five package constants that no RTL read were removed (commit `1f569a9`),
+which leaves both partitions' netlists at the same cell areas. The outline is derived again from the
+synthesized areas at the starting utilizations: lanes of 125.28 by 96 um, a decoder of 61.776 by
+204 um, and a die of 348.624 by 234 um (specification, section Outlines and utilization).
 
 ## Running it
 
@@ -94,6 +92,8 @@ KLayout, and rumur for `make model` (Debian package `rumur`).
 | `make cases` | regenerate `tests/cases/` from `model/gen_cases.py` |
 | `make model` | the Murphi models and their planted faults (outside CI) |
 | `bash tests/fourstate/run.sh` | four-state Icarus run: no control output unknown after each reset |
+| `make eco-sources` | revision B's sources: a copy of `rtl/`, `tb/`, `tests/` and `designs/` in `build/eco/src/` with every patch of `eco/` applied; `signoff run signoff/dcmp_engine_b.toml --only design,bench` then runs its bench |
+| `python3 flow/drop_map.py NET.voltage.csv 0.7 OUT.png 0.5` | a drop map (PNG) from sign-off's IR report; `flow/ir_sources.py` writes the top's supply sources into its sign-off configuration |
 
 A stage is redone when the content of one of its inputs changes, not its date. Every stage depends on
 a sha256 stamp of each source it reads (in `build/stamps/`) and on a hash of the product before it, and
@@ -102,7 +102,9 @@ reused as far as its inputs still match, as long as the copy keeps the files' da
 `rsync -a`). Because `touch` no longer redoes a stage, we remove its product instead (for example
 `build/dcmp_lane/place.odb`).
 
-The test command is `make ci`. On commit `4f72354`, `.ci/run` passed on a clean clone with an empty HOME
-in 13.5 minutes on ten cores (model self-test, every level's function checks with the top's mutants,
-`--early` at every level, and the lane through placement with the floorplan check). Later commits
-change only the top's later stages, documents and run records.
+The test command is `make ci`. On commit `4d7e4c9`, `.ci/run` passed on a clean clone with an empty
+HOME in 34.7 minutes while three routing runs shared the machine (13.5 minutes on ten free cores at
+commit `4f72354`): model self-test, every level's function checks with the top's mutants, `--early` at
+every level, and the lane through placement with the floorplan check. Later commits change the ECO
+stage's settings, move one proc of the view stage into `flow/common.tcl`, and change the revision B
+bench list, documents and run records; `make ci` has not run on them.
