@@ -298,12 +298,12 @@ sign-off's markers. ``runs/signoff.csv`` is generated: ``signoff run --record`` 
      - 3,592
    * - 31
      - top
-     - 1.49:1 outline; partitions balanced on the global route; global route after its repair round (record 17)
-     - -11.8
-     - -18.3
-     - -11.5
+     - 1.49:1 outline; partitions balanced on the global route; detailed route, ECO stage's measure (record 17)
+     - +11.3
      - 0
-     - n/a
+     - -15.0
+     - 0
+     - n/a (router 0)
      - 3,785
 
 Records

@@ -149,12 +149,20 @@ round control's report registers from the lanes), with no overflow.
 
 The first detailed route of run 31 was stopped by the kernel after 39 minutes (``Out of memory:
 Killed process (openroad.bin)``, 11.9 GB resident), while both partitions routed beside it (11 GB
-each) and an ECO test held another 10.8 GB. It was started again at 13:20 with eight threads.
-It had not finished when this record was written, so the top has no detailed route, GDS or sign-off
-at the new outline.
+each) and an ECO test held another 10.8 GB. Started again with eight threads, it routed in 70 minutes
+with no violation (284,334 um of wire, 285,689 vias, 13.6 GB). The ECO stage then measured:
+
+::
+
+    eco: worst setup 11.3 ps, worst hold -15.0 ps on extracted parasitics
+    eco: 0 clock leaves wider than 50 um
+    eco: a mend is needed but not allowed at this level; the routed database is kept
+
+The final stage wrote its database, netlist and SPEF; the top's GDS and sign-off were not run.
 
 Not run in this record
 ~~~~~~~~~~~~~~~~~~~~~~
 
-No clean ``make signoff`` at one commit. The top has no sign-off at the new outline, so its IR drop,
-port skew and timing at 1.49:1 are not measured yet, and neither are flat timing and the target script.
+No clean ``make signoff`` at one commit. The top has no GDS or sign-off at the new outline, so its IR
+drop, port skew and timing at 1.49:1 by sign-off are not measured yet, and neither are flat timing and
+the target script.

@@ -11,17 +11,16 @@ registers in [doc/interface.rst](doc/interface.rst), and how to integrate it in
 
 <img src="runs/img/dcmp_engine_final.png" width="480" alt="routed engine top">
 
-*The routed top of run 26, at the earlier 1.64:1 outline: the decoder at the west, the four copy lanes
-in two rows, the band between them with the top's logic, and the input port at the north-west corner.
-The top at the 1.49:1 outline has not been routed yet.*
+*The routed top of run 31 at the 1.49:1 outline: the decoder at the west, the four copy lanes in two
+rows, the band between them with the top's logic, and the input port at the north-west corner.*
 
 **The design is not signed off.** The floorplan moved to a 1.49:1 die on a 6 um supply pitch
 (record 17 in [runs/index.rst](runs/index.rst)), and every level was rebuilt from synthesis in
-development runs (runs 27 to 31, not one clean `make signoff` at one commit). The lane is signed off at the new outline: `SIGNOFF PASS dcmp_lane: 28 passed` (run 29). The decoder misses one hold endpoint at FF by 1.4 ps (run 30) and passes every other check, its IR drop and clock-pin slew included. The top was placed, given its clock tree and globally routed at the new outline (run 31); its detailed route had not finished at this commit, so it has no sign-off at 1.49:1. The top's last sign-off (run 26) was at the earlier 1.64:1 outline.
+development runs (runs 27 to 31, not one clean `make signoff` at one commit). The lane is signed off at the new outline: `SIGNOFF PASS dcmp_lane: 28 passed` (run 29). The decoder misses one hold endpoint at FF by 1.4 ps (run 30) and passes every other check, its IR drop and clock-pin slew included. The top was routed at the new outline with no router violation (run 31), and its ECO stage measured setup +11.3 ps and hold -15.0 ps on its own extraction; it has no GDS check or sign-off at 1.49:1 yet. The top's last sign-off (run 26) was at the earlier 1.64:1 outline.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| core clock `clk` | 1.111 ns, 30 ps setup, 8 ps hold uncertainty | setup slack at SS: lane +43.6 ps, decoder +11.9 ps (runs 29, 30); hold at FF +5.3 and -1.4 ps (one decoder input port endpoint); top at global route -11.8 ps setup, -11.5 ps hold (run 31) | lane met; decoder hold and top open |
+| core clock `clk` | 1.111 ns, 30 ps setup, 8 ps hold uncertainty | setup slack at SS: lane +43.6 ps, decoder +11.9 ps (runs 29, 30); hold at FF +5.3 and -1.4 ps (one decoder input port endpoint); top routed, on the flow's extraction +11.3 ps setup and -15.0 ps hold (run 31, not signed off) | lane met; decoder hold and top open |
 | `axil_clk` | 2.222 ns, synchronous, clk/2 | run 26 at the earlier outline: 67 register clock pins within 2.5 ps at SS, register read path 8.7 ps short of hold at SS; the new top not yet signed off | top open |
 | throughput | at least 1,000 bytes per 1,000 cycles | `FIGURE bytes_per_kcycle 1352` (workload run, RTL), the same on revision B's RTL | met on RTL |
 | port budgets | 445, 555, 390 ps and 1.0 ns | met in the partitions' sign-off (runs 27 to 30); the new top not yet signed off | partitions met, top open |
@@ -51,10 +50,9 @@ their own twelve runs (records 13, 15 and 16).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- the top at the new outline: its detailed route, GDS and whole sign-off, so its IR drop with the
-  6 um grid, port skew (the global route put `u_input_port/beat[15]` 59.1 ps from the port registers'
-  mean, against 55.6 ps), timing (setup -11.8 ps at two clock-gate enables and hold -11.5 ps at FF at
-  global route), flat timing and the target script;
+- the top at the new outline: its whole sign-off, so its IR drop with the 6 um grid, its hold (-15.0 ps
+  on the flow's extraction after routing), port skew (the global route put `u_input_port/beat[15]` 59.1 ps from the port registers'
+  mean, against 55.6 ps), flat timing and the target script;
 - the decoder's hold at FF, -1.4 ps on `token_ready` to `token_ready_q`;
 - the ECO stage's mend (`flow/eco.tcl`): detailed routing of a routed database after an edit did not
   stay incremental (320,311 violations at 40% of its first pass on the decoder), so the stage measures
