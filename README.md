@@ -42,7 +42,7 @@ currents and the top's clock plan, all reviewed before the rebuild (design revie
 the closure plan); the reference model; the Murphi models of pass two for both revisions; the full RTL
 of every level; the self-checking testbench with all eleven runs passing and the deferral statistics
 defined exactly enough to catch their two mutants (record 14); coverage; the four-state reset check;
-the constraints by mode and level; and the flow of both partitions to GDS and of the top through global
+the constraints by mode and level; and the flow of both partitions to GDS and of the top through detailed
 routing. Revision B of the
 lane's bank-port arbiter (the functional ECO) is specified, reviewed (design review, section Review of
 the functional ECO), model-checked, and written as patches in `eco/` that pass revision A's bench and
