@@ -138,12 +138,12 @@ proc mend {} {
   read_extracted
 }
 
-if {($setup < $setup_target || $hold < $hold_target || $wide > 0) && !$mend_allowed} {
-  puts "eco: a mend is needed but not allowed at this level; the routed database is kept"
-} elseif {$setup < $setup_target || $hold < $hold_target || $wide > 0} {
-  mend
-} else {
+if {!($setup < $setup_target || $hold < $hold_target || $wide > 0)} {
   puts "eco: nothing to mend"
+} elseif {!$mend_allowed} {
+  puts "eco: a mend is needed but not allowed at this level; the routed database is kept"
+} else {
+  mend
 }
 
 report_worst_slack -max >> $report
