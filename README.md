@@ -16,7 +16,7 @@ rows, the band between them with the top's logic, and the input port at the nort
 
 **The design is not signed off.** The floorplan moved to a 1.49:1 die on a 6 um supply pitch
 (record 17 in [runs/index.rst](runs/index.rst)), and every level was rebuilt from synthesis in
-development runs (runs 27 to 31, not one clean `make signoff` at one commit). The lane is signed off at the new outline: `SIGNOFF PASS dcmp_lane: 28 passed` (run 29). The decoder misses one hold endpoint at FF by 1.4 ps (run 30) and passes every other check, its IR drop and clock-pin slew included. The top was routed at the new outline with no router violation (run 31), and its ECO stage measured setup +11.3 ps and hold -15.0 ps on its own extraction; it has no GDS check or sign-off at 1.49:1 yet. The top's last sign-off (run 26) was at the earlier 1.64:1 outline.
+development runs (runs 27 to 31, not one clean `make signoff` at one commit). The lane is signed off at the new outline: `SIGNOFF PASS dcmp_lane: 28 passed` (run 29). The decoder misses one hold endpoint at FF by 1.4 ps (run 30) and passes every other check, its IR drop and clock-pin slew included. The top was routed at the new outline with no router violation (run 31), and its ECO stage measured setup +11.3 ps and hold -15.0 ps on its own extraction; it has no GDS check or sign-off at 1.49:1 yet. The top's last sign-off (run 26) was at the earlier 1.64:1 outline. The partitions of runs 29 and 30 were built from their tree stage with the scripts of commit `4d7e4c9` (synthesis to placement as in runs 27 and 28, commit `e4b8001` with the scripts up to `9f9a673`); the lane's ECO and final stages ran at `f49e29f`, the decoder's at `06e020d`, where neither had anything to mend. The top of run 31 was built to its tree stage at `4d7e4c9` and routed, measured and finished at `f49e29f`. Later commits move one proc into `flow/common.tcl` and restate one condition of the ECO stage: the view stage and the ECO stage, run again on them, gave the same port-register latency and a byte-identical `eco.odb`; the top's tree stage was not run again.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
