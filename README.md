@@ -100,9 +100,7 @@ reused as far as its inputs still match, as long as the copy keeps the files' da
 `rsync -a`). Because `touch` no longer redoes a stage, we remove its product instead (for example
 `build/dcmp_lane/place.odb`).
 
-The test command is `make ci`. On commit `4d7e4c9`, `.ci/run` passed on a clean clone with an empty
-HOME in 34.7 minutes while three routing runs shared the machine (13.5 minutes on ten free cores at
-commit `4f72354`): model self-test, every level's function checks with the top's mutants, `--early` at
-every level, and the lane through placement with the floorplan check. Later commits change the ECO
-stage's settings, move one proc of the view stage into `flow/common.tcl`, and change the revision B
-bench list, documents and run records; `make ci` has not run on them.
+The test command is `make ci`. On commit `284cc78`, `.ci/run` passed on a clean clone with an empty
+HOME in 14.3 minutes on ten free cores: model self-test, every level's function checks with the top's
+mutants, `--early` at every level, and the lane through placement with the floorplan check. The
+commits after it change only this README.
