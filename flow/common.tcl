@@ -597,3 +597,117 @@ proc through_buffers {net direction} {
   }
   return $found
 }
+
+# An edit of a routed database, in two halves around the edit: eco_begin
+# records every cell and the pins of every net, takes the fillers out and
+# opens an incremental global route; eco_end legalizes with only new and
+# resized cells free, routes again every net with a new, resized or moved pin
+# or with pins added or taken off (the wires of the rest stay), fills, and
+# returns the counts of added, resized, moved and removed cells (fillers not
+# counted).
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $pins
+}
+
+proc cell_snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+      continue
+    }
+    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  }
+  return $cells
+}
+
+proc eco_begin {} {
+  set state [dict create cells [cell_snapshot] pins [net_pins]]
+  remove_fillers
+  global_route -start_incremental
+  return $state
+}
+
+proc eco_end {state} {
+  global top_routing_layer reports_dir
+  set block [ord::get_db_block]
+  set before [dict get $state cells]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 1] != [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] == "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] == "LOCKED" \
+        && [lindex [dict get $before $name] 2] == "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set pins_before [dict get $state pins]
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins} {
+      dict set touched $name [$block findNet $name]
+    }
+  }
+  set after [cell_snapshot]
+  set counts [dict create added 0 resized 0 moved 0 removed 0]
+  dict for {name cell} $after {
+    if {![dict exists $before $name]} {
+      dict incr counts added
+      continue
+    }
+    # a cell that is resized and moved counts as both
+    if {[lindex [dict get $before $name] 1] != [lindex $cell 1]} {
+      dict incr counts resized
+    }
+    if {[lindex [dict get $before $name] 0] != [lindex $cell 0]} {
+      dict incr counts moved
+    }
+  }
+  foreach name [dict keys $before] {
+    if {![dict exists $after $name]} {
+      dict incr counts removed
+    }
+  }
+  puts "eco: $counts; [dict size $touched] nets routed again"
+  if {[dict size $touched] == 0} {
+    fill_rows
+    return $counts
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+  detailed_route -output_drc $reports_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1
+  fill_rows
+  return $counts
+}

@@ -1,5 +1,13 @@
-# Timing ECO on the routed database, with extracted parasitics at both corners
+# Timing ECO on the routed database, with extracted parasitics at both corners.
+# The stage runs in two sessions. The first extracts the routed database,
+# measures and decides; where a mend is needed it starts the second, which
+# reads the first's parasitics, edits and routes again, and never extracts
+# before its detailed route: extraction in a session drops the router's
+# patches from the database in memory, and a detailed route after it did not
+# stay incremental (run 28's decoder: 320,311 violations at 40% of the first
+# pass, where the same edit without extraction had none).
 source flow/common.tcl
+set phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "measure"}]
 load_stage_corners route
 
 set ::clock_tree_built 1
@@ -7,32 +15,36 @@ read_flow_constraints
 set_propagated_clock [all_clocks]
 set_dont_use $repair_dont_use
 
-# Extraction drops the router's patches from the database in memory (run
-# 28's decoder read 7,069 M2 min-area markers from an eco.odb saved after it),
-# so the database is written before every extraction.
-write_db $build_dir/eco.odb
-
-proc read_extracted {} {
-  global platform_dir build_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/eco.spef
+proc read_spef_corners {} {
+  global build_dir
   foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/eco.spef
   }
 }
-read_extracted
+proc read_extracted {} {
+  global platform_dir build_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco.spef
+  read_spef_corners
+}
+if {$phase == "measure"} {
+  # the database goes out ahead of extraction, as in the final stage
+  write_db $build_dir/eco.odb
+  read_extracted
+} else {
+  read_spef_corners
+}
 
 set setup_target 0.0
-set hold_target 0.0
+# A partition is held to 6 ps: flat timing read hold inside a block 4 to 6 ps
+# worse than the block alone, and run 30's decoder read -1.4 ps in sign-off
+# where this stage's extraction read +4.3 ps on the same database.
+set hold_target [expr {$level == "dcmp_engine" ? 0.0 : 6.0}]
 set hold_margin 3
-# The mend stays off at every level for now: detailed routing of a routed
-# database after an edit did not stay incremental (run 28's decoder: 12 split
-# buffers, 320,311 violations at 40% of the first pass), so the stage only
-# measures and reports what it would mend.
-set mend_allowed 0
+set mend_allowed 1
 source_level_settings eco
 
-set report $reports_dir/eco_timing.txt
+set report $reports_dir/eco_${phase}_timing.txt
 report_worst_slack -max > $report
 report_worst_slack -min >> $report
 report_tns >> $report
@@ -41,20 +53,6 @@ set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
 set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps on extracted parasitics" $setup $hold]
 
-# The pins on each signal and clock net, to find the nets that an edit rewires
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
-      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-    }]]
-  }
-  return $pins
-}
-
 # Leaves that the tree stage left wider than 50 um, which broke the 60 ps
 # clock-pin slew at TT (run 28's decoder: 8 flops over 13 x 101 um on one
 # BUFx8, 64.8 ps), are split here as the tree stage now does.
@@ -62,18 +60,8 @@ set wide [llength [wide_leaves 50]]
 puts "eco: $wide clock leaves wider than 50 um"
 
 proc mend {} {
-  global setup hold setup_target hold_target hold_margin wide top_routing_layer reports_dir
-  # Only new and resized cells may move: the rest are locked while the
-  # legalizer runs, as are the wires of every net that no change touches.
-  set block [ord::get_db_block]
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
-  }
-  set pins_before [net_pins]
-
-  remove_fillers
-  global_route -start_incremental
+  global setup hold setup_target hold_target hold_margin wide build_dir
+  set state [eco_begin]
   if {$wide > 0} {
     split_wide_leaves 50
   }
@@ -83,65 +71,30 @@ proc mend {} {
   if {$hold < $hold_target} {
     repair_timing -hold -hold_margin [expr {$hold_target + $hold_margin}] -setup_margin 0 -verbose
   }
-
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 1] != [[$inst getMaster] getName]} {
-      lappend changed $inst
-    } elseif {[$inst getPlacementStatus] == "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  set_placement_padding -global -left 1 -right 1
-  detailed_placement
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] == "LOCKED" \
-        && [lindex [dict get $before $name] 2] == "PLACED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-
-  # every net with a new, resized or moved pin, or with pins added or taken
-  # off, loses its wire and is routed again
-  set touched [dict create]
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net != "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name pins} [net_pins] {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins} {
-      dict set touched $name [$block findNet $name]
-    }
-  }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire != "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets routed again"
-  if {[llength $changed] == 0} {
-    return
-  }
-  global_route -end_incremental
-  set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-  detailed_route -output_drc $reports_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1
-  fill_rows
-  global build_dir
+  eco_end $state
   write_db $build_dir/eco.odb
   read_extracted
+}
+
+# The second session: the same settings, the first session's parasitics
+proc start_mend {} {
+  global build_dir env
+  set log $build_dir/logs/eco_mend.log
+  puts "eco: mending in a second session ($log)"
+  set env(ECO_PHASE) mend
+  if {[catch {exec openroad -no_init -exit -threads $env(THREADS) -log $log flow/eco.tcl >@ stdout 2>@ stderr} error]} {
+    puts "eco: the mend session failed: $error"
+    exit 1
+  }
+  exit 0
 }
 
 if {!($setup < $setup_target || $hold < $hold_target || $wide > 0)} {
   puts "eco: nothing to mend"
 } elseif {!$mend_allowed} {
   puts "eco: a mend is needed but not allowed at this level; the routed database is kept"
+} elseif {$phase == "measure"} {
+  start_mend
 } else {
   mend
 }
