@@ -1256,6 +1256,46 @@ location alone needed 4,444 hold buffers and ordering by leaf 837. A leaf that c
 chain's share is split between that chain and the next, so the chains of a level are balanced to
 within one flop.
 
+Timing ECO
+----------
+
+Every level goes through an ECO stage between detailed routing and the final views. It extracts the
+routed database and measures it at both corners. Where setup or hold misses its target, a pin misses its
+slew limit, a clock leaf is wider than 50 um, or (at the top) a clock wire is too long, the stage mends
+the database in a second session. That session reads the first one's parasitics and never extracts
+before it routes, because extraction changes the wires in memory and a detailed route after it no
+longer kept the existing wiring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Partitions
+     - Top
+   * - setup slack
+     - 0 ps
+     - 0 ps
+   * - hold slack
+     - 6 ps, repaired to 9 ps
+     - 0 ps, repaired to 3 ps
+   * - clock wire to a flop or clock gate
+     - not checked
+     - 80 um
+   * - clock wire from a tree buffer to a lone buffer
+     - not checked
+     - 150 um
+
+The partitions keep 6 ps of hold because flat timing reads hold inside a block 4 to 6 ps worse than
+the block alone, and sign-off read the decoder's worst hold path 5.7 ps worse than the flow's own
+extraction (run 30). The partitions' trees are left as they are, since the top is balanced against
+their views. At the top a long clock wire gets a BUFx12f at its midpoint.
+
+Only new and resized cells are free while the legalizer runs. Every net with a new, resized or moved
+pin is routed again, and so is every signal net of a cell within one row and 2 um of a changed one,
+since a new neighbour can take away a pin's access. The router then reruns its first passes over the
+whole block and keeps the other wires. If it still stops on a pin without an access point (DRT-1231),
+that pin's net is routed again as well and the session is repeated, at most three times.
+
 Protocol models
 ===============
 

@@ -694,7 +694,51 @@ proc eco_end {state} {
       dict incr counts removed
     }
   }
-  puts "eco: $counts; [dict size $touched] nets routed again"
+  # A cell put next to an untouched one can take away its pin access
+  # (DRT-1231 on a scan enable pin beside a decoder hold buffer), so the
+  # signal nets of every cell within a row and 2 um of a changed one are
+  # routed again as well.
+  set halo_x [ord::microns_to_dbu 2.0]
+  set halo_y [[[lindex [$block getRows] 0] getSite] getHeight]
+  set boxes [dict create]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $halo_y}]
+    foreach r [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+      dict lappend boxes $r [list [expr {[$box xMin] - $halo_x}] [expr {[$box xMax] + $halo_x}]]
+    }
+  }
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $halo_y}]
+    if {![dict exists $boxes $row]} {
+      continue
+    }
+    foreach span [dict get $boxes $row] {
+      if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
+        incr neighbours
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net != "NULL" && ![$net isSpecial] && [$net getSigType] == "SIGNAL"} {
+            dict set touched [$net getName] $net
+          }
+        }
+        break
+      }
+    }
+  }
+  if {[info exists ::env(ECO_ACCESS_PINS)]} {
+    foreach name $::env(ECO_ACCESS_PINS) {
+      set inst [$block findInst [file dirname $name]]
+      if {$inst == "NULL"} {
+        set inst [$block findInst [string map {\\[ [ \\] ]} [file dirname $name]]]
+      }
+      set net [[$inst findITerm [file tail $name]] getNet]
+      dict set touched [$net getName] $net
+    }
+  }
+  puts "eco: $counts; $neighbours cells beside them; [dict size $touched] nets routed again"
   if {[dict size $touched] == 0} {
     fill_rows
     return $counts

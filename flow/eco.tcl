@@ -51,7 +51,8 @@ report_tns >> $report
 puts [exec cat $report]
 set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
 set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
-puts [format "eco: worst setup %.1f ps, worst hold %.1f ps on extracted parasitics" $setup $hold]
+set slews [sta::max_slew_violation_count]
+puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew violations on extracted parasitics" $setup $hold $slews]
 
 # Leaves that the tree stage left wider than 50 um, which broke the 60 ps
 # clock-pin slew at TT (run 28's decoder: 8 flops over 13 x 101 um on one
@@ -59,9 +60,68 @@ puts [format "eco: worst setup %.1f ps, worst hold %.1f ps on extracted parasiti
 set wide [llength [wide_leaves 50]]
 puts "eco: $wide clock leaves wider than 50 um"
 
+# Long clock wires. The top's tree of run 31 fed its two north strip buffers
+# over 203 and 233 um, which put the input port's registers 59.9 ps after the
+# port registers' mean at SS (limit 55.6 ps), and reached one output port flop
+# over 90 um on a level-4 net (99 ps clock-pin slew at TT). A wire from a tree
+# buffer to a lone buffer longer than 150 um, or to a flop or clock gate longer
+# than 80 um, gets a repeater at its midpoint.
+proc long_clock_wires {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set long {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] != "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set length [expr {double(abs($x - $dx) + abs($y - $dy)) / $dbu}]
+      set sequential [expr {[[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]}]
+      if {($sequential && $length > 80) || (!$sequential && [llength $loads] <= 2 && $length > 150)} {
+        lappend long [list [$net getName] [$inst getName]/[[$iterm getMTerm] getName] \
+          [expr {($x + $dx) / 2.0 / $dbu}] [expr {($y + $dy) / 2.0 / $dbu}] $length]
+      }
+    }
+  }
+  return $long
+}
+# The partitions' trees are left as they are, since the top is balanced
+# against their views.
+set long_wires [expr {$level == "dcmp_engine" ? [long_clock_wires] : {}}]
+foreach wire $long_wires {
+  puts [format "eco: long clock wire %s to %s, %.1f um" {*}[lrange $wire 0 1] [lindex $wire 4]]
+}
+
 proc mend {} {
-  global setup hold setup_target hold_target hold_margin wide build_dir
+  global setup hold setup_target hold_target hold_margin wide build_dir long_wires
   set state [eco_begin]
+  # Sign-off read slews of 322 and 329 ps against 320 ps at SS on two of the
+  # top's nets where the repair stage saw none (run 31), so every mend
+  # repairs slew with a margin.
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  set count 0
+  foreach wire $long_wires {
+    lassign $wire net pin x y
+    insert_buffer -net [get_nets $net] -load_pins [get_pins $pin] -buffer_cell BUFx12f_ASAP7_75t_L \
+      -location [list $x $y] -buffer_name clkrepeat_$count -net_name clkrepeatnet_$count
+    incr count
+  }
   if {$wide > 0} {
     split_wide_leaves 50
   }
@@ -76,20 +136,34 @@ proc mend {} {
   read_extracted
 }
 
-# The second session: the same settings, the first session's parasitics
+# The second session: the same settings, the first session's parasitics. A
+# detailed route after an edit can stop on a pin that it finds no access to
+# (DRT-1231, on nets that no edit touched), so the net of each such pin loses
+# its wire as well and the session runs again, three times at most.
 proc start_mend {} {
   global build_dir env
   set log $build_dir/logs/eco_mend.log
-  puts "eco: mending in a second session ($log)"
   set env(ECO_PHASE) mend
-  if {[catch {exec openroad -no_init -exit -threads $env(THREADS) -log $log flow/eco.tcl >@ stdout 2>@ stderr} error]} {
-    puts "eco: the mend session failed: $error"
-    exit 1
+  set env(ECO_ACCESS_PINS) {}
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    puts "eco: mending in a second session, attempt $attempt ($log)"
+    if {![catch {exec openroad -no_init -exit -threads $env(THREADS) -log $log flow/eco.tcl >@ stdout 2>@ stderr} error]} {
+      exit 0
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $log]]
+    if {$pins == {}} {
+      break
+    }
+    foreach {match pin} $pins {
+      lappend env(ECO_ACCESS_PINS) $pin
+    }
+    puts "eco: no access point on $env(ECO_ACCESS_PINS)"
   }
-  exit 0
+  puts "eco: the mend session failed: $error"
+  exit 1
 }
 
-if {!($setup < $setup_target || $hold < $hold_target || $wide > 0)} {
+if {!($setup < $setup_target || $hold < $hold_target || $wide > 0 || $slews > 0 || [llength $long_wires] > 0)} {
   puts "eco: nothing to mend"
 } elseif {!$mend_allowed} {
   puts "eco: a mend is needed but not allowed at this level; the routed database is kept"
