@@ -95,3 +95,47 @@ eco-sources:
 
 clean:
 	rm -rf build/*
+
+# Revision B's lane synthesized with revision A's rule and settings, from a
+# design list whose sources point at the patched copy
+ECO_DIR = $(FLOW_BUILD_DIR)/eco
+
+.PHONY: eco-synth
+eco-synth: eco-sources
+	mkdir -p $(ECO_DIR)/designs
+	cp $(ECO_SOURCES)/designs/*.json $(ECO_DIR)/designs/
+	sed 's|"build/eco/src/|"$(ECO_SOURCES)/|' eco/dcmp_lane_b.json > $(ECO_DIR)/designs/dcmp_lane.json
+	$(MAKE) --no-print-directory FLOW_BUILD_DIR=$(ECO_DIR) FLOW_DESIGN_DIR=$(ECO_DIR)/designs $(ECO_DIR)/dcmp_lane/synth.v
+
+# The lane's functional ECO on revision A's routed lane (ECO_BASE): the patch
+# from both netlists, the scripted edit and route, and the budget
+ECO_BASE ?= $(FLOW_BUILD_DIR)/dcmp_lane
+ECO_LANE = $(ECO_DIR)/dcmp_lane
+ECO_BUDGET = 250
+
+.PHONY: eco-patch eco-lane eco-budget eco-budget-bad-input
+eco-patch: eco-synth
+	@mkdir -p $(ECO_LANE)/reports $(ECO_LANE)/logs
+	$(PYTHON) eco/lane_patch.py $(ECO_BASE)/final.v $(ECO_LANE)/synth.v $(ECO_LANE)/edits.txt \
+	  --work $(ECO_LANE)/patch --table $(ECO_LANE)/reports/changed_sinks.md > $(ECO_LANE)/logs/patch.log \
+	  || { tail -20 $(ECO_LANE)/logs/patch.log; exit 1; }
+	grep -v '^|' $(ECO_LANE)/logs/patch.log
+
+eco-lane: eco-patch
+	LEVEL=dcmp_lane STAGE=eco_lane FLOW_BUILD_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_EDITS=$(ECO_LANE)/edits.txt \
+	  $(TIME) -o $(ECO_LANE)/logs/eco_lane.time $(OPENROAD) -log $(ECO_LANE)/logs/eco_lane.log eco/lane_eco.tcl > /dev/null
+	@cat $(ECO_LANE)/logs/eco_lane.time
+	$(MAKE) --no-print-directory eco-budget
+
+eco-budget:
+	$(PYTHON) eco/lane_budget.py --limit $(ECO_BUDGET) $(ECO_BASE)/final.def $(ECO_LANE)/final.def
+
+# The budget must fail on revision A's DEF with 251 copies of its cells added
+ECO_BAD = $(ECO_LANE)/budget_bad_input.def
+eco-budget-bad-input:
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  { print } inside && /^ *- / && copies < 251 && $$3 !~ /^FILLER/ { sub(/- /, "- budget_extra_"); print; copies++ }' \
+	  $(ECO_BASE)/final.def > $(ECO_BAD)
+	if $(PYTHON) eco/lane_budget.py --limit $(ECO_BUDGET) $(ECO_BASE)/final.def $(ECO_BAD); then \
+	  echo "eco-budget-bad-input: 251 added cells passed the budget"; exit 1; fi
+	@echo "eco-budget-bad-input: the budget fails on 251 added cells as it must"
