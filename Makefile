@@ -139,3 +139,11 @@ eco-budget-bad-input:
 	if $(PYTHON) eco/lane_budget.py --limit $(ECO_BUDGET) $(ECO_BASE)/final.def $(ECO_BAD); then \
 	  echo "eco-budget-bad-input: 251 added cells passed the budget"; exit 1; fi
 	@echo "eco-budget-bad-input: the budget fails on 251 added cells as it must"
+
+# B's lane netlist: scan shift through its chains, and a side-by-side random
+# simulation against B's synthesized netlist
+.PHONY: eco-check
+eco-check:
+	bash tests/scan/run.sh --netlist dcmp_lane=$(ECO_LANE)/final.v --report dcmp_lane=$(ECO_LANE)/reports/chains.txt \
+	  --work $(ECO_LANE)/scanwork dcmp_lane
+	$(PYTHON) eco/lane_compare.py $(ECO_LANE)/synth.v $(ECO_LANE)/final.v --work $(ECO_LANE)/compare --cycles 20000

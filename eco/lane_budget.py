@@ -31,6 +31,28 @@ def components(path):
     return cells
 
 
+def section(path, name):
+    """Lines of one DEF section, without its count line."""
+    lines = []
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith(name + " "):
+                inside = True
+                continue
+            if line.startswith("END " + name):
+                break
+            if inside:
+                lines.append(line.strip())
+    return lines
+
+
+def supply_shapes(path):
+    """The grid's wires and vias. Connection lists are left out, since every
+    new cell joins the supply nets."""
+    return [line for line in section(path, "SPECIALNETS") if "ROUTED" in line or line.startswith("NEW")]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("before", help="DEF of revision A")
@@ -51,8 +73,19 @@ def main():
     for kind, names in rows:
         shown = ", ".join(names[:6]) + (", ..." if len(names) > 6 else "")
         print(f"lane_budget: {kind:8s} {len(names):6d}  {shown}")
+    # what must not change at all
+    frozen = {
+        "macros moved": [name for name in moved if before[name][0].startswith("fakeram")],
+        "clock tree cells moved": [name for name in moved if re.match(r"(clkbuf|clkload|delaybuf)", name)],
+        "pins changed": section(options.before, "PINS") != section(options.after, "PINS"),
+        "supply grid changed": supply_shapes(options.before) != supply_shapes(options.after),
+    }
+    broken = [kind for kind, found in frozen.items() if found]
+    for kind in broken:
+        print(f"lane_budget: frozen part changed: {kind}")
+
     spent = len(added) + len(moved)
-    verdict = "PASS" if spent <= options.limit else "FAIL"
+    verdict = "PASS" if spent <= options.limit and not broken else "FAIL"
     print(f"lane_budget: added and moved {spent} of {options.limit}: {verdict}")
     sys.exit(0 if verdict == "PASS" else 1)
 

@@ -3,10 +3,12 @@
 synthesized netlist, the edits that give A's layout B's logic at every sink.
 
 Nets are compared by random-simulation signatures over the shared leaves (flop
-outputs by register name, input ports, macro outputs, constants). A sink whose
-signature differs gets B's cone, built from A nets of the same function where
-they exist and otherwise by rewiring A's own gate at that place or by adding a
-copy of B's gate. Every reuse and every changed sink is then proven with z3.
+outputs by register name, input ports, macro outputs, constants). Where sinks
+differ, the patch moves the loads of one A net at a time to a net that puts the
+most sinks right: an A net that already has the wanted values, or one of B's
+nets built from A nets of the same function and copies of B's gates. Dead
+gates are swept, and every reuse and every sink that the edit reaches is
+proven with z3.
 """
 
 import argparse
@@ -274,9 +276,6 @@ class Netlist:
             return self.port_out[pin]
         return self.cells[name]["pins"][pin]
 
-    def functions(self, name):
-        return {pin: self.library_tree(self.cells[name]["type"], pin) for pin in self.cells[name]["outputs"]}
-
     def library_tree(self, cell_type, pin):
         key = (cell_type, pin)
         if key not in TREES:
@@ -311,7 +310,7 @@ class Netlist:
                 if indegree[later] == 0:
                     ready.append(later)
         if len(ordered) != len(indegree):
-            raise LoopError({name for name, count in indegree.items() if count > 0})
+            raise RuntimeError(f"a combinational loop through {len(indegree) - len(ordered)} cells")
         return ordered
 
     def simulate(self, leaf_values):
@@ -347,17 +346,11 @@ class Netlist:
 TREES = {}
 
 
-class LoopError(Exception):
-    """A combinational loop, with the cells left unordered."""
-
-
-def leaf_random(label, hold=None):
+def leaf_random(label):
     if label == "const:0":
         return 0
     if label == "const:1":
         return MASK
-    if hold is not None and label == hold[0]:
-        return hold[1]
     digest = hashlib.shake_256(label.encode()).digest(WIDTH // 8)
     return int.from_bytes(digest, "little")
 
@@ -687,13 +680,12 @@ class Prover:
 
     def run(self, claims, timeout):
         queries = []
-        for side_x, bit_x, side_y, bit_y, inverted in claims:
+        for side_x, bit_x, side_y, bit_y in claims:
             self.define(side_x, bit_x)
             self.define(side_y, bit_y)
             left = self.term(side_x, bit_x)
             right = self.term(side_y, bit_y)
-            relation = f"(= {left} (not {right}))" if inverted else f"(= {left} {right})"
-            queries.append(f"(push)\n(assert (not {relation}))\n(check-sat)\n(pop)")
+            queries.append(f"(push)\n(assert (not (= {left} {right})))\n(check-sat)\n(pop)")
         with tempfile.NamedTemporaryFile("w", suffix=".smt2", delete=False) as handle:
             handle.write("\n".join(self.lines + queries) + "\n")
             path = handle.name
@@ -778,7 +770,7 @@ def main():
     claims, labels = [], []
     for label in reached:
         where_p, where_b = places[label]
-        claims.append(("p", result.sink_bit(where_p), "b", b.sink_bit(where_b), False))
+        claims.append(("p", result.sink_bit(where_p), "b", b.sink_bit(where_b)))
         labels.append(f"sink {label}")
     reuses = []
     for index, (snapshot, pairs) in enumerate(snapshots):
@@ -786,7 +778,7 @@ def main():
         prover.netlists[f"s{index}_order"] = snapshot.order()
         for b_bit, net in dict(pairs).items():
             reuses.append((b_bit, net))
-            claims.append((f"s{index}", net, "b", b_bit, False))
+            claims.append((f"s{index}", net, "b", b_bit))
             labels.append(f"reuse of {result.names.get(net, net)} for B net {b.names.get(b_bit, b_bit)} in round {index + 1}")
     answers = prover.run(claims, options.z3_timeout)
     proven_sinks = sum(1 for label, answer in zip(labels, answers) if label.startswith("sink") and answer == "unsat")
