@@ -112,6 +112,9 @@ eco-synth: eco-sources
 ECO_BASE ?= $(FLOW_BUILD_DIR)/dcmp_lane
 ECO_LANE = $(ECO_DIR)/dcmp_lane
 ECO_BUDGET = 250
+# ECO_ROUTE=0 checks the edit without the detailed route, on placed.* in place of final.*
+ECO_ROUTE ?= 1
+ECO_PRODUCT = $(if $(filter 0,$(ECO_ROUTE)),placed,final)
 
 .PHONY: eco-patch eco-lane eco-budget eco-budget-bad-input
 eco-patch: eco-synth
@@ -122,13 +125,13 @@ eco-patch: eco-synth
 	grep -v '^|' $(ECO_LANE)/logs/patch.log
 
 eco-lane: eco-patch
-	LEVEL=dcmp_lane STAGE=eco_lane FLOW_BUILD_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_EDITS=$(ECO_LANE)/edits.txt \
+	LEVEL=dcmp_lane STAGE=eco_lane FLOW_BUILD_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_EDITS=$(ECO_LANE)/edits.txt ECO_ROUTE=$(ECO_ROUTE) \
 	  $(TIME) -o $(ECO_LANE)/logs/eco_lane.time $(OPENROAD) -log $(ECO_LANE)/logs/eco_lane.log eco/lane_eco.tcl > /dev/null
 	@cat $(ECO_LANE)/logs/eco_lane.time
 	$(MAKE) --no-print-directory eco-budget
 
 eco-budget:
-	$(PYTHON) eco/lane_budget.py --limit $(ECO_BUDGET) $(ECO_BASE)/final.def $(ECO_LANE)/final.def
+	$(PYTHON) eco/lane_budget.py --limit $(ECO_BUDGET) $(ECO_BASE)/final.def $(ECO_LANE)/$(ECO_PRODUCT).def
 
 # The budget must fail on revision A's DEF with 251 copies of its cells added
 ECO_BAD = $(ECO_LANE)/budget_bad_input.def
@@ -144,6 +147,6 @@ eco-budget-bad-input:
 # simulation against B's synthesized netlist
 .PHONY: eco-check
 eco-check:
-	bash tests/scan/run.sh --netlist dcmp_lane=$(ECO_LANE)/final.v --report dcmp_lane=$(ECO_LANE)/reports/chains.txt \
+	bash tests/scan/run.sh --netlist dcmp_lane=$(ECO_LANE)/$(ECO_PRODUCT).v --report dcmp_lane=$(ECO_LANE)/reports/chains.txt \
 	  --work $(ECO_LANE)/scanwork dcmp_lane
-	$(PYTHON) eco/lane_compare.py $(ECO_LANE)/synth.v $(ECO_LANE)/final.v --work $(ECO_LANE)/compare --cycles 20000
+	$(PYTHON) eco/lane_compare.py $(ECO_LANE)/synth.v $(ECO_LANE)/$(ECO_PRODUCT).v --work $(ECO_LANE)/compare --cycles 20000

@@ -604,7 +604,7 @@ proc through_buffers {net direction} {
 # resized cells free, routes again every net with a new, resized or moved pin
 # or with pins added or taken off (the wires of the rest stay), fills, and
 # returns the counts of added, resized, moved and removed cells (fillers not
-# counted).
+# counted). Its route can be left out.
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -636,7 +636,7 @@ proc eco_begin {} {
   return $state
 }
 
-proc eco_end {state} {
+proc eco_end {state {route 1}} {
   global top_routing_layer reports_dir
   set block [ord::get_db_block]
   set before [dict get $state cells]
@@ -705,9 +705,13 @@ proc eco_end {state} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental
-  set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-  detailed_route -output_drc $reports_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1
+  # With route 0 the touched nets are left without wires, to check an edit
+  # before the hour that detailed routing of a whole partition takes.
+  if {$route} {
+    global_route -end_incremental
+    set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+    detailed_route -output_drc $reports_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1
+  }
   fill_rows
   return $counts
 }

@@ -305,6 +305,15 @@ sign-off's markers. ``runs/signoff.csv`` is generated: ``signoff run --record`` 
      - 0
      - n/a (router 0)
      - 3,785
+   * - 32
+     - lane
+     - revision B's ECO on run 29's routed lane: 74 cells added, legalized; detailed route stopped in its first pass (record 18)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a (router stopped at 655)
+     - 4,025
 
 Records
 =======
@@ -326,3 +335,4 @@ Records
 .. include:: r15_eco_rtl.rst
 .. include:: r16_eco_bench.rst
 .. include:: r17_closure_outline.rst
+.. include:: r18_lane_eco.rst

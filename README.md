@@ -59,8 +59,12 @@ Open, each listed in `signoff/pending` with its figure:
   and reports at every level and mends nothing;
 - one clean `make signoff` at one commit, and `signoff run --record` for the decoder and the top;
 - the engine at 142,952 synthesized cells against the requirements' estimate of about 111,000;
-- revision B's physical ECO, its sign-off configurations' `[files]` and `[frozen]` tables, the lane
-  checker's instance, and the hand-off views (`make handoff`).
+- revision B's routed lane: the ECO's patch, edit, cell budget (74 of 250), scan shift and
+  side-by-side simulation pass on the legalized lane (record 18), but the detailed route after the
+  edit stopped at 90% of its first pass on a pin without access (`DRT-1231`), so B's routed database,
+  SPEF and timing are missing;
+- revision B's sign-off configurations' `[files]` and `[frozen]` tables, the lane checker's instance,
+  and the hand-off views (`make handoff`).
 
 ## RTL freeze
 
@@ -91,8 +95,8 @@ KLayout, and rumur for `make model` (Debian package `rumur`).
 | `make model` | the Murphi models and their planted faults (outside CI) |
 | `bash tests/fourstate/run.sh` | four-state Icarus run: no control output unknown after each reset |
 | `make eco-sources` | revision B's sources: a copy of `rtl/`, `tb/`, `tests/` and `designs/` in `build/eco/src/` with every patch of `eco/` applied; `signoff run signoff/dcmp_engine_b.toml --only design,bench` then runs its bench |
-| `make eco-lane` | revision B's lane on revision A's routed lane (`ECO_BASE`, by default `build/dcmp_lane`): B's synthesis with A's settings (`make eco-synth`), the patch from both netlists (`eco/lane_patch.py`), the scripted edit and route (`eco/lane_eco.tcl`) into `build/eco/dcmp_lane/`, and the cell budget (`eco/lane_budget.py`) |
-| `make eco-check` | scan shift through B's lane netlist with its chain report, and a side-by-side random simulation against B's synthesized netlist (`eco/lane_compare.py`) |
+| `make eco-lane` | revision B's lane on revision A's routed lane (`ECO_BASE`, by default `build/dcmp_lane`): B's synthesis with A's settings (`make eco-synth`), the patch from both netlists (`eco/lane_patch.py`), the scripted edit and route (`eco/lane_eco.tcl`) into `build/eco/dcmp_lane/`, and the cell budget (`eco/lane_budget.py`); with `ECO_ROUTE=0` it stops before the detailed route and writes `placed.*` in place of `final.*` |
+| `make eco-check` | scan shift through B's lane netlist with its chain report, and a side-by-side random simulation against B's synthesized netlist (`eco/lane_compare.py`); `ECO_ROUTE=0` as above |
 | `make eco-budget-bad-input` | the budget on revision A's DEF with 251 copied cells, which must fail |
 | `python3 flow/drop_map.py NET.voltage.csv 0.7 OUT.png 0.5` | a drop map (PNG) from sign-off's IR report; `flow/ir_sources.py` writes the top's supply sources into its sign-off configuration |
 
