@@ -109,9 +109,9 @@ stopped at 90% of its first pass:
         Completing 90% with 655 violations.
     [ERROR DRT-1231] Pin serve_rdata\[10\]$_DFF_P_/SE does not have access point
 
-That flop is not edited, no new cell stands within 20 um of it, and its ``scan_en`` branch is not
-among the touched nets. The router redoes the whole lane in its first pass, as it did for the decoder's
-mend (README, open items), and on the routed database it found no access to this pin. We have not found
+That flop is not edited, no new cell stands within 25 um of it, and its ``scan_en`` branch is not
+among the touched nets. The router redoes the whole lane in its first pass, as it did in the decoder's
+mend (record 17), and on the routed database it found no access to this pin. We have not found
 out why, so B's lane has no routed database, SPEF or timing yet.
 
 ``eco_end`` therefore got a second argument: with 0 it legalizes, counts, takes the wires off the
@@ -138,14 +138,16 @@ touched nets and fills, and leaves the route out. ``make eco-lane ECO_ROUTE=0`` 
      - chains of 1,294, 1,293, 1,294 and 1,294 flops, ``scan_tb: 4 passed, 0 failed``
      - pass
    * - side by side with B's synthesized netlist (``eco/lane_compare.py``)
-     - COMPARE
-     - COMPARE_VERDICT
+     - 20,000 cycles, 8,888 of them with ``defer_hold`` set, 0 differences
+     - pass
 
 The comparison starts both netlists from the same random flop and SRAM contents, drives random inputs
 with ``scan_en`` low and a reset every 1,000 cycles, and switches the frontier between low and high
 every 250 cycles, so that the hold comes and goes. It compares every output except ``scan_out`` and
 every flop by register name after each edge. On revision A's own two netlists it found only
-``scan_out`` different, which the synthesized netlist ties low.
+``scan_out`` different, which the synthesized netlist ties low, and it is no longer compared. With the
+D pin of ``defer_hold`` moved to another new net in a copy of ``placed.v``, it reported 1,084,509
+differences in 2,000 cycles.
 
 Not run
 ~~~~~~~
