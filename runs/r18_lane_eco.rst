@@ -112,7 +112,10 @@ stopped at 90% of its first pass:
 That flop is not edited, no new cell stands within 25 um of it, and its ``scan_en`` branch is not
 among the touched nets. The router redoes the whole lane in its first pass, as it did in the decoder's
 mend (record 17), and on the routed database it found no access to this pin. We have not found
-out why, so B's lane has no routed database, SPEF or timing yet.
+out why, so B's lane has no routed database, SPEF or timing yet. A second try with
+``detailed_route -no_pin_access`` (every pin of the failing flop has a preferred access point stored
+in the database) stopped before routing with a crash in the router's guide processing (``GuideProcessor::coverPins``). The new
+cells have no stored access points, which may be the cause.
 
 ``eco_end`` therefore got a second argument: with 0 it legalizes, counts, takes the wires off the
 touched nets and fills, and leaves the route out. ``make eco-lane ECO_ROUTE=0`` writes ``placed.odb``,
