@@ -560,7 +560,7 @@ class Editor:
 
 
 def build_patch(a, b, sig_b, shared, b_only, log, seed):
-    """Edits rounds of single-net replacements, then B's cones for what is left."""
+    """Rounds of single-net replacements, then B's cones for what is left."""
     editor = Editor(a, b, sig_b)
     order = random.Random(seed)
     for b_cell in b_only:
