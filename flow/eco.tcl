@@ -10,11 +10,6 @@ source flow/common.tcl
 set phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "measure"}]
 load_stage_corners route
 
-set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
-set_dont_use $repair_dont_use
-
 proc read_spef_corners {} {
   global build_dir
   foreach corner {slow fast} {
@@ -35,10 +30,19 @@ if {$phase == "measure"} {
   read_spef_corners
 }
 
+# The constraints come after the parasitics: the port delays count from the
+# register nearest the mean clock arrival, which is picked when the SDC is
+# read. Read before, it was picked without wires, and the decoder's input hold
+# read 8.4 ps better here than in sign-off (+6.5 against -1.9 ps at
+# token_ready, 3dc2a5f).
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $repair_dont_use
+
 set setup_target 0.0
-# A partition is held to 6 ps: flat timing read hold inside a block 4 to 6 ps
-# worse than the block alone, and run 30's decoder read -1.4 ps in sign-off
-# where this stage's extraction read +4.3 ps on the same database.
+# A partition is held to 6 ps, since flat timing read hold inside a block 4 to
+# 6 ps worse than the block alone.
 set hold_target [expr {$level == "dcmp_engine" ? 0.0 : 6.0}]
 set hold_margin 3
 set mend_allowed 1
