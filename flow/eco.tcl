@@ -137,6 +137,11 @@ proc mend {} {
   }
   eco_end $state
   write_db $build_dir/eco.odb
+  # The resizer would still build its parasitics from the incremental global
+  # route, which no longer matches the wires, and drawing the picture then
+  # stopped the decoder's mend on RSZ-0074. The placement estimate replaces
+  # it ahead of the extracted parasitics.
+  estimate_parasitics -placement
   read_extracted
 }
 
