@@ -1,14 +1,16 @@
 # Timing ECO on the routed database, with extracted parasitics at both corners.
-# The stage runs in two sessions. The first extracts the routed database,
-# measures and decides; where a mend is needed it starts the second, which
-# reads the first's parasitics, edits and routes again, and never extracts
-# before its detailed route: extraction in a session drops the router's
-# patches from the database in memory, and a detailed route after it did not
-# stay incremental (run 28's decoder: 320,311 violations at 40% of the first
-# pass, where the same edit without extraction had none).
+# The first session extracts the routed database, measures and decides; where
+# a mend is needed it starts others, which read the parasitics of the session
+# before, edit and route again, and never extract before their detailed route:
+# extraction in a session drops the router's patches from the database in
+# memory, and a detailed route after it did not stay incremental (run 28's
+# decoder: 320,311 violations at 40% of the first pass, where the same edit
+# without extraction had none).
 source flow/common.tcl
 set phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "measure"}]
-load_stage_corners route
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+# a later round starts from the round before
+load_stage_corners [expr {$round > 1 ? "eco" : "route"}]
 
 proc read_spef_corners {} {
   global build_dir
@@ -112,8 +114,16 @@ foreach wire $long_wires {
   puts [format "eco: long clock wire %s to %s, %.1f um" {*}[lrange $wire 0 1] [lindex $wire 4]]
 }
 
+# what a mend session leaves for the first one
+proc write_status {text} {
+  global build_dir
+  set file [open $build_dir/eco_status.txt w]
+  puts $file $text
+  close $file
+}
+
 proc mend {} {
-  global setup hold setup_target hold_target hold_margin wide build_dir long_wires
+  global setup hold slews setup_target hold_target hold_margin wide build_dir long_wires
   set state [eco_begin]
   # Sign-off read slews of 322 and 329 ps against 320 ps at SS on two of the
   # top's nets where the repair stage saw none (run 31), so every mend
@@ -143,37 +153,67 @@ proc mend {} {
   # it ahead of the extracted parasitics.
   estimate_parasitics -placement
   read_extracted
+
+  set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
+  set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
+  set slews [sta::max_slew_violation_count]
+  if {$setup < $setup_target || $hold < $hold_target || $slews > 0} {
+    write_status [format "missed: setup %.1f ps, hold %.1f ps, %d slew violations" $setup $hold $slews]
+  } else {
+    write_status met
+  }
 }
 
-# The second session: the same settings, the first session's parasitics. A
-# detailed route after an edit can stop on a pin that it finds no access to
-# (DRT-1231, on nets that no edit touched), so the net of each such pin loses
-# its wire as well and the session runs again, three times at most.
+# The mend runs in sessions of its own, in rounds: a round's repairs see the
+# incremental global route's estimate and not the wires (run 31's top was
+# left at -9.0 ps hold after one round), so a round that still misses a target
+# is followed by another on its own extraction, three at most. A detailed
+# route can also stop on a pin that it finds no access to (DRT-1231, on nets
+# that no edit touched), and the session then runs again with that pin's net
+# routed again as well.
 proc start_mend {} {
   global build_dir env
-  set log $build_dir/logs/eco_mend.log
   set env(ECO_PHASE) mend
-  set env(ECO_ACCESS_PINS) {}
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    puts "eco: mending in a second session, attempt $attempt ($log)"
-    if {![catch {exec openroad -no_init -exit -threads $env(THREADS) -log $log flow/eco.tcl >@ stdout 2>@ stderr} error]} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set env(ECO_ROUND) $round
+    set env(ECO_ACCESS_PINS) {}
+    set log $build_dir/logs/eco_mend_$round.log
+    file delete $build_dir/eco_status.txt
+    set done 0
+    for {set attempt 1} {$attempt <= 3 && !$done} {incr attempt} {
+      puts "eco: round $round, attempt $attempt ($log)"
+      if {![catch {exec openroad -no_init -exit -threads $env(THREADS) -log $log flow/eco.tcl >@ stdout 2>@ stderr} error]} {
+        set done 1
+        break
+      }
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $log]]
+      if {$pins == {}} {
+        break
+      }
+      foreach {match pin} $pins {
+        lappend env(ECO_ACCESS_PINS) $pin
+      }
+      puts "eco: no access point on $env(ECO_ACCESS_PINS)"
+    }
+    if {!$done} {
+      puts "eco: the mend session failed: $error"
+      exit 1
+    }
+    set status [string trim [exec cat $build_dir/eco_status.txt]]
+    puts "eco: after round $round: $status"
+    if {$status == "met"} {
       exit 0
     }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $log]]
-    if {$pins == {}} {
-      break
-    }
-    foreach {match pin} $pins {
-      lappend env(ECO_ACCESS_PINS) $pin
-    }
-    puts "eco: no access point on $env(ECO_ACCESS_PINS)"
   }
-  puts "eco: the mend session failed: $error"
-  exit 1
+  puts "eco: targets still missed after three rounds"
+  exit 0
 }
 
 if {!($setup < $setup_target || $hold < $hold_target || $wide > 0 || $slews > 0 || [llength $long_wires] > 0)} {
   puts "eco: nothing to mend"
+  if {$phase == "mend"} {
+    write_status met
+  }
 } elseif {!$mend_allowed} {
   puts "eco: a mend is needed but not allowed at this level; the routed database is kept"
 } elseif {$phase == "measure"} {
