@@ -129,6 +129,7 @@ eco-lane: eco-patch
 	  $(TIME) -o $(ECO_LANE)/logs/eco_lane.time $(OPENROAD) -log $(ECO_LANE)/logs/eco_lane.log eco/lane_eco.tcl > /dev/null
 	@cat $(ECO_LANE)/logs/eco_lane.time
 	$(MAKE) --no-print-directory eco-budget
+	$(if $(filter 0,$(ECO_ROUTE)),,$(TIME) -o $(ECO_LANE)/logs/gds.time $(PYTHON_EXE) flow/gds.py dcmp_lane $(ECO_DIR) > $(ECO_LANE)/logs/gds.log)
 
 eco-budget:
 	$(PYTHON) eco/lane_budget.py --limit $(ECO_BUDGET) $(ECO_BASE)/final.def $(ECO_LANE)/$(ECO_PRODUCT).def

@@ -112,6 +112,28 @@ both directions, each on a crossing of that rail's M8 and M9 straps: VDD at 15 +
 12 + 30k um in both directions, 96 points of each. The engine's IR figures rest on
 these points as ideal sources, and a chip grid that meets the engine less densely gives a larger drop.
 
+.. list-table:: Static drop at the workload's power (sign-off, 0.7 V rail)
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Share
+   * - lane (run 29)
+     - 0.33%
+     - 0.39%
+     - 1%
+   * - decoder (run 30)
+     - 0.23%
+     - 0.25%
+     - 1%
+   * - top, partitions as current sinks (run 34)
+     - 1.75%
+     - 1.87%
+     - 2%
+
+The top's worst nodes lie in its strip west of the decoder, at about y = 101 um.
+
 A keep-out of 20 by 30 um at x 262 to 282 um, y 102 to 132 um is left for the voltage and process
 monitor, with no cells and no routing on M1 to M4. The engine's own signals cross it on M5 to M7.
 
