@@ -147,11 +147,6 @@ proc mend {} {
   }
   eco_end $state
   write_db $build_dir/eco.odb
-  # The resizer would still build its parasitics from the incremental global
-  # route, which no longer matches the wires, and drawing the picture then
-  # stopped the decoder's mend on RSZ-0074. The placement estimate replaces
-  # it ahead of the extracted parasitics.
-  estimate_parasitics -placement
   read_extracted
 
   set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
@@ -227,4 +222,10 @@ report_worst_slack -min >> $report
 report_tns >> $report
 count_report $reports_dir/eco_cells.txt
 check_antennas -report_file $reports_dir/eco_antennas.rpt
-save_picture eco
+# Drawing ended every mend session so far after its database and SPEF were
+# written (RSZ-0074 in run 33's, no message in runs 34 and 35, also with the
+# placement estimate in place of the global route's), so only the first
+# session draws, and the final stage draws the mended layout.
+if {$phase == "measure"} {
+  save_picture eco
+}
