@@ -1262,9 +1262,13 @@ Timing ECO
 Every level goes through an ECO stage between detailed routing and the final views. It extracts the
 routed database and measures it at both corners. Where setup or hold misses its target, a pin misses its
 slew limit, a clock leaf is wider than 50 um, or (at the top) a clock wire is too long, the stage mends
-the database in a second session. That session reads the first one's parasitics and never extracts
-before it routes, because extraction changes the wires in memory and a detailed route after it no
-longer kept the existing wiring.
+the database in sessions of its own. Each reads the parasitics of the session before and never
+extracts before it routes, because extraction changes the wires in memory and a detailed route after
+it no longer kept the existing wiring. A mend's repairs see the global router's estimate of the new
+nets and not their wires, so a round that still misses a target is followed by another on its own
+extraction, three rounds at most. The constraints are read after the parasitics, since the port
+delays count from the register nearest the mean clock arrival and that register is picked when the
+constraints are read.
 
 .. list-table::
    :header-rows: 1

@@ -315,6 +315,43 @@ sign-off's markers. ``runs/signoff.csv`` is generated: ``signoff run --record`` 
      - n/a (router stopped at 655)
      - 4,025
 
+   * - 33
+     - decoder
+     - run 30 after the ECO stage's mend, 11 hold buffers on the flow's extraction (record 19)
+     - +11.0
+     - 0
+     - -2.0
+     - 0
+     - 0 (router 0)
+     - 3,593
+   * - 34
+     - top
+     - run 31 after one mend round: 6 clock repeaters, 1,017 hold buffers, 5 cells resized (record 19)
+     - +9.8
+     - 0
+     - -9.0
+     - 0
+     - not run (router 0)
+     - 3,866
+   * - 35
+     - decoder
+     - run 30 mended with the constraints read after the extraction, 61 hold buffers (record 19)
+     - +17.4
+     - 0
+     - +8.7
+     - 0
+     - 0 (router 0)
+     - 3,597
+   * - 36
+     - lane
+     - revision B's ECO on run 29's lane (as run 32), routed with every scan-enable net (record 19)
+     - -493.5
+     - -167,100
+     - +5.0
+     - 0
+     - 0 (router 0)
+     - 4,025
+
 Records
 =======
 
@@ -336,3 +373,4 @@ Records
 .. include:: r16_eco_bench.rst
 .. include:: r17_closure_outline.rst
 .. include:: r18_lane_eco.rst
+.. include:: r19_top_signoff_eco.rst

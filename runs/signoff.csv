@@ -1,4 +1,17 @@
 name,figure,value
+dcmp_decoder,bench_bytes_per_kcycle,1352
+dcmp_decoder,cell_area_um2,3596.73
+dcmp_decoder,core_area_um2,12307.3
+dcmp_decoder,die_area_um2,12602.3
+dcmp_decoder,excepted_endpoints,0
+dcmp_decoder,exceptions,2
+dcmp_decoder,hold_slack_ns,0.00871
+dcmp_decoder,period_ns,1.111
+dcmp_decoder,power_mw,34.3639
+dcmp_decoder,setup_slack_ns,0.017433
+dcmp_decoder,synth_cells,23802
+dcmp_decoder,timed_endpoints,18642
+dcmp_decoder,wire_length_um,187760
 dcmp_lane,bench_bytes_per_kcycle,1352
 dcmp_lane,cell_area_um2,4017.99
 dcmp_lane,core_area_um2,11761.8

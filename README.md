@@ -11,29 +11,47 @@ registers in [doc/interface.rst](doc/interface.rst), and how to integrate it in
 
 <img src="runs/img/dcmp_engine_final.png" width="480" alt="routed engine top">
 
-*The routed top of run 31 at the 1.49:1 outline: the decoder at the west, the four copy lanes in two
-rows, the band between them with the top's logic, and the input port at the north-west corner.*
+*The routed top of run 34 (run 31 after one round of the ECO stage's mend) at the 1.49:1 outline: the
+decoder at the west, the four copy lanes in two rows, the band between them with the top's logic, and
+the input port at the north-west corner.*
 
 **The design is not signed off.** The floorplan moved to a 1.49:1 die on a 6 um supply pitch
-(record 17 in [runs/index.rst](runs/index.rst)), and every level was rebuilt from synthesis in
-development runs (runs 27 to 31, not one clean `make signoff` at one commit). The lane is signed off at the new outline: `SIGNOFF PASS dcmp_lane: 28 passed` (run 29). The decoder misses one hold endpoint at FF by 1.4 ps (run 30) and passes every other check, its IR drop and clock-pin slew included. The top was routed at the new outline with no router violation (run 31), and its ECO stage measured setup +11.3 ps and hold -15.0 ps on its own extraction; it has no GDS check or sign-off at 1.49:1 yet. The top's last sign-off (run 26) was at the earlier 1.64:1 outline. The partitions of runs 29 and 30 were built from their tree stage with the scripts of commit `4d7e4c9` (synthesis to placement as in runs 27 and 28, commit `e4b8001` with the scripts up to `9f9a673`); the lane's ECO and final stages ran at `f49e29f`, the decoder's at `06e020d`, where neither had anything to mend. The top of run 31 was built to its tree stage at `4d7e4c9` and routed, measured and finished at `f49e29f`. Later commits move one proc into `flow/common.tcl` and restate one condition of the ECO stage: the view stage and the ECO stage, run again on them, gave the same port-register latency and a byte-identical `eco.odb`; the top's tree stage was not run again.
+(record 17 in [runs/index.rst](runs/index.rst)), and every level was rebuilt in development runs
+(runs 27 to 36, records 17 to 19). The lane is signed off at the new outline: `SIGNOFF PASS dcmp_lane:
+28 passed` (run 29), and again from a clean clone of commit `3dc2a5f`, whose `make signoff` was stopped
+in the top's tree stage to free the machine (record 19). The decoder is signed off: `SIGNOFF PASS dcmp_decoder: 27 passed` (run 35, run 30 after the ECO stage's mend, recorded in `runs/signoff.csv`). The top of run 34 passes its IR
+drop (1.75% VDD, 1.87% VSS against 2%), clocks (port skew and clock-pin slew), LVS, routing, equivalence, gate-level simulation, the target
+script, the scan shift simulation and setup, and misses hold at FF by 9.0 ps on 28 endpoints into the
+drain buffer's first entry and max slew on two pins at SS (327.8 and 321.6 ps against 320 ps). Flat
+timing shows the same hold miss and nothing else. Revision B's lane is patched and legalized on run 29
+(74 cells added, 9 removed, scan shift and side-by-side simulation pass, record 18), and routed
+(run 36): sign-off proves it equivalent to B's synthesized netlist and passes DRC, LVS, IR, the
+RTL comparison, the bench and gate-level simulation, and its frozen items and cell budget pass
+(74 of 250), but setup misses by 493 ps at SS, because the patch strings about twenty gates
+from the serve queue's count to the SRAMs' write data (record 19).
+
+The partitions of runs 29 and 30 were built from their tree stage with the scripts of commit `4d7e4c9`,
+and the top of run 31 to its tree stage at `4d7e4c9` and routed at `f49e29f`. The ECO stage's mends of
+runs 33 and 34 ran with the scripts of `e236fe4`, run 35's with those of `82eecae`, and their final
+stages, views and sign-off at `82eecae` to `bf54f9e`, where these stages did not change. Revision B's
+lane (run 36) was built at `37ddd7d`.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| core clock `clk` | 1.111 ns, 30 ps setup, 8 ps hold uncertainty | setup slack at SS: lane +43.6 ps, decoder +11.9 ps (runs 29, 30); hold at FF +5.3 and -1.4 ps (one decoder input port endpoint); top routed, on the flow's extraction +11.3 ps setup and -15.0 ps hold (run 31, not signed off) | lane met; decoder hold and top open |
-| `axil_clk` | 2.222 ns, synchronous, clk/2 | run 26 at the earlier outline: 67 register clock pins within 2.5 ps at SS, register read path 8.7 ps short of hold at SS; the new top not yet signed off | top open |
+| core clock `clk` | 1.111 ns, 30 ps setup, 8 ps hold uncertainty | setup slack at SS: lane +43.6 ps (sign-off, run 29), decoder +17.4 ps (sign-off, run 35), top +9.8 ps on the flow's extraction and met in sign-off (run 34); hold at FF: lane +5.3 ps, decoder +8.7 ps, top -9.0 ps on 28 endpoints into the drain buffer (sign-off, runs 29, 35, 34) | lane and decoder met; top hold open |
+| `axil_clk` | 2.222 ns, synchronous, clk/2 | port registers within 1.2 ps of their mean at SS; no `axil_clk` path misses in the top's sign-off or flat timing (run 34) | met in the checks run |
 | throughput | at least 1,000 bytes per 1,000 cycles | `FIGURE bytes_per_kcycle 1352` (workload run, RTL), the same on revision B's RTL | met on RTL |
-| port budgets | 445, 555, 390 ps and 1.0 ns | met in the partitions' sign-off (runs 27 to 30); the new top not yet signed off | partitions met, top open |
+| port budgets | 445, 555, 390 ps and 1.0 ns | met in the partitions' sign-off (runs 27 to 33) and in the top's (run 34) | met |
 | cells | synthesized lane 24,262, decoder 23,802, top 22,102, engine 142,952 (the requirements' estimates 20,000, 20,000, 11,000 and 111,000) | synthesized as planned | met on the synthesized plan, 29% over the estimate |
 | starting utilization | lane 52%, decoder 54%, within half a point | lane 51.9%, decoder 53.9% at the floorplan | met |
 | die | about 1.5:1, at most 83,100 um2 (the specification's goals) | 348.624 x 234.000 um, 1.490:1, 81,578 um2 (floorplan check) | met |
 | channels between partitions | at most 12 um | 10.03 um at the top's floorplan | met |
-| SLVT share | at most 28% of cells a level | top 18.0% after repair; partitions as before (lane 22.3%, decoder 18.6%, run 24/25) | met |
-| routing layers | partitions M1-M6, top M1-M7 | no signal wire above M6 in the partitions (runs 27 to 30) | met in the partitions |
-| static IR drop | 3% per rail (1% each partition, 2% top) | lane 0.39% VSS and 0.33% VDD, decoder 0.25% and 0.23% (runs 29, 30, drop maps in `runs/img`); top not measured at the new outline (5.82% VSS at the 15 um grid, run 26) | partitions met, top open |
-| clock-pin slew | 60 ps at TT (sign-off's limit) | lane 54.7 ps, decoder 52.2 ps (runs 29, 30); top not measured at the new outline (68.2 ps, run 26) | partitions met, top open |
-| keep-out | 20 x 30 um, no cells, no M1-M4 | at x 262 to 282, y 102 to 132 um; no cell and no M1-M4 wire in it at the top's placement | met at placement |
-| scan | full scan, four chains a level, each a quarter of the level's flops (lane 1,294, decoder 1,110, top 1,391), balanced to within one flop | lane 1,294/1,293/1,294/1,293, decoder 1,110/1,109/1,110/1,109, top 1,391/1,391/1,390/1,391 flops (chains stage of runs 29 to 31) | met at the chains stage; shift simulation passes on the lane's and decoder's final netlists (runs 29, 30) |
+| SLVT share | at most 28% of cells a level | top 17.3% (run 34); lane 22.3%, decoder 18.6% (runs 24, 25) | met |
+| routing layers | partitions M1-M6, top M1-M7 | no signal wire above M6 in the partitions (runs 27 to 30) or above M7 at the top (run 34) | met |
+| static IR drop | 3% per rail (1% each partition, 2% top) | lane 0.39% VSS and 0.33% VDD, decoder 0.25% and 0.23% (runs 29, 35), top 1.87% VSS and 1.75% VDD (run 34; 1.93% and 1.86% in run 31); drop maps in `runs/img` | met |
+| clock-pin slew | 60 ps at TT (sign-off's limit) | lane 54.7 ps, decoder 52.2 ps, top 43.7 ps (runs 29, 30, 34); port skew at the top 50.2 ps at SS against 55.6 ps | met |
+| keep-out | 20 x 30 um, no cells, no M1-M4 | at x 262 to 282, y 102 to 132 um; no cell and no M1-M4 wire in it (target script, run 34) | met |
+| scan | full scan, four chains a level, each a quarter of the level's flops (lane 1,294, decoder 1,110, top 1,391), balanced to within one flop | lane 1,294/1,293/1,294/1,293, decoder 1,110/1,109/1,110/1,109, top 1,391/1,391/1,390/1,391 flops | met; shift simulation passes on the final netlists of runs 29, 35 and 34 |
 
 ## What is closed and what is open
 
@@ -42,29 +60,26 @@ currents and the top's clock plan, all reviewed before the rebuild (design revie
 the closure plan); the reference model; the Murphi models of pass two for both revisions; the full RTL
 of every level; the self-checking testbench with all eleven runs passing and the deferral statistics
 defined exactly enough to catch their two mutants (record 14); coverage; the four-state reset check;
-the constraints by mode and level; and the flow of both partitions to GDS and of the top through detailed
-routing. Revision B of the
-lane's bank-port arbiter (the functional ECO) is specified, reviewed (design review, section Review of
-the functional ECO), model-checked, and written as patches in `eco/` that pass revision A's bench and
-their own twelve runs (records 13, 15 and 16).
+the constraints by mode and level; the flow of every level to GDS, with an ECO stage that mends a
+routed database in sessions of its own (specification, section Timing ECO); and the top's IR drop,
+clocks, DRC at run 31, LVS and target script at the new outline. Revision B of the lane's bank-port
+arbiter (the functional ECO) is specified, reviewed (design review, section Review of the functional
+ECO), model-checked, written as patches in `eco/` that pass revision A's bench and their own twelve
+runs (records 13, 15 and 16), and patched into run 29's routed lane by a script whose every changed
+sink is proven against B's netlist (record 18).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- the top at the new outline: its whole sign-off, so its IR drop with the 6 um grid, its hold (-15.0 ps
-  on the flow's extraction after routing), port skew (the global route put `u_input_port/beat[15]` 59.1 ps from the port registers'
-  mean, against 55.6 ps), flat timing and the target script;
-- the decoder's hold at FF, -1.4 ps on `token_ready` to `token_ready_q`;
-- the ECO stage's mend (`flow/eco.tcl`): detailed routing of a routed database after an edit did not
-  stay incremental (320,311 violations at 40% of its first pass on the decoder), so the stage measures
-  and reports at every level and mends nothing;
-- one clean `make signoff` at one commit, and `signoff run --record` for the decoder and the top;
+- the top's hold at FF, -9.0 ps on 28 endpoints into the drain buffer's first entry, and max slew on
+  two pins at SS (run 34); a second mend round has not been run, run 34's DRC was not run, and run 34
+  was signed off against run 33's decoder, which run 35 has replaced;
+- one clean `make signoff` at one commit (the run of `3dc2a5f` was stopped in the top's tree stage),
+  and `signoff run --record` for the top;
 - the engine at 142,952 synthesized cells against the requirements' estimate of about 111,000;
-- revision B's routed lane: the ECO's patch, edit, cell budget (74 of 250), scan shift and
-  side-by-side simulation pass on the legalized lane (record 18), but the detailed route after the
-  edit stopped at 90% of its first pass on a pin without access (`DRT-1231`), so B's routed database,
-  SPEF and timing are missing;
-- revision B's sign-off configurations' `[files]` and `[frozen]` tables, the lane checker's instance,
-  and the hand-off views (`make handoff`).
+- revision B's lane: setup -493 ps at SS on 414 endpoints (run 36), which needs a depth-aware patch
+  and a repair of the new nets;
+- revision B's top with four B lanes, the lane checker's instance, and the hand-off views
+  (`make handoff`).
 
 ## RTL freeze
 
@@ -107,7 +122,8 @@ reused as far as its inputs still match, as long as the copy keeps the files' da
 `rsync -a`). Because `touch` no longer redoes a stage, we remove its product instead (for example
 `build/dcmp_lane/place.odb`).
 
-The test command is `make ci`. On commit `284cc78`, `.ci/run` passed on a clean clone with an empty
-HOME in 14.3 minutes on ten free cores: model self-test, every level's function checks with the top's
-mutants, `--early` at every level, and the lane through placement with the floorplan check. The
-commits after it change only this README.
+The test command is `make ci`. On commit `37ddd7d`, `.ci/run` passed on a clean clone with an empty
+HOME in 26.9 minutes (1,615 s) while three routing runs shared the machine: model self-test, every
+level's function checks with the top's mutants, `--early` at every level, and the lane through
+placement with the floorplan check. The commits after it change documents, records and the ECO
+targets of the Makefile, which CI does not run.
