@@ -708,8 +708,15 @@ proc eco_end {state {route 1}} {
       dict lappend boxes $r [list [expr {[$box xMin] - $halo_x}] [expr {[$box xMax] + $halo_x}]]
     }
   }
+  # Untouched scan-enable pins also lost their access in the decoder's and
+  # the lane's ECO routes (DRT-1231 at entry[189] and serve_rdata[10]), so
+  # every scan-enable net is routed again as well.
   set neighbours 0
   foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm != "NULL" && [$iterm getNet] != "NULL"} {
+      dict set touched [[$iterm getNet] getName] [$iterm getNet]
+    }
     set box [$inst getBBox]
     set row [expr {[$box yMin] / $halo_y}]
     if {![dict exists $boxes $row]} {
@@ -726,15 +733,6 @@ proc eco_end {state {route 1}} {
         }
         break
       }
-    }
-  }
-  # Untouched scan-enable pins lost their access in the decoder's and the
-  # lane's ECO routes (DRT-1231 at entry[189] and serve_rdata[10]), so every
-  # scan-enable net is routed again as well.
-  foreach inst [$block getInsts] {
-    set iterm [$inst findITerm SE]
-    if {$iterm != "NULL" && [$iterm getNet] != "NULL"} {
-      dict set touched [[$iterm getNet] getName] [$iterm getNet]
     }
   }
   if {[info exists ::env(ECO_ACCESS_PINS)]} {

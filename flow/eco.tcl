@@ -55,9 +55,13 @@ report_worst_slack -max > $report
 report_worst_slack -min >> $report
 report_tns >> $report
 puts [exec cat $report]
-set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
-set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
-set slews [sta::max_slew_violation_count]
+proc measure_timing {} {
+  global setup hold slews
+  set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
+  set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
+  set slews [sta::max_slew_violation_count]
+}
+measure_timing
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew violations on extracted parasitics" $setup $hold $slews]
 
 # Leaves that the tree stage left wider than 50 um, which broke the 60 ps
@@ -149,9 +153,7 @@ proc mend {} {
   write_db $build_dir/eco.odb
   read_extracted
 
-  set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
-  set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
-  set slews [sta::max_slew_violation_count]
+  measure_timing
   if {$setup < $setup_target || $hold < $hold_target || $slews > 0} {
     write_status [format "missed: setup %.1f ps, hold %.1f ps, %d slew violations" $setup $hold $slews]
   } else {
