@@ -123,7 +123,7 @@ reused as far as its inputs still match, as long as the copy keeps the files' da
 `rsync -a`). Because `touch` no longer redoes a stage, we remove its product instead (for example
 `build/dcmp_lane/place.odb`).
 
-The test command is `make ci`. On commit `c4dfb61`, `.ci/run` passed on a clean clone with an empty
-HOME in 14.6 minutes (875 s): model self-test, every level's function checks with the top's mutants,
+The test command is `make ci`. On commit `8f3744e`, `.ci/run` passed on a clean clone with an empty
+HOME in 15.0 minutes (903 s): model self-test, every level's function checks with the top's mutants,
 `--early` at every level, and the lane through placement with the floorplan check. The commit after it
 changes only this README.
