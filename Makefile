@@ -152,3 +152,31 @@ eco-check:
 	bash tests/scan/run.sh --netlist dcmp_lane=$(ECO_LANE)/$(ECO_PRODUCT).v --report dcmp_lane=$(ECO_LANE)/reports/chains.txt \
 	  --work $(ECO_LANE)/scanwork dcmp_lane
 	$(PYTHON) eco/lane_compare.py $(ECO_LANE)/synth.v $(ECO_LANE)/$(ECO_PRODUCT).v --work $(ECO_LANE)/compare --cycles 20000
+
+# Revision B's top is revision A's routed top with B's lanes in it: B's lane
+# views written from its ECO layout, one corner a session, and the top's GDS
+# streamed again around B's lane. The decoder is revision A's.
+ECO_TOP = $(ECO_DIR)/dcmp_engine
+ECO_DECODER = $(ECO_DIR)/dcmp_decoder
+.PHONY: eco-views eco-top eco-top-check
+eco-views:
+	set -e; for corner in slow fast typical; do \
+	  LEVEL=dcmp_lane STAGE=abstract_$$corner FLOW_BUILD_DIR=$(ECO_DIR) ABSTRACT_CORNER=$$corner \
+	    $(TIME) -o $(ECO_LANE)/logs/abstract_$$corner.time $(OPENROAD) -log $(ECO_LANE)/logs/abstract_$$corner.log flow/abstract.tcl > /dev/null; \
+	done
+	cp $(addprefix $(ECO_LANE)/views/dcmp_lane,.lef _slow.lib _fast.lib _typical.lib _slow_latency.txt) $(ECO_LANE)/
+
+eco-top: eco-views
+	mkdir -p $(ECO_TOP)/logs $(ECO_TOP)/reports $(ECO_DECODER)
+	cp $(addprefix $(FLOW_BUILD_DIR)/dcmp_engine/,synth.v final.odb final.v final.def final.spef) $(ECO_TOP)/
+	cp $(FLOW_BUILD_DIR)/dcmp_engine/reports/chains.txt $(ECO_TOP)/reports/
+	cp $(addprefix $(FLOW_BUILD_DIR)/dcmp_decoder/,dcmp_decoder.lef final.gds final.v final.spef) $(ECO_DECODER)/
+	$(TIME) -o $(ECO_TOP)/logs/gds.time $(PYTHON_EXE) flow/gds.py dcmp_engine $(ECO_DIR) > $(ECO_TOP)/logs/gds.log 2>&1 \
+	  || { tail -20 $(ECO_TOP)/logs/gds.log; exit 1; }
+
+# B's top: scan shift through the top's and B's lane chains, and flat timing
+# with B's lane netlist and SPEF in every lane copy
+eco-top-check:
+	bash tests/scan/run.sh --netlist dcmp_lane=$(ECO_LANE)/final.v --report dcmp_lane=$(ECO_LANE)/reports/chains.txt \
+	  --work $(ECO_TOP)/scanwork dcmp_engine
+	FLAT_INPUTS=$(ECO_DIR) FLAT_REPORTS=$(ECO_DIR)/flat_timing flow/flat_timing.sh

@@ -487,7 +487,7 @@ if {$level == "dcmp_engine"} {
 
   # Every supply source of the IR run on an M9 and an M8 strap of its net,
   # and no two sources of a net closer than 30 um
-  set input [open signoff/dcmp_engine.toml]
+  set input [open signoff/dcmp_engine.common.toml]
   set config [read $input]
   close $input
   set m9 [supply_shapes M9]

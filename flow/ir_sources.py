@@ -46,7 +46,7 @@ def block(width, height):
 
 def main():
     width, height = float(sys.argv[1]), float(sys.argv[2])
-    config = sys.argv[3] if len(sys.argv) > 3 else "signoff/dcmp_engine.toml"
+    config = sys.argv[3] if len(sys.argv) > 3 else "signoff/dcmp_engine.common.toml"
     text = open(config).read().split("\n")
     start = text.index(BEGIN)
     stop = text.index(END)

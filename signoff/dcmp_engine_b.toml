@@ -1,17 +1,21 @@
-# Engine with revision B's lanes (the functional ECO)
-include = "signoff/dcmp_engine.limits.toml"
+# Engine, revision B: revision A's top with the lanes of the functional ECO
+include = ["signoff/dcmp_engine.limits.toml", "signoff/dcmp_engine.common.toml"]
 design = "eco/dcmp_engine_b.json"
 
-# SRAMs inside the partitions
-[[macro]]
-name = "fakeram_256x64"
-model = ["build/eco/src/tb/models/fakeram_256x64.sv"]
+# make eco-top writes these from revision A's top and B's lane
+[files]
+synth = "build/eco/dcmp_engine/synth.v"
+odb = "build/eco/dcmp_engine/final.odb"
+gds = "build/eco/dcmp_engine/final.gds"
 
 [[macro]]
-name = "fakeram7_128x64"
-model = ["build/eco/src/tb/models/fakeram7_128x64.sv"]
+name = "dcmp_lane"
+lef = "build/eco/dcmp_lane/dcmp_lane.lef"
+gds = "build/eco/dcmp_lane/final.gds"
+lib = { slow = "build/eco/dcmp_lane/dcmp_lane_slow.lib", typical = "build/eco/dcmp_lane/dcmp_lane_typical.lib", fast = "build/eco/dcmp_lane/dcmp_lane_fast.lib" }
+report = "build/signoff/dcmp_lane_b/report.json"
 
-# [files] and [frozen] come with the physical ECO, which starts from revision A's
-# routed lane and leaves the decoder and the top as they are. Until a make target
-# builds revision B's netlists and layouts, this configuration serves the design
-# and bench checks alone.
+# The top is revision A's layout, cell for cell
+[frozen]
+start = "build/dcmp_engine/final.odb"
+keep = ["netlist", "placement", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
