@@ -170,7 +170,8 @@ eco-top: eco-views
 	mkdir -p $(ECO_TOP)/logs $(ECO_TOP)/reports $(ECO_DECODER)
 	cp $(addprefix $(FLOW_BUILD_DIR)/dcmp_engine/,synth.v final.odb final.v final.def final.spef) $(ECO_TOP)/
 	cp $(FLOW_BUILD_DIR)/dcmp_engine/reports/chains.txt $(ECO_TOP)/reports/
-	cp $(addprefix $(FLOW_BUILD_DIR)/dcmp_decoder/,dcmp_decoder.lef final.gds final.v final.spef) $(ECO_DECODER)/
+	cp $(addprefix $(FLOW_BUILD_DIR)/dcmp_decoder/,dcmp_decoder.lef dcmp_decoder_slow.lib dcmp_decoder_typical.lib dcmp_decoder_fast.lib \
+	  dcmp_decoder_slow_latency.txt final.gds final.v final.spef) $(ECO_DECODER)/
 	$(TIME) -o $(ECO_TOP)/logs/gds.time $(PYTHON_EXE) flow/gds.py dcmp_engine $(ECO_DIR) > $(ECO_TOP)/logs/gds.log 2>&1 \
 	  || { tail -20 $(ECO_TOP)/logs/gds.log; exit 1; }
 
@@ -180,3 +181,18 @@ eco-top-check:
 	bash tests/scan/run.sh --netlist dcmp_lane=$(ECO_LANE)/final.v --report dcmp_lane=$(ECO_LANE)/reports/chains.txt \
 	  --work $(ECO_TOP)/scanwork dcmp_engine
 	FLAT_INPUTS=$(ECO_DIR) FLAT_REPORTS=$(ECO_DIR)/flat_timing flow/flat_timing.sh
+
+# Hand-off views of both revisions with a manifest. Revision B's come from
+# make eco-lane and eco-top. HANDOFF_RUNS names the run behind each level's
+# layout, for example "dcmp_lane=29 dcmp_lane_b=38".
+HANDOFF_RUNS ?=
+.PHONY: handoff engine-views
+handoff: layout engine-views
+	$(PYTHON) flow/handoff.py --build $(FLOW_BUILD_DIR) --out $(FLOW_BUILD_DIR)/handoff $(addprefix --run ,$(HANDOFF_RUNS))
+
+# The engine's own abstract and timing models, of each revision, one corner a session
+engine-views: layout
+	set -e; for build in $(FLOW_BUILD_DIR) $(ECO_DIR); do for corner in slow fast typical; do \
+	  LEVEL=dcmp_engine STAGE=abstract_$$corner FLOW_BUILD_DIR=$$build ABSTRACT_CORNER=$$corner \
+	    $(TIME) -o $$build/dcmp_engine/logs/abstract_$$corner.time $(OPENROAD) -log $$build/dcmp_engine/logs/abstract_$$corner.log flow/abstract.tcl > /dev/null; \
+	done; done
