@@ -140,9 +140,9 @@ monitor, with no cells and no routing on M1 to M4. The engine's own signals cros
 Hand-off views
 ==============
 
-The functional ECO changes only the lane, so two revisions are delivered, the frozen design and the
-ECO. The decoder's views are the same in both. The lane's and the engine's views are built for each
-revision, and the engine's views of a revision contain that revision's lane.
+The functional ECO changes only the lane, so two revisions are delivered, the frozen design (A) and the
+ECO (B). The decoder's views are the same in both. B's top is A's routed top, cell for cell, with B's
+lane in its four lane places, so B's engine views differ from A's only through the lane.
 
 .. list-table::
    :header-rows: 1
@@ -155,16 +155,19 @@ revision, and the engine's views of a revision contain that revision's lane.
    * - LEF
      - abstract with pins, obstructions and supply straps, for each level
    * - Liberty
-     - timing model of each level at the slow and fast corners
+     - timing model of each level at the slow, typical and fast corners
    * - netlist
      - Verilog netlist of each level after routing
    * - SPEF
-     - parasitics of each level after routing
+     - parasitics of each level after routing. The kit has one set of extraction rules, so the same
+       SPEF stands for every corner
    * - SDC
      - constraints of each level for the modes ``func`` and ``shift``
 
 The kit's SRAM timing views are typical only, so timing through the SRAMs in these views is an estimate.
 
-The Makefile builds every view of both revisions with ``make handoff``. ``make signoff`` rebuilds every
-level from a clean checkout to GDS, the ECO included, and runs the sign-off. ``make model`` runs the
-Murphi models of pass two.
+``make handoff`` collects every view of both revisions in ``build/handoff/A`` and ``build/handoff/B``,
+with ``manifest.tsv`` giving each file's revision, level, corner or mode, sha256, the commit and the
+run that made its layout (``HANDOFF_RUNS``, for example ``dcmp_lane=29 dcmp_lane_b=38``). Revision B's
+views come from ``make eco-lane`` and ``make eco-top``, and the engine's own abstract and models from
+``make engine-views``. ``make model`` runs the Murphi models of pass two.

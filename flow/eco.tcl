@@ -126,13 +126,66 @@ proc write_status {text} {
   close $file
 }
 
+# Drivers that still break the slew limit on the wires after the resizer
+# (run 34: one INVx6 drives lane_drain_index[3] to all four lanes over 250 um).
+# An inverter or buffer is sized up until its pin meets the limit, and then one
+# size more for margin.
+proc slew_violators {} {
+  with_output_to_variable text { report_check_types -max_slew -violators -verbose }
+  set pins {}
+  foreach {match pin} [regexp -all -inline -line {^Pin (\S+) [\^v]} $text] {
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+proc size_up_slew_drivers {} {
+  set sizes [dict create INV {2 3 4 5 6 8 11 13} BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24}]
+  set resized 0
+  foreach pin [slew_violators] {
+    set inst [[get_pins $pin] instance]
+    set name [get_full_name $inst]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(INV|BUF)x([0-9]+f?)_(ASAP7_75t_\w+)$} $master -> family size suffix]} {
+      puts "eco: slew at $pin, driver $master has no larger size here"
+      continue
+    }
+    set larger [lrange [dict get $sizes $family] [expr {[lsearch [dict get $sizes $family] $size] + 1}] end]
+    set met 0
+    foreach candidate $larger {
+      if {[[ord::get_db] findMaster ${family}x${candidate}_$suffix] == "NULL"} {
+        continue
+      }
+      replace_cell $name ${family}x${candidate}_$suffix
+      if {$met} {
+        break
+      }
+      set met [expr {[lsearch [slew_violators] $pin] < 0}]
+    }
+    puts "eco: slew at $pin, $master to [get_property $inst ref_name]"
+    incr resized
+  }
+  return $resized
+}
+
 proc mend {} {
   global setup hold slews setup_target hold_target hold_margin wide build_dir long_wires
   set state [eco_begin]
+  # The routed nets keep the extracted parasitics, and the nets that an edit
+  # makes or changes are estimated on Steiner trees. Without a parasitics
+  # source the resizer cannot buffer a net, only resize its driver, and gives
+  # a new net no wire (EST-0027): run 34's mend resized 5 of 24 slew violators
+  # and left two at 327.8 and 321.6 ps, and its clock repeaters' nets had no
+  # wire until the hold repair named a source, so the drain buffer's first
+  # entry, behind a repeater, read 9 ps better hold than on the wires. The
+  # global routes are no source here, since a routed database does not keep
+  # them whole (RSZ-0074 on a net of the register file in a second round).
+  set_wire_parasitics
+  est::set_parasitics_src placement
   # Sign-off read slews of 322 and 329 ps against 320 ps at SS on two of the
   # top's nets where the repair stage saw none (run 31), so every mend
   # repairs slew with a margin.
   repair_design -slew_margin 10 -cap_margin 10 -verbose
+  size_up_slew_drivers
   set count 0
   foreach wire $long_wires {
     lassign $wire net pin x y
@@ -162,9 +215,9 @@ proc mend {} {
 }
 
 # The mend runs in sessions of its own, in rounds: a round's repairs see the
-# incremental global route's estimate and not the wires (run 31's top was
-# left at -9.0 ps hold after one round), so a round that still misses a target
-# is followed by another on its own extraction, three at most. A detailed
+# incremental global route's estimate on the nets they make, and not the
+# wires, so a round that still misses a target is followed by another on its
+# own extraction, three at most. A detailed
 # route can also stop on a pin that it finds no access to (DRT-1231, on nets
 # that no edit touched), and the session then runs again with that pin's net
 # routed again as well.
