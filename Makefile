@@ -48,7 +48,9 @@ layout: $(foreach level,$(LEVELS),final-$(level)) $(foreach block,$(PARTITIONS),
 RESULTS = $(FLOW_BUILD_DIR)/results
 OWN_CHECKS = scan-shift-dcmp_lane scan-shift-dcmp_decoder scan-shift-dcmp_engine fourstate-dcmp_engine fourstate-dcmp_decoder \
   flat-timing targets
-SIGNOFF_CHECKS = $(foreach level,$(LEVELS),signoff-$(level)) $(OWN_CHECKS)
+# revision B: its sign-off at both levels, the ECO's budget, and its own checks
+ECO_CHECKS = signoff-dcmp_lane_b signoff-dcmp_engine_b eco-budget eco-budget-bad-input eco-check eco-top-check
+SIGNOFF_CHECKS = $(foreach level,$(LEVELS),signoff-$(level)) $(OWN_CHECKS) $(ECO_CHECKS)
 .PHONY: $(addprefix result-,$(SIGNOFF_CHECKS))
 signoff: $(addprefix result-,$(SIGNOFF_CHECKS))
 	@failed=""; \
@@ -67,10 +69,14 @@ result-signoff-dcmp_decoder result-scan-shift-dcmp_decoder: final-dcmp_decoder
 # the top's levels check reads the partitions' sign-off
 result-signoff-dcmp_engine: layout result-signoff-dcmp_lane result-signoff-dcmp_decoder
 result-scan-shift-dcmp_engine result-flat-timing result-targets: layout
+result-signoff-dcmp_lane_b result-eco-budget result-eco-check: $(FLOW_BUILD_DIR)/eco/dcmp_lane/final.odb
+result-eco-budget-bad-input: final-dcmp_lane
+result-signoff-dcmp_engine_b: $(FLOW_BUILD_DIR)/eco/dcmp_engine/final.gds result-signoff-dcmp_lane_b result-signoff-dcmp_decoder
+result-eco-top-check: $(FLOW_BUILD_DIR)/eco/dcmp_engine/final.gds
 
 .PHONY: $(SIGNOFF_CHECKS)
-$(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
-	signoff run signoff/$*.toml -j $(THREADS) --out build/signoff/$*
+$(foreach level,$(LEVELS),signoff-$(level)) signoff-dcmp_lane_b signoff-dcmp_engine_b: signoff-%:
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/$*
 
 $(foreach level,$(LEVELS),scan-shift-$(level)): scan-shift-%:
 	bash tests/scan/run.sh $*
@@ -158,7 +164,7 @@ eco-check:
 # streamed again around B's lane. The decoder is revision A's.
 ECO_TOP = $(ECO_DIR)/dcmp_engine
 ECO_DECODER = $(ECO_DIR)/dcmp_decoder
-.PHONY: eco-views eco-top eco-top-check
+.PHONY: eco-views eco-top eco-top-layout eco-top-check
 eco-views:
 	set -e; for corner in slow fast typical; do \
 	  LEVEL=dcmp_lane STAGE=abstract_$$corner FLOW_BUILD_DIR=$(ECO_DIR) ABSTRACT_CORNER=$$corner \
@@ -167,6 +173,9 @@ eco-views:
 	cp $(addprefix $(ECO_LANE)/views/dcmp_lane,.lef _slow.lib _fast.lib _typical.lib _slow_latency.txt) $(ECO_LANE)/
 
 eco-top: eco-views
+	$(MAKE) --no-print-directory eco-top-layout
+
+eco-top-layout:
 	mkdir -p $(ECO_TOP)/logs $(ECO_TOP)/reports $(ECO_DECODER)
 	cp $(addprefix $(FLOW_BUILD_DIR)/dcmp_engine/,synth.v final.odb final.v final.def final.spef) $(ECO_TOP)/
 	cp $(FLOW_BUILD_DIR)/dcmp_engine/reports/chains.txt $(ECO_TOP)/reports/
@@ -182,17 +191,40 @@ eco-top-check:
 	  --work $(ECO_TOP)/scanwork dcmp_engine
 	FLAT_INPUTS=$(ECO_DIR) FLAT_REPORTS=$(ECO_DIR)/flat_timing flow/flat_timing.sh
 
+# The release: the whole sign-off under sign-off's release bars, where nothing
+# may be open, then the hand-off
+SIGNOFF_FLAGS ?=
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory handoff
+
 # Hand-off views of both revisions with a manifest. Revision B's come from
 # make eco-lane and eco-top. HANDOFF_RUNS names the run behind each level's
 # layout, for example "dcmp_lane=29 dcmp_lane_b=38".
 HANDOFF_RUNS ?=
 .PHONY: handoff engine-views
-handoff: layout engine-views
+handoff: layout $(ECO_TOP)/final.gds engine-views
 	$(PYTHON) flow/handoff.py --build $(FLOW_BUILD_DIR) --out $(FLOW_BUILD_DIR)/handoff $(addprefix --run ,$(HANDOFF_RUNS))
 
 # The engine's own abstract and timing models, of each revision, one corner a session
-engine-views: layout
+engine-views: layout $(ECO_TOP)/final.gds
 	set -e; for build in $(FLOW_BUILD_DIR) $(ECO_DIR); do for corner in slow fast typical; do \
 	  LEVEL=dcmp_engine STAGE=abstract_$$corner FLOW_BUILD_DIR=$$build ABSTRACT_CORNER=$$corner \
 	    $(TIME) -o $$build/dcmp_engine/logs/abstract_$$corner.time $(OPENROAD) -log $$build/dcmp_engine/logs/abstract_$$corner.log flow/abstract.tcl > /dev/null; \
 	done; done
+
+# Revision B in make: the ECO's targets run again only when what they read
+# changes (revision A's lane and top, the patches, the ECO's own scripts)
+ECO_LANE_INPUTS = $(call sources,$(ECO_PATCHES) eco/dcmp_lane_b.json eco/lane_patch.py eco/lane_eco.tcl eco/lane_budget.py \
+  flow/common.tcl flow/common.mk flow/dcmp_lane/config.mk $(call level_files,dcmp_lane) $(call level_sdc,dcmp_lane))
+$(ECO_LANE)/final.odb: $(FLOW_BUILD_DIR)/dcmp_lane/final.odb.sha256 $(ECO_LANE_INPUTS)
+	$(MAKE) --no-print-directory eco-lane ECO_ROUTE=1
+
+$(ECO_LANE)/views.stamp: $(ECO_LANE)/final.odb.sha256 $(call sources,flow/abstract.tcl)
+	$(MAKE) --no-print-directory eco-views
+	touch $@
+
+$(ECO_TOP)/final.gds: $(ECO_LANE)/views.stamp $(addsuffix .sha256,$(addprefix $(FLOW_BUILD_DIR)/dcmp_engine/,final.odb final.gds) \
+  $(FLOW_BUILD_DIR)/dcmp_decoder/final.gds) $(call sources,flow/gds.py)
+	$(MAKE) --no-print-directory eco-top-layout
