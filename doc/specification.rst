@@ -1264,11 +1264,18 @@ routed database and measures it at both corners. Where setup or hold misses its 
 slew limit, a clock leaf is wider than 50 um, or (at the top) a clock wire is too long, the stage mends
 the database in sessions of its own. Each reads the parasitics of the session before and never
 extracts before it routes, because extraction changes the wires in memory and a detailed route after
-it no longer kept the existing wiring. A mend's repairs see the global router's estimate of the new
-nets and not their wires, so a round that still misses a target is followed by another on its own
+it no longer kept the existing wiring. A mend's repairs see an estimate of the new nets and not their
+wires, so a round that still misses a target is followed by another on its own
 extraction, three rounds at most. The constraints are read after the parasitics, since the port
 delays count from the register nearest the mean clock arrival and that register is picked when the
 constraints are read.
+
+Inside a mend the nets that the mend does not touch keep their extracted parasitics, and the nets that
+it makes or changes are estimated on Steiner trees. Without a parasitics source the resizer could
+only resize a driver, never buffer its net, and it gave a new clock net no wire, so a flop behind a new
+clock repeater read better hold than it had on the wires. After the resizer's slew repair, an inverter
+or buffer whose pin still misses the slew limit on its extracted net is sized up until it meets it,
+and one size more.
 
 .. list-table::
    :header-rows: 1
