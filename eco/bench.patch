@@ -1,16 +1,8 @@
 diff --git a/designs/dcmp_engine.json b/designs/dcmp_engine.json
-index 1ee8baa..abc7257 100644
+index 1ee8baa..cfd3c0a 100644
 --- a/designs/dcmp_engine.json
 +++ b/designs/dcmp_engine.json
-@@ -69,6 +69,7 @@
-       "tb/dcmp_axil_master.sv",
-       "tb/dcmp_stream_sink.sv",
-       "tb/dcmp_stream_source.sv",
-+      "tb/dcmp_lane_eco_checker.sv",
-       "tb/dcmp_engine_tb.sv"
-     ],
-     "inc": [],
-@@ -80,14 +81,15 @@
+@@ -80,14 +80,15 @@
        "+test=workload",
        "+test=blocks",
        "+test=short",
@@ -261,126 +253,3 @@ index 1355991..3a20f5e 100644
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-diff --git a/tb/dcmp_lane_eco_checker.sv b/tb/dcmp_lane_eco_checker.sv
-new file mode 100644
-index 0000000..e37bf2b
---- /dev/null
-+++ b/tb/dcmp_lane_eco_checker.sv
-@@ -0,0 +1,117 @@
-+// Revision B rules of one lane, checked at the signals that the lane already has
-+module dcmp_lane_eco_checker
-+  import dcmp_pkg::*;
-+(
-+  input  logic                                 clk,
-+  input  logic                                 reset_n,
-+
-+  // hold and credit
-+  input  logic [DEFER_COUNT_W-1:0]             defer_count,
-+  input  logic                                 defer_hold,
-+  input  logic                                 op_ready,
-+  input  logic [$clog2(OP_FIFO_DEPTH + 1)-1:0] fifo_count,
-+  input  logic                                 op_in_valid,
-+  input  logic                                 decode_valid,
-+
-+  // retried-op writer at the bank ports
-+  input  logic                                 retry_request,
-+  input  logic [1:0]                           retry_bank,
-+  input  logic                                 retry_granted,
-+  input  logic                                 drain_request,
-+  input  logic [1:0]                           drain_bank,
-+
-+  // serve port
-+  input  logic                                 serve_valid,
-+  input  logic [READ_TAG_W-1:0]                serve_tag,
-+  input  logic                                 serve_rvalid,
-+  input  logic [READ_TAG_W-1:0]                serve_rtag
-+);
-+
-+  localparam int HOLD_ENTER = (3 * DEFER_DEPTH + 3) / 4;
-+  localparam int HOLD_LEAVE = DEFER_DEPTH / 2;
-+  localparam int TAGS = 1 << READ_TAG_W;
-+  localparam int SERVE_BASE = 3 + 2;
-+  localparam int SERVE_STEP = 3;
-+
-+  // Hold and revision A's ready, rebuilt
-+  logic                     hold;
-+  logic                     ready_a;
-+  logic [DEFER_COUNT_W-1:0] count_before;
-+  logic                     count_known;
-+
-+  always_ff @(posedge clk) begin
-+    if (!reset_n) begin
-+      hold <= 1'b0;
-+      ready_a <= 1'b0;
-+      count_known <= 1'b0;
-+    end else begin
-+      hold <= int'(defer_count) >= HOLD_ENTER || (hold && int'(defer_count) > HOLD_LEAVE);
-+      ready_a <= int'(fifo_count) + int'(op_in_valid) + int'(decode_valid) <= OP_READY_LIMIT;
-+      count_known <= 1'b1;
-+    end
-+    count_before <= defer_count;
-+  end
-+
-+  // Serve requests by tag: arrival cycle, requests outstanding ahead, and whether the hold has lasted
-+  longint cycle;
-+  longint serve_start [TAGS];
-+  int     serve_ahead [TAGS];
-+  logic   serve_open [TAGS];
-+  logic   serve_held [TAGS];
-+  int     serve_waiting;
-+
-+  always_ff @(posedge clk) begin
-+    if (!reset_n) begin
-+      cycle <= 0;
-+      for (int t = 0; t < TAGS; t++) begin
-+        serve_open[t] <= 1'b0;
-+        serve_held[t] <= 1'b0;
-+      end
-+    end else begin
-+      cycle <= cycle + 1;
-+      for (int t = 0; t < TAGS; t++) begin
-+        serve_held[t] <= serve_held[t] && hold;
-+      end
-+      if (serve_rvalid) begin
-+        serve_open[serve_rtag] <= 1'b0;
-+      end
-+      if (serve_valid) begin
-+        serve_open[serve_tag] <= 1'b1;
-+        serve_held[serve_tag] <= hold;
-+        serve_start[serve_tag] <= cycle;
-+        serve_ahead[serve_tag] <= serve_waiting - int'(serve_rvalid);
-+      end
-+    end
-+  end
-+
-+  always_comb begin
-+    serve_waiting = 0;
-+    for (int t = 0; t < TAGS; t++) begin
-+      serve_waiting += int'(serve_open[t]);
-+    end
-+  end
-+
-+  // checks
-+  always_ff @(posedge clk) begin
-+    if (reset_n) begin
-+      assert (defer_hold == hold)
-+        else $error("lane hold is %b, %b from defer_count", defer_hold, hold);
-+      assert (op_ready == (ready_a && !hold))
-+        else $error("lane op_ready is %b with hold %b and revision A's ready %b", op_ready, hold, ready_a);
-+      assert (!count_known || defer_count == count_before || defer_count == count_before + 1'b1 ||
-+              defer_count + 1'b1 == count_before)
-+        else $error("lane defer_count moved from %0d to %0d in one cycle", count_before, defer_count);
-+      assert (!(hold && retry_request && !(drain_request && drain_bank == retry_bank)) || retry_granted)
-+        else $error("lane retried-op writer not granted in a hold");
-+      assert (!(serve_valid && serve_open[serve_tag] && !(serve_rvalid && serve_rtag == serve_tag)))
-+        else $error("lane serve request for tag %0d while one is outstanding", serve_tag);
-+      assert (!serve_rvalid || serve_open[serve_rtag])
-+        else $error("lane serve answer for tag %0d that was not requested", serve_rtag);
-+      assert (!(serve_rvalid && serve_open[serve_rtag] && serve_held[serve_rtag] && hold) ||
-+              cycle - serve_start[serve_rtag] <= longint'(SERVE_BASE + SERVE_STEP * serve_ahead[serve_rtag]))
-+        else $error("lane serve answer for tag %0d after %0d cycles in a hold, %0d ahead", serve_rtag,
-+                    cycle - serve_start[serve_rtag], serve_ahead[serve_rtag]);
-+    end
-+  end
-+
-+endmodule

@@ -28,6 +28,7 @@
     "build/eco/src/rtl/dcmp_lane_report.sv",
     "build/eco/src/rtl/dcmp_lane_serve_queue.sv",
     "build/eco/src/rtl/dcmp_lane_writer.sv",
+    "build/eco/src/rtl/dcmp_lane_eco_checker.sv",
     "build/eco/src/rtl/dcmp_lane.sv",
     "build/eco/src/rtl/dcmp_output_port.sv",
     "build/eco/src/rtl/dcmp_registers.sv",
@@ -69,7 +70,6 @@
       "build/eco/src/tb/dcmp_axil_master.sv",
       "build/eco/src/tb/dcmp_stream_sink.sv",
       "build/eco/src/tb/dcmp_stream_source.sv",
-      "build/eco/src/tb/dcmp_lane_eco_checker.sv",
       "build/eco/src/tb/dcmp_engine_tb.sv"
     ],
     "inc": [],

@@ -12,6 +12,7 @@
     "build/eco/src/rtl/dcmp_lane_report.sv",
     "build/eco/src/rtl/dcmp_lane_serve_queue.sv",
     "build/eco/src/rtl/dcmp_lane_writer.sv",
+    "build/eco/src/rtl/dcmp_lane_eco_checker.sv",
     "build/eco/src/rtl/dcmp_lane.sv"
   ],
   "inc": [],
