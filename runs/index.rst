@@ -374,3 +374,4 @@ Records
 .. include:: r17_closure_outline.rst
 .. include:: r18_lane_eco.rst
 .. include:: r19_top_signoff_eco.rst
+.. include:: r20_eco_checker.rst

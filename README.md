@@ -66,7 +66,8 @@ clocks, DRC at run 31, LVS and target script at the new outline. Revision B of t
 arbiter (the functional ECO) is specified, reviewed (design review, section Review of the functional
 ECO), model-checked, written as patches in `eco/` that pass revision A's bench and their own twelve
 runs (records 13, 15 and 16), and patched into run 29's routed lane by a script whose every changed
-sink is proven against B's netlist (record 18).
+sink is proven against B's netlist (record 18). B's lane checker is instantiated in B's lane, so every
+simulation of B runs it, and it fails on a planted fault (record 20).
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -78,8 +79,7 @@ Open, each listed in `signoff/pending` with its figure:
 - the engine at 142,952 synthesized cells against the requirements' estimate of about 111,000;
 - revision B's lane: setup -493 ps at SS on 414 endpoints (run 36), which needs a depth-aware patch
   and a repair of the new nets;
-- revision B's top with four B lanes, the lane checker's instance, and the hand-off views
-  (`make handoff`).
+- revision B's top with four B lanes, and the hand-off views (`make handoff`).
 
 ## RTL freeze
 
@@ -113,6 +113,7 @@ KLayout, and rumur for `make model` (Debian package `rumur`).
 | `make eco-lane` | revision B's lane on revision A's routed lane (`ECO_BASE`, by default `build/dcmp_lane`): B's synthesis with A's settings (`make eco-synth`), the patch from both netlists (`eco/lane_patch.py`), the scripted edit and route (`eco/lane_eco.tcl`) into `build/eco/dcmp_lane/`, and the cell budget (`eco/lane_budget.py`); with `ECO_ROUTE=0` it stops before the detailed route and writes `placed.*` in place of `final.*` |
 | `make eco-check` | scan shift through B's lane netlist with its chain report, and a side-by-side random simulation against B's synthesized netlist (`eco/lane_compare.py`); `ECO_ROUTE=0` as above |
 | `make eco-budget-bad-input` | the budget on revision A's DEF with 251 copied cells, which must fail |
+| `make eco-checker-bad-input` | revision B's engine bench, built with Verilator from a copy of B's sources whose hold is released at 5 entries, which must fail on the lane checker's hold rule |
 | `signoff run signoff/dcmp_lane_b.toml` | revision B's lane sign-off, on `build/eco/dcmp_lane/` with revision A's `build/dcmp_lane/final.odb` as the start of its frozen check; `make eco-lane` also streams B's GDS |
 | `python3 flow/drop_map.py NET.voltage.csv 0.7 OUT.png 0.5` | a drop map (PNG) from sign-off's IR report; `flow/ir_sources.py` writes the top's supply sources into its sign-off configuration |
 
