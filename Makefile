@@ -49,7 +49,7 @@ RESULTS = $(FLOW_BUILD_DIR)/results
 OWN_CHECKS = scan-shift-dcmp_lane scan-shift-dcmp_decoder scan-shift-dcmp_engine fourstate-dcmp_engine fourstate-dcmp_decoder \
   flat-timing targets
 # revision B: its sign-off at both levels, the ECO's budget, and its own checks
-ECO_CHECKS = signoff-dcmp_lane_b signoff-dcmp_engine_b eco-budget eco-budget-bad-input eco-check eco-top-check
+ECO_CHECKS = signoff-dcmp_lane_b signoff-dcmp_engine_b eco-budget eco-budget-bad-input eco-check eco-checker-bad-input eco-top-check
 SIGNOFF_CHECKS = $(foreach level,$(LEVELS),signoff-$(level)) $(OWN_CHECKS) $(ECO_CHECKS)
 .PHONY: $(addprefix result-,$(SIGNOFF_CHECKS))
 signoff: $(addprefix result-,$(SIGNOFF_CHECKS))
@@ -69,7 +69,7 @@ result-signoff-dcmp_decoder result-scan-shift-dcmp_decoder: final-dcmp_decoder
 # the top's levels check reads the partitions' sign-off
 result-signoff-dcmp_engine: layout result-signoff-dcmp_lane result-signoff-dcmp_decoder
 result-scan-shift-dcmp_engine result-flat-timing result-targets: layout
-result-signoff-dcmp_lane_b result-eco-budget result-eco-check: $(FLOW_BUILD_DIR)/eco/dcmp_lane/final.odb
+result-signoff-dcmp_lane_b result-eco-budget result-eco-check result-eco-checker-bad-input: $(FLOW_BUILD_DIR)/eco/dcmp_lane/final.odb
 result-eco-budget-bad-input: final-dcmp_lane
 result-signoff-dcmp_engine_b: $(FLOW_BUILD_DIR)/eco/dcmp_engine/final.gds result-signoff-dcmp_lane_b result-signoff-dcmp_decoder
 result-eco-top-check: $(FLOW_BUILD_DIR)/eco/dcmp_engine/final.gds
@@ -89,8 +89,14 @@ fourstate-dcmp_engine fourstate-dcmp_decoder: fourstate-%:
 ECO_SOURCES = $(FLOW_BUILD_DIR)/eco/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 
+# The copy is made again only when a source or a patch changes, since B's
+# synthesis and sign-off read it while make -j runs other targets.
+ECO_SOURCE_FILES := $(shell find rtl tb tests designs -type f)
+
 .PHONY: eco-sources
-eco-sources:
+eco-sources: $(ECO_SOURCES)/applied
+
+$(ECO_SOURCES)/applied: $(call sources,$(ECO_PATCHES) $(ECO_SOURCE_FILES))
 	rm -rf $(ECO_SOURCES)
 	mkdir -p $(ECO_SOURCES)
 	cp -r rtl tb tests designs $(ECO_SOURCES)/
@@ -98,6 +104,7 @@ eco-sources:
 	  echo "applying $$patch"; \
 	  patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCES) -i $(CURDIR)/$$patch; \
 	done
+	touch $@
 
 clean:
 	rm -rf build/*
