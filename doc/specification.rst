@@ -1273,9 +1273,9 @@ constraints are read.
 Inside a mend the nets that the mend does not touch keep their extracted parasitics, and the nets that
 it makes or changes are estimated on Steiner trees. Without a parasitics source the resizer could
 only resize a driver, never buffer its net, and it gave a new clock net no wire, so a flop behind a new
-clock repeater read better hold than it had on the wires. After the resizer's slew repair, an inverter
-or buffer whose pin still misses the slew limit on its extracted net is sized up until it meets it,
-and one size more.
+clock repeater read better hold than it had on the wires. After the resizer's slew repair, every combinational driver whose pin
+comes within 10% of the slew limit on its extracted net is sized up within its own cell family until it
+is back under 90% of the limit.
 
 .. list-table::
    :header-rows: 1

@@ -126,43 +126,61 @@ proc write_status {text} {
   close $file
 }
 
-# Drivers that still break the slew limit on the wires after the resizer
-# (run 34: one INVx6 drives lane_drain_index[3] to all four lanes over 250 um).
-# An inverter or buffer is sized up until its pin meets the limit, and then one
-# size more for margin.
-proc slew_violators {} {
-  with_output_to_variable text { report_check_types -max_slew -violators -verbose }
-  set pins {}
-  foreach {match pin} [regexp -all -inline -line {^Pin (\S+) [\^v]} $text] {
-    lappend pins $pin
-  }
-  return [lsort -unique $pins]
-}
+# Drivers near the slew limit on the wires after the resizer are sized up
+# within their own cell family until they are under 90% of the limit. The
+# resizer left one INVx6 at 327.8 ps, driving lane_drain_index[3] to all four
+# lanes over 250 um (run 34), and once it was sized up a BUFx3 beside it went
+# over the limit on its rerouted wire, so a driver close to the limit counts too.
+set slew_limit 320
 proc size_up_slew_drivers {} {
-  set sizes [dict create INV {2 3 4 5 6 8 11 13} BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24}]
+  global slew_limit repair_dont_use
+  set block [ord::get_db_block]
   set resized 0
-  foreach pin [slew_violators] {
-    set inst [[get_pins $pin] instance]
-    set name [get_full_name $inst]
-    set master [get_property $inst ref_name]
-    if {![regexp {^(INV|BUF)x([0-9]+f?)_(ASAP7_75t_\w+)$} $master -> family size suffix]} {
-      puts "eco: slew at $pin, driver $master has no larger size here"
-      continue
-    }
-    set larger [lrange [dict get $sizes $family] [expr {[lsearch [dict get $sizes $family] $size] + 1}] end]
-    set met 0
-    foreach candidate $larger {
-      if {[[ord::get_db] findMaster ${family}x${candidate}_$suffix] == "NULL"} {
+  foreach pass {1 2} {
+    foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+      set before [get_property $pin slew_max]
+      if {$before <= 0.9 * $slew_limit} {
         continue
       }
-      replace_cell $name ${family}x${candidate}_$suffix
-      if {$met} {
-        break
+      set name [get_full_name [$pin instance]]
+      set inst [$block findInst $name]
+      if {$inst == "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+        continue
       }
-      set met [expr {[lsearch [slew_violators] $pin] < 0}]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.+)x[^_x]+_(ASAP7_75t_\w+)$} $master -> function suffix]} {
+        continue
+      }
+      set area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+      set larger {}
+      foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+          set candidate_name [$candidate getName]
+          set candidate_area [expr {[$candidate getWidth] * [$candidate getHeight]}]
+          if {![regexp "^${function}x\[^_x\]+_${suffix}\$" $candidate_name] || $candidate_area <= $area} {
+            continue
+          }
+          set barred 0
+          foreach pattern $repair_dont_use {
+            if {[string match $pattern $candidate_name]} {
+              set barred 1
+            }
+          }
+          if {!$barred} {
+            lappend larger [list $candidate_area $candidate_name]
+          }
+        }
+      }
+      foreach candidate [lsort -integer -index 0 $larger] {
+        replace_cell $name [lindex $candidate 1]
+        if {[get_property $pin slew_max] <= 0.9 * $slew_limit} {
+          break
+        }
+      }
+      puts [format "eco: slew %.1f ps at %s, %s to %s (%.1f ps)" $before [get_full_name $pin] $master \
+        [[$inst getMaster] getName] [get_property $pin slew_max]]
+      incr resized
     }
-    puts "eco: slew at $pin, $master to [get_property $inst ref_name]"
-    incr resized
   }
   return $resized
 }
