@@ -116,7 +116,7 @@ ECO_BUDGET = 250
 ECO_ROUTE ?= 1
 ECO_PRODUCT = $(if $(filter 0,$(ECO_ROUTE)),placed,final)
 
-.PHONY: eco-patch eco-lane eco-budget eco-budget-bad-input
+.PHONY: eco-patch eco-lane eco-budget eco-budget-bad-input eco-timing
 eco-patch: eco-synth
 	@mkdir -p $(ECO_LANE)/reports $(ECO_LANE)/logs
 	$(PYTHON) eco/lane_patch.py $(ECO_BASE)/final.v $(ECO_LANE)/synth.v $(ECO_LANE)/edits.txt \
@@ -130,6 +130,13 @@ eco-lane: eco-patch
 	@cat $(ECO_LANE)/logs/eco_lane.time
 	$(MAKE) --no-print-directory eco-budget
 	$(if $(filter 0,$(ECO_ROUTE)),,$(TIME) -o $(ECO_LANE)/logs/gds.time $(PYTHON_EXE) flow/gds.py dcmp_lane $(ECO_DIR) > $(ECO_LANE)/logs/gds.log)
+
+# B's timing at SS, TT and FF in a session of its own, on the extraction or, with
+# ECO_ROUTE=0, on placement estimates
+eco-timing:
+	LEVEL=dcmp_lane FLOW_BUILD_DIR=$(ECO_DIR) ECO_PRODUCT=$(ECO_PRODUCT) \
+	  $(OPENROAD) -log $(ECO_LANE)/logs/eco_timing.log eco/lane_timing.tcl > /dev/null
+	@grep -v '^#' $(ECO_LANE)/reports/$(ECO_PRODUCT)_timing.txt
 
 eco-budget:
 	$(PYTHON) eco/lane_budget.py --limit $(ECO_BUDGET) $(ECO_BASE)/final.def $(ECO_LANE)/$(ECO_PRODUCT).def
