@@ -8,7 +8,9 @@ differ, the patch moves the loads of one A net at a time to a net that puts the
 most sinks right: an A net that already has the wanted values, or one of B's
 nets built from A nets of the same function and copies of B's gates. Dead
 gates are swept, and every reuse and every sink that the edit reaches is
-proven with z3.
+proven with z3. A sink left deeper than in A and in B has nets in its cone
+built again from B's cones on shallow nets, so that replacements do not
+string one behind another.
 """
 
 import argparse
@@ -26,6 +28,8 @@ from collections import defaultdict
 
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
+# levels by which a reused net may be deeper than the B net it stands for
+DEPTH_SLACK = 2
 FLOP_SUFFIX = re.compile(r"\$_[A-Z0-9]+_[A-Z0-9]*_?$")
 
 
@@ -326,6 +330,17 @@ class Netlist:
                 values[cell["pins"][pin]] = evaluate(self.library_tree(cell["type"], pin), inputs)
         return values
 
+    def depths(self):
+        """Logic levels from the leaves to every net, buffers and inverters included."""
+        levels = {}
+        for name in self.order():
+            cell = self.cells[name]
+            level = 1 + max([levels.get(bit, 0) for pin, bit in cell["pins"].items() if pin not in cell["outputs"]],
+                            default=0)
+            for pin in cell["outputs"]:
+                levels[cell["pins"][pin]] = level
+        return levels
+
     def cone(self, bits):
         """Logic cells in the fan-in of some nets, and the leaves reached."""
         cells, leaves, stack = set(), set(), list(bits)
@@ -410,6 +425,7 @@ class Editor:
         self.net = copy_netlist(a)
         self.b = b
         self.sig_b = sig_b
+        self.b_depth = b.depths()
         self.added = {}
         self.reused = []
         self.nets = 0
@@ -429,6 +445,12 @@ class Editor:
             if label is not None and bit in self.net.driver:
                 self.leaf_bits[label] = bit
         self.position = {name: index for index, name in enumerate(self.net.order())}
+        self.depth = self.net.depths()
+
+    def shallow(self, bit, b_bit):
+        """Whether a net of the edited netlist is no deeper than B's net that it
+        would stand for, give or take a buffer and an inverter."""
+        return self.depth.get(bit, 0) <= self.b_depth.get(b_bit, 0) + DEPTH_SLACK
 
     def new_net(self):
         self.nets += 1
@@ -465,12 +487,14 @@ class Editor:
             if label not in self.leaf_bits:
                 raise RuntimeError(f"revision B reads {label}, which the edited netlist lacks")
             return self.leaf_bits[label]
-        for candidate in self.by_signature.get(self.sig_b[b_bit], []):
-            if candidate not in banned:
-                memo[b_bit] = candidate
-                if dry is None:
-                    self.reused.append((b_bit, candidate))
-                return candidate
+        candidates = [net for net in self.by_signature.get(self.sig_b[b_bit], [])
+                      if net not in banned and self.shallow(net, b_bit)]
+        if candidates:
+            candidate = min(candidates, key=lambda net: self.depth.get(net, 0))
+            memo[b_bit] = candidate
+            if dry is None:
+                self.reused.append((b_bit, candidate))
+            return candidate
         b_cell, b_pin = self.b.driver[b_bit]
         cell = self.b.cells[b_cell]
         if self.b.library[cell["type"]]["functions"].get(b_pin) == "A":
@@ -534,11 +558,10 @@ class Editor:
     def replacement(self, bit, wanted, care):
         """The cheapest net for the wanted values: an existing one, or one of B's."""
         _, banned = self.fanout(bit)
-        for value, nets in self.by_signature.items():
-            if (value ^ wanted) & care == 0:
-                for net in nets:
-                    if net not in banned:
-                        return 0, ("net", net), banned
+        matching = [net for value, nets in self.by_signature.items() if (value ^ wanted) & care == 0
+                    for net in nets if net not in banned and self.depth.get(net, 0) <= self.depth.get(bit, 0)]
+        if matching:
+            return 0, ("net", min(matching, key=lambda net: self.depth.get(net, 0))), banned
         for label, net in self.leaf_bits.items():
             if (self.values[net] ^ wanted) & care == 0 and net not in banned:
                 return 0, ("net", net), banned
@@ -629,6 +652,58 @@ def build_patch(a, b, sig_b, shared, b_only, log, seed):
     snapshots.append((copy_netlist(editor.net), editor.reused[first:]))
     editor.refresh()
     log(f"{len(left)} sinks given B's cone, {len(editor.added)} cells added in all")
+
+    # A later round can move loads in the cone of a net that an earlier round
+    # reused, which strings one replacement behind another (run 36: three on
+    # the way to the write data, 1.80 ns at SS). Where a sink ends up deeper
+    # than in A and in B, a net in its cone that has the function of one of
+    # B's nets gets its loads moved to B's cone of that net, built again on
+    # shallow nets. The net that most deep sinks share goes first.
+    limit = {}
+    a_depth = a.depths()
+    for label, (where_a, where_b) in shared.items():
+        limit[label] = max(a_depth.get(a.sink_bit(where_a), 0), editor.b_depth.get(b.sink_bit(where_b), 0)) + DEPTH_SLACK
+    b_by_signature = {}
+    for b_bit, value in sig_b.items():
+        if isinstance(b_bit, int) and b.leaf(b_bit) is None:
+            if value not in b_by_signature or editor.b_depth[b_bit] < editor.b_depth[b_by_signature[value]]:
+                b_by_signature[value] = b_bit
+    while True:
+        deep = {}
+        for label, (where_a, _) in shared.items():
+            bit = editor.net.sink_bit(where_a)
+            if editor.depth.get(bit, 0) > limit[label]:
+                deep.setdefault(bit, []).append(label)
+        if not deep:
+            break
+        edited = set()
+        for name in editor.added:
+            for pin in editor.net.cells[name]["outputs"]:
+                edited |= editor.fanout(editor.net.cells[name]["pins"][pin])[1]
+        best = None
+        for bit in edited:
+            b_bit = b_by_signature.get(editor.values.get(bit))
+            if b_bit is None or editor.net.leaf(bit) is not None or editor.shallow(bit, b_bit):
+                continue
+            _, banned = editor.fanout(bit)
+            gain = sum(len(deep[net]) for net in banned if net in deep)
+            if not gain:
+                continue
+            cost = editor.cost(b_bit, banned)
+            if best is None or (gain, -cost) > (best[0], -best[1]):
+                best = (gain, cost, bit, b_bit, banned)
+        if best is None:
+            break
+        gain, cost, bit, b_bit, banned = best
+        first = len(editor.reused)
+        before = len(editor.added)
+        net = editor.realize(b_bit, banned, {})
+        for name, pin in list(editor.net.loads.get(bit, [])):
+            editor.net.cells[name]["pins"][pin] = net
+        snapshots.append((copy_netlist(editor.net), editor.reused[first:] + [(b_bit, net)]))
+        editor.refresh()
+        log(f"net {editor.net.names.get(bit, bit)} built again from B's net {b.names.get(b_bit, b_bit)} for depth, "
+            f"{gain} deep sinks behind it, {len(editor.added) - before} cells added")
     return editor, rounds, left, snapshots
 
 
@@ -746,9 +821,12 @@ def main():
     editor, rounds, left, snapshots = build_patch(a, b, sig_b, shared, b_only, log, options.seed)
     result = editor.net
     idle = sweep(copy_netlist(a), set())
-    removed = sweep(result, protected=set(editor.added) | set(idle))
+    # new cells that a later net built again has left without a load go as well
+    swept = sweep(result, protected=set(idle))
+    removed = [name for name in swept if name in a.cells]
     added = [name for name in result.cells if name not in a.cells]
-    log(f"{len(added)} cells added ({len(b_only)} flops), {len(removed)} cells swept")
+    log(f"{len(added)} cells added ({len(b_only)} flops), {len(removed)} cells of A swept, "
+        f"{len(swept) - len(removed)} new cells left without a load")
 
     # every sink by simulation, then proofs of the sinks that the edit reaches
     sig_p = result.simulate(leaf_random)
