@@ -681,7 +681,8 @@ def build_patch(a, b, sig_b, shared, b_only, log, seed):
             for pin in editor.net.cells[name]["outputs"]:
                 edited |= editor.fanout(editor.net.cells[name]["pins"][pin])[1]
         best = None
-        for bit in edited:
+        # in name order, since nets of equal gain and cost must go the same way every run
+        for bit in sorted(edited, key=str):
             b_bit = b_by_signature.get(editor.values.get(bit))
             if b_bit is None or editor.net.leaf(bit) is not None or editor.shallow(bit, b_bit):
                 continue
