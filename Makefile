@@ -130,6 +130,7 @@ eco-lane: eco-patch
 	@cat $(ECO_LANE)/logs/eco_lane.time
 	$(MAKE) --no-print-directory eco-budget
 	$(if $(filter 0,$(ECO_ROUTE)),,$(TIME) -o $(ECO_LANE)/logs/gds.time $(PYTHON_EXE) flow/gds.py dcmp_lane $(ECO_DIR) > $(ECO_LANE)/logs/gds.log)
+	$(MAKE) --no-print-directory eco-timing
 
 # B's timing at SS, TT and FF in a session of its own, on the extraction or, with
 # ECO_ROUTE=0, on placement estimates

@@ -6,6 +6,14 @@ set edits_file $::env(ECO_EDITS)
 read_db $base_dir/final.odb
 read_corners
 
+# The constraints go ahead of any timing: once the graph is built, the SDC's
+# set_load on every port stops OpenSTA at the supply ports
+# (delaysInvalidFromFanin).
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $repair_dont_use
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set state [eco_begin]
@@ -99,11 +107,13 @@ foreach name $removed {
 }
 puts "eco: [llength $added] cells added and [llength $removed] removed from $edits_file"
 
-# The new flop takes op_ready's clock leaf and follows op_ready in its chain.
+# The new flop takes op_ready's clock leaf and scan-enable branch and follows
+# op_ready in its chain. On the scan_en port's own net it missed hold by
+# 27.6 ps at FF, ahead of the buffers that the other flops sit behind.
 set neighbour [find_instance {op_ready$_SDFF_PN0_}]
 set flop [find_instance {defer_hold$_SDFF_PN0_}]
 attach [$flop findITerm CLK] [[$neighbour findITerm CLK] getNet]
-attach [$flop findITerm SE] [[$block findBTerm scan_en] getNet]
+attach [$flop findITerm SE] [[$neighbour findITerm SE] getNet]
 
 set link [[$neighbour findITerm QN] getNet]
 set next_pins {}
@@ -169,6 +179,163 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 
+# Sizing of the new cells
+# The patch copies B's masters, which synthesis picked for B's own loads, so
+# the new cells are sized and their nets buffered on the placement estimate.
+# The nets of A are held for repair_design and the cells of A for
+# repair_timing, but for the loads of new nets.
+set_wire_parasitics
+estimate_parasitics -placement
+
+set own [dict create]
+foreach inst $added {
+  dict set own [$inst getName] [[$inst getMaster] getName]
+}
+set own_loads [dict create]
+set held_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver != "NULL" && [dict exists $own [[$driver getInst] getName]]} {
+    foreach iterm [$net getITerms] {
+      dict set own_loads [[$iterm getInst] getName] 1
+    }
+    continue
+  }
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+# A buffer cannot go ahead of a held load, so the loads of new nets stay free
+# and are settled below.
+set held_insts {}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $own $name] || [$inst isDoNotTouch]} {
+    continue
+  }
+  if {[dict exists $own_loads $name]} {
+    dict set masters $name [$inst getMaster]
+  } else {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+  }
+}
+puts [format "eco: before sizing, setup %.1f ps at slow" [sta::worst_slack -max -corner slow]]
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3 > $reports_dir/eco_unsized_setup.txt
+
+# The placement estimate read revision A 11.8 ps better than its extraction
+# (+55.4 against +43.6 ps at SS), so the repair aims 10 ps above zero.
+set setup_margin 10
+# ECO_SIZE=0 leaves the patch's masters as they are, to time the patch alone
+if {![info exists ::env(ECO_SIZE)] || $::env(ECO_SIZE)} {
+  repair_design -slew_margin 10 -cap_margin 10
+  # A held net also holds the pins on it, so repair_timing could not size a
+  # new cell that reads one of A's nets, and only the cells are held for it.
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  # The unbuffer move took out buffers of A that load new nets, so it is left
+  # out. Unbounded, the buffers took the ECO to 265 cells added, and
+  # -max_buffer_percent did not bound them, so the repair runs in short
+  # rounds until it meets its margin or the budget has 10 cells left.
+  repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap"
+  for {set round 0} {$round < 40 && [sta::worst_slack -max -corner slow] < $setup_margin} {incr round} {
+    set added_now 0
+    foreach inst [$block getInsts] {
+      if {![dict exists [dict get $state cells] [$inst getName]]} {
+        incr added_now
+      }
+    }
+    if {$added_now >= 240} {
+      break
+    }
+    repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer" -max_iterations 10
+  }
+  puts [format "eco: after the first repair, setup %.1f ps at slow" [sta::worst_slack -max -corner slow]]
+}
+
+# A cell of A that the repair resized is locked where it is if its new
+# footprint, at the same origin, overlaps no other cell (the fillers are out).
+# Any other is given its master back, since the legalizer could move it, and
+# every cell of A is then held for a second repair of the new cells alone.
+proc fits_in_place {inst} {
+  set box [$inst getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  if {[$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    return 0
+  }
+  foreach other [[ord::get_db_block] getInsts] {
+    if {$other == $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] \
+        && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc settle_resized {masters} {
+  set kept {}
+  set restored {}
+  dict for {name master} $masters {
+    set inst [[ord::get_db_block] findInst $name]
+    if {[$inst getMaster] == $master} {
+      continue
+    }
+    if {[fits_in_place $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend kept $name
+      continue
+    }
+    # the old size at a lower threshold voltage has the old footprint
+    set low [[ord::get_db] findMaster [regsub {_ASAP7_75t_[RL]$} [$master getName] _ASAP7_75t_L]]
+    if {$low != "NULL" && $low != $master} {
+      $inst swapMaster $low
+      $inst setPlacementStatus LOCKED
+      lappend kept $name
+    } else {
+      $inst swapMaster $master
+      lappend restored $name
+    }
+  }
+  return [list $kept $restored]
+}
+
+lassign [settle_resized $masters] kept restored
+dict for {name master} $masters {
+  set inst [$block findInst $name]
+  $inst setDoNotTouch 1
+  lappend held_insts $inst
+}
+if {[sta::worst_slack -max -corner slow] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap"
+}
+puts "eco: cells of A resized in place: $kept"
+puts "eco: cells of A given their masters back: $restored"
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+
+set resized 0
+dict for {name master} $own {
+  if {[[[$block findInst $name] getMaster] getName] != $master} {
+    incr resized
+  }
+}
+set buffers 0
+foreach inst [$block getInsts] {
+  if {![dict exists $own [$inst getName]] && ![dict exists [dict get $state cells] [$inst getName]]} {
+    incr buffers
+  }
+}
+puts "eco: sizing resized $resized new cells and [llength $kept] of A and added $buffers buffers"
+puts [format "eco: after sizing, setup %.1f ps at slow" [sta::worst_slack -max -corner slow]]
+
 # ECO_ROUTE=0 stops before detailed routing and writes placed.* instead of final.*
 set route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : 1}]
 set product [expr {$route ? "final" : "placed"}]
@@ -225,18 +392,3 @@ save_picture eco
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
-read_flow_constraints
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/final.spef
-}
-set report $reports_dir/eco_timing.txt
-report_worst_slack -max > $report
-report_worst_slack -min >> $report
-report_tns >> $report
-foreach corner {slow fast} {
-  puts "eco: corner $corner"
-  report_worst_slack -max -corner $corner >> $report
-  report_worst_slack -min -corner $corner >> $report
-}
-puts [exec cat $report]
