@@ -323,9 +323,9 @@ C3 to C5 concern the ECO as the requirements set it, and E1 to E5 the revision-B
      - minor
      - The budget counts added and moved cells and reports resized and removed ones beside it. The new
        flops stand under the frozen table's exceptions with their reason.
-     - the ECO's cell report (74 added, 0 moved, 0 resized, 9 removed) and revision B's frozen check,
-       which failed on exactly the removed gates and the new flop before they were listed and passes
-       with them (Runs, record 19)
+     - the ECO's cell report (176 added, 0 moved, 48 resized, 155 removed in run 37, Runs, record 20;
+       74, 0, 0 and 9 in run 36) and revision B's frozen check, which failed on exactly the removed
+       gates and the new flop before they were listed and passes with them (Runs, record 19)
    * - E1
      - The section says the lane was prepared with spare cells next to each bank port. No stage of the
        lane's flow places one, so revision A's signed-off layout has none, and the gates of the four

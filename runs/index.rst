@@ -9,8 +9,9 @@ hold at FF) and the router's own violation count; run 13 gives the top's figures
 propagated clocks and placement parasitics, and runs 16, 17 and 19 the top's first estimate at global
 routing, before that stage's repair, and run 23 the top's at global routing after its repair round.
 Runs 18, 20 to 22, 24 to 27, 29 and 30 are whole sign-off runs like 11 and 12; the DRC column counts
-sign-off's markers. ``runs/signoff.csv`` is generated: ``signoff run --record`` wrote it
-(the lane's figures, run 21), and it is not edited by hand.
+sign-off's markers. Run 37 gives revision B's ECO on placement parasitics with propagated clocks
+(setup at SS, hold at FF), since its route did not finish. ``runs/signoff.csv`` is generated:
+``signoff run --record`` wrote it (the lane's figures, run 21), and it is not edited by hand.
 
 .. list-table::
    :header-rows: 1
@@ -351,6 +352,16 @@ sign-off's markers. ``runs/signoff.csv`` is generated: ``signoff run --record`` 
      - 0
      - 0 (router 0)
      - 4,025
+   * - 37
+     - lane
+     - revision B's ECO with the patch's depth pass and the new cells sized, placement estimate; the
+       detailed route stopped on DRT-1231 (record 20)
+     - -13.0
+     - -182
+     - -4.3
+     - n/a
+     - not run
+     - not read
 
 Records
 =======
@@ -374,3 +385,4 @@ Records
 .. include:: r17_closure_outline.rst
 .. include:: r18_lane_eco.rst
 .. include:: r19_top_signoff_eco.rst
+.. include:: r20_lane_b_timing.rst
