@@ -225,6 +225,27 @@ foreach inst [$block getInsts] {
 puts [format "eco: before sizing, setup %.1f ps at slow" [sta::worst_slack -max -corner slow]]
 report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3 > $reports_dir/eco_unsized_setup.txt
 
+# The unbuffer move took out buffers of A that load new nets, so it is left
+# out. Unbounded, the buffers took the ECO to 265 cells added, and
+# -max_buffer_percent did not bound them, so the repair runs in short rounds
+# until it meets its margin or the budget has 10 cells left.
+proc repair_in_rounds {state margin} {
+  set before [dict get $state cells]
+  repair_timing -setup -setup_margin $margin -sequence "sizeup,swap"
+  for {set round 0} {$round < 40 && [sta::worst_slack -max -corner slow] < $margin} {incr round} {
+    set added 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![dict exists $before [$inst getName]]} {
+        incr added
+      }
+    }
+    if {$added >= 240} {
+      break
+    }
+    repair_timing -setup -setup_margin $margin -sequence "sizeup,swap,buffer" -max_iterations 10
+  }
+}
+
 # The placement estimate read revision A 11.8 ps better than its extraction
 # (+55.4 against +43.6 ps at SS), so the repair aims 10 ps above zero.
 set setup_margin 10
@@ -236,23 +257,7 @@ if {![info exists ::env(ECO_SIZE)] || $::env(ECO_SIZE)} {
   foreach net $held_nets {
     $net setDoNotTouch 0
   }
-  # The unbuffer move took out buffers of A that load new nets, so it is left
-  # out. Unbounded, the buffers took the ECO to 265 cells added, and
-  # -max_buffer_percent did not bound them, so the repair runs in short
-  # rounds until it meets its margin or the budget has 10 cells left.
-  repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap"
-  for {set round 0} {$round < 40 && [sta::worst_slack -max -corner slow] < $setup_margin} {incr round} {
-    set added_now 0
-    foreach inst [$block getInsts] {
-      if {![dict exists [dict get $state cells] [$inst getName]]} {
-        incr added_now
-      }
-    }
-    if {$added_now >= 240} {
-      break
-    }
-    repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer" -max_iterations 10
-  }
+  repair_in_rounds $state $setup_margin
   puts [format "eco: after the first repair, setup %.1f ps at slow" [sta::worst_slack -max -corner slow]]
 }
 
@@ -313,7 +318,7 @@ dict for {name master} $masters {
   lappend held_insts $inst
 }
 if {[sta::worst_slack -max -corner slow] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap"
+  repair_in_rounds $state $setup_margin
 }
 puts "eco: cells of A resized in place: $kept"
 puts "eco: cells of A given their masters back: $restored"
