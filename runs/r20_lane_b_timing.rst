@@ -76,8 +76,8 @@ Fix
 stands for, and after the rounds it checks every sink against the deeper of A and B plus two levels.
 For a sink over that limit, a net in its cone that has the function of one of B's nets gets its loads
 moved to B's cone of that net, built again on shallow nets. The net that most deep sinks share goes
-first. The pass rebuilt 50 nets: the first few, at the grants, reused existing shallow nets and cost no
-cell, and 26 single address bits cost 63 of its 89 cells. Seven gates of the rounds were left without
+first. The pass rebuilt 50 nets. The first one had 413 deep sinks behind it, 15 took an existing
+shallow net and cost no cell, and 26 single address bits cost 63 of the pass's 89 cells. Seven gates of the rounds were left without
 a load, and 155 gates of A, 146 more than before. The patch adds 156 cells and removes 155. Every sink
 agrees with B in simulation, and z3 proves the 416 sinks that the edit reaches and 363 reused nets
 equal to B. A first version took the depth pass's candidates from a set, so two runs chose differently
@@ -89,8 +89,8 @@ the same edit list.
 short rounds with buffers as well until the margin of 10 ps or 240 cells added. Cells of A stay held,
 but for the loads of new nets, since a buffer cannot go ahead of a held load. A cell of A that the
 repair resized keeps its new size only if the new footprint fits at its old origin, and it is then
-locked there. Otherwise it gets its old size at LVT, which has the old footprint. A second
-``repair_timing`` then sizes the new cells alone. Three things did not work. The unbuffer move took out
+locked there. Otherwise it gets its old size at LVT, which has the old footprint. A second repair
+then works on the new cells alone, in run 37 with sizes only. Three things did not work. The unbuffer move took out
 buffers of A that loaded new nets, and the session stopped. Unbounded, the buffers took the ECO to 265
 cells added, and ``-max_buffer_percent`` did not bound them. Sizes alone left -63.4 ps.
 
@@ -133,40 +133,48 @@ A's setup 11.8 ps better than A's extraction.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 16 20 18 18
 
    * - Figure
      - Run 36, sign-off
      - Run 36's edit, placement estimate
      - Run 37, placement estimate
+     - ``811babd``, placement estimate
    * - setup at SS
      - -493.5 ps
      - -490.8 ps
      - -13.0 ps
+     - -3.1 ps
    * - setup at TT
      - -25.5 ps
      - -19.8 ps
      - +287.4 ps
+     - +291.9 ps
    * - setup at FF
      - not read
      - +231.2 ps
+     - +351.1 ps
      - +351.1 ps
    * - setup TNS at SS
      - -167 ns
      - -162.5 ns
      - -0.18 ns
+     - -0.003 ns
    * - failing setup endpoints
      - 414
      - 414
      - 35
+     - 1
    * - hold at SS, TT, FF
      - +5.0 ps (FF)
      - -43.1, -31.0, -27.6 ps
+     - +28.6, +17.0, -4.3 ps
      - +28.6, +17.0, -4.3 ps
    * - cells added, moved, resized, removed
      - 74, 0, 0, 9
      - 74, 0, 0, 9
      - 176, 0, 48, 155
+     - 182, 0, 48, 155
 
 The hold at FF of -4.3 ps is revision A's own path (``g_writer[1].u_writer.stored[44]`` to bank 3's
 SRAM), which reads -4.3 ps on A's estimate too and +5.3 ps on A's extraction. The worst setup path now
@@ -175,9 +183,27 @@ runs from ``u_serve_queue.count[2]`` through ``_08707_`` (NAND2x1, fanout 28), `
 buffered to 20 loads) to ``g_bank[1]``'s ``wd_in[52]``. Two replacements still follow each other
 there, since the write data's depth of 15 levels is within the limit of A's 13 plus two.
 
-``make eco-budget`` on the placed edit gives ``added and moved 176 of 250: PASS`` (48 cells of A
+After run 37 the second repair got the same bounded buffer rounds as the first (commit ``811babd``).
+On the placed edit it then read 11.4 ps in its own session, and ``make eco-timing`` gave:
+
+::
+
+    slow     setup     -3.1 ps  hold   28.6 ps  setup TNS       -3.1 ps
+    typical  setup    291.9 ps  hold   17.0 ps  setup TNS        0.0 ps
+    fast     setup    351.1 ps  hold   -4.3 ps  setup TNS        0.0 ps
+    lane_budget: added and moved 182 of 250: PASS       (moved 0, resized 48, removed 155)
+
+This version has not been routed.
+
+``make eco-budget`` on run 37's placed edit gives ``added and moved 176 of 250: PASS`` (48 cells of A
 resized in place, 155 removed), and ``make eco-budget-bad-input`` fails on 251 added cells as it must.
-RUN37_CHECK
+``make eco-check ECO_ROUTE=0`` passes on run 37's placed netlist:
+
+::
+
+    scan_tb: 4 passed, 0 failed
+    compare_tb: 20000 cycles, 8888 with defer_hold set, 0 differences
+    lane_compare: PASS
 
 What failed or went unchecked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -192,7 +218,7 @@ What failed or went unchecked
   database. Its frozen exceptions now list the 155 removed gates and ``defer_hold``. Whether the
   frozen placement item accepts the 48 cells of A that were resized and locked at their origins is
   unchecked.
-- Setup at SS is still 13.0 ps short on the estimate, which was 11.8 ps optimistic on revision A, so
-  about -25 ps can be expected on the extraction. The second repair sizes the new cells only. Buffer
-  rounds there, or a depth limit at A's depth for the write data, have not been tried.
+- Setup at SS is still 3.1 ps short on the estimate with the buffer rounds in the second repair, and
+  the estimate was 11.8 ps optimistic on revision A, so about -15 ps can be expected on the
+  extraction. A depth limit at A's own depth for the write data has not been tried.
 - The budget leaves 74 cells, and the depth pass spends 63 cells on 26 single address bits.
