@@ -193,7 +193,8 @@ On the placed edit it then read 11.4 ps in its own session, and ``make eco-timin
     fast     setup    351.1 ps  hold   -4.3 ps  setup TNS        0.0 ps
     lane_budget: added and moved 182 of 250: PASS       (moved 0, resized 48, removed 155)
 
-This version has not been routed.
+This version has not been routed. ``make eco-check ECO_ROUTE=0`` passes on its placed netlist as
+well (4 chains, 20,000 cycles, 0 differences).
 
 ``make eco-budget`` on run 37's placed edit gives ``added and moved 176 of 250: PASS`` (48 cells of A
 resized in place, 155 removed), and ``make eco-budget-bad-input`` fails on 251 added cells as it must.
