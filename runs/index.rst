@@ -352,6 +352,15 @@ sign-off's markers. Run 37 gives revision B's ECO on placement parasitics with p
      - 0
      - 0 (router 0)
      - 4,025
+   * - 37
+     - top
+     - run 34 after mend rounds 2 to 5 of the ECO stage, decoder of run 35 (record 22)
+     - +10.4
+     - 0
+     - +1.9
+     - 0
+     - 0 (router 0)
+     - see record
    * - 38
      - lane
      - revision B's ECO with the patch's depth pass and the new cells sized, placement estimate; the
@@ -387,3 +396,4 @@ Records
 .. include:: r19_top_signoff_eco.rst
 .. include:: r20_eco_checker.rst
 .. include:: r21_lane_b_timing.rst
+.. include:: r22_top_mend_rounds.rst
