@@ -737,9 +737,17 @@ proc eco_end {state {route 1}} {
   }
   if {[info exists ::env(ECO_ACCESS_PINS)]} {
     foreach name $::env(ECO_ACCESS_PINS) {
-      set inst [$block findInst [file dirname $name]]
+      # the router prints bus bits escaped, and a list in the environment may have lost the escapes
+      set path [file dirname $name]
+      set inst NULL
+      foreach form [list $path [string map {\\[ [ \\] ]} $path] [string map {[ \\[ ] \\]} $path]] {
+        if {$inst == "NULL"} {
+          set inst [$block findInst $form]
+        }
+      }
       if {$inst == "NULL"} {
-        set inst [$block findInst [string map {\\[ [ \\] ]} [file dirname $name]]]
+        puts "eco: no instance for the pin $name"
+        continue
       }
       set net [[$inst findITerm [file tail $name]] getNet]
       dict set touched [$net getName] $net

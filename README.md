@@ -102,7 +102,7 @@ KLayout, and rumur for `make model` (Debian package `rumur`).
 | `make ci` | `make test`, `signoff run --early` at every level, and the lane through placement with the floorplan check; `.ci/run` calls this with three jobs |
 | `make final-dcmp_lane` (or `dcmp_decoder`, `dcmp_engine`) | one level through synthesis, floorplan, power grid, scan flops, placement, clock tree, chains, repair, global and detailed routing, the final database, netlist, SPEF and GDS, in `build/` |
 | `make layout` | every level to GDS, partitions first, with the partitions' LEF and Liberty views for the top |
-| `make signoff` | every level to GDS, the whole sign-off of every level and the project's own checks, each after what it reads (under `make -j` the partitions are signed off while the top is built), with each exit status in `build/results/`; it fails at the end if any failed |
+| `make signoff` | every level of both revisions to GDS, the whole sign-off of every level and the project's own checks, each after what it reads (under `make -j` the partitions are signed off while the top is built), with each exit status in `build/results/`; it fails at the end if any failed |
 | `make scan-shift-dcmp_lane` (or another level) | scan shift simulation through every chain of the level's final netlist |
 | `make flat-timing` | the whole engine in sta, each partition copy with its own SPEF, both modes, slow and fast |
 | `make targets` | the final layout of each level held to the targets that sign-off does not measure |
@@ -115,6 +115,10 @@ KLayout, and rumur for `make model` (Debian package `rumur`).
 | `make eco-budget-bad-input` | the budget on revision A's DEF with 251 copied cells, which must fail |
 | `make eco-checker-bad-input` | revision B's engine bench, built with Verilator from a copy of B's sources whose hold is released at 5 entries, which must fail on the lane checker's hold rule |
 | `signoff run signoff/dcmp_lane_b.toml` | revision B's lane sign-off, on `build/eco/dcmp_lane/` with revision A's `build/dcmp_lane/final.odb` as the start of its frozen check; `make eco-lane` also streams B's GDS |
+| `make eco-top` | revision B's top: B's lane views from its ECO layout (`make eco-views`), revision A's routed top copied into `build/eco/dcmp_engine/`, and its GDS streamed again around B's lane; `signoff run signoff/dcmp_engine_b.toml` signs it off, with a frozen check against A's top |
+| `make eco-top-check` | scan shift through B's top with B's lane netlist, and flat timing with B's lane in every lane place |
+| `make handoff` | GDS, netlists, SPEF, SDC by mode, LEF and Liberty at three corners of every level of both revisions in `build/handoff/`, with `manifest.tsv` (`HANDOFF_RUNS` names the runs); `make engine-views` writes the engine's own abstract and models |
+| `make release` | `make signoff` under sign-off's release bars (`--release`), then `make handoff` |
 | `python3 flow/drop_map.py NET.voltage.csv 0.7 OUT.png 0.5` | a drop map (PNG) from sign-off's IR report; `flow/ir_sources.py` writes the top's supply sources into its sign-off configuration |
 
 A stage is redone when the content of one of its inputs changes, not its date. Every stage depends on
