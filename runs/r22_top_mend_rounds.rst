@@ -86,3 +86,19 @@ Sign-off
 The sign-off of round 4's database (stopped in DRC to make room for round 5) passed setup and hold in
 every mode and corner, clocks, LVS, IR, routing, equivalence, the bench, gate-level simulation and
 the mutants, and failed only on ``place1448/Y`` at 332.8 ps and on the stale pending row for hold.
+
+The sign-off of run 37 itself (``signoff run signoff/dcmp_engine.toml -j 8``, with the lane of run 29
+and the decoder of run 35) reads the same timing as the stage's extraction:
+
+::
+
+    func SS setup +10.4 ps, func FF hold +1.9 ps (u_drain/u_buffer/g_entry[0].entry[97]/SI)
+    shift SS setup +916.1 ps, shift FF hold +1.9 ps
+    IR: VDD 1.89 %, VSS 1.96 % (1.75 % and 1.87 % in run 34)
+    FAIL  electrical   13 of 14 items passed
+        fail pending/*: nothing fails under the pending row dcmp_engine:electrical: remove the row
+
+Every other check that had finished when this was written passed: timing in every mode and corner,
+clocks, LVS, IR, routing, grid, equivalence, the RTL comparison, the bench, coverage, gate-level
+simulation, the mutants and power. DRC was still running. The pending rows for hold and slew are
+removed, and a whole sign-off with the list as it stands is still to be run.

@@ -11,35 +11,37 @@ registers in [doc/interface.rst](doc/interface.rst), and how to integrate it in
 
 <img src="runs/img/dcmp_engine_final.png" width="480" alt="routed engine top">
 
-*The routed top of run 34 (run 31 after one round of the ECO stage's mend) at the 1.49:1 outline: the
+*The routed top of run 37 (run 31 after five rounds of the ECO stage's mend) at the 1.49:1 outline: the
 decoder at the west, the four copy lanes in two rows, the band between them with the top's logic, and
 the input port at the north-west corner.*
 
 **The design is not signed off.** The floorplan moved to a 1.49:1 die on a 6 um supply pitch
 (record 17 in [runs/index.rst](runs/index.rst)), and every level was rebuilt in development runs
-(runs 27 to 36, records 17 to 19). The lane is signed off at the new outline: `SIGNOFF PASS dcmp_lane:
-28 passed` (run 29), and again from a clean clone of commit `3dc2a5f`, whose `make signoff` was stopped
-in the top's tree stage to free the machine (record 19). The decoder is signed off: `SIGNOFF PASS dcmp_decoder: 27 passed` (run 35, run 30 after the ECO stage's mend, recorded in `runs/signoff.csv`). The top of run 34 passes its IR
-drop (1.75% VDD, 1.87% VSS against 2%), clocks (port skew and clock-pin slew), LVS, routing, equivalence, gate-level simulation, the target
-script, the scan shift simulation and setup, and misses hold at FF by 9.0 ps on 28 endpoints into the
-drain buffer's first entry and max slew on two pins at SS (327.8 and 321.6 ps against 320 ps). Flat
-timing shows the same hold miss and nothing else. Revision B's lane is patched and legalized on run 29
-(74 cells added, 9 removed, scan shift and side-by-side simulation pass, record 18), and routed
-(run 36): sign-off proves it equivalent to B's synthesized netlist and passes DRC, LVS, IR, the
-RTL comparison, the bench and gate-level simulation, and its frozen items and cell budget pass
-(74 of 250), but setup misses by 493 ps at SS, because the patch strings about twenty gates
-from the serve queue's count to the SRAMs' write data (record 19).
+(runs 27 to 39, records 17 to 22). The lane is signed off at the new outline: `SIGNOFF PASS dcmp_lane:
+28 passed` (run 29), and again from a clean clone of commit `3dc2a5f` (record 19). The decoder is
+signed off: `SIGNOFF PASS dcmp_decoder: 27 passed` (run 35, recorded in `runs/signoff.csv`). The top
+of run 37 (run 34 after four more mend rounds, record 22) meets setup and hold in both modes at every
+corner in its sign-off, with the clocks, max slew, IR drop (1.89% VDD, 1.96% VSS against 2%), LVS,
+routing, equivalence, the RTL comparison, the bench, gate-level simulation and the mutants passing.
+Its DRC was still running at this commit, and that run fails on the pending row for slew, which it
+found nothing left under and which is removed since, so the top has no SIGNOFF PASS yet.
+Revision B's lane has a new patch with a depth limit and sized new cells (record 21): on the
+placement estimate setup is -3.1 ps at SS with 182 cells added, 0 moved, 48 resized in place and
+155 removed. Its first route (run 38) stopped on a pin without an access point, and its second
+(run 39) was routing at this commit. Revision B's top, the hand-off and one clean `make signoff` have not been run.
 
 The partitions of runs 29 and 30 were built from their tree stage with the scripts of commit `4d7e4c9`,
 and the top of run 31 to its tree stage at `4d7e4c9` and routed at `f49e29f`. The ECO stage's mends of
 runs 33 and 34 ran with the scripts of `e236fe4`, run 35's with those of `82eecae`, and their final
-stages, views and sign-off at `82eecae` to `bf54f9e`, where these stages did not change. Revision B's
-lane (run 36) was built at `37ddd7d`.
+stages, views and sign-off at `82eecae` to `bf54f9e`, where these stages did not change. Run 37's
+mend rounds 2 and 3 ran with the parasitics source of `732b1ff` before its slew sizing, round 4 with
+`732b1ff` and round 5 with `5496f27`; its final stage and sign-off ran at `5496f27`. Revision B's lane
+of run 39 was built at `b4789fd`.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| core clock `clk` | 1.111 ns, 30 ps setup, 8 ps hold uncertainty | setup slack at SS: lane +43.6 ps (sign-off, run 29), decoder +17.4 ps (sign-off, run 35), top +9.8 ps on the flow's extraction and met in sign-off (run 34); hold at FF: lane +5.3 ps, decoder +8.7 ps, top -9.0 ps on 28 endpoints into the drain buffer (sign-off, runs 29, 35, 34) | lane and decoder met; top hold open |
-| `axil_clk` | 2.222 ns, synchronous, clk/2 | port registers within 1.2 ps of their mean at SS; no `axil_clk` path misses in the top's sign-off or flat timing (run 34) | met in the checks run |
+| core clock `clk` | 1.111 ns, 30 ps setup, 8 ps hold uncertainty | setup slack at SS: lane +43.6 ps, decoder +17.4 ps, top +10.4 ps; hold at FF: lane +5.3 ps, decoder +8.7 ps, top +1.9 ps (sign-off, runs 29, 35, 37) | met at every level |
+| `axil_clk` | 2.222 ns, synchronous, clk/2 | port registers within 1.2 ps of their mean at SS; no `axil_clk` path misses in the top's sign-off or flat timing (runs 34 and 37) | met in the checks run |
 | throughput | at least 1,000 bytes per 1,000 cycles | `FIGURE bytes_per_kcycle 1352` (workload run, RTL), the same on revision B's RTL | met on RTL |
 | port budgets | 445, 555, 390 ps and 1.0 ns | met in the partitions' sign-off (runs 27 to 33) and in the top's (run 34) | met |
 | cells | synthesized lane 24,262, decoder 23,802, top 22,102, engine 142,952 (the requirements' estimates 20,000, 20,000, 11,000 and 111,000) | synthesized as planned | met on the synthesized plan, 29% over the estimate |
@@ -48,8 +50,8 @@ lane (run 36) was built at `37ddd7d`.
 | channels between partitions | at most 12 um | 10.03 um at the top's floorplan | met |
 | SLVT share | at most 28% of cells a level | top 17.3% (run 34); lane 22.3%, decoder 18.6% (runs 24, 25) | met |
 | routing layers | partitions M1-M6, top M1-M7 | no signal wire above M6 in the partitions (runs 27 to 30) or above M7 at the top (run 34) | met |
-| static IR drop | 3% per rail (1% each partition, 2% top) | lane 0.39% VSS and 0.33% VDD, decoder 0.25% and 0.23% (runs 29, 35), top 1.87% VSS and 1.75% VDD (run 34; 1.93% and 1.86% in run 31); drop maps in `runs/img` | met |
-| clock-pin slew | 60 ps at TT (sign-off's limit) | lane 54.7 ps, decoder 52.2 ps, top 43.7 ps (runs 29, 30, 34); port skew at the top 50.2 ps at SS against 55.6 ps | met |
+| static IR drop | 3% per rail (1% each partition, 2% top) | lane 0.39% VSS and 0.33% VDD, decoder 0.25% and 0.23% (runs 29, 35), top 1.96% VSS and 1.89% VDD (run 37; 1.87% and 1.75% in run 34); drop maps in `runs/img` | met |
+| clock-pin slew | 60 ps at TT (sign-off's limit) | lane 54.7 ps, decoder 52.2 ps, top 43.7 ps (runs 29, 30, 34; the clocks pass again in run 37); port skew at the top 50.2 ps at SS against 55.6 ps | met |
 | keep-out | 20 x 30 um, no cells, no M1-M4 | at x 262 to 282, y 102 to 132 um; no cell and no M1-M4 wire in it (target script, run 34) | met |
 | scan | full scan, four chains a level, each a quarter of the level's flops (lane 1,294, decoder 1,110, top 1,391), balanced to within one flop | lane 1,294/1,293/1,294/1,293, decoder 1,110/1,109/1,110/1,109, top 1,391/1,391/1,390/1,391 flops | met; shift simulation passes on the final netlists of runs 29, 35 and 34 |
 
@@ -61,25 +63,28 @@ the closure plan); the reference model; the Murphi models of pass two for both r
 of every level; the self-checking testbench with all eleven runs passing and the deferral statistics
 defined exactly enough to catch their two mutants (record 14); coverage; the four-state reset check;
 the constraints by mode and level; the flow of every level to GDS, with an ECO stage that mends a
-routed database in sessions of its own (specification, section Timing ECO); and the top's IR drop,
-clocks, DRC at run 31, LVS and target script at the new outline. Revision B of the lane's bank-port
-arbiter (the functional ECO) is specified, reviewed (design review, section Review of the functional
-ECO), model-checked, written as patches in `eco/` that pass revision A's bench and their own twelve
-runs (records 13, 15 and 16), and patched into run 29's routed lane by a script whose every changed
-sink is proven against B's netlist (record 18). B's lane checker is instantiated in B's lane, so every
-simulation of B runs it, and it fails on a planted fault (record 20).
+routed database in sessions of its own (specification, section Timing ECO), which closed the top's
+hold and slews (run 37, record 22); and the top's timing, IR drop, clocks, LVS and target script at the
+new outline. Revision B of the lane's bank-port arbiter (the functional ECO) is specified, reviewed
+(design review, section Review of the functional ECO), model-checked, written as patches in `eco/`
+that pass revision A's bench and their own twelve runs (records 13, 15 and 16), and patched into run
+29's routed lane by a script whose every changed sink is proven against B's netlist (records 18 and
+21). B's lane checker is instantiated in B's lane, so every simulation of B runs it, and it fails on a
+planted fault (record 20). `make signoff` now builds and signs off revision B as well, and `make
+handoff` and `make release` are written; none of the three has run to its end.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure where sign-off reports it:
 
-- the top's hold at FF, -9.0 ps on 28 endpoints into the drain buffer's first entry, and max slew on
-  two pins at SS (run 34); a second mend round has not been run, run 34's DRC was not run, and run 34
-  was signed off against run 33's decoder, which run 35 has replaced;
-- one clean `make signoff` at one commit (the run of `3dc2a5f` was stopped in the top's tree stage),
-  and `signoff run --record` for the top;
+- the top's whole sign-off at run 37 with the pending list as it stands now, and `signoff run
+  --record` for the top;
+- one clean `make signoff` at one commit (the run of `3dc2a5f` was stopped in the top's tree stage);
+  at about eight to nine hours for both revisions it no longer fits in one working day on this
+  machine as it stands;
 - the engine at 142,952 synthesized cells against the requirements' estimate of about 111,000;
-- revision B's lane: setup -493 ps at SS on 414 endpoints (run 36), which needs a depth-aware patch
-  and a repair of the new nets;
-- revision B's top with four B lanes, and the hand-off views (`make handoff`).
+- revision B's lane: routed and signed off (run 39 was routing at this commit; the placement
+  estimate of the edit it routes was -3.1 ps at SS);
+- revision B's top with four B lanes, its sign-off, and the hand-off views (`make eco-top`,
+  `make handoff`).
 
 ## RTL freeze
 
@@ -128,7 +133,8 @@ reused as far as its inputs still match, as long as the copy keeps the files' da
 `rsync -a`). Because `touch` no longer redoes a stage, we remove its product instead (for example
 `build/dcmp_lane/place.odb`).
 
-The test command is `make ci`. On commit `8f3744e`, `.ci/run` passed on a clean clone with an empty
-HOME in 15.0 minutes (903 s): model self-test, every level's function checks with the top's mutants,
-`--early` at every level, and the lane through placement with the floorplan check. The commit after it
-changes only this README.
+The test command is `make ci`. On commit `3fe3399`, `.ci/run` passed on a clean clone with an empty
+HOME in 16.5 minutes (988 s): model self-test, every level's function checks with the top's mutants,
+`--early` at every level, and the lane through placement with the floorplan check. The commits after
+it change `eco_end` in `flow/common.tcl`, which no CI target runs, the ECO targets of the Makefile,
+the pending list and the documents.
