@@ -123,13 +123,13 @@ these points as ideal sources, and a chip grid that meets the engine less densel
      - 0.33%
      - 0.39%
      - 1%
-   * - decoder (run 30)
+   * - decoder (run 35)
      - 0.23%
      - 0.25%
      - 1%
-   * - top, partitions as current sinks (run 34)
-     - 1.75%
-     - 1.87%
+   * - top, partitions as current sinks (run 37)
+     - 1.89%
+     - 1.96%
      - 2%
 
 The top's worst nodes lie in its strip west of the decoder, at about y = 101 um.
