@@ -111,11 +111,12 @@ proc load_stage {stage {corner slow}} {
 
 # Slow and fast corners in one session, for repair. Views of one corner are
 # written in a session of their own (abstract.tcl).
-proc read_corners {} {
+proc read_corners {{corners {slow fast}}} {
   global platform_dir level macro_masters vt_tags
-  define_corners slow fast
+  define_corners {*}$corners
   source $platform_dir/liberty_suppressions.tcl
-  foreach corner {slow fast} code {SS FF} {
+  foreach corner $corners {
+    set code [dict get {slow SS typical TT fast FF} $corner]
     foreach tag $vt_tags {
       foreach group {AO INVBUF OA SEQ SIMPLE} {
         foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${code}_nldm_2\[0-2\]*.lib*] {
