@@ -98,7 +98,14 @@ and the decoder of run 35) reads the same timing as the stage's extraction:
     FAIL  electrical   13 of 14 items passed
         fail pending/*: nothing fails under the pending row dcmp_engine:electrical: remove the row
 
-Every other check that had finished when this was written passed: timing in every mode and corner,
-clocks, LVS, IR, routing, grid, equivalence, the RTL comparison, the bench, coverage, gate-level
-simulation, the mutants and power. DRC was still running. The pending rows for hold and slew are
-removed, and a whole sign-off with the list as it stands is still to be run.
+Every other check passed: timing in every mode and corner, clocks, LVS, DRC (168 windows, 87
+minutes), IR, routing, grid, equivalence, the RTL comparison, the bench, coverage, gate-level
+simulation, the mutants, power and the die goals. The levels check passed its items against the lane
+of run 29 and the decoder of run 35 and failed only on its stale pending row:
+
+::
+
+    SIGNOFF FAIL dcmp_engine (not signed off): 27 passed; failed: electrical, levels; open: record
+
+The pending rows for slew, levels and record are removed, and a whole run with ``--record`` at that
+list is the next step.

@@ -23,8 +23,10 @@ signed off: `SIGNOFF PASS dcmp_decoder: 27 passed` (run 35, recorded in `runs/si
 of run 37 (run 34 after four more mend rounds, record 22) meets setup and hold in both modes at every
 corner in its sign-off, with the clocks, max slew, IR drop (1.89% VDD, 1.96% VSS against 2%), LVS,
 routing, equivalence, the RTL comparison, the bench, gate-level simulation and the mutants passing.
-Its DRC was still running at this commit, and that run fails on the pending row for slew, which it
-found nothing left under and which is removed since, so the top has no SIGNOFF PASS yet.
+DRC, the levels check (against the lane of run 29 and the decoder of run 35) and the die goals pass
+as well. That run reads `SIGNOFF FAIL dcmp_engine: 27 passed; failed: electrical, levels; open:
+record`, where the two failures are pending rows that it found nothing left under and which are
+removed since; a whole run with `--record` at the current list was running at this commit.
 Revision B's lane has a new patch with a depth limit and sized new cells (record 21): on the
 placement estimate setup is -3.1 ps at SS with 182 cells added, 0 moved, 48 resized in place and
 155 removed. Its first route (run 38) stopped on a pin without an access point, and its second
@@ -75,8 +77,8 @@ handoff` and `make release` are written; none of the three has run to its end.
 
 Open, each listed in `signoff/pending` with its figure where sign-off reports it:
 
-- the top's whole sign-off at run 37 with the pending list as it stands now, and `signoff run
-  --record` for the top;
+- the top's SIGNOFF PASS: run 37 failed only on stale pending rows, and its run with `--record` at
+  the current list was running at this commit;
 - one clean `make signoff` at one commit (the run of `3dc2a5f` was stopped in the top's tree stage);
   at about eight to nine hours for both revisions it no longer fits in one working day on this
   machine as it stands;
