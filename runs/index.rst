@@ -371,6 +371,15 @@ sign-off's markers. Run 37 gives revision B's ECO on placement parasitics with p
      - n/a
      - not run
      - not read
+   * - 39
+     - lane
+     - revision B's ECO of ``811babd`` on run 29's lane, routed with run 38's DRT-1231 pin (record 21)
+     - -11.3
+     - -63
+     - +5.1
+     - 0
+     - 0 (router 0)
+     - see record
 
 Records
 =======

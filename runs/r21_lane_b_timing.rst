@@ -223,3 +223,33 @@ What failed or went unchecked
   the estimate was 11.8 ps optimistic on revision A, so about -15 ps can be expected on the
   extraction. A depth limit at A's own depth for the write data has not been tried.
 - The budget leaves 74 cells, and the depth pass spends 63 cells on 26 single address bits.
+
+Run 39: the route
+~~~~~~~~~~~~~~~~~
+
+Run 39 is the edit of commit ``811babd`` (182 cells added, 48 of A resized in place, 0 moved, 155
+removed) routed with the pin's net of run 38's DRT-1231 routed again (``make eco-lane THREADS=8`` at
+``b4789fd``, 72 minutes, 13.6 GB, router 0 violations). Its first attempt stopped at once, because
+``ECO_ACCESS_PINS`` lost the escapes of its bus bits when read as a Tcl list, and ``eco_end`` now tries
+both forms. The ECO's own timing on the extraction:
+
+::
+
+    slow     setup    -11.3 ps  hold   28.2 ps  setup TNS      -63.1 ps
+    typical  setup    294.6 ps  hold   15.0 ps  setup TNS        0.0 ps
+    fast     setup    350.3 ps  hold    5.1 ps  setup TNS        0.0 ps
+    lane_budget: added and moved 182 of 250: PASS
+
+``make eco-check`` passes (scan shift on 4 chains; 20,000 cycles, 0 differences against B's
+synthesized netlist). B's sign-off (``signoff run signoff/dcmp_lane_b.toml -j 6``) passes the frozen
+check with the 48 resized cells of A at their origins, equivalence and LVS, and misses setup by 11.3
+ps at SS on 15 endpoints, all into the SRAMs' write data:
+
+::
+
+    fail setup/func/SS: -0.01133 ns (at least 0), g_writer[1].u_writer.index[1]$_DFFE_PP_/QN to
+      g_bank[2].u_port.u_sram/u_macro/wd_in[16]; 15 of 10683 endpoints miss, by 0.06315 ns in all
+
+The worst path ends in A's own ``_09878_``, an OAI21x1 that drives the macro pin through 15.8 fF at
+257 ps slew (169 ps of delay), behind A's ``place1152`` BUFx3 with a fanout of 26. Sizing these last
+drivers in place, within the frozen placement, is the next step; it was not run.

@@ -29,8 +29,11 @@ record`, where the two failures are pending rows that it found nothing left unde
 removed since; a whole run with `--record` at the current list was running at this commit.
 Revision B's lane has a new patch with a depth limit and sized new cells (record 21): on the
 placement estimate setup is -3.1 ps at SS with 182 cells added, 0 moved, 48 resized in place and
-155 removed. Its first route (run 38) stopped on a pin without an access point, and its second
-(run 39) was routing at this commit. Revision B's top, the hand-off and one clean `make signoff` have not been run.
+155 removed. Its first route (run 38) stopped on a pin without an access point. The second (run 39,
+record 21) reads `SIGNOFF OPEN dcmp_lane_b: 28 passed; open: slack, record`: equivalence with B's
+synthesized netlist, the frozen check against run 29 (48 cells of A resized at their origins), DRC,
+LVS, IR and the cell budget (182 of 250) pass, and setup misses by 11.3 ps at SS on 15 endpoints
+into the SRAMs' write data. Revision B's top, the hand-off and one clean `make signoff` have not been run.
 
 The partitions of runs 29 and 30 were built from their tree stage with the scripts of commit `4d7e4c9`,
 and the top of run 31 to its tree stage at `4d7e4c9` and routed at `f49e29f`. The ECO stage's mends of
@@ -83,8 +86,8 @@ Open, each listed in `signoff/pending` with its figure where sign-off reports it
   at about eight to nine hours for both revisions it no longer fits in one working day on this
   machine as it stands;
 - the engine at 142,952 synthesized cells against the requirements' estimate of about 111,000;
-- revision B's lane: routed and signed off (run 39 was routing at this commit; the placement
-  estimate of the edit it routes was -3.1 ps at SS);
+- revision B's lane: setup -11.3 ps at SS on 15 endpoints into the SRAMs' write data (run 39), whose
+  last drivers (A's OAI21x1 cells at the macro pins) are to be sized in place;
 - revision B's top with four B lanes, its sign-off, and the hand-off views (`make eco-top`,
   `make handoff`).
 
