@@ -109,3 +109,12 @@ of run 29 and the decoder of run 35 and failed only on its stale pending row:
 
 The pending rows for slew, levels and record are removed, and a whole run with ``--record`` at that
 list is the next step.
+
+On run 37 the scan shift simulation passes through all 24 chains, the target script passes every
+item at the top, and flat timing passes in both modes:
+
+::
+
+    flat func slow: setup WNS 16.1 ps TNS 0.0 ps, hold WNS 14.0 ps, ... unannotated 0: PASS
+    flat func fast: setup WNS 245.8 ps TNS 0.0 ps, hold WNS 1.9 ps, ... unannotated 0: PASS
+    FLAT PASS

@@ -24,7 +24,8 @@ of run 37 (run 34 after four more mend rounds, record 22) meets setup and hold i
 corner in its sign-off, with the clocks, max slew, IR drop (1.89% VDD, 1.96% VSS against 2%), LVS,
 routing, equivalence, the RTL comparison, the bench, gate-level simulation and the mutants passing.
 DRC, the levels check (against the lane of run 29 and the decoder of run 35) and the die goals pass
-as well. That run reads `SIGNOFF FAIL dcmp_engine: 27 passed; failed: electrical, levels; open:
+as well, and so do flat timing (setup +16.1 ps at SS, hold +1.9 ps at FF), the scan shift simulation
+and the target script. That run reads `SIGNOFF FAIL dcmp_engine: 27 passed; failed: electrical, levels; open:
 record`, where the two failures are pending rows that it found nothing left under and which are
 removed since; a whole run with `--record` at the current list was running at this commit.
 Revision B's lane has a new patch with a depth limit and sized new cells (record 21): on the
