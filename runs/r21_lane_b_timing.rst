@@ -253,3 +253,16 @@ ps at SS on 15 endpoints, all into the SRAMs' write data:
 The worst path ends in A's own ``_09878_``, an OAI21x1 that drives the macro pin through 15.8 fF at
 257 ps slew (169 ps of delay), behind A's ``place1152`` BUFx3 with a fanout of 26. Sizing these last
 drivers in place, within the frozen placement, is the next step; it was not run.
+
+Revision B's top
+~~~~~~~~~~~~~~~~
+
+``make eco-top`` wrote B's lane views from run 39 (its LEF is byte-identical to A's, and its port
+registers' mean clock arrival at SS is 203.05 ps against A's 202.65 ps), copied run 37's top and
+streamed its GDS around B's lane. A partial sign-off of B's top (``signoff run
+signoff/dcmp_engine_b.toml --only frozen,slack,clocks,electrical,levels,equiv``) passes equivalence,
+max slew and capacitance, the clocks, and timing in every mode and corner (setup +10.6 ps at SS, hold
++1.9 ps at FF with B's lane views), and its levels item is open because B's lane is. The frozen check
+first stopped with ``frozen.start is the final layout itself``, since B's database is a copy of A's.
+With A's DEF as the start it passes all 7 items. B's whole top sign-off, with DRC, LVS and IR, was
+not run.

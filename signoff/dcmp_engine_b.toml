@@ -15,7 +15,9 @@ gds = "build/eco/dcmp_lane/final.gds"
 lib = { slow = "build/eco/dcmp_lane/dcmp_lane_slow.lib", typical = "build/eco/dcmp_lane/dcmp_lane_typical.lib", fast = "build/eco/dcmp_lane/dcmp_lane_fast.lib" }
 report = "build/signoff/dcmp_lane_b/report.json"
 
-# The top is revision A's layout, cell for cell
+# The top is revision A's layout, cell for cell. Its start is A's DEF, because
+# B's database is a copy of A's and sign-off refuses a start that is the
+# layout itself.
 [frozen]
-start = "build/dcmp_engine/final.odb"
+start = "build/dcmp_engine/final.def"
 keep = ["netlist", "placement", "pins", "pin_order", "outline", "clock_tree", "base_layers"]

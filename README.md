@@ -34,7 +34,7 @@ placement estimate setup is -3.1 ps at SS with 182 cells added, 0 moved, 48 resi
 record 21) reads `SIGNOFF OPEN dcmp_lane_b: 28 passed; open: slack, record`: equivalence with B's
 synthesized netlist, the frozen check against run 29 (48 cells of A resized at their origins), DRC,
 LVS, IR and the cell budget (182 of 250) pass, and setup misses by 11.3 ps at SS on 15 endpoints
-into the SRAMs' write data. Revision B's top, the hand-off and one clean `make signoff` have not been run.
+into the SRAMs' write data. B's top is built, with a partial sign-off only, and the hand-off and one clean `make signoff` have not been run.
 
 The partitions of runs 29 and 30 were built from their tree stage with the scripts of commit `4d7e4c9`,
 and the top of run 31 to its tree stage at `4d7e4c9` and routed at `f49e29f`. The ECO stage's mends of
@@ -89,8 +89,9 @@ Open, each listed in `signoff/pending` with its figure where sign-off reports it
 - the engine at 142,952 synthesized cells against the requirements' estimate of about 111,000;
 - revision B's lane: setup -11.3 ps at SS on 15 endpoints into the SRAMs' write data (run 39), whose
   last drivers (A's OAI21x1 cells at the macro pins) are to be sized in place;
-- revision B's top with four B lanes, its sign-off, and the hand-off views (`make eco-top`,
-  `make handoff`).
+- revision B's top with four B lanes: built (`make eco-top`), and a partial sign-off passes its
+  frozen check against A's top, equivalence, timing and clocks with B's lane views (record 21); its
+  whole sign-off and the hand-off views (`make handoff`) were not run.
 
 ## RTL freeze
 
