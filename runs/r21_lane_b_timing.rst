@@ -266,3 +266,9 @@ max slew and capacitance, the clocks, and timing in every mode and corner (setup
 first stopped with ``frozen.start is the final layout itself``, since B's database is a copy of A's.
 With A's DEF as the start it passes all 7 items. B's whole top sign-off, with DRC, LVS and IR, was
 not run.
+
+The hand-off script ran once on these layouts: the engine's views of both revisions were written by
+the abstract stage, one corner a session, and ``python3 flow/handoff.py --run dcmp_lane=29 --run
+dcmp_decoder=35 --run dcmp_engine=37 --run dcmp_lane_b=39`` collected 66 files of both revisions
+(832 MB) with their manifest. ``make handoff`` itself was not run, since its ``layout`` prerequisite
+would rebuild a development build that has no stamps.

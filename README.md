@@ -91,7 +91,8 @@ Open, each listed in `signoff/pending` with its figure where sign-off reports it
   last drivers (A's OAI21x1 cells at the macro pins) are to be sized in place;
 - revision B's top with four B lanes: built (`make eco-top`), and a partial sign-off passes its
   frozen check against A's top, equivalence, timing and clocks with B's lane views (record 21); its
-  whole sign-off and the hand-off views (`make handoff`) were not run.
+  whole sign-off was not run, and the hand-off views were collected once by `flow/handoff.py` on
+  these layouts but not through `make handoff`.
 
 ## RTL freeze
 
