@@ -107,8 +107,12 @@ of run 29 and the decoder of run 35 and failed only on its stale pending row:
 
     SIGNOFF FAIL dcmp_engine (not signed off): 27 passed; failed: electrical, levels; open: record
 
-The pending rows for slew, levels and record are removed, and a whole run with ``--record`` at that
-list is the next step.
+With the pending rows for slew, levels and record removed (commit ``19d9d0f``), the whole run with
+``--record`` passes and writes the top's figures to ``runs/signoff.csv``:
+
+::
+
+    SIGNOFF PASS dcmp_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 On run 37 the scan shift simulation passes through all 24 chains, the target script passes every
 item at the top, and flat timing passes in both modes:

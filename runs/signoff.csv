@@ -12,6 +12,21 @@ dcmp_decoder,setup_slack_ns,0.017433
 dcmp_decoder,synth_cells,23802
 dcmp_decoder,timed_endpoints,18642
 dcmp_decoder,wire_length_um,187760
+dcmp_engine,bench_bytes_per_kcycle,1352
+dcmp_engine,cell_area_um2,3872.24
+dcmp_engine,core_area_um2,80887.4
+dcmp_engine,die_area_um2,81578
+dcmp_engine,die_aspect,1.48985
+dcmp_engine,excepted_endpoints,8
+dcmp_engine,exceptions,10
+dcmp_engine,hold_slack_ns,0.001921
+dcmp_engine,max_delays_ns,1
+dcmp_engine,period_ns,1.111
+dcmp_engine,power_mw,131.193
+dcmp_engine,setup_slack_ns,0.010376
+dcmp_engine,synth_cells,22102
+dcmp_engine,timed_endpoints,25484
+dcmp_engine,wire_length_um,285248
 dcmp_lane,bench_bytes_per_kcycle,1352
 dcmp_lane,cell_area_um2,4017.99
 dcmp_lane,core_area_um2,11761.8

@@ -15,7 +15,7 @@ registers in [doc/interface.rst](doc/interface.rst), and how to integrate it in
 decoder at the west, the four copy lanes in two rows, the band between them with the top's logic, and
 the input port at the north-west corner.*
 
-**The design is not signed off.** The floorplan moved to a 1.49:1 die on a 6 um supply pitch
+**Revision A is signed off at every level in development runs; revision B and one clean run are not.** The floorplan moved to a 1.49:1 die on a 6 um supply pitch
 (record 17 in [runs/index.rst](runs/index.rst)), and every level was rebuilt in development runs
 (runs 27 to 39, records 17 to 22). The lane is signed off at the new outline: `SIGNOFF PASS dcmp_lane:
 28 passed` (run 29), and again from a clean clone of commit `3dc2a5f` (record 19). The decoder is
@@ -25,9 +25,10 @@ corner in its sign-off, with the clocks, max slew, IR drop (1.89% VDD, 1.96% VSS
 routing, equivalence, the RTL comparison, the bench, gate-level simulation and the mutants passing.
 DRC, the levels check (against the lane of run 29 and the decoder of run 35) and the die goals pass
 as well, and so do flat timing (setup +16.1 ps at SS, hold +1.9 ps at FF), the scan shift simulation
-and the target script. That run reads `SIGNOFF FAIL dcmp_engine: 27 passed; failed: electrical, levels; open:
-record`, where the two failures are pending rows that it found nothing left under and which are
-removed since; a whole run with `--record` at the current list was running at this commit.
+and the target script. That run failed only on two pending rows that it found nothing left under. With them removed, a
+whole run with `--record` at commit `19d9d0f` reads `SIGNOFF PASS dcmp_engine: 29 passed`, and the
+top's figures are in `runs/signoff.csv`. Every level of revision A is therefore signed off, at
+development runs 29, 35 and 37 built stage by stage, not yet in one clean `make signoff`.
 Revision B's lane has a new patch with a depth limit and sized new cells (record 21): on the
 placement estimate setup is -3.1 ps at SS with 182 cells added, 0 moved, 48 resized in place and
 155 removed. Its first route (run 38) stopped on a pin without an access point. The second (run 39,
@@ -81,8 +82,6 @@ handoff` and `make release` are written; none of the three has run to its end.
 
 Open, each listed in `signoff/pending` with its figure where sign-off reports it:
 
-- the top's SIGNOFF PASS: run 37 failed only on stale pending rows, and its run with `--record` at
-  the current list was running at this commit;
 - one clean `make signoff` at one commit (the run of `3dc2a5f` was stopped in the top's tree stage);
   at about eight to nine hours for both revisions it no longer fits in one working day on this
   machine as it stands;
