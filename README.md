@@ -42,7 +42,7 @@ and the top of run 31 to its tree stage at `4d7e4c9` and routed at `f49e29f`. Th
 runs 33 and 34 ran with the scripts of `e236fe4`, run 35's with those of `82eecae`, and their final
 stages, views and sign-off at `82eecae` to `bf54f9e`, where these stages did not change. Run 37's
 mend rounds 2 and 3 ran with the parasitics source of `732b1ff` before its slew sizing, round 4 with
-`732b1ff` and round 5 with `5496f27`; its final stage and sign-off ran at `5496f27`. Revision B's lane
+`732b1ff` and round 5 with `5496f27`; its final stage and first sign-off ran at `5496f27`, and the passing sign-off at `19d9d0f`. Revision B's lane
 of run 39 was built at `b4789fd`.
 
 | Target | Specification | Measured | State |
@@ -140,8 +140,7 @@ reused as far as its inputs still match, as long as the copy keeps the files' da
 `rsync -a`). Because `touch` no longer redoes a stage, we remove its product instead (for example
 `build/dcmp_lane/place.odb`).
 
-The test command is `make ci`. On commit `3fe3399`, `.ci/run` passed on a clean clone with an empty
-HOME in 16.5 minutes (988 s): model self-test, every level's function checks with the top's mutants,
+The test command is `make ci`. On commit `3fffab1`, `.ci/run` passed on a clean clone with an empty
+HOME in 16.5 minutes (991 s): model self-test, every level's function checks with the top's mutants,
 `--early` at every level, and the lane through placement with the floorplan check. The commits after
-it change `eco_end` in `flow/common.tcl`, which no CI target runs, the ECO targets of the Makefile,
-the pending list and the documents.
+it change only the README, the records and `runs/signoff.csv`.
