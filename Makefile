@@ -137,9 +137,19 @@ eco-patch: eco-synth
 	  || { tail -20 $(ECO_LANE)/logs/patch.log; exit 1; }
 	grep -v '^|' $(ECO_LANE)/logs/patch.log
 
+# The detailed route can stop on a pin that it finds no access to (DRT-1231,
+# on a net that no edit touched); the ECO then runs again with that pin's net
+# routed again as well, three times at most.
 eco-lane: eco-patch
-	LEVEL=dcmp_lane STAGE=eco_lane FLOW_BUILD_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_EDITS=$(ECO_LANE)/edits.txt ECO_ROUTE=$(ECO_ROUTE) \
-	  $(TIME) -o $(ECO_LANE)/logs/eco_lane.time $(OPENROAD) -log $(ECO_LANE)/logs/eco_lane.log eco/lane_eco.tcl > /dev/null
+	pins=""; for attempt in 1 2 3; do \
+	  if LEVEL=dcmp_lane STAGE=eco_lane FLOW_BUILD_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_EDITS=$(ECO_LANE)/edits.txt \
+	    ECO_ROUTE=$(ECO_ROUTE) ECO_ACCESS_PINS="$$pins" \
+	    $(TIME) -o $(ECO_LANE)/logs/eco_lane.time $(OPENROAD) -log $(ECO_LANE)/logs/eco_lane.log eco/lane_eco.tcl > /dev/null; then \
+	    break; fi; \
+	  new=$$(grep -o 'DRT-1231\] Pin [^ ]* does not have access point' $(ECO_LANE)/logs/eco_lane.log | awk '{print $$3}'); \
+	  if [ -z "$$new" ] || [ $$attempt = 3 ]; then tail -20 $(ECO_LANE)/logs/eco_lane.log; exit 1; fi; \
+	  echo "eco-lane: no access point on $$new; the ECO runs again with its net routed again"; pins="$$pins $$new"; \
+	done
 	@cat $(ECO_LANE)/logs/eco_lane.time
 	$(MAKE) --no-print-directory eco-budget
 	$(if $(filter 0,$(ECO_ROUTE)),,$(TIME) -o $(ECO_LANE)/logs/gds.time $(PYTHON_EXE) flow/gds.py dcmp_lane $(ECO_DIR) > $(ECO_LANE)/logs/gds.log)

@@ -247,8 +247,10 @@ proc repair_in_rounds {state margin} {
 }
 
 # The placement estimate read revision A 11.8 ps better than its extraction
-# (+55.4 against +43.6 ps at SS), so the repair aims 10 ps above zero.
-set setup_margin 10
+# (+55.4 against +43.6 ps at SS), and B's run 39 22.7 ps better (+11.4 ps
+# after sizing, -11.3 ps routed, of which 14.5 ps at legalization), so the
+# repair aims 25 ps above zero.
+set setup_margin 25
 # ECO_SIZE=0 leaves the patch's masters as they are, to time the patch alone
 if {![info exists ::env(ECO_SIZE)] || $::env(ECO_SIZE)} {
   repair_design -slew_margin 10 -cap_margin 10
@@ -319,6 +321,78 @@ dict for {name master} $masters {
 }
 if {[sta::worst_slack -max -corner slow] < $setup_margin} {
   repair_in_rounds $state $setup_margin
+}
+# The legalizer moves the new cells and buffers off the spots that the repair
+# timed them at (run 39: +11.4 ps after sizing, -3.1 ps legalized, -11.3 ps
+# routed), so they are legalized and timed again, and the paths still under
+# the margin are repaired again. These paths run through cells of A between
+# the new cells and the macro pins (run 39's worst: an OAI21x1 of A at 257 ps
+# slew into wd_in behind a held buffer of fanout 26), so their combinational
+# cells of A are freed for that repair and settled like the first ones. The
+# legalized estimate is held 10 ps above zero, since run 39 routed 8.2 ps
+# below it.
+proc path_cells_of_A {margin held} {
+  set found [dict create]
+  foreach pathend [find_timing_paths -path_delay max -corner slow -slack_max $margin \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    # the data path is what lies between the last two sequential pins
+    set cells {}
+    set data {}
+    foreach pin [[$pathend path] pins] {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        set data $cells
+        set cells {}
+      } else {
+        lappend cells $inst
+      }
+    }
+    if {$cells != {}} {
+      set data $cells
+    }
+    foreach inst $data {
+      if {[dict exists $held [$inst getName]]} {
+        dict set found [$inst getName] [$inst getMaster]
+      }
+    }
+  }
+  return $found
+}
+
+set legal_margin 10
+set passes 4
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  eco_legalize $state
+  # eco_legalize frees the cells that it did not lock itself
+  foreach name $kept {
+    [$block findInst $name] setPlacementStatus LOCKED
+  }
+  estimate_parasitics -placement
+  set worst [sta::worst_slack -max -corner slow]
+  puts [format "eco: legalized, pass %d: setup %.1f ps at slow" $pass $worst]
+  if {$worst >= $legal_margin || $pass == $passes} {
+    break
+  }
+  set held_names [dict create]
+  foreach inst $held_insts {
+    dict set held_names [$inst getName] 1
+  }
+  set path_masters [path_cells_of_A $setup_margin $held_names]
+  puts "eco: cells of A freed on the paths under the margin: [dict size $path_masters]"
+  dict for {name master} $path_masters {
+    [$block findInst $name] setDoNotTouch 0
+  }
+  repair_in_rounds $state $setup_margin
+  lassign [settle_resized $path_masters] kept_on_paths restored_on_paths
+  dict for {name master} $path_masters {
+    [$block findInst $name] setDoNotTouch 1
+  }
+  set kept [lsort -unique [concat $kept $kept_on_paths]]
+  set restored [lsort -unique [concat $restored $restored_on_paths]]
 }
 puts "eco: cells of A resized in place: $kept"
 puts "eco: cells of A given their masters back: $restored"

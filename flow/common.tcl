@@ -637,8 +637,9 @@ proc eco_begin {} {
   return $state
 }
 
-proc eco_end {state {route 1}} {
-  global top_routing_layer reports_dir
+# Legalizes the new and resized cells of an edit with every other cell where
+# it was, and returns the changed cells.
+proc eco_legalize {state} {
   set block [ord::get_db_block]
   set before [dict get $state cells]
   set changed {}
@@ -659,6 +660,14 @@ proc eco_end {state {route 1}} {
       $inst setPlacementStatus PLACED
     }
   }
+  return $changed
+}
+
+proc eco_end {state {route 1}} {
+  global top_routing_layer reports_dir
+  set block [ord::get_db_block]
+  set before [dict get $state cells]
+  set changed [eco_legalize $state]
 
   set touched [dict create]
   foreach inst $changed {
