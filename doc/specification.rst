@@ -1299,7 +1299,9 @@ is back under 90% of the limit.
 The partitions keep 6 ps of hold because flat timing reads hold inside a block 4 to 6 ps worse than
 the block alone, and sign-off read the decoder's worst hold path 5.7 ps worse than the flow's own
 extraction (run 30). The partitions' trees are left as they are, since the top is balanced against
-their views. At the top a long clock wire gets a BUFx12f at its midpoint.
+their views. At the top a long clock wire gets a BUFx12f at its midpoint. A midpoint that falls on a
+partition is legalized into the band, far from it, so the repeaters are legalized before any timing
+repair, and a wire that is still too long then gets another repeater in the same round.
 
 Only new and resized cells are free while the legalizer runs. Every net with a new, resized or moved
 pin is routed again, and so is every signal net of a cell within one row and 2 um of a changed one,

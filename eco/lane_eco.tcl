@@ -331,30 +331,12 @@ if {[sta::worst_slack -max -corner slow] < $setup_margin} {
 # cells of A are freed for that repair and settled like the first ones. The
 # legalized estimate is held 10 ps above zero, since run 39 routed 8.2 ps
 # below it.
+source eco/paths.tcl
 proc path_cells_of_A {margin held} {
   set found [dict create]
   foreach pathend [find_timing_paths -path_delay max -corner slow -slack_max $margin \
       -group_path_count 1000 -endpoint_path_count 1] {
-    # the data path is what lies between the last two sequential pins
-    set cells {}
-    set data {}
-    foreach pin [[$pathend path] pins] {
-      if {[$pin is_top_level_port]} {
-        continue
-      }
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      set master [$inst getMaster]
-      if {[$master isSequential] || [$master isBlock]} {
-        set data $cells
-        set cells {}
-      } else {
-        lappend cells $inst
-      }
-    }
-    if {$cells != {}} {
-      set data $cells
-    }
-    foreach inst $data {
+    foreach inst [data_path_cells $pathend] {
       if {[dict exists $held [$inst getName]]} {
         dict set found [$inst getName] [$inst getMaster]
       }

@@ -204,12 +204,27 @@ proc mend {} {
   # repairs slew with a margin.
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   size_up_slew_drivers
+  # A repeater whose midpoint falls on a partition is legalized far from it,
+  # and the hold repair had timed the clock with the repeater at the midpoint:
+  # in the top's first round from run 31's route, the input port's first clock
+  # gate got its repeater 32 um east of the midpoint, at 83 um from the gate,
+  # hold read -12.2 ps after the round, and the next round put a repeater on
+  # that wire again. The repeaters are legalized before any timing repair, and
+  # a wire still too long after legalization gets its repeater in the same
+  # round, three passes at most.
   set count 0
-  foreach wire $long_wires {
-    lassign $wire net pin x y
-    insert_buffer -net [get_nets $net] -load_pins [get_pins $pin] -buffer_cell BUFx12f_ASAP7_75t_L \
-      -location [list $x $y] -buffer_name clkrepeat_$count -net_name clkrepeatnet_$count
-    incr count
+  for {set pass 1} {$pass <= 3 && [llength $long_wires] > 0} {incr pass} {
+    foreach wire $long_wires {
+      lassign $wire net pin x y
+      insert_buffer -net [get_nets $net] -load_pins [get_pins $pin] -buffer_cell BUFx12f_ASAP7_75t_L \
+        -location [list $x $y] -buffer_name clkrepeat_$count -net_name clkrepeatnet_$count
+      incr count
+    }
+    eco_legalize $state
+    set long_wires [long_clock_wires]
+    foreach wire $long_wires {
+      puts [format "eco: after legalization, long clock wire %s to %s, %.1f um" {*}[lrange $wire 0 1] [lindex $wire 4]]
+    }
   }
   if {$wide > 0} {
     split_wide_leaves 50
