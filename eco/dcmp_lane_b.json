@@ -76,7 +76,9 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_axil",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=hold",
+      "+test=eco"
     ],
     "instance": "dut.u_lane0"
   },
