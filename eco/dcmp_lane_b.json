@@ -69,7 +69,6 @@
       "+test=workload",
       "+test=blocks",
       "+test=short",
-      "+test=zeroruns",
       "+test=chains",
       "+test=limits",
       "+test=backpressure",

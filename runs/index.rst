@@ -9,7 +9,7 @@ hold at FF) and the router's own violation count; run 13 gives the top's figures
 propagated clocks and placement parasitics, and runs 16, 17 and 19 the top's first estimate at global
 routing, before that stage's repair, and run 23 the top's at global routing after its repair round.
 Runs 18, 20 to 22, 24 to 27, 29 and 30 are whole sign-off runs like 11 and 12; the DRC column counts
-sign-off's markers. Run 37 gives revision B's ECO on placement parasitics with propagated clocks
+sign-off's markers. Run 38 gives revision B's ECO on placement parasitics with propagated clocks
 (setup at SS, hold at FF), since its route did not finish. ``runs/signoff.csv`` is generated:
 ``signoff run --record`` wrote it (the lane's figures, run 21), and it is not edited by hand.
 
@@ -380,6 +380,25 @@ sign-off's markers. Run 37 gives revision B's ECO on placement parasitics with p
      - 0
      - 0 (router 0)
      - see record
+   * - 40
+     - lane
+     - revision B's ECO of ``f88af90`` on run 29's lane, routed after one DRT-1231 retry, then two
+       LVT swaps in place by ``eco/lane_vt.tcl`` of ``675866a`` (record 23)
+     - +4.9
+     - 0
+     - +4.8
+     - 0
+     - ROW40_DRC
+     - see record
+   * - 41
+     - top
+     - run 31's route through the ECO stage of ``675866a``: one mend round, met (record 23)
+     - ROW41_WNS
+     - 0
+     - ROW41_HOLD
+     - 0
+     - ROW41_DRC
+     - see record
 
 Records
 =======
@@ -406,3 +425,4 @@ Records
 .. include:: r20_eco_checker.rst
 .. include:: r21_lane_b_timing.rst
 .. include:: r22_top_mend_rounds.rst
+.. include:: r23_lane_b_closed.rst
