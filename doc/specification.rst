@@ -1487,6 +1487,14 @@ input of the ``op_ready`` flop and the second order in each of the four arbiters
 cells may be added or moved, and new flops join existing clock leaves and scan chains. Outlines, pins,
 macro placement, power grid, clock tree, the decoder and the top stay frozen.
 
+The change is applied by a scripted stage on revision A's routed lane (``make eco-lane``). The
+script connects the patch's cells and nets and sizes the new cells on the placement estimate, with
+the cells of A held. It then legalizes the new cells, with every cell of A left where it was, and
+times the edit again. Paths still under the margin are repaired again, and the cells of A on those
+paths may then be resized where they stand. Only the nets that the edit touched are routed again.
+Paths that still miss setup on the extraction get threshold-voltage swaps in place: a cell takes
+the LVT master of its own size, which has the same footprint, so no cell moves and no wire changes.
+
 The reference model runs revision B with ``--revision B`` (and the depth with ``--depth 12``). It has
 no bank ports, so it shows the hold but not the second order. On the workload case at depth 12 it gives
 1,134 bytes per 1,000 cycles in both revisions, with 38 holds, because pass two stays hidden behind

@@ -40,3 +40,17 @@ dcmp_lane,setup_slack_ns,0.044364
 dcmp_lane,synth_cells,24262
 dcmp_lane,timed_endpoints,21710
 dcmp_lane,wire_length_um,218598
+dcmp_lane_b,bench_bytes_per_kcycle,1352
+dcmp_lane_b,cell_area_um2,4027.9
+dcmp_lane_b,core_area_um2,11770.4
+dcmp_lane_b,die_area_um2,12026.9
+dcmp_lane_b,eco_cells,214
+dcmp_lane_b,excepted_endpoints,0
+dcmp_lane_b,exceptions,2
+dcmp_lane_b,hold_slack_ns,0.00482
+dcmp_lane_b,period_ns,1.111
+dcmp_lane_b,power_mw,22.0886
+dcmp_lane_b,setup_slack_ns,0.004907
+dcmp_lane_b,synth_cells,24136
+dcmp_lane_b,timed_endpoints,21714
+dcmp_lane_b,wire_length_um,219248
