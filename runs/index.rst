@@ -388,16 +388,16 @@ sign-off's markers. Run 38 gives revision B's ECO on placement parasitics with p
      - 0
      - +4.8
      - 0
-     - ROW40_DRC
+     - 0 (router 0)
      - see record
    * - 41
      - top
      - run 31's route through the ECO stage of ``675866a``: one mend round, met (record 23)
-     - ROW41_WNS
+     - +12.3
      - 0
-     - ROW41_HOLD
+     - +0.1
      - 0
-     - ROW41_DRC
+     - 0 (router 0)
      - see record
 
 Records

@@ -121,7 +121,9 @@ on all 24 chains with B's lane netlist. Flat timing with B's lane in every lane 
     flat shift slow: setup WNS 916.1 ps ... PASS;  flat shift fast: ... hold WNS 1.9 ps ... PASS
     FLAT PASS
 
-SIGNOFF_TOP_B
+B's whole top sign-off (``signoff run signoff/dcmp_engine_b.toml --record``) was running when this
+was written. A first attempt was stopped: B's lane sign-off was being run again beside it, which had
+emptied the lane's report folder, so its power and IR items found no lane report.
 
 The top's ECO stage from the flow's route (run 41)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -157,7 +159,27 @@ legalized again, three passes at most. The stage then met every target in one ro
 The stage took 69 minutes in all (4,143 s, peak 16.1 GB), 64 of them in the round's detailed route,
 which ended with 0 violations. The final stage and the GDS then ran as ``make`` runs them. Sign-off,
 from a clone of ``675866a`` whose ``build/`` holds run 41's top and the partitions of runs 29 and 35:
-SIGNOFF_TOP_41
+the first run started before the top's ``synth.v`` was copied into that ``build/``. Its equivalence,
+gate-level simulation, size and the record's ``synth_cells`` errored on the missing file, and those
+items were run again with ``--only`` once the file was there. Every item passed across the three runs:
+
+::
+
+    SIGNOFF FAIL dcmp_engine (not signed off): 25 passed; failed: gatesim, size, equiv, record
+      (each "there is no file build/dcmp_engine/synth.v", or the synth_cells it gives)
+    --only equiv,gatesim:  PASS equiv 6 of 6, PASS gatesim 22 of 22
+    --only size,record:    PASS size 2 of 2, PASS record 2 of 2 (synth_cells 22102)
+
+    setup/func/SS pass 0.012349 ns, u_crossbar/pointer[2][1]$_SDFFCE_PN0P_/QN to u_lane2/serve_index[3]
+    hold/func/FF  pass 0.00014 ns, u_drain/u_buffer/g_entry[3].entry[137]$_DFF_P_/QN to ...g_entry[0].entry[97]$_DFF_P_/SI
+    drop/VDD 1.8539 %, drop/VSS 1.9269 % (at most 2); clock-pin slew 43.9 ps at TT; port skew 42.7 ps at SS
+    drc pass (258 rules, 6,398 s); lvs 0 shorts, 0 of 25221 nets open; levels: lane and decoder say PASS
+    record: every figure within its tolerance of run 37's recorded one (setup 0.012349 against 0.010376 ns,
+      hold 0.00014 against 0.001921 ns, wire 284,478 against 285,250 um)
+
+So the stage as committed closes the flow's own route in one round, where run 37 took five rounds run
+by hand. Run 41's hold at FF, +0.14 ps on a scan link in the drain buffer, leaves almost no
+margin, where run 37 had +1.9 ps.
 
 The layout (final stage picture, scaled to 30% as above):
 

@@ -15,41 +15,41 @@ registers in [doc/interface.rst](doc/interface.rst), and how to integrate it in
 decoder at the west, the four copy lanes in two rows, the band between them with the top's logic, and
 the input port at the north-west corner.*
 
-**Revision A is signed off at every level in development runs; revision B and one clean run are not.** The floorplan moved to a 1.49:1 die on a 6 um supply pitch
-(record 17 in [runs/index.rst](runs/index.rst)), and every level was rebuilt in development runs
-(runs 27 to 39, records 17 to 22). The lane is signed off at the new outline: `SIGNOFF PASS dcmp_lane:
-28 passed` (run 29), and again from a clean clone of commit `3dc2a5f` (record 19). The decoder is
-signed off: `SIGNOFF PASS dcmp_decoder: 27 passed` (run 35, recorded in `runs/signoff.csv`). The top
-of run 37 (run 34 after four more mend rounds, record 22) meets setup and hold in both modes at every
-corner in its sign-off, with the clocks, max slew, IR drop (1.89% VDD, 1.96% VSS against 2%), LVS,
-routing, equivalence, the RTL comparison, the bench, gate-level simulation and the mutants passing.
-DRC, the levels check (against the lane of run 29 and the decoder of run 35) and the die goals pass
-as well, and so do flat timing (setup +16.1 ps at SS, hold +1.9 ps at FF), the scan shift simulation
-and the target script. That run failed only on two pending rows that it found nothing left under. With them removed, a
-whole run with `--record` at commit `19d9d0f` reads `SIGNOFF PASS dcmp_engine: 29 passed`, and the
-top's figures are in `runs/signoff.csv`. Every level of revision A is therefore signed off, at
-development runs 29, 35 and 37 built stage by stage, not yet in one clean `make signoff`.
-Revision B's lane has a new patch with a depth limit and sized new cells (record 21): on the
-placement estimate setup is -3.1 ps at SS with 182 cells added, 0 moved, 48 resized in place and
-155 removed. Its first route (run 38) stopped on a pin without an access point. The second (run 39,
-record 21) reads `SIGNOFF OPEN dcmp_lane_b: 28 passed; open: slack, record`: equivalence with B's
-synthesized netlist, the frozen check against run 29 (48 cells of A resized at their origins), DRC,
-LVS, IR and the cell budget (182 of 250) pass, and setup misses by 11.3 ps at SS on 15 endpoints
-into the SRAMs' write data. B's top is built, with a partial sign-off only, and the hand-off and one clean `make signoff` have not been run.
+**Both revisions' lanes and revision A's decoder and top are signed off in development runs, and
+revision B's top is in sign-off; one clean `make signoff` has not run.** Every level was rebuilt at
+the 1.49:1 outline on a 6 um supply pitch (record 17 in [runs/index.rst](runs/index.rst)).
 
-The partitions of runs 29 and 30 were built from their tree stage with the scripts of commit `4d7e4c9`,
-and the top of run 31 to its tree stage at `4d7e4c9` and routed at `f49e29f`. The ECO stage's mends of
-runs 33 and 34 ran with the scripts of `e236fe4`, run 35's with those of `82eecae`, and their final
-stages, views and sign-off at `82eecae` to `bf54f9e`, where these stages did not change. Run 37's
-mend rounds 2 and 3 ran with the parasitics source of `732b1ff` before its slew sizing, round 4 with
-`732b1ff` and round 5 with `5496f27`; its final stage and first sign-off ran at `5496f27`, and the passing sign-off at `19d9d0f`. Revision B's lane
-of run 39 was built at `b4789fd`.
+- Revision A: the lane `SIGNOFF PASS dcmp_lane: 28 passed` (run 29, and again from a clean clone of
+  `3dc2a5f`, record 19), the decoder `SIGNOFF PASS dcmp_decoder: 27 passed` (run 35), the top
+  `SIGNOFF PASS dcmp_engine: 29 passed` (run 37, `--record` at `19d9d0f`, record 22). Flat timing
+  (setup +16.1 ps at SS, hold +1.9 ps at FF), the scan shift simulation and the target script pass on
+  run 37.
+- Revision B's lane: `SIGNOFF PASS dcmp_lane_b: 29 passed` (run 40, `--record` at `2a2010f`, record
+  23): equivalence with B's synthesized netlist, the frozen check against run 29 (0 changes to pins,
+  outline, placement and clock tree), the ECO budget (214 cells added, 0 moved, of 250; 51 cells of A
+  resized in place, 155 removed), setup +4.9 ps at SS, hold +4.8 ps at FF, IR 0.33%/0.39%, DRC and
+  LVS. The last 14.1 ps of setup were closed by two threshold-voltage swaps in place after the route
+  (`eco/lane_vt.tcl`).
+- Revision B's top (four B lanes in run 37's top, `make eco-top`): scan shift on 24 chains and flat
+  timing pass (setup +4.9 ps at SS, hold +1.9 ps at FF). Its whole sign-off was running at this commit.
+- The top's ECO stage as now committed closed run 31's route in one mend round (run 41, record 23).
+  Before, it left hold at -12.2 ps, because a clock repeater legalized 32 um from where the hold repair
+  had timed it. Its sign-off passes every item (setup +12.3 ps at
+  SS, hold +0.14 ps at FF, IR 1.85%/1.93%, DRC, LVS), over one whole run and two `--only` runs for the
+  four items that the whole run found no `synth.v` for.
+
+The development runs were built stage by stage, not by one `make`. The partitions of runs 29 and 30
+were built from their tree stage with the scripts of `4d7e4c9`, and the top of run 31 to its tree stage
+at `4d7e4c9` and routed at `f49e29f`. The mends of runs 33 to 35 ran with the scripts of `e236fe4` and
+`82eecae`. Run 37's mend rounds 2 to 5 ran with `732b1ff` and `5496f27`, and its passing sign-off at
+`19d9d0f`. Run 40's edit and route ran with `eco/lane_eco.tcl` of `f88af90` and its swaps with
+`eco/lane_vt.tcl` of `675866a`. Run 41's ECO stage and final stage ran at `675866a`.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| core clock `clk` | 1.111 ns, 30 ps setup, 8 ps hold uncertainty | setup slack at SS: lane +43.6 ps, decoder +17.4 ps, top +10.4 ps; hold at FF: lane +5.3 ps, decoder +8.7 ps, top +1.9 ps (sign-off, runs 29, 35, 37) | met at every level |
+| core clock `clk` | 1.111 ns, 30 ps setup, 8 ps hold uncertainty | setup slack at SS: lane +43.6 ps, decoder +17.4 ps, top +10.4 ps; hold at FF: lane +5.3 ps, decoder +8.7 ps, top +1.9 ps (sign-off, runs 29, 35, 37); revision B: lane +4.9 ps setup at SS and +4.8 ps hold at FF (run 40), top in sign-off | met at every level |
 | `axil_clk` | 2.222 ns, synchronous, clk/2 | port registers within 1.2 ps of their mean at SS; no `axil_clk` path misses in the top's sign-off or flat timing (runs 34 and 37) | met in the checks run |
-| throughput | at least 1,000 bytes per 1,000 cycles | `FIGURE bytes_per_kcycle 1352` (workload run, RTL), the same on revision B's RTL | met on RTL |
+| throughput | at least 1,000 bytes per 1,000 cycles | `FIGURE bytes_per_kcycle 1352` (workload run, RTL), the same on revision B's RTL, whose bench now also runs the hold and ECO runs in B's lane sign-off (run 40) | met on RTL |
 | port budgets | 445, 555, 390 ps and 1.0 ns | met in the partitions' sign-off (runs 27 to 33) and in the top's (run 34) | met |
 | cells | synthesized lane 24,262, decoder 23,802, top 22,102, engine 142,952 (the requirements' estimates 20,000, 20,000, 11,000 and 111,000) | synthesized as planned | met on the synthesized plan, 29% over the estimate |
 | starting utilization | lane 52%, decoder 54%, within half a point | lane 51.9%, decoder 53.9% at the floorplan | met |
@@ -57,10 +57,10 @@ of run 39 was built at `b4789fd`.
 | channels between partitions | at most 12 um | 10.03 um at the top's floorplan | met |
 | SLVT share | at most 28% of cells a level | top 17.3% (run 34); lane 22.3%, decoder 18.6% (runs 24, 25) | met |
 | routing layers | partitions M1-M6, top M1-M7 | no signal wire above M6 in the partitions (runs 27 to 30) or above M7 at the top (run 34) | met |
-| static IR drop | 3% per rail (1% each partition, 2% top) | lane 0.39% VSS and 0.33% VDD, decoder 0.25% and 0.23% (runs 29, 35), top 1.96% VSS and 1.89% VDD (run 37; 1.87% and 1.75% in run 34); drop maps in `runs/img` | met |
+| static IR drop | 3% per rail (1% each partition, 2% top) | lane 0.39% VSS and 0.33% VDD, decoder 0.25% and 0.23% (runs 29, 35), top 1.96% VSS and 1.89% VDD (run 37; 1.87% and 1.75% in run 34); drop maps in `runs/img`; revision B: lane 0.39% VSS and 0.33% VDD (run 40), top in sign-off | met |
 | clock-pin slew | 60 ps at TT (sign-off's limit) | lane 54.7 ps, decoder 52.2 ps, top 43.7 ps (runs 29, 30, 34; the clocks pass again in run 37); port skew at the top 50.2 ps at SS against 55.6 ps | met |
 | keep-out | 20 x 30 um, no cells, no M1-M4 | at x 262 to 282, y 102 to 132 um; no cell and no M1-M4 wire in it (target script, run 34) | met |
-| scan | full scan, four chains a level, each a quarter of the level's flops (lane 1,294, decoder 1,110, top 1,391), balanced to within one flop | lane 1,294/1,293/1,294/1,293, decoder 1,110/1,109/1,110/1,109, top 1,391/1,391/1,390/1,391 flops | met; shift simulation passes on the final netlists of runs 29, 35 and 37 |
+| scan | full scan, four chains a level, each a quarter of the level's flops (lane 1,294, decoder 1,110, top 1,391), balanced to within one flop | lane 1,294/1,293/1,294/1,293, decoder 1,110/1,109/1,110/1,109, top 1,391/1,391/1,390/1,391 flops; revision B: the new flop after `op_ready` in chain 3 of each lane, shift simulation passes on B's lane (4 chains) and B's top (24 chains, run 40) | met; shift simulation passes on the final netlists of runs 29, 35 and 37 |
 
 ## What is closed and what is open
 
@@ -76,22 +76,24 @@ new outline. Revision B of the lane's bank-port arbiter (the functional ECO) is 
 (design review, section Review of the functional ECO), model-checked, written as patches in `eco/`
 that pass revision A's bench and their own twelve runs (records 13, 15 and 16), and patched into run
 29's routed lane by a script whose every changed sink is proven against B's netlist (records 18 and
-21). B's lane checker is instantiated in B's lane, so every simulation of B runs it, and it fails on a
-planted fault (record 20). `make signoff` now builds and signs off revision B as well, and `make
-handoff` and `make release` are written; none of the three has run to its end.
+21 and 23), sized and legalized within its budget and closed by threshold-voltage swaps in place
+(run 40, signed off). B's lane checker is instantiated in B's lane, so every simulation of B runs it,
+and it fails on a planted fault (record 20). `make signoff` builds and signs off revision B as well,
+and `make handoff` and `make release` are written; none of the three has run to its end.
 
 Open, each listed in `signoff/pending` with its figure where sign-off reports it:
 
-- one clean `make signoff` at one commit (the run of `3dc2a5f` was stopped in the top's tree stage);
-  at about eight to nine hours for both revisions it no longer fits in one working day on this
-  machine as it stands;
+- one clean `make signoff` at one commit (the run of `3dc2a5f` was stopped in the top's tree stage).
+  On this machine the partitions' routes and the decoder's mend take about 2.5 hours, the top's
+  stages through its one mend round about 3.2 hours, and the top's sign-off about 1.5 hours beside
+  B's. That is more than one working day of eight hours, so the release run cannot yet finish in one;
 - the engine at 142,952 synthesized cells against the requirements' estimate of about 111,000;
-- revision B's lane: setup -11.3 ps at SS on 15 endpoints into the SRAMs' write data (run 39), whose
-  last drivers (A's OAI21x1 cells at the macro pins) are to be sized in place;
-- revision B's top with four B lanes: built (`make eco-top`), and a partial sign-off passes its
-  frozen check against A's top, equivalence, timing and clocks with B's lane views (record 21); its
-  whole sign-off was not run, and the hand-off views were collected once by `flow/handoff.py` on
-  these layouts but not through `make handoff`.
+- revision B's top: its whole sign-off was running at this commit (record 23);
+- a mutant on a line that B changed survives in B's lane sign-off (survivor 98,
+  `dcmp_lane_bank_arbiter.sv:24`): a dispatcher write held through the whole hold at an idle bank
+  changes timing only, and no run checks that cycle (record 23);
+- the hand-off views were collected once by `flow/handoff.py` on runs 29, 35, 37 and 39, not through
+  `make handoff`, and not yet from run 40.
 
 ## RTL freeze
 
@@ -140,7 +142,8 @@ reused as far as its inputs still match, as long as the copy keeps the files' da
 `rsync -a`). Because `touch` no longer redoes a stage, we remove its product instead (for example
 `build/dcmp_lane/place.odb`).
 
-The test command is `make ci`. On commit `3fffab1`, `.ci/run` passed on a clean clone with an empty
-HOME in 16.5 minutes (991 s): model self-test, every level's function checks with the top's mutants,
-`--early` at every level, and the lane through placement with the floorplan check. The commits after
-it change only the README, the records and `runs/signoff.csv`.
+The test command is `make ci`. On commit `b17bbcc`, `.ci/run` passed on a clean clone with an empty
+HOME in 19.4 minutes (1,165 s, beside two sign-off runs): model self-test, every level's function
+checks with the top's mutants, `--early` at every level, and the lane through placement with the
+floorplan check. The commits after it change only the README, the records, `signoff/pending` and
+`runs/signoff.csv`.
