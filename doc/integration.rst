@@ -131,6 +131,10 @@ these points as ideal sources, and a chip grid that meets the engine less densel
      - 1.89%
      - 1.96%
      - 2%
+   * - revision B's lane (run 40)
+     - 0.33%
+     - 0.39%
+     - 1%
 
 The top's worst nodes lie in its strip west of the decoder, at about y = 101 um.
 
@@ -168,6 +172,6 @@ The kit's SRAM timing views are typical only, so timing through the SRAMs in the
 
 ``make handoff`` collects every view of both revisions in ``build/handoff/A`` and ``build/handoff/B``,
 with ``manifest.tsv`` giving each file's revision, level, corner or mode, sha256, the commit and the
-run that made its layout (``HANDOFF_RUNS``, for example ``dcmp_lane=29 dcmp_lane_b=38``). Revision B's
+run that made its layout (``HANDOFF_RUNS``, for example ``dcmp_lane=29 dcmp_lane_b=40``). Revision B's
 views come from ``make eco-lane`` and ``make eco-top``, and the engine's own abstract and models from
 ``make engine-views``. ``make model`` runs the Murphi models of pass two.

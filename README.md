@@ -92,8 +92,8 @@ Open, each listed in `signoff/pending` with its figure where sign-off reports it
 - a mutant on a line that B changed survives in B's lane sign-off (survivor 98,
   `dcmp_lane_bank_arbiter.sv:24`): a dispatcher write held through the whole hold at an idle bank
   changes timing only, and no run checks that cycle (record 23);
-- the hand-off views were collected once by `flow/handoff.py` on runs 29, 35, 37 and 39, not through
-  `make handoff`, and not yet from run 40.
+- the hand-off views were collected by `flow/handoff.py` from runs 29, 35, 37 and 40 (66 files with
+  their manifest, at `60a3047`), not through `make handoff`.
 
 ## RTL freeze
 
