@@ -135,6 +135,10 @@ these points as ideal sources, and a chip grid that meets the engine less densel
      - 0.33%
      - 0.39%
      - 1%
+   * - revision B's top (run 37 with B's lanes)
+     - 1.89%
+     - 1.96%
+     - 2%
 
 The top's worst nodes lie in its strip west of the decoder, at about y = 101 um.
 

@@ -399,6 +399,15 @@ sign-off's markers. Run 38 gives revision B's ECO on placement parasitics with p
      - 0
      - 0 (router 0)
      - see record
+   * - 42
+     - top
+     - revision B's top: run 37's top with run 40's lanes (``make eco-top``), whole sign-off (record 23)
+     - +10.2
+     - 0
+     - +1.9
+     - 0
+     - 0 (router 0)
+     - see record
 
 Records
 =======

@@ -121,9 +121,24 @@ on all 24 chains with B's lane netlist. Flat timing with B's lane in every lane 
     flat shift slow: setup WNS 916.1 ps ... PASS;  flat shift fast: ... hold WNS 1.9 ps ... PASS
     FLAT PASS
 
-B's whole top sign-off (``signoff run signoff/dcmp_engine_b.toml --record``) was running when this
-was written. A first attempt was stopped: B's lane sign-off was being run again beside it, which had
-emptied the lane's report folder, so its power and IR items found no lane report.
+B's whole top sign-off (``signoff run signoff/dcmp_engine_b.toml -j 14 --record`` at ``f06f588``)
+passes:
+
+::
+
+    SIGNOFF PASS dcmp_engine_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+    setup/func/SS pass 0.010235 ns, u_crossbar/pointer[2][1]$_SDFFCE_PN0P_/QN to u_lane2/serve_index[3]
+    hold/func/FF  pass 0.001921 ns, u_drain/u_buffer/g_entry[3].entry[137]$_DFF_P_/QN to ...g_entry[0].entry[97]$_DFF_P_/SI
+    drop/VDD 1.8876 %, drop/VSS 1.9616 % (at most 2); clock-pin slew 43.8 ps at TT; port skew 50.2 ps at SS
+    frozen against A's top: netlist, placement, pins, pin order, outline, clock tree, base layers 0 changes
+    levels: dcmp_lane_b and dcmp_decoder say PASS; DRC (3,514 s) and LVS pass
+    mutants 28 of 30 and 19 of 20 caught
+
+Its figures are in ``runs/signoff.csv`` as ``dcmp_engine_b``. Two earlier attempts were lost to the
+order in which the runs were started. The first found no lane report for its power and IR items,
+because B's lane sign-off was being run again beside it and had emptied the lane's report folder. The
+second stopped at once on removing its own old folder, whose DRC files the stopped run was still
+writing.
 
 The top's ECO stage from the flow's route (run 41)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -15,8 +15,8 @@ registers in [doc/interface.rst](doc/interface.rst), and how to integrate it in
 decoder at the west, the four copy lanes in two rows, the band between them with the top's logic, and
 the input port at the north-west corner.*
 
-**Both revisions' lanes and revision A's decoder and top are signed off in development runs, and
-revision B's top is in sign-off; one clean `make signoff` has not run.** Every level was rebuilt at
+**Both revisions are signed off at every level in development runs; one clean `make signoff` has not
+run.** Every level was rebuilt at
 the 1.49:1 outline on a 6 um supply pitch (record 17 in [runs/index.rst](runs/index.rst)).
 
 - Revision A: the lane `SIGNOFF PASS dcmp_lane: 28 passed` (run 29, and again from a clean clone of
@@ -31,7 +31,9 @@ the 1.49:1 outline on a 6 um supply pitch (record 17 in [runs/index.rst](runs/in
   LVS. The last 14.1 ps of setup were closed by two threshold-voltage swaps in place after the route
   (`eco/lane_vt.tcl`).
 - Revision B's top (four B lanes in run 37's top, `make eco-top`): scan shift on 24 chains and flat
-  timing pass (setup +4.9 ps at SS, hold +1.9 ps at FF). Its whole sign-off was running at this commit.
+  timing pass (setup +4.9 ps at SS, hold +1.9 ps at FF). `SIGNOFF PASS dcmp_engine_b: 30 passed`
+  (`--record` at `f06f588`, record 23): frozen against A's top with 0 changes, setup +10.2 ps at SS,
+  hold +1.9 ps at FF, IR 1.89%/1.96%, DRC, LVS, and levels with B's lane and A's decoder.
 - The top's ECO stage as now committed closed run 31's route in one mend round (run 41, record 23).
   Before, it left hold at -12.2 ps, because a clock repeater legalized 32 um from where the hold repair
   had timed it. Its sign-off passes every item (setup +12.3 ps at
@@ -47,7 +49,7 @@ at `4d7e4c9` and routed at `f49e29f`. The mends of runs 33 to 35 ran with the sc
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| core clock `clk` | 1.111 ns, 30 ps setup, 8 ps hold uncertainty | setup slack at SS: lane +43.6 ps, decoder +17.4 ps, top +10.4 ps; hold at FF: lane +5.3 ps, decoder +8.7 ps, top +1.9 ps (sign-off, runs 29, 35, 37); revision B: lane +4.9 ps setup at SS and +4.8 ps hold at FF (run 40), top in sign-off | met at every level |
+| core clock `clk` | 1.111 ns, 30 ps setup, 8 ps hold uncertainty | setup slack at SS: lane +43.6 ps, decoder +17.4 ps, top +10.4 ps; hold at FF: lane +5.3 ps, decoder +8.7 ps, top +1.9 ps (sign-off, runs 29, 35, 37); revision B: lane +4.9 ps setup at SS and +4.8 ps hold at FF (run 40), top +10.2 ps and +1.9 ps (run 37 with B's lanes) | met at every level |
 | `axil_clk` | 2.222 ns, synchronous, clk/2 | port registers within 1.2 ps of their mean at SS; no `axil_clk` path misses in the top's sign-off or flat timing (runs 34 and 37) | met in the checks run |
 | throughput | at least 1,000 bytes per 1,000 cycles | `FIGURE bytes_per_kcycle 1352` (workload run, RTL), the same on revision B's RTL, whose bench now also runs the hold and ECO runs in B's lane sign-off (run 40) | met on RTL |
 | port budgets | 445, 555, 390 ps and 1.0 ns | met in the partitions' sign-off (runs 27 to 33) and in the top's (run 34) | met |
@@ -57,7 +59,7 @@ at `4d7e4c9` and routed at `f49e29f`. The mends of runs 33 to 35 ran with the sc
 | channels between partitions | at most 12 um | 10.03 um at the top's floorplan | met |
 | SLVT share | at most 28% of cells a level | top 17.3% (run 34); lane 22.3%, decoder 18.6% (runs 24, 25) | met |
 | routing layers | partitions M1-M6, top M1-M7 | no signal wire above M6 in the partitions (runs 27 to 30) or above M7 at the top (run 34) | met |
-| static IR drop | 3% per rail (1% each partition, 2% top) | lane 0.39% VSS and 0.33% VDD, decoder 0.25% and 0.23% (runs 29, 35), top 1.96% VSS and 1.89% VDD (run 37; 1.87% and 1.75% in run 34); drop maps in `runs/img`; revision B: lane 0.39% VSS and 0.33% VDD (run 40), top in sign-off | met |
+| static IR drop | 3% per rail (1% each partition, 2% top) | lane 0.39% VSS and 0.33% VDD, decoder 0.25% and 0.23% (runs 29, 35), top 1.96% VSS and 1.89% VDD (run 37; 1.87% and 1.75% in run 34); drop maps in `runs/img`; revision B: lane 0.39% VSS and 0.33% VDD (run 40), top 1.96% VSS and 1.89% VDD | met |
 | clock-pin slew | 60 ps at TT (sign-off's limit) | lane 54.7 ps, decoder 52.2 ps, top 43.7 ps (runs 29, 30, 34; the clocks pass again in run 37); port skew at the top 50.2 ps at SS against 55.6 ps | met |
 | keep-out | 20 x 30 um, no cells, no M1-M4 | at x 262 to 282, y 102 to 132 um; no cell and no M1-M4 wire in it (target script, run 34) | met |
 | scan | full scan, four chains a level, each a quarter of the level's flops (lane 1,294, decoder 1,110, top 1,391), balanced to within one flop | lane 1,294/1,293/1,294/1,293, decoder 1,110/1,109/1,110/1,109, top 1,391/1,391/1,390/1,391 flops; revision B: the new flop after `op_ready` in chain 3 of each lane, shift simulation passes on B's lane (4 chains) and B's top (24 chains, run 40) | met; shift simulation passes on the final netlists of runs 29, 35 and 37 |
@@ -88,7 +90,6 @@ Open, each listed in `signoff/pending` with its figure where sign-off reports it
   stages through its one mend round about 3.2 hours, and the top's sign-off about 1.5 hours beside
   B's. That is more than one working day of eight hours, so the release run cannot yet finish in one;
 - the engine at 142,952 synthesized cells against the requirements' estimate of about 111,000;
-- revision B's top: its whole sign-off was running at this commit (record 23);
 - a mutant on a line that B changed survives in B's lane sign-off (survivor 98,
   `dcmp_lane_bank_arbiter.sv:24`): a dispatcher write held through the whole hold at an idle bank
   changes timing only, and no run checks that cycle (record 23);
