@@ -110,7 +110,7 @@ scaled to 30% with ImageMagick's ``convert -resize 30%``):
 Revision B's top
 ~~~~~~~~~~~~~~~~
 
-``make eco-top`` wrote B's lane views from run 40 (its LEF is byte-identical to A's) and streamed the
+Run 42 is B's top: ``make eco-top`` wrote B's lane views from run 40 (its LEF is byte-identical to A's) and streamed the
 top's GDS again around B's lane, in run 37's top. ``make eco-top-check`` passes. Scan shift passes
 on all 24 chains with B's lane netlist. Flat timing with B's lane in every lane place reads:
 

@@ -146,5 +146,5 @@ reused as far as its inputs still match, as long as the copy keeps the files' da
 The test command is `make ci`. On commit `b17bbcc`, `.ci/run` passed on a clean clone with an empty
 HOME in 19.4 minutes (1,165 s, beside two sign-off runs): model self-test, every level's function
 checks with the top's mutants, `--early` at every level, and the lane through placement with the
-floorplan check. The commits after it change only the README, the records, `signoff/pending` and
-`runs/signoff.csv`.
+floorplan check. The commits after it change only the README, the records, `signoff/pending`,
+`runs/signoff.csv` and the integration guide.
