@@ -52,7 +52,10 @@ OWN_CHECKS = scan-shift-dcmp_lane scan-shift-dcmp_decoder scan-shift-dcmp_engine
 ECO_CHECKS = signoff-dcmp_lane_b signoff-dcmp_engine_b eco-budget eco-budget-bad-input eco-check eco-checker-bad-input eco-top-check
 SIGNOFF_CHECKS = $(foreach level,$(LEVELS),signoff-$(level)) $(OWN_CHECKS) $(ECO_CHECKS)
 .PHONY: $(addprefix result-,$(SIGNOFF_CHECKS))
-signoff: $(addprefix result-,$(SIGNOFF_CHECKS))
+# Under make -j the layout of every level and revision B's lane route come
+# first, since the top's stages and B's route are the longest chains; the
+# checks take the slots that they leave.
+signoff: layout $(FLOW_BUILD_DIR)/eco/dcmp_lane/final.odb $(addprefix result-,$(SIGNOFF_CHECKS))
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  [ "$$(cat $(RESULTS)/$$check 2>/dev/null)" = 0 ] || failed="$$failed $$check"; \
@@ -246,11 +249,12 @@ eco-top-check:
 	FLAT_INPUTS=$(ECO_DIR) FLAT_REPORTS=$(ECO_DIR)/flat_timing flow/flat_timing.sh
 
 # The release: the whole sign-off under sign-off's release bars, where nothing
-# may be open, then the hand-off
+# may be open, with each level's figures written to runs/signoff.csv, then the
+# hand-off
 SIGNOFF_FLAGS ?=
 .PHONY: release
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
 	$(MAKE) --no-print-directory handoff
 
 # Hand-off views of both revisions with a manifest. Revision B's come from
