@@ -754,6 +754,8 @@ The registers, ID included, read the same in both revisions.
      - The lane takes it into its FIFO.
 
 Which of two requests at one bank goes first is fixed by the arbiter, but it shows at no pin except
-as timing, and the bytes are the same either way. A testbench of revision B therefore checks the
-output bytes, H against ``defer_count``, ``op_ready`` against H and the serve latency bound, and it
-must not expect one order of bank accesses.
+as timing, and the bytes are the same either way. A testbench of revision B at the engine's ports
+therefore checks the output bytes, H against ``defer_count``, ``op_ready`` against H and the serve
+latency bound, and it must not expect one order of bank accesses. The order itself is checked inside
+each lane of revision B, where its checker compares every grant of the bank ports with the order of
+the specification's section Bank ports in revision B.

@@ -1,5 +1,5 @@
 diff --git a/rtl/dcmp_lane.sv b/rtl/dcmp_lane.sv
-index e7445c6..0f26c08 100644
+index e7445c6..3cb4840 100644
 --- a/rtl/dcmp_lane.sv
 +++ b/rtl/dcmp_lane.sv
 @@ -247,13 +247,26 @@ module dcmp_lane
@@ -55,28 +55,34 @@ index e7445c6..0f26c08 100644
    always_ff @(posedge clk) begin
      if (reset_n) begin
        assert (!(writer_merging == 2'b11 && writer_index[0] == writer_index[1]))
-@@ -501,4 +519,25 @@ module dcmp_lane
+@@ -501,4 +519,31 @@ module dcmp_lane
      end
    end
  
 +  dcmp_lane_eco_checker u_eco_checker (
-+    .clk            (clk),
-+    .reset_n        (reset_n),
-+    .defer_count    (defer_count),
-+    .defer_hold     (defer_hold),
-+    .op_ready       (op_ready),
-+    .fifo_count     (fifo_count),
-+    .op_in_valid    (op_in_valid),
-+    .decode_valid   (decode_valid),
-+    .retry_request  (writer_request[1]),
-+    .retry_bank     (writer_index[1][1:0]),
-+    .retry_granted  (writer_grant[1]),
-+    .drain_request  (drain_in_valid),
-+    .drain_bank     (drain_in_index[1:0]),
-+    .serve_valid    (serve_valid),
-+    .serve_tag      (serve_tag),
-+    .serve_rvalid   (serve_rvalid),
-+    .serve_rtag     (serve_rtag)
++    .clk               (clk),
++    .reset_n           (reset_n),
++    .defer_count       (defer_count),
++    .defer_hold        (defer_hold),
++    .op_ready          (op_ready),
++    .fifo_count        (fifo_count),
++    .op_in_valid       (op_in_valid),
++    .decode_valid      (decode_valid),
++    .dispatch_request  (writer_request[0]),
++    .dispatch_bank     (writer_index[0][1:0]),
++    .dispatch_granted  (writer_grant[0]),
++    .remote_request    (serve_request_valid),
++    .remote_bank       (serve_request_index[1:0]),
++    .remote_granted    (serve_granted),
++    .retry_request     (writer_request[1]),
++    .retry_bank        (writer_index[1][1:0]),
++    .retry_granted     (writer_grant[1]),
++    .drain_request     (drain_in_valid),
++    .drain_bank        (drain_in_index[1:0]),
++    .serve_valid       (serve_valid),
++    .serve_tag         (serve_tag),
++    .serve_rvalid      (serve_rvalid),
++    .serve_rtag        (serve_rtag)
 +  );
 +`endif
 +
@@ -131,10 +137,10 @@ index da82f5d..74a7433 100644
      .dispatch_write   (dispatch_write),
 diff --git a/rtl/dcmp_lane_eco_checker.sv b/rtl/dcmp_lane_eco_checker.sv
 new file mode 100644
-index 0000000..e37bf2b
+index 0000000..b091be1
 --- /dev/null
 +++ b/rtl/dcmp_lane_eco_checker.sv
-@@ -0,0 +1,117 @@
+@@ -0,0 +1,149 @@
 +// Revision B rules of one lane, checked at the signals that the lane already has
 +module dcmp_lane_eco_checker
 +  import dcmp_pkg::*;
@@ -150,7 +156,13 @@ index 0000000..e37bf2b
 +  input  logic                                 op_in_valid,
 +  input  logic                                 decode_valid,
 +
-+  // retried-op writer at the bank ports
++  // requests at the bank ports, each with its bank and whether one of the ports granted it
++  input  logic                                 dispatch_request,
++  input  logic [1:0]                           dispatch_bank,
++  input  logic                                 dispatch_granted,
++  input  logic                                 remote_request,
++  input  logic [1:0]                           remote_bank,
++  input  logic                                 remote_granted,
 +  input  logic                                 retry_request,
 +  input  logic [1:0]                           retry_bank,
 +  input  logic                                 retry_granted,
@@ -228,6 +240,25 @@ index 0000000..e37bf2b
 +    end
 +  end
 +
++  // The bank order of the specification's section "Bank ports in revision B", in both of its orders:
++  // the grant that each request should have, from the requests at its bank and the hold
++  function automatic logic at_bank(input logic request, input logic [1:0] bank, input logic [1:0] port);
++    return request && bank == port;
++  endfunction
++
++  logic dispatch_expected;
++  logic remote_expected;
++  logic retry_expected;
++
++  always_comb begin
++    dispatch_expected = dispatch_request && !at_bank(drain_request, drain_bank, dispatch_bank) &&
++      (!hold || !(at_bank(remote_request, remote_bank, dispatch_bank) || at_bank(retry_request, retry_bank, dispatch_bank)));
++    remote_expected = remote_request && !at_bank(drain_request, drain_bank, remote_bank) &&
++      (hold ? !at_bank(retry_request, retry_bank, remote_bank) : !at_bank(dispatch_request, dispatch_bank, remote_bank));
++    retry_expected = retry_request && !at_bank(drain_request, drain_bank, retry_bank) &&
++      (hold || !(at_bank(dispatch_request, dispatch_bank, retry_bank) || at_bank(remote_request, remote_bank, retry_bank)));
++  end
++
 +  // checks
 +  always_ff @(posedge clk) begin
 +    if (reset_n) begin
@@ -238,8 +269,15 @@ index 0000000..e37bf2b
 +      assert (!count_known || defer_count == count_before || defer_count == count_before + 1'b1 ||
 +              defer_count + 1'b1 == count_before)
 +        else $error("lane defer_count moved from %0d to %0d in one cycle", count_before, defer_count);
-+      assert (!(hold && retry_request && !(drain_request && drain_bank == retry_bank)) || retry_granted)
-+        else $error("lane retried-op writer not granted in a hold");
++      assert (dispatch_granted == dispatch_expected)
++        else $error("lane dispatcher write at bank %0d granted %b, the bank order gives %b (hold %b)",
++                    dispatch_bank, dispatch_granted, dispatch_expected, hold);
++      assert (remote_granted == remote_expected)
++        else $error("lane remote read at bank %0d granted %b, the bank order gives %b (hold %b)",
++                    remote_bank, remote_granted, remote_expected, hold);
++      assert (retry_granted == retry_expected)
++        else $error("lane retried-op writer at bank %0d granted %b, the bank order gives %b (hold %b)",
++                    retry_bank, retry_granted, retry_expected, hold);
 +      assert (!(serve_valid && serve_open[serve_tag] && !(serve_rvalid && serve_rtag == serve_tag)))
 +        else $error("lane serve request for tag %0d while one is outstanding", serve_tag);
 +      assert (!serve_rvalid || serve_open[serve_rtag])

@@ -435,3 +435,4 @@ Records
 .. include:: r21_lane_b_timing.rst
 .. include:: r22_top_mend_rounds.rst
 .. include:: r23_lane_b_closed.rst
+.. include:: r24_release_run.rst

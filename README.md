@@ -90,9 +90,11 @@ Open, each listed in `signoff/pending` with its figure where sign-off reports it
   stages through its one mend round about 3.2 hours, and the top's sign-off about 1.5 hours beside
   B's. That is more than one working day of eight hours, so the release run cannot yet finish in one;
 - the engine at 142,952 synthesized cells against the requirements' estimate of about 111,000;
-- a mutant on a line that B changed survives in B's lane sign-off (survivor 98,
-  `dcmp_lane_bank_arbiter.sv:24`): a dispatcher write held through the whole hold at an idle bank
-  changes timing only, and no run checks that cycle (record 23);
+- survivor 98 of B's lane sign-off (`dcmp_lane_bank_arbiter.sv:24`, a dispatcher write held through
+  the whole hold at an idle bank) now meets a rule of B's lane checker: every grant of the bank ports
+  against the order of the specification's section Bank ports in revision B. The rule fails the `eco`
+  run on that mutant and on two more on the arbiter's changed lines, and all twelve of B's runs pass
+  with it (record 24). Sign-off's own mutant check has not yet been run with it;
 - the hand-off views were collected by `flow/handoff.py` from runs 29, 35, 37 and 40 (66 files with
   their manifest, at `60a3047`), not through `make handoff`.
 
