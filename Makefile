@@ -181,32 +181,41 @@ eco-budget-bad-input:
 	  echo "eco-budget-bad-input: 251 added cells passed the budget"; exit 1; fi
 	@echo "eco-budget-bad-input: the budget fails on 251 added cells as it must"
 
-# The lane checker must fail on revision B with the hold released at 5 entries
-# in place of 6, a fault that the engine's ports do not show. The fault goes
-# into a copy of B's sources, and the engine bench is built from that copy
-# with the kit's clock-gate model. Its C++ is compiled without optimisation,
-# because the bench's long initial process takes about 20 minutes at -O1 and
-# the failing run lasts under a second.
+# The lane checker must fail on two faults in copies of revision B's sources,
+# which the engine's ports do not show: the hold released at 5 entries in place
+# of 6 (its hold rule, in the hold run), and the dispatcher's grant in a hold
+# with its term for other requests stuck at 1, sign-off's survivor 98 (its
+# bank-order rule, in the eco run). Each copy's engine bench is built with the
+# kit's clock-gate model, and its C++ without optimisation, because the bench's
+# long initial process takes about 20 minutes at -O1 and a failing run lasts
+# seconds.
 ECO_FAULT = $(ECO_DIR)/checker_bad_input
-ECO_FAULT_FILES = $(patsubst build/eco/src/%,$(ECO_FAULT)/src/%,$(shell $(PYTHON) -c \
-  'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join(design["files"] + design["bench"]["files"]))' eco/dcmp_engine_b.json))
+ECO_FAULT_FILES = $(shell $(PYTHON) -c \
+  'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join(design["files"] + design["bench"]["files"]))' eco/dcmp_engine_b.json)
 ECO_FAULT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# one fault: the copy, the bench, the run, and the checker's message in its log
+define eco_fault
+	rm -rf $(ECO_FAULT)/$(1)
+	mkdir -p $(ECO_FAULT)/$(1)
+	cp -r $(ECO_SOURCES) $(ECO_FAULT)/$(1)/src
+	$(PYTHON) -c 'import sys; path, text, fault = sys.argv[1:]; source = open(path).read(); \
+	  assert source.count(text) == 1, "the fault text is not in " + path; open(path, "w").write(source.replace(text, fault))' \
+	  $(ECO_FAULT)/$(1)/src/$(2) $(3) $(4)
+	verilator --binary -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-UNOPTFLAT \
+	  --output-split-cfuncs 1000 --output-groups $(THREADS) -MAKEFLAGS 'OPT_FAST=-O0 OPT_GLOBAL=-O0' --top-module dcmp_engine_tb \
+	  --Mdir $(ECO_FAULT)/$(1)/obj -o bench -v $(ECO_FAULT_CELLS) $(patsubst build/eco/src/%,$(ECO_FAULT)/$(1)/src/%,$(ECO_FAULT_FILES)) \
+	  > $(ECO_FAULT)/$(1)/build.log 2>&1 || { grep -m5 '%Error' $(ECO_FAULT)/$(1)/build.log; exit 1; }
+	-timeout 600 $(ECO_FAULT)/$(1)/obj/bench +test=$(5) > $(ECO_FAULT)/$(1)/$(5).log 2>&1
+	grep -m1 'Assertion failed' $(ECO_FAULT)/$(1)/$(5).log || true
+	if ! grep -q $(6) $(ECO_FAULT)/$(1)/$(5).log; then \
+	  echo "eco-checker-bad-input: fault $(1) passed the lane checker"; exit 1; fi
+	@echo "eco-checker-bad-input: the lane checker fails on fault $(1) as it must"
+endef
 
 .PHONY: eco-checker-bad-input
 eco-checker-bad-input: eco-sources
-	rm -rf $(ECO_FAULT)
-	mkdir -p $(ECO_FAULT)
-	cp -r $(ECO_SOURCES) $(ECO_FAULT)/src
-	sed -i 's|DEFER_HOLD_LEAVE = DEFER_DEPTH / 2;|DEFER_HOLD_LEAVE = DEFER_DEPTH / 2 - 1;|' $(ECO_FAULT)/src/rtl/dcmp_lane.sv
-	grep -q 'DEFER_HOLD_LEAVE = DEFER_DEPTH / 2 - 1;' $(ECO_FAULT)/src/rtl/dcmp_lane.sv
-	verilator --binary -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-UNOPTFLAT \
-	  --output-split-cfuncs 1000 --output-groups $(THREADS) -MAKEFLAGS 'OPT_FAST=-O0 OPT_GLOBAL=-O0' --top-module dcmp_engine_tb --Mdir $(ECO_FAULT)/obj -o bench \
-	  -v $(ECO_FAULT_CELLS) $(ECO_FAULT_FILES) > $(ECO_FAULT)/build.log 2>&1 || { grep -m5 '%Error' $(ECO_FAULT)/build.log; exit 1; }
-	-timeout 600 $(ECO_FAULT)/obj/bench +test=hold > $(ECO_FAULT)/hold.log 2>&1
-	grep -m1 'Assertion failed' $(ECO_FAULT)/hold.log || true
-	if ! grep -q 'u_eco_checker: lane hold is 1, 0 from defer_count' $(ECO_FAULT)/hold.log; then \
-	  echo "eco-checker-bad-input: the hold released at 5 passed the lane checker"; exit 1; fi
-	@echo "eco-checker-bad-input: the lane checker fails on the hold released at 5 as it must"
+	$(call eco_fault,hold_at_5,rtl/dcmp_lane.sv,'DEFER_HOLD_LEAVE = DEFER_DEPTH / 2;','DEFER_HOLD_LEAVE = DEFER_DEPTH / 2 - 1;',hold,'u_eco_checker: lane hold is 1')
+	$(call eco_fault,dispatch_order,rtl/dcmp_lane_bank_arbiter.sv,'!(serve_request || retry_request)',"!(1'b1)",eco,'u_eco_checker: lane dispatcher write at bank')
 
 # B's lane netlist: scan shift through its chains, and a side-by-side random
 # simulation against B's synthesized netlist

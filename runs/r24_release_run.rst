@@ -38,6 +38,38 @@ Runs with Verilator 5.046, the engine bench with B's sources, at -O0:
       dcmp_lane_eco_checker.sv:136: Assertion failed in dcmp_engine_tb.dut.u_lane3.u_eco_checker:
       lane retried-op writer at bank 1 granted 0, the bank order gives 1 (hold 1)
 
-Not run yet: sign-off's own bench and mutant check of ``dcmp_lane_b`` and ``dcmp_engine_b`` with the new
-checker. The interface's paragraph on the order of bank accesses now says that the engine's ports show
-no order and that the lane checker checks it inside the lane.
+Sign-off's bench and mutant check of ``dcmp_lane_b`` with the new checker (``signoff run
+signoff/dcmp_lane_b.toml --only bench,mutants -j 2`` at ``2a420c8``, beside the release run) still lists
+survivor 98:
+
+::
+
+    PASS  bench        15 of 15 items passed, 286 s
+    PASS  mutants      2 of 2 items passed, 737 s
+      note: survivor 98 (control): .../eco/src/rtl/dcmp_lane_bank_arbiter.sv:24: 'serve_request || retry_request'
+        stuck at 1 in '!(serve_request || retry_request)', in the logic of g_bank[3].u_port.u_arbiter.dispatch_grant
+
+The survivors are the same seven as in record 23 (3, 18, 29, 94, 98, 99 and 109). Sign-off's mutant
+runs simulate the lane as Yosys reads it, flattened and without assertions
+(``mutants/mutated.v``), so the checker, which drives nothing, is not in them, and none of the lane's
+internal names is left for a bench-side checker to reach. Sign-off puts the mutant in one instance
+only, bank 3 of lane 0. A probe (a copy of B's sources with the mutant on that instance alone, the
+checker left out, not committed) counted no cycle in the hold and eco runs in which that port had a
+dispatcher write, a hold and no other request, even with held writes in lane 0 added, and every run
+took the same number of cycles with and without it. The mutant changes only when such a write is made,
+inside the lane, so no check at the ports of the lane or of the engine sees it.
+
+``make eco-checker-bad-input`` now builds B's engine bench from two faulty copies of B's sources and
+requires the lane checker to fail on each: the hold released at 5 entries (its hold rule, in the hold
+run, as before) and survivor 98's fault in every arbiter (its bank-order rule, in the eco run). Run on
+a build of its own, it gave:
+
+::
+
+    eco-checker-bad-input: the lane checker fails on fault hold_at_5 as it must
+    [26556000] %Error: dcmp_lane_eco_checker.sv:130: Assertion failed in dcmp_engine_tb.dut.u_lane1.u_eco_checker:
+      lane dispatcher write at bank 1 granted 0, the bank order gives 1 (hold 1)
+    eco-checker-bad-input: the lane checker fails on fault dispatch_order as it must
+
+The interface's paragraph on the order of bank accesses now says that the engine's ports show no order
+and that the lane checker checks it inside the lane.

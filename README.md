@@ -91,10 +91,12 @@ Open, each listed in `signoff/pending` with its figure where sign-off reports it
   B's. That is more than one working day of eight hours, so the release run cannot yet finish in one;
 - the engine at 142,952 synthesized cells against the requirements' estimate of about 111,000;
 - survivor 98 of B's lane sign-off (`dcmp_lane_bank_arbiter.sv:24`, a dispatcher write held through
-  the whole hold at an idle bank) now meets a rule of B's lane checker: every grant of the bank ports
-  against the order of the specification's section Bank ports in revision B. The rule fails the `eco`
-  run on that mutant and on two more on the arbiter's changed lines, and all twelve of B's runs pass
-  with it (record 24). Sign-off's own mutant check has not yet been run with it;
+  the whole hold at an idle bank) stays a survivor in sign-off's mutant check. Its only effect is the
+  cycle of that write inside the lane; no lane or engine port shows it. The better test is a rule of B's
+  lane checker that compares every grant of the bank ports with the order of the specification's
+  section Bank ports in revision B; it fails on that mutant (`make eco-checker-bad-input`). Sign-off's
+  mutant runs simulate Yosys's reading of the lane, flattened and without assertions, so the checker is
+  not in them (record 24);
 - the hand-off views were collected by `flow/handoff.py` from runs 29, 35, 37 and 40 (66 files with
   their manifest, at `60a3047`), not through `make handoff`.
 
@@ -130,7 +132,7 @@ KLayout, and rumur for `make model` (Debian package `rumur`).
 | `make eco-lane` | revision B's lane on revision A's routed lane (`ECO_BASE`, by default `build/dcmp_lane`): B's synthesis with A's settings (`make eco-synth`), the patch from both netlists (`eco/lane_patch.py`), the scripted edit and route (`eco/lane_eco.tcl`) into `build/eco/dcmp_lane/`, and the cell budget (`eco/lane_budget.py`); with `ECO_ROUTE=0` it stops before the detailed route and writes `placed.*` in place of `final.*` |
 | `make eco-check` | scan shift through B's lane netlist with its chain report, and a side-by-side random simulation against B's synthesized netlist (`eco/lane_compare.py`); `ECO_ROUTE=0` as above |
 | `make eco-budget-bad-input` | the budget on revision A's DEF with 251 copied cells, which must fail |
-| `make eco-checker-bad-input` | revision B's engine bench, built with Verilator from a copy of B's sources whose hold is released at 5 entries, which must fail on the lane checker's hold rule |
+| `make eco-checker-bad-input` | revision B's engine bench, built with Verilator from two faulty copies of B's sources, which must fail on the lane checker: the hold released at 5 entries (its hold rule, in the hold run) and survivor 98, the dispatcher's grant in a hold with its term for other requests stuck at 1 (its bank-order rule, in the eco run) |
 | `signoff run signoff/dcmp_lane_b.toml` | revision B's lane sign-off, on `build/eco/dcmp_lane/` with revision A's `build/dcmp_lane/final.odb` as the start of its frozen check; `make eco-lane` also streams B's GDS |
 | `make eco-top` | revision B's top: B's lane views from its ECO layout (`make eco-views`), revision A's routed top copied into `build/eco/dcmp_engine/`, and its GDS streamed again around B's lane; `signoff run signoff/dcmp_engine_b.toml` signs it off, with a frozen check against A's top |
 | `make eco-top-check` | scan shift through B's top with B's lane netlist, and flat timing with B's lane in every lane place |
