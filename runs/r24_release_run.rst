@@ -55,8 +55,9 @@ runs simulate the lane as Yosys reads it, flattened and without assertions
 internal names is left for a bench-side checker to reach. Sign-off puts the mutant in one instance
 only, bank 3 of lane 0. A probe (a copy of B's sources with the mutant on that instance alone, the
 checker left out, not committed) counted no cycle in the hold and eco runs in which that port had a
-dispatcher write, a hold and no other request, even with held writes in lane 0 added, and every run
-took the same number of cycles with and without it. The mutant changes only when such a write is made,
+dispatcher write, a hold and no other request, even with held writes in lane 0 added. The hold, eco,
+workload and chains runs ended at the same microsecond with and without it, and the added records
+took the same number of cycles; the other eight runs were not probed. The mutant changes only when such a write is made,
 inside the lane, so no check at the ports of the lane or of the engine sees it.
 
 ``make eco-checker-bad-input`` now builds B's engine bench from two faulty copies of B's sources and
