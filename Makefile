@@ -258,12 +258,14 @@ eco-top-check:
 	FLAT_INPUTS=$(ECO_DIR) FLAT_REPORTS=$(ECO_DIR)/flat_timing flow/flat_timing.sh
 
 # The release: the whole sign-off under sign-off's release bars, where nothing
-# may be open, with each level's figures written to runs/signoff.csv, then the
-# hand-off
+# may be open and every level's figures must lie within 2% of runs/signoff.csv,
+# then the hand-off. Sign-off writes that record only in a run of its own
+# (make signoff SIGNOFF_FLAGS=--record): a release run with --record stops
+# with SIGNOFF ERROR (run 43).
 SIGNOFF_FLAGS ?=
 .PHONY: release
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 	$(MAKE) --no-print-directory handoff
 
 # Hand-off views of both revisions with a manifest. Revision B's come from
