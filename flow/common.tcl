@@ -479,6 +479,23 @@ proc tree_buffer {inst} {
 # longer side, and the half farther from the leaf's buffer gets a buffer of the
 # same size at its centre, fed from the same net; the tree's other levels stay
 # as built.
+# A dummy load that the tree builder hangs on a leaf to balance it drives
+# nothing and has no clock pin to keep under the slew limit
+proc dummy_load {inst} {
+  if {![string match clkload* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The sinks of a leaf net, without the builder's dummy loads, which it places
+# beside the leaf buffer: with them, two defer-queue leaves of the lane read
+# 51 um wide, and the ECO stage split them after the route (run 43)
 proc leaf_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -489,6 +506,9 @@ proc leaf_sinks {net} {
     set master [[$inst getMaster] getName]
     if {[tree_buffer $inst] || [string match ICG* $master]} {
       return {}
+    }
+    if {[dummy_load $inst]} {
+      continue
     }
     lassign [$iterm getAvgXY] found x y
     lappend sinks [list $iterm $x $y]

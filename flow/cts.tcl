@@ -136,10 +136,16 @@ proc far_leaf_buffers {limit_um} {
   }
   return $far
 }
+# The builder's dummy loads on a leaf go with its buffer
 set far [far_leaf_buffers 10.0]
 foreach entry $far {
   lassign $entry inst distance x y
   $inst setLocation $x $y
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[dummy_load [$iterm getInst]]} {
+      [$iterm getInst] setLocation $x $y
+    }
+  }
   puts [format "cts: %s was %.1f um from its flops" [$inst getName] $distance]
 }
 detailed_placement

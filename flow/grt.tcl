@@ -2,15 +2,17 @@
 source flow/common.tcl
 load_stage_corners repair
 
-set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
 set_wire_parasitics
 set_dont_use $repair_dont_use
 
 set_global_routing_layers
 global_route -allow_congestion -congestion_report_file $reports_dir/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# The constraints after the parasitics, for the port delays' reference (repair.tcl)
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
 
 set report $reports_dir/grt_timing.txt
 report_worst_slack -max > $report
@@ -21,6 +23,11 @@ puts [exec cat $report]
 # some nets again (slews of 420 ps on a 47-pin net in the lane).
 set rounds {1 2}
 set hold_repair 1
+# A partition's hold is held to 6 ps after the route (eco.tcl), and the
+# extraction read hold up to 12 ps worse than this stage's estimate (run 43:
+# the decoder's u_header_builder.lit_base[13]/SI at -0.9 ps, token_ready_q/D
+# from +10.1 to -1.8 ps), so a partition repairs hold here to 20 ps.
+set grt_hold_margin [expr {$level == "dcmp_engine" ? 10 : 20}]
 set placement_options {}
 source_level_settings grt
 foreach round $rounds {
@@ -28,7 +35,7 @@ foreach round $rounds {
   repair_design -slew_margin 15 -cap_margin 15
   repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
   if {$hold_repair} {
-    repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 20 -verbose
+    repair_timing -hold -hold_margin $grt_hold_margin -setup_margin 0 -max_buffer_percent 20 -verbose
   }
   set_placement_padding -global -left 1 -right 1
   detailed_placement {*}$placement_options

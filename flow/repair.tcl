@@ -2,10 +2,6 @@
 source flow/common.tcl
 load_stage_corners chains
 
-# The port delays now count from the registers' mean clock arrival
-set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
 set_wire_parasitics
 set_dont_use $repair_dont_use
 remove_dangling_ties
@@ -13,6 +9,14 @@ set hold_margin 8
 set placement_options {}
 source_level_settings repair
 estimate_parasitics -placement
+
+# The port delays now count from the registers' mean clock arrival, which is
+# measured when the constraints are read, so they are read after the
+# parasitics: read before, the decoder's token_ready read 8.4 ps better hold
+# than in sign-off (as in the ECO stage)
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
 
 set report $reports_dir/repair_timing.txt
 report_worst_slack -max > $report
