@@ -150,6 +150,28 @@ proc read_flow_constraints {} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
+# The constraints again, once the session has parasitics: the port delays count
+# from the register nearest the mean clock arrival, which is picked when the
+# SDC is read, and picked without wires the decoder's token_ready read 8.4 ps
+# better hold than in sign-off. The driving cells and loads stay from the first
+# read and are left out here: applied again after the parasitics, set_load
+# stopped the session with a segmentation fault.
+proc reread_flow_constraints {} {
+  global sdc_file build_dir
+  set input [open $sdc_file]
+  set constraints [read $input]
+  close $input
+  regsub -all -line {^set_(driving_cell|load) .*$} $constraints {} constraints
+  set again $build_dir/[file rootname [file tail $sdc_file]].again.sdc
+  set output [open $again w]
+  puts -nonewline $output $constraints
+  close $output
+  read_sdc $again
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+}
+
 proc set_wire_parasitics {} {
   global platform_dir
   source $platform_dir/setRC.tcl
@@ -803,4 +825,72 @@ proc eco_end {state {route 1}} {
   }
   fill_rows
   return $counts
+}
+
+# Long clock wires. The top's tree of run 31 fed its two north strip buffers
+# over 203 and 233 um, which put the input port's registers 59.9 ps after the
+# port registers' mean at SS (limit 55.6 ps), and reached one output port flop
+# over 90 um on a level-4 net (99 ps clock-pin slew at TT). A wire from a tree
+# buffer to a lone buffer longer than 150 um, or to a flop or clock gate longer
+# than 80 um, gets a repeater at its midpoint.
+proc long_clock_wires {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set long {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] != "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set length [expr {double(abs($x - $dx) + abs($y - $dy)) / $dbu}]
+      set sequential [expr {[[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]}]
+      if {($sequential && $length > 80) || (!$sequential && [llength $loads] <= 2 && $length > 150)} {
+        lappend long [list [$net getName] [$inst getName]/[[$iterm getMTerm] getName] \
+          [expr {($x + $dx) / 2.0 / $dbu}] [expr {($y + $dy) / 2.0 / $dbu}] $length]
+      }
+    }
+  }
+  return $long
+}
+
+# Repeaters at the midpoints of the given long clock wires, named from the
+# prefix and legalized by the given script; a wire still too long after
+# legalization gets its own repeater, three passes at most. Returns the wires
+# still too long.
+proc add_clock_repeaters {wires prefix legalize} {
+  set block [ord::get_db_block]
+  set count 0
+  for {set pass 1} {$pass <= 3 && [llength $wires] > 0} {incr pass} {
+    foreach wire $wires {
+      lassign $wire net pin x y
+      while {[$block findInst ${prefix}_$count] != "NULL" || [$block findNet ${prefix}net_$count] != "NULL"} {
+        incr count
+      }
+      insert_buffer -net [get_nets $net] -load_pins [get_pins $pin] -buffer_cell BUFx12f_ASAP7_75t_L \
+        -location [list $x $y] -buffer_name ${prefix}_$count -net_name ${prefix}net_$count
+      incr count
+    }
+    uplevel #0 $legalize
+    set wires [long_clock_wires]
+    foreach wire $wires {
+      puts [format "%s: after legalization, long clock wire %s to %s, %.1f um" $prefix {*}[lrange $wire 0 1] [lindex $wire 4]]
+    }
+  }
+  return $wires
 }

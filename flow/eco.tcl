@@ -70,47 +70,6 @@ puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew violations o
 set wide [llength [wide_leaves 50]]
 puts "eco: $wide clock leaves wider than 50 um"
 
-# Long clock wires. The top's tree of run 31 fed its two north strip buffers
-# over 203 and 233 um, which put the input port's registers 59.9 ps after the
-# port registers' mean at SS (limit 55.6 ps), and reached one output port flop
-# over 90 um on a level-4 net (99 ps clock-pin slew at TT). A wire from a tree
-# buffer to a lone buffer longer than 150 um, or to a flop or clock gate longer
-# than 80 um, gets a repeater at its midpoint.
-proc long_clock_wires {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set long {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] != "CLOCK"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver == "NULL"} {
-      continue
-    }
-    lassign [$driver getAvgXY] found dx dy
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    foreach iterm $loads {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} {
-        continue
-      }
-      lassign [$iterm getAvgXY] found x y
-      set length [expr {double(abs($x - $dx) + abs($y - $dy)) / $dbu}]
-      set sequential [expr {[[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]}]
-      if {($sequential && $length > 80) || (!$sequential && [llength $loads] <= 2 && $length > 150)} {
-        lappend long [list [$net getName] [$inst getName]/[[$iterm getMTerm] getName] \
-          [expr {($x + $dx) / 2.0 / $dbu}] [expr {($y + $dy) / 2.0 / $dbu}] $length]
-      }
-    }
-  }
-  return $long
-}
 # The partitions' trees are left as they are, since the top is balanced
 # against their views.
 set long_wires [expr {$level == "dcmp_engine" ? [long_clock_wires] : {}}]
@@ -212,20 +171,7 @@ proc mend {} {
   # that wire again. The repeaters are legalized before any timing repair, and
   # a wire still too long after legalization gets its repeater in the same
   # round, three passes at most.
-  set count 0
-  for {set pass 1} {$pass <= 3 && [llength $long_wires] > 0} {incr pass} {
-    foreach wire $long_wires {
-      lassign $wire net pin x y
-      insert_buffer -net [get_nets $net] -load_pins [get_pins $pin] -buffer_cell BUFx12f_ASAP7_75t_L \
-        -location [list $x $y] -buffer_name clkrepeat_$count -net_name clkrepeatnet_$count
-      incr count
-    }
-    eco_legalize $state
-    set long_wires [long_clock_wires]
-    foreach wire $long_wires {
-      puts [format "eco: after legalization, long clock wire %s to %s, %.1f um" {*}[lrange $wire 0 1] [lindex $wire 4]]
-    }
-  }
+  set long_wires [add_clock_repeaters $long_wires clkrepeat [list eco_legalize $state]]
   if {$wide > 0} {
     split_wide_leaves 50
   }

@@ -2,17 +2,17 @@
 source flow/common.tcl
 load_stage_corners repair
 
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
 set_wire_parasitics
 set_dont_use $repair_dont_use
 
 set_global_routing_layers
 global_route -allow_congestion -congestion_report_file $reports_dir/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
-
-# The constraints after the parasitics, for the port delays' reference (repair.tcl)
-set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
+# the port delays' reference on the global route (common.tcl)
+reread_flow_constraints
 
 set report $reports_dir/grt_timing.txt
 report_worst_slack -max > $report

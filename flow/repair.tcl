@@ -2,6 +2,11 @@
 source flow/common.tcl
 load_stage_corners chains
 
+# The port delays now count from the registers' mean clock arrival, which is
+# measured when the constraints are read
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
 set_wire_parasitics
 set_dont_use $repair_dont_use
 remove_dangling_ties
@@ -9,23 +14,43 @@ set hold_margin 8
 set placement_options {}
 source_level_settings repair
 estimate_parasitics -placement
-
-# The port delays now count from the registers' mean clock arrival, which is
-# measured when the constraints are read, so they are read after the
-# parasitics: read before, the decoder's token_ready read 8.4 ps better hold
-# than in sign-off (as in the ECO stage)
-set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
+# ... and read again with the parasitics (common.tcl)
+reread_flow_constraints
 
 set report $reports_dir/repair_timing.txt
 report_worst_slack -max > $report
 report_worst_slack -min >> $report
 puts [exec cat $report]
 
+# The top's long clock wires get their repeaters here, before its timing
+# repair, and again after the design repair, which buffers long nets: the ECO
+# stage found six on run 31's and run 43's routes and mended them with a
+# detailed route of the whole top (64 minutes in run 41), and the hold
+# repair after a repeater needs its delay (common.tcl).
+proc legalize_repeaters {} {
+  global placement_options
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement {*}$placement_options
+}
+proc top_clock_repeaters {when} {
+  global level
+  if {$level != "dcmp_engine"} {
+    return
+  }
+  set wires [long_clock_wires]
+  foreach wire $wires {
+    puts [format "repair: %s, long clock wire %s to %s, %.1f um" $when {*}[lrange $wire 0 1] [lindex $wire 4]]
+  }
+  set left [add_clock_repeaters $wires clkrepeat_repair legalize_repeaters]
+  puts "repair: $when, [llength $wires] long clock wires, [llength $left] still long"
+  estimate_parasitics -placement
+}
+top_clock_repeaters "before the design repair"
+
 # a buffer at every switching port, which also gives hold repair a net to work on
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 repair_design -slew_margin 10 -cap_margin 10
+top_clock_repeaters "after the design repair"
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 40 -verbose
 
