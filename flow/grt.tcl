@@ -23,11 +23,6 @@ puts [exec cat $report]
 # some nets again (slews of 420 ps on a 47-pin net in the lane).
 set rounds {1 2}
 set hold_repair 1
-# A partition's hold is held to 6 ps after the route (eco.tcl), and the
-# extraction read hold up to 12 ps worse than this stage's estimate (run 43:
-# the decoder's u_header_builder.lit_base[13]/SI at -0.9 ps, token_ready_q/D
-# from +10.1 to -1.8 ps), so a partition repairs hold here to 20 ps.
-set grt_hold_margin [expr {$level == "dcmp_engine" ? 10 : 20}]
 set placement_options {}
 source_level_settings grt
 foreach round $rounds {
@@ -35,7 +30,7 @@ foreach round $rounds {
   repair_design -slew_margin 15 -cap_margin 15
   repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
   if {$hold_repair} {
-    repair_timing -hold -hold_margin $grt_hold_margin -setup_margin 0 -max_buffer_percent 20 -verbose
+    repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 20 -verbose
   }
   set_placement_padding -global -left 1 -right 1
   detailed_placement {*}$placement_options
