@@ -74,3 +74,72 @@ a build of its own, it gave:
 
 The interface's paragraph on the order of bank accesses now says that the engine's ports show no order
 and that the lane checker checks it inside the lane.
+
+The release run (run 43)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make release -j2 THREADS=7`` from a clean clone of ``2a420c8`` with an empty ``build/``, started at
+11:28. The first two job slots went to the lane's and the decoder's stages, as the new order of
+``make signoff`` puts every level's layout first. Stage times (``logs/*.time``):
+
+::
+
+    lane     synth 130 s, floorplan 18, pdn 49, scan 18, place 238, cts 48, chains 12, repair 84,
+             grt 147, route 4,866 s (11.6 GB), eco: one mend round, stopped after its first attempt
+    decoder  synth 159 s, floorplan 18, pdn 45, scan 15, place 277, cts 42, chains 18, repair 83,
+             grt 204, route 3,809 s (11.5 GB), eco 2,640 s (12.8 GB, one mend round, met), final 31,
+             gds 14, three views 41 s each
+    top      synth 108 s
+
+The decoder's scan shift (4 chains of 1,109 and 1,110 flops) and the four-state checks of the decoder
+and the engine passed. Its sign-off did not run:
+
+::
+
+    signoff run signoff/dcmp_decoder.toml --release --record -j 7 --out build/signoff/dcmp_decoder
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+A release run compares its figures with ``runs/signoff.csv`` and cannot write it. Every sign-off of
+that run would have stopped the same way, so the run could no longer be a release. It was stopped at
+14:07, while the lane's mend was in its second attempt. ``make release`` now passes ``--release``
+alone (``826c582``); the record is written by ``make signoff SIGNOFF_FLAGS=--record``, a run of its
+own. The combination should have been tried with a short ``--only`` run before the release started.
+
+What the run showed about time. Both partitions needed a mend round, and a mend round is a detailed
+route of the whole partition: 44 minutes for the decoder, and the lane's first attempt stopped and
+ran again. With the two routes beside each other at 7 threads, the partitions took 2 h 40 min to
+their final views without the lane's retry, and the top's stages and both top sign-offs would have
+followed. The release as committed at ``2a420c8`` does not fit in a working day. The causes of the
+three mend rounds (both partitions here, and the top's in runs 31 and 41) were read on run 43's
+databases:
+
+- Lane: timing met on the extraction (setup +48.3 ps, hold +6.05 ps against the stage's 6 ps), and
+  two clock leaves read 51 um wide, so the ECO stage split them. Each is a defer-queue entry's leaf
+  whose five flops lie within 8 x 12 um, with the tree builder's dummy load (``clkload252``,
+  ``clkload229``) beside the leaf buffer 30 um away. The leaves were already that wide in the tree
+  stage's database; the leaf-width check counted the dummy load as a sink, and the check for a leaf
+  buffer far from its flops took the dummy load into the flops' box and so left the buffer where it
+  was.
+- Decoder: hold -1.8 ps at ``token_ready_q/D`` (the input whose port delay counts from the register
+  nearest the mean clock arrival, picked when the SDC is read: the repair and global-route stages
+  read it without parasitics, the ECO stage and sign-off with them) and -0.9 ps at
+  ``u_header_builder.lit_base[13]/SI``; the global-route stage had read +10.1 ps at ``token_ready_q``.
+- Top (run 31's route, runs 41 and 34): six clock wires over the ECO stage's lengths, two of them
+  feeding the west strip over 203 and 233 um, and hold -15 ps at FF.
+
+Changes (``5f51a2a``, ``1da076d``, ``a883d3d``):
+
+- the leaf-width check and the far-leaf move leave out the tree builder's dummy loads, and a leaf
+  buffer moved back to its flops takes its dummy loads along (``flow/common.tcl``, ``flow/cts.tcl``);
+- the repair and global-route stages read the constraints again once they have parasitics. A second
+  ``read_sdc`` in a session with parasitics stopped openroad with a segmentation fault in
+  ``set_load`` on the ports, so the second reading leaves out the driving cells and loads, which stay
+  from the first;
+- the top's long clock wires get their repeaters in the repair stage, before its hold repair and
+  again after its design repair, with the ECO stage's lengths and passes (the procedures moved to
+  ``flow/common.tcl``, where the mend uses them too). On run 31's chains database the repair stage
+  found the same six wires and left none (setup +12.8 ps, hold +13.3 ps on placement parasitics,
+  1,485 hold buffers);
+- a global-route hold margin of 20 ps for the partitions was tried and taken back: it added 4,007
+  hold buffers in the lane and 2,890 in the decoder (161 and 141 at 10 ps) and left the decoder's
+  setup at +5.3 ps.
