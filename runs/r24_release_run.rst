@@ -107,7 +107,7 @@ own. The combination should have been tried with a short ``--only`` run before t
 
 What the run showed about time. Both partitions needed a mend round, and a mend round is a detailed
 route of the whole partition: 44 minutes for the decoder, and the lane's first attempt stopped and
-ran again. With the two routes beside each other at 7 threads, the partitions took 2 h 40 min to
+ran again. With the two routes beside each other at 7 threads, the partitions would have taken about 2.5 hours to
 their final views without the lane's retry, and the top's stages and both top sign-offs would have
 followed. The release as committed at ``2a420c8`` does not fit in a working day. The causes of the
 three mend rounds (both partitions here, and the top's in runs 31 and 41) were read on run 43's
