@@ -1305,9 +1305,19 @@ repair, and a wire that is still too long then gets another repeater in the same
 
 Only new and resized cells are free while the legalizer runs. Every net with a new, resized or moved
 pin is routed again, and so is every signal net of a cell within one row and 2 um of a changed one,
-since a new neighbour can take away a pin's access. The router then reruns its first passes over the
-whole block and keeps the other wires. If it still stops on a pin without an access point (DRT-1231),
-that pin's net is routed again as well and the session is repeated, at most three times.
+since a new neighbour can take away a pin's access. The router then reruns its passes over the whole
+block. It keeps the other wires, but a round takes about as long as the first detailed route (64 of
+the 69 minutes of the top's round in run 41, 44 minutes for the decoder's in run 43). If it still stops
+on a pin without an access point (DRT-1231), that pin's net is routed again as well and the session is
+repeated, at most three times.
+
+A mend round is therefore the costliest way to meet these targets, and the stages before the route
+take the same measures where they can (record 24). The clock-leaf width and the tree stage's check for
+a leaf buffer far from its flops count no dummy load of the tree builder, which it puts beside the
+leaf buffer, and a leaf buffer moved back to its flops takes its dummy loads along. The repair and
+global-route stages read the constraints again once they have parasitics, without the driving cells
+and loads of the first reading. At the top the repair stage puts repeaters on the long clock wires by
+the table above, before its hold repair and again after its design repair.
 
 Protocol models
 ===============

@@ -40,6 +40,14 @@ the 1.49:1 outline on a 6 um supply pitch (record 17 in [runs/index.rst](runs/in
   SS, hold +0.14 ps at FF, IR 1.85%/1.93%, DRC, LVS), over one whole run and two `--only` runs for the
   four items that the whole run found no `synth.v` for.
 
+- A release run (run 43, `make release -j2 THREADS=7` from a clean clone of `2a420c8`) built the
+  decoder to its final views and the lane to its route, and was stopped: `make release` passed
+  `--record` with `--release`, and sign-off refuses that pair (`SIGNOFF ERROR`). Both partitions
+  needed a mend round, a detailed route of the whole partition each, so the release as committed then
+  did not fit in a working day. The causes of the mend rounds of both partitions and of the top are
+  now treated before the route (commits `5f51a2a` to `a883d3d`, record 24), and runs 44 to 46 route
+  them. RESULTS_44_46
+
 The development runs were built stage by stage, not by one `make`. The partitions of runs 29 and 30
 were built from their tree stage with the scripts of `4d7e4c9`, and the top of run 31 to its tree stage
 at `4d7e4c9` and routed at `f49e29f`. The mends of runs 33 to 35 ran with the scripts of `e236fe4` and
@@ -85,10 +93,13 @@ and `make handoff` and `make release` are written; none of the three has run to 
 
 Open, each listed in `signoff/pending` with its figure where sign-off reports it:
 
-- one clean `make signoff` at one commit (the run of `3dc2a5f` was stopped in the top's tree stage).
-  On this machine the partitions' routes and the decoder's mend take about 2.5 hours, the top's
-  stages through its one mend round about 3.2 hours, and the top's sign-off about 1.5 hours beside
-  B's. That is more than one working day of eight hours, so the release run cannot yet finish in one;
+- one clean `make signoff` at one commit, and the release run. The run of `3dc2a5f` was stopped in the
+  top's tree stage, and release run 43 (`2a420c8`) was stopped after its first sign-off ended with
+  `SIGNOFF ERROR` (record 24). The layouts of record (runs 29, 35, 37, 40 and 42) were made with
+  earlier scripts than this commit's, whose tree, repair and global-route stages now differ (record
+  24), so a `make` at this commit builds other layouts, not yet signed off. On this machine each mend
+  round costs a detailed route of the whole level (about 45 to 65 minutes); with a mend round at every
+  level the release takes longer than a working day of eight hours;
 - the engine at 142,952 synthesized cells against the requirements' estimate of about 111,000;
 - survivor 98 of B's lane sign-off (`dcmp_lane_bank_arbiter.sv:24`, a dispatcher write held through
   the whole hold at an idle bank) stays a survivor in sign-off's mutant check. Its only effect is the
