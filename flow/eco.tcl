@@ -206,10 +206,11 @@ proc start_mend {} {
   for {set round 1} {$round <= 3} {incr round} {
     set env(ECO_ROUND) $round
     set env(ECO_ACCESS_PINS) {}
-    set log $build_dir/logs/eco_mend_$round.log
     file delete $build_dir/eco_status.txt
     set done 0
     for {set attempt 1} {$attempt <= 3 && !$done} {incr attempt} {
+      # a log for each attempt: run 43's lane lost the first attempt's reason to the second's log
+      set log $build_dir/logs/eco_mend_${round}_$attempt.log
       puts "eco: round $round, attempt $attempt ($log)"
       if {![catch {exec openroad -no_init -exit -threads $env(THREADS) -log $log flow/eco.tcl >@ stdout 2>@ stderr} error]} {
         set done 1
