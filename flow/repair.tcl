@@ -24,7 +24,7 @@ puts [exec cat $report]
 
 # The top's long clock wires get their repeaters here, before its timing
 # repair, and again after the design repair, which buffers long nets: the ECO
-# stage found six on run 31's and run 43's routes and mended them with a
+# stage found six on run 31's route and mended them with a
 # detailed route of the whole top (64 minutes in run 41), and the hold
 # repair after a repeater needs its delay (common.tcl).
 proc legalize_repeaters {} {
