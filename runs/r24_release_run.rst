@@ -143,3 +143,31 @@ Changes (``5f51a2a``, ``1da076d``, ``a883d3d``):
 - a global-route hold margin of 20 ps for the partitions was tried and taken back: it added 4,007
   hold buffers in the lane and 2,890 in the decoder (161 and 141 at 10 ps) and left the decoder's
   setup at +5.3 ps.
+
+Runs 44 to 46: the changes routed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 44 is the lane and run 45 the decoder, each from run 43's placed database through the tree,
+chain, repair, global-route and route stages of ``a883d3d`` at 5 threads, beside each other and beside
+run 46. Run 46 is the top from run 31's chain database (the development build's, with the views of
+runs 29 and 35) through the repair, global-route and route stages of the same commit at 5 threads.
+Each route was then measured as the ECO stage measures it (extraction, both corners, the constraints
+after the parasitics), by a script outside the repository, so that no mend round started.
+
+Decoder (run 45): the tree stage moved 2 leaf buffers back to their flops. The global-route stage
+inserted 115 hold buffers (141 in run 43) and ended at setup +8.9 ps and hold +9.3 ps on its estimate.
+The route took 4,898 s at 5 threads and ended with 0 violations. The measure:
+
+::
+
+    measure: setup 25.06 ps, hold 4.62 ps, 0 slew violations
+    measure: 0 clock leaves wider than 50 um
+    u_input_fifo.u_fifo.g_entry[9].entry[51]$_DFF_P_/SI   4.62 (MET)
+    u_header_builder.cl_sorted[5][1]$_DFFE_PP_/SI         6.75 (MET)
+    u_header_builder.lit_base[13]$_DFFE_PP_/SI            7.50 (MET)
+
+``token_ready_q/D`` is no longer among the worst hold endpoints (run 43: -1.8 ps). One scan link is
+1.4 ps under the partitions' 6 ps target, so the ECO stage would still start a mend round on this
+route. The scan links lose up to 12 ps of hold between the global-route estimate and the extraction,
+and a 20 ps margin at global route costs thousands of hold buffers (above); a margin between the two,
+or a margin on the scan links alone, has not been tried.
