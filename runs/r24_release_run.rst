@@ -171,3 +171,24 @@ The route took 4,898 s at 5 threads and ended with 0 violations. The measure:
 route. The scan links lose up to 12 ps of hold between the global-route estimate and the extraction,
 and a 20 ps margin at global route costs thousands of hold buffers (above); a margin between the two,
 or a margin on the scan links alone, has not been tried.
+
+Top (run 46): the repair stage put repeaters on the six long clock wires and left none (above), then
+inserted 1,485 hold buffers; the global-route stage ended at setup +29.8 ps and hold -2.4 ps on its
+estimate (it repairs no hold at the top). The route took 7,185 s at 5 threads, beside runs 44 and 45,
+and ended with 0 violations. The measure, against run 31's route as the ECO stage measured it in
+run 41:
+
+::
+
+    run 46   measure: setup 47.75 ps, hold -5.34 ps, 1 slew violations; 0 long clock wires
+    run 31   eco: worst setup 11.3 ps, worst hold -15.0 ps, 2 slew violations; 6 long clock wires
+    run 46   u_drain/u_buffer/g_entry[0].entry[76]$_DFF_P_/SI     -5.34 (VIOLATED)
+             u_input_port/u_buffer.g_entry[0].entry[59]$_DFF_P_/D -1.65 (VIOLATED)
+             u_input_port/u_buffer.g_entry[0].entry[58]$_DFF_P_/D -1.04 (VIOLATED)
+             u_drain/u_buffer/g_entry[0].entry[126]$_DFF_P_/SI    -0.30 (VIOLATED)
+
+No clock wire is too long any more, setup gained 36 ps and the worst hold 10 ps, but the top's ECO
+stage would still start a mend round for four hold endpoints, all in the first entry of the drain
+buffer and of the input port, and one slew. Those entries' clock gates are the loads of two of the
+six repeated wires, so the hold repair ran on the repeaters' estimated wires and the route moved them
+by up to 5 ps; the stage's hold margin at the top (15 ps on placement parasitics) is not enough there.
