@@ -190,5 +190,6 @@ run 41:
 No clock wire is too long any more, setup gained 36 ps and the worst hold 10 ps, but the top's ECO
 stage would still start a mend round for four hold endpoints, all in the first entry of the drain
 buffer and of the input port, and one slew. Those entries' clock gates are the loads of two of the
-six repeated wires, so the hold repair ran on the repeaters' estimated wires and the route moved them
-by up to 5 ps; the stage's hold margin at the top (15 ps on placement parasitics) is not enough there.
+six repeated wires. The global-route stage, which repairs no hold at the top, already read -2.4 ps,
+and the extraction -5.3 ps. Why the repair stage's 15 ps hold margin on placement parasitics did not
+carry these endpoints through has not been read yet, nor which net misses the slew limit.
