@@ -408,6 +408,45 @@ sign-off's markers. Run 38 gives revision B's ECO on placement parasitics with p
      - 0
      - 0 (router 0)
      - see record
+   * - 43
+     - lane, decoder
+     - ``make release`` from a clean clone of ``2a420c8``: the decoder to its final views (one mend
+       round), the lane to its route; stopped when its sign-offs ended with SIGNOFF ERROR (record 24)
+     - +26.9 (decoder, before its mend)
+     - 0
+     - -1.0 (decoder, before its mend)
+     - not read
+     - 0 (router 0)
+     - not read
+   * - 44
+     - lane
+     - run 43's placed lane through the changed tree, repair and global-route stages of ``a883d3d``, routed
+       and measured as the ECO stage does (record 24)
+     - +49.9
+     - 0
+     - +6.7
+     - not read
+     - 0 (router 0)
+     - not read
+   * - 45
+     - decoder
+     - as run 44, for run 43's placed decoder (record 24)
+     - +25.1
+     - 0
+     - +4.6
+     - not read
+     - 0 (router 0)
+     - not read
+   * - 46
+     - top
+     - run 31's chain database through the changed repair and global-route stages of ``a883d3d``, routed
+       and measured as the ECO stage does (record 24)
+     - +47.8
+     - 0
+     - -5.3
+     - not read
+     - 0 (router 0)
+     - not read
 
 Records
 =======

@@ -193,3 +193,22 @@ buffer and of the input port, and one slew. Those entries' clock gates are the l
 six repeated wires. The global-route stage, which repairs no hold at the top, already read -2.4 ps,
 and the extraction -5.3 ps. Why the repair stage's 15 ps hold margin on placement parasitics did not
 carry these endpoints through has not been read yet, nor which net misses the slew limit.
+
+Lane (run 44): the tree stage moved 28 leaf buffers back to their flops (7 in run 43) and no leaf was
+wider than 50 um after the tree or the global route (two in run 43). The global-route stage inserted
+151 hold buffers (161 in run 43). The route took 7,072 s at 5 threads and ended with 0 violations. The
+measure:
+
+::
+
+    measure: setup 49.85 ps, hold 6.66 ps, 0 slew violations
+    measure: 0 clock leaves wider than 50 um
+    u_defer_queue/g_entry[7].stored[140]$_DFF_P_/SI   6.66 (MET)
+
+Every target of the ECO stage is met, so the lane would go from its route to its final stage with no
+mend round.
+
+So after these changes the lane needs no mend round, and the decoder (one scan link, 1.4 ps under its
+target) and the top (four first-entry hold endpoints and one slew) still do. Runs 44 to 46 are
+development runs outside ``make``; their databases are not signed off.
+

@@ -45,8 +45,13 @@ the 1.49:1 outline on a 6 um supply pitch (record 17 in [runs/index.rst](runs/in
   `--record` with `--release`, and sign-off refuses that pair (`SIGNOFF ERROR`). Both partitions
   needed a mend round, a detailed route of the whole partition each, so the release as committed then
   did not fit in a working day. The causes of the mend rounds of both partitions and of the top are
-  now treated before the route (commits `5f51a2a` to `a883d3d`, record 24), and runs 44 to 46 route
-  them. RESULTS_44_46
+  now treated before the route (commits `5f51a2a` to `a883d3d`, record 24), and runs 44 to 46 routed
+  them beside each other. The decoder (run 45) now meets its input hold (`token_ready`, -1.8 ps in
+  run 43) and misses the ECO stage's 6 ps partition target on one scan link by 1.4 ps (4.6 ps). The
+  top (run 46, from run 31's chain database) has no long clock wire left and setup +47.8 ps, but hold
+  -5.3 ps on four first-entry endpoints and one slew, where run 31 had -15.0 ps and six long wires.
+  The lane (run 44) meets every ECO-stage target after its route (setup +49.9 ps, hold +6.7 ps, no
+  wide leaf), so it needs no mend round now. A mend round would still run at the decoder and the top.
 
 The development runs were built stage by stage, not by one `make`. The partitions of runs 29 and 30
 were built from their tree stage with the scripts of `4d7e4c9`, and the top of run 31 to its tree stage
