@@ -93,7 +93,7 @@ that pass revision A's bench and their own twelve runs (records 13, 15 and 16), 
 29's routed lane by a script whose every changed sink is proven against B's netlist (records 18 and
 21 and 23), sized and legalized within its budget and closed by threshold-voltage swaps in place
 (run 40, signed off). B's lane checker is instantiated in B's lane, so every simulation of B runs it,
-and it fails on a planted fault (record 20). `make signoff` builds and signs off revision B as well,
+and it fails on two planted faults, the hold released at 5 and survivor 98's (records 20 and 24). `make signoff` builds and signs off revision B as well,
 and `make handoff` and `make release` are written; none of the three has run to its end.
 
 Open, each listed in `signoff/pending` with its figure where sign-off reports it:
