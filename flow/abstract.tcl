@@ -14,14 +14,7 @@ if {$source == "final"} {
 # BUFx4 is counted into every input arc and, driving the clock port, into the
 # clock tree path, which the top then takes off every arc at the pins.
 # set_drive 0 does not override a driving cell.
-set input [open $sdc_file]
-set constraints [read $input]
-close $input
-regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
-set model_sdc $build_dir/${level}_$corner.model.sdc
-set output [open $model_sdc w]
-puts -nonewline $output $constraints
-close $output
+set model_sdc [sdc_without set_driving_cell $build_dir/${level}_$corner.model.sdc]
 
 # The top's synthesis reads a view of the placed block, which needs only its pins
 if {$source == "place"} {

@@ -143,11 +143,25 @@ set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 # The flow times shift paths as well as functional ones: scan_en is left free
 # so that the chains get hold repair, and its setup is judged at 100 MHz by
 # the shift mode of sign-off alone.
-proc read_flow_constraints {} {
+proc read_flow_constraints {{file ""}} {
   global sdc_file
-  read_sdc $sdc_file
+  read_sdc [expr {$file == "" ? $sdc_file : $file}]
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
+}
+
+# A copy of the level's SDC at the given path without the lines of the given
+# commands (abstract.tcl, reread_flow_constraints)
+proc sdc_without {commands path} {
+  global sdc_file
+  set input [open $sdc_file]
+  set constraints [read $input]
+  close $input
+  regsub -all -line "^([join $commands |]) .*\$" $constraints {} constraints
+  set output [open $path w]
+  puts -nonewline $output $constraints
+  close $output
+  return $path
 }
 
 # The constraints again, once the session has parasitics: the port delays count
@@ -158,17 +172,8 @@ proc read_flow_constraints {} {
 # stopped the session with a segmentation fault.
 proc reread_flow_constraints {} {
   global sdc_file build_dir
-  set input [open $sdc_file]
-  set constraints [read $input]
-  close $input
-  regsub -all -line {^set_(driving_cell|load) .*$} $constraints {} constraints
-  set again $build_dir/[file rootname [file tail $sdc_file]].again.sdc
-  set output [open $again w]
-  puts -nonewline $output $constraints
-  close $output
-  read_sdc $again
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -setup -from [get_ports scan_en]
+  read_flow_constraints [sdc_without {set_driving_cell set_load} \
+    $build_dir/[file rootname [file tail $sdc_file]].again.sdc]
   set_propagated_clock [all_clocks]
 }
 
@@ -494,13 +499,6 @@ proc tree_buffer {inst} {
   return [expr {[string match clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]]}]
 }
 
-# Leaves that the builder left wider than its 50 um cluster diameter, mostly
-# behind clock gates, broke sign-off's 60 ps clock-pin slew at TT after routing
-# (lane 69.0 ps, run 11: 7 flops over 31 x 27 um; decoder 93.1 ps, run 18: 24
-# flops over 24 x 64 um). Each such leaf's sinks are cut in two along its
-# longer side, and the half farther from the leaf's buffer gets a buffer of the
-# same size at its centre, fed from the same net; the tree's other levels stay
-# as built.
 # A dummy load that the tree builder hangs on a leaf to balance it drives
 # nothing and has no clock pin to keep under the slew limit
 proc dummy_load {inst} {
@@ -514,6 +512,14 @@ proc dummy_load {inst} {
   }
   return 1
 }
+
+# Leaves that the builder left wider than its 50 um cluster diameter, mostly
+# behind clock gates, broke sign-off's 60 ps clock-pin slew at TT after routing
+# (lane 69.0 ps, run 11: 7 flops over 31 x 27 um; decoder 93.1 ps, run 18: 24
+# flops over 24 x 64 um). Each such leaf's sinks are cut in two along its
+# longer side, and the half farther from the leaf's buffer gets a buffer of the
+# same size at its centre, fed from the same net; the tree's other levels stay
+# as built.
 
 # The sinks of a leaf net, without the builder's dummy loads, which it places
 # beside the leaf buffer: with them, two defer-queue leaves of the lane read
