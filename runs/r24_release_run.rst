@@ -212,9 +212,14 @@ So after these changes the lane needs no mend round, and the decoder (one scan l
 target) and the top (four first-entry hold endpoints and one slew) still do. Runs 44 to 46 are
 development runs outside ``make``; their databases are not signed off.
 
-The routed top of run 46 and lane of run 44 (the route stage's pictures, scaled to 30% with
-ImageMagick's ``convert -resize 30%``):
+The routed top of run 46, lane of run 44 and decoder of run 45 (the route stage's pictures), and run
+43's final decoder (the final stage's picture), each scaled to 30% with ImageMagick's ``convert
+-resize 30%``:
 
 .. image:: img/dcmp_engine_run46_route.png
 
 .. image:: img/dcmp_lane_run44_route.png
+
+.. image:: img/dcmp_decoder_run45_route.png
+
+.. image:: img/dcmp_decoder_run43_final.png
