@@ -163,8 +163,7 @@ reused as far as its inputs still match, as long as the copy keeps the files' da
 `rsync -a`). Because `touch` no longer redoes a stage, we remove its product instead (for example
 `build/dcmp_lane/place.odb`).
 
-The test command is `make ci`. On commit `b17bbcc`, `.ci/run` passed on a clean clone with an empty
-HOME in 19.4 minutes (1,165 s, beside two sign-off runs): model self-test, every level's function
-checks with the top's mutants, `--early` at every level, and the lane through placement with the
-floorplan check. The commits after it change only the README, the records, `signoff/pending`,
-`runs/signoff.csv` and the integration guide.
+The test command is `make ci`. On commit `a3a656e`, `.ci/run` passed on a clean clone with an empty
+HOME in 17.0 minutes, with nothing else running: model self-test, every level's function checks with
+the top's mutants, `--early` at every level, and the lane through placement with the floorplan check.
+The commits after it change only the README and the records.
