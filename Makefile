@@ -78,8 +78,11 @@ result-signoff-dcmp_engine_b: $(FLOW_BUILD_DIR)/eco/dcmp_engine/final.gds result
 result-eco-top-check: $(FLOW_BUILD_DIR)/eco/dcmp_engine/final.gds
 
 .PHONY: $(SIGNOFF_CHECKS)
+# Sign-off runs beside the top's stages and B's lane route under make -j, so
+# its cores can be set apart from the stages' threads.
+SIGNOFF_CORES ?= $(THREADS)
 $(foreach level,$(LEVELS),signoff-$(level)) signoff-dcmp_lane_b signoff-dcmp_engine_b: signoff-%:
-	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/$*
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/$*
 
 $(foreach level,$(LEVELS),scan-shift-$(level)): scan-shift-%:
 	bash tests/scan/run.sh $*

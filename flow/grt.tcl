@@ -23,6 +23,10 @@ puts [exec cat $report]
 # some nets again (slews of 420 ps on a 47-pin net in the lane).
 set rounds {1 2}
 set hold_repair 1
+# The partitions' hold target after the route is 6 ps (ECO stage). Between this
+# estimate and the extraction, endpoints under 20 ps lost up to 7.9 ps in the
+# lane and 10.6 ps in the decoder (runs 44 and 45), so the margin is 15 ps.
+set hold_margin 15
 set placement_options {}
 source_level_settings grt
 foreach round $rounds {
@@ -30,7 +34,7 @@ foreach round $rounds {
   repair_design -slew_margin 15 -cap_margin 15
   repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
   if {$hold_repair} {
-    repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 20 -verbose
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20 -verbose
   }
   set_placement_padding -global -left 1 -right 1
   detailed_placement {*}$placement_options
