@@ -288,7 +288,7 @@ engine-views: layout $(ECO_TOP)/final.gds
 
 # Revision B in make: the ECO's targets run again only when what they read
 # changes (revision A's lane and top, the patches, the ECO's own scripts)
-ECO_LANE_INPUTS = $(call sources,$(ECO_PATCHES) eco/dcmp_lane_b.json eco/lane_patch.py eco/lane_eco.tcl eco/paths.tcl eco/lane_vt.tcl eco/lane_timing.tcl eco/lane_budget.py \
+ECO_LANE_INPUTS = $(call sources,$(ECO_PATCHES) eco/dcmp_lane_b.json eco/lane_patch.py eco/lane_eco.tcl eco/lane_vt.tcl eco/lane_timing.tcl eco/lane_budget.py \
   flow/common.tcl flow/common.mk flow/dcmp_lane/config.mk $(call level_files,dcmp_lane) $(call level_sdc,dcmp_lane))
 $(ECO_LANE)/final.odb: $(FLOW_BUILD_DIR)/dcmp_lane/final.odb.sha256 $(ECO_LANE_INPUTS)
 	$(MAKE) --no-print-directory eco-lane ECO_ROUTE=1

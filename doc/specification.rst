@@ -1295,6 +1295,9 @@ is back under 90% of the limit.
    * - clock wire from a tree buffer to a lone buffer
      - not checked
      - 150 um
+   * - hold margin of the global-route stage
+     - 15 ps
+     - 16 ps
 
 The partitions keep 6 ps of hold because flat timing reads hold inside a block 4 to 6 ps worse than
 the block alone, and sign-off read the decoder's worst hold path 5.7 ps worse than the flow's own
@@ -1311,6 +1314,19 @@ the 69 minutes of the top's round in run 41, 44 minutes for the decoder's in run
 on a pin without an access point (DRT-1231), that pin's net is routed again as well and the session is
 repeated, at most three times.
 
+Where hold is the only miss, a session of its own first tries threshold-voltage swaps in place, which
+need no route. A cell on the worst hold path is given the master of its own size at the next slower
+threshold (SLVT to LVT, LVT to RVT). The masters of one size share their footprint and pins, so no
+cell moves and no wire changes, and the extraction stays valid. The path's data cells are tried from
+the endpoint back and then its launching flop, until hold is back at the target plus the mend's
+margin. A swap is undone if setup falls under its target, the worst hold gets worse, a slew limit
+breaks or its own endpoint gains nothing. If hold then meets its target the stage is done, and
+otherwise a mend round starts from the routed database. The scan links and the input port's buffer
+entries that miss are mostly a flop's output straight into the next flop, or through RVT hold
+buffers, so the launching flop is usually the cell that is swapped. On run 45's decoder, 8 flop swaps
+took hold from 4.6 to 9.0 ps with setup unchanged at +25.1 ps, and on run 49's top 14 swaps took it
+from -0.14 to +3.3 ps, each in under five minutes for the whole stage (record 25).
+
 A mend round is therefore the costliest way to meet these targets, and the stages before the route
 take the same measures where they can (record 24). The clock-leaf width and the tree stage's check for
 a leaf buffer far from its flops count no dummy load of the tree builder, which it puts beside the
@@ -1318,6 +1334,19 @@ leaf buffer, and a leaf buffer moved back to its flops takes its dummy loads alo
 global-route stages read the constraints again once they have parasitics, without the driving cells
 and loads of the first reading. At the top the repair stage puts repeaters on the long clock wires by
 the table above, before its hold repair and again after its design repair.
+
+The global-route stage repairs hold to a margin above the ECO stage's target, because hold reads worse
+on the extraction than on the global-route estimate. Over the 4,000 worst hold endpoints of each
+partition in runs 44 and 45, the loss was 0.4 to 0.6 ps on average and 3.5 ps at the 99th percentile,
+but endpoints under 20 ps on the estimate lost up to 7.9 ps in the lane and 10.6 ps in the decoder.
+The partitions' 6 ps target plus about 9 ps gives their 15 ps. At the top, the scan links into the
+drain buffer's first entry lost up to 14.9 ps in run 46. After the launching and capturing clock paths
+part, the launching clock came 15 ps earlier on the extraction than on the estimate and the capturing
+clock, behind the repeaters, only 2 ps, since the estimate read the launching side's long clock nets at
+up to 1.9 times their extracted capacitance. The top therefore repairs hold at global route as well,
+to 16 ps, in two rounds as the partitions do. The second round also repairs the slews that the first
+round's incremental route leaves behind (an INVx1 read 284 ps after that route and 321.8 ps on the
+wires in run 46, against the 320 ps limit).
 
 Protocol models
 ===============

@@ -331,7 +331,6 @@ if {[sta::worst_slack -max -corner slow] < $setup_margin} {
 # cells of A are freed for that repair and settled like the first ones. The
 # legalized estimate is held 10 ps above zero, since run 39 routed 8.2 ps
 # below it.
-source eco/paths.tcl
 proc path_cells_of_A {margin held} {
   set found [dict create]
   foreach pathend [find_timing_paths -path_delay max -corner slow -slack_max $margin \

@@ -9,8 +9,9 @@
 source flow/common.tcl
 set phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "measure"}]
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-# a later round starts from the round before
-load_stage_corners [expr {$round > 1 ? "eco" : "route"}]
+# a later round starts from the round before, and the swap session from the
+# measure session's copy of the route
+load_stage_corners [expr {$round > 1 || $phase == "swap" ? "eco" : "route"}]
 
 proc read_spef_corners {} {
   global build_dir
@@ -193,6 +194,101 @@ proc mend {} {
   }
 }
 
+# Hold misses alone are first mended by threshold-voltage swaps in place, in
+# a session of its own, since a mend round costs a detailed route of the whole
+# level. A cell on the worst hold path gets the master of its own size with the
+# next slower threshold (SLVT to LVT, LVT to RVT), which has the same footprint
+# and pins, so no cell moves, no wire changes and the extraction stays valid.
+# The path's data cells are taken from the endpoint back, then its launching
+# flop. A swap that takes setup under its target or the worst hold lower,
+# breaks a slew limit, or leaves its endpoint no better, is undone.
+proc slower_master {master} {
+  set name [$master getName]
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $name]} {
+      return [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+    }
+  }
+  return NULL
+}
+
+# The worst hold path over every path group, its endpoint pin and its cells
+proc worst_hold_path {} {
+  set pathend [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack -group_path_count 1] 0]
+  return [list [lindex [[$pathend path] pins] 0] [hold_path_cells $pathend]]
+}
+
+proc hold_path_cells {pathend} {
+  set cells [data_path_cells $pathend]
+  foreach pin [lrange [[$pathend path] pins] 1 end] {
+    if {[$pin is_top_level_port]} {
+      break
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      break
+    }
+    if {[[$inst getMaster] isSequential]} {
+      lappend cells $inst
+      break
+    }
+  }
+  return $cells
+}
+
+proc swap_for_hold {} {
+  global setup hold slews setup_target hold_target hold_margin reports_dir build_dir
+  set file [open $reports_dir/eco_swaps.txt w]
+  set tried [dict create]
+  for {set step 0} {$step < 200 && $hold < $hold_target + $hold_margin} {incr step} {
+    set candidate NULL
+    lassign [worst_hold_path] endpoint cells
+    set endpoint_before [get_property $endpoint slack_min]
+    foreach inst $cells {
+      if {![dict exists $tried [$inst getName]] && [slower_master [$inst getMaster]] != "NULL"} {
+        set candidate $inst
+        break
+      }
+    }
+    if {$candidate == "NULL"} {
+      break
+    }
+    dict set tried [$candidate getName] 1
+    set old [$candidate getMaster]
+    $candidate swapMaster [slower_master $old]
+    set before $hold
+    measure_timing
+    if {$setup < $setup_target || $hold < $before || $slews > 0 || [get_property $endpoint slack_min] <= $endpoint_before} {
+      $candidate swapMaster $old
+      measure_timing
+      puts $file [format "undone %s %s, setup %.2f ps, hold %.2f ps" [$candidate getName] [$old getName] $setup $hold]
+      continue
+    }
+    puts $file [format "swapped %s %s to %s, setup %.2f ps, hold %.2f ps" [$candidate getName] [$old getName] \
+      [[$candidate getMaster] getName] $setup $hold]
+  }
+  close $file
+  puts [exec cat $reports_dir/eco_swaps.txt]
+  puts [format "eco: after the swaps, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
+  write_db $build_dir/eco.odb
+  write_status [expr {$hold < $hold_target ? [format "missed: hold %.1f ps" $hold] : "met"}]
+}
+
+proc start_swap {} {
+  global build_dir env
+  set env(ECO_PHASE) swap
+  file delete $build_dir/eco_status.txt
+  set log $build_dir/logs/eco_swap.log
+  puts "eco: threshold-voltage swaps for hold ($log)"
+  if {[catch {exec openroad -no_init -exit -threads $env(THREADS) -log $log flow/eco.tcl >@ stdout 2>@ stderr} error]} {
+    puts "eco: the swap session failed: $error"
+    exit 1
+  }
+  set status [string trim [exec cat $build_dir/eco_status.txt]]
+  puts "eco: after the swaps: $status"
+  return [expr {$status == "met"}]
+}
+
 # The mend runs in sessions of its own, in rounds: a round's repairs see the
 # incremental global route's estimate on the nets they make, and not the
 # wires, so a round that still misses a target is followed by another on its
@@ -241,12 +337,17 @@ proc start_mend {} {
 
 if {!($setup < $setup_target || $hold < $hold_target || $wide > 0 || $slews > 0 || [llength $long_wires] > 0)} {
   puts "eco: nothing to mend"
-  if {$phase == "mend"} {
+  if {$phase == "mend" || $phase == "swap"} {
     write_status met
   }
+} elseif {$phase == "swap"} {
+  swap_for_hold
 } elseif {!$mend_allowed} {
   puts "eco: a mend is needed but not allowed at this level; the routed database is kept"
 } elseif {$phase == "measure"} {
+  if {!($setup < $setup_target || $wide > 0 || $slews > 0 || [llength $long_wires] > 0) && [start_swap]} {
+    exit 0
+  }
   start_mend
 } else {
   mend

@@ -1,14 +1,16 @@
 # Global-route stage settings of the top
 #
-# One repair round, without hold repair. In runs 19 and 20 hold repair on this
-# estimate took over an hour for 800 to 1,224 buffers, and the incremental
-# global route after it had not ended after another hour. Without any round,
-# run 20 missed the slew limit on ten long scan and clock-gate nets routed
-# round the partitions, which the round's slew repair now buffers. Hold is left
-# to the repair stage's margin, and a few picoseconds can remain here (-5.7 ps
-# in run 23).
-set rounds {1}
-set hold_repair 0
+# Two rounds with hold repair, as in the partitions. Run 46 had one round
+# without hold repair and missed after its route: hold -5.3 ps at the drain
+# buffer's first entry, whose scan links lost up to 14.9 ps between this
+# estimate and the extraction, and one INVx1 at 321.8 ps against the 320 ps
+# slew limit, which this estimate read at 284 ps only after the round's last
+# incremental route, so no repair had seen it. The margin covers that loss.
+# (In runs 19 and 20, before the repair stage's hold margin, hold repair here
+# took over an hour for 800 to 1,224 buffers.)
+set rounds {1 2}
+set hold_repair 1
+set hold_margin 16
 
 # The legalizer's default reach is 27 um. A repair buffer (wire2959) found no
 # site within it and stopped the repair stage on DPL-0036 twice in run 26.
