@@ -448,6 +448,38 @@ sign-off's markers. Run 38 gives revision B's ECO on placement parasitics with p
      - 0 (router 0)
      - not read
 
+   * - 47
+     - lane
+     - run 44's repair database through the global-route stage of ``c24a5da`` (hold to 15 ps) and the
+       route, measured as the ECO stage does; the ECO stage of ``f41e7fc`` finds nothing to mend
+       (record 25)
+     - +48.2
+     - 0
+     - +10.0
+     - 0
+     - 0 (router 0)
+     - 4,040 (sign-off PASS)
+   * - 48
+     - decoder
+     - as run 47, from run 45's repair database (record 25)
+     - +21.6
+     - 0
+     - +6.5
+     - 0
+     - 0 (router 0)
+     - 3,615 (sign-off PASS)
+   * - 49
+     - top
+     - run 46's repair database through the global-route stage of ``f41e7fc`` (two rounds, hold to
+       16 ps) and the route; the ECO stage's threshold swaps took hold from -0.14 to +3.3 ps; figures from
+       its sign-off (record 25)
+     - +54.8
+     - 0
+     - +3.3
+     - 0
+     - 0 (router 0)
+     - 3,869 (sign-off: only the record check fails, record 25)
+
 Records
 =======
 
@@ -475,3 +507,4 @@ Records
 .. include:: r22_top_mend_rounds.rst
 .. include:: r23_lane_b_closed.rst
 .. include:: r24_release_run.rst
+.. include:: r25_hold_margins.rst

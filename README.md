@@ -40,18 +40,24 @@ the 1.49:1 outline on a 6 um supply pitch (record 17 in [runs/index.rst](runs/in
   SS, hold +0.14 ps at FF, IR 1.85%/1.93%, DRC, LVS), over one whole run and two `--only` runs for the
   four items that the whole run found no `synth.v` for.
 
-- A release run (run 43, `make release -j2 THREADS=7` from a clean clone of `2a420c8`) built the
-  decoder to its final views and the lane to its route, and was stopped: `make release` passed
-  `--record` with `--release`, and sign-off refuses that pair (`SIGNOFF ERROR`). Both partitions
-  needed a mend round, a detailed route of the whole partition each, so the release as committed then
-  did not fit in a working day. The causes of the mend rounds of both partitions and of the top are
-  now treated before the route (commits `5f51a2a` to `a883d3d`, record 24), and runs 44 to 46 routed
-  them beside each other. The decoder (run 45) now meets its input hold (`token_ready`, -1.8 ps in
-  run 43) and misses the ECO stage's 6 ps partition target on one scan link by 1.4 ps (4.6 ps). The
-  top (run 46, from run 31's chain database) has no long clock wire left and setup +47.8 ps, but hold
-  -5.3 ps on four first-entry endpoints and one slew, where run 31 had -15.0 ps and six long wires.
-  The lane (run 44) meets every ECO-stage target after its route (setup +49.9 ps, hold +6.7 ps, no
-  wide leaf), so it needs no mend round now. A mend round would still run at the decoder and the top.
+- A release run (run 43, `make release -j2 THREADS=7` from a clean clone of `2a420c8`) was stopped
+  when its first sign-off ended with `SIGNOFF ERROR`: `make release` passed `--record` with
+  `--release`, which sign-off refuses. It now passes `--release` alone. Both partitions needed a mend
+  round there, a detailed route of the whole level each, so the release did not fit in a working day.
+  The causes of the mend rounds are now treated before the route (records 24 and 25): the tree
+  builder's dummy loads, the constraints read after the parasitics, repeaters on the top's long clock
+  wires, and hold repaired at global route to 15 ps in the partitions and 16 ps at the top. With these,
+  runs 47 and 48 (lane and decoder) meet every ECO-stage target after their routes, and run 49 (the
+  top) meets all but hold, -0.14 ps at the input port's first entry. When hold is the only miss, the
+  ECO stage now first swaps cells on the worst hold paths to the next slower threshold in place, which
+  needs no route: 14 flop swaps took run 49 to +3.3 ps in a 262 s stage, where a mend round took 50 to
+  65 minutes (commits `c24a5da` and `f41e7fc`, record 25).
+- Signed off from a clone of `f41e7fc` (record 25): run 47's lane `SIGNOFF PASS dcmp_lane: 27 passed`
+  (setup +48.2 ps at SS, hold +10.0 ps at FF) and run 48's decoder `SIGNOFF PASS dcmp_decoder: 27
+  passed` (+21.6 ps, +6.5 ps). Run 49's top passes every design check (setup +54.8 ps, hold +3.3 ps,
+  IR 1.93%, DRC, LVS, levels against runs 29 and 35) and fails only sign-off's record check, since its
+  setup lies 44.4 ps above run 37's recorded +10.4 ps, outside the record's 2% of the period. These
+  three were built stage by stage at 4 to 6 threads and are not the layouts of record.
 
 The development runs were built stage by stage, not by one `make`. The partitions of runs 29 and 30
 were built from their tree stage with the scripts of `4d7e4c9`, and the top of run 31 to its tree stage
@@ -99,12 +105,14 @@ and `make handoff` and `make release` are written; none of the three has run to 
 Open, each listed in `signoff/pending` with its figure where sign-off reports it:
 
 - one clean `make signoff` at one commit, and the release run. The run of `3dc2a5f` was stopped in the
-  top's tree stage, and release run 43 (`2a420c8`) was stopped after its first sign-off ended with
-  `SIGNOFF ERROR` (record 24). The layouts of record (runs 29, 35, 37, 40 and 42) were made with
-  earlier scripts than this commit's, whose tree, repair and global-route stages now differ (record
-  24), so a `make` at this commit builds other layouts, not yet signed off. On this machine each mend
-  round costs a detailed route of the whole level (about 45 to 65 minutes); with a mend round at every
-  level the release takes longer than a working day of eight hours;
+  top's tree stage, and release run 43 (`2a420c8`) after its first sign-off ended with `SIGNOFF ERROR`
+  (record 24). The layouts of record (runs 29, 35, 37, 40 and 42) were made with earlier scripts than
+  this commit's, whose tree, repair, global-route and ECO stages now differ (records 24 and 25), so a
+  `make` at this commit builds other layouts, not yet signed off as a whole. A release compares its
+  figures with `runs/signoff.csv` within 2%, so the record has to be written first by a whole
+  `make signoff SIGNOFF_FLAGS=--record` at the release's scripts, and the release then run from a
+  clean checkout at the same thread count. From the stage times of runs 43 to 49, each of the two runs
+  takes about five and a half hours on this machine when no mend round is needed;
 - the engine at 142,952 synthesized cells against the requirements' estimate of about 111,000;
 - survivor 98 of B's lane sign-off (`dcmp_lane_bank_arbiter.sv:24`, a dispatcher write held through
   the whole hold at an idle bank) stays a survivor in sign-off's mutant check. Its only effect is the
@@ -137,7 +145,7 @@ KLayout, and rumur for `make model` (Debian package `rumur`).
 | `make ci` | `make test`, `signoff run --early` at every level, and the lane through placement with the floorplan check; `.ci/run` calls this with three jobs |
 | `make final-dcmp_lane` (or `dcmp_decoder`, `dcmp_engine`) | one level through synthesis, floorplan, power grid, scan flops, placement, clock tree, chains, repair, global and detailed routing, the final database, netlist, SPEF and GDS, in `build/` |
 | `make layout` | every level to GDS, partitions first, with the partitions' LEF and Liberty views for the top |
-| `make signoff` | every level of both revisions to GDS, the whole sign-off of every level and the project's own checks, each after what it reads (under `make -j` the partitions are signed off while the top is built), with each exit status in `build/results/`; it fails at the end if any failed |
+| `make signoff` | every level of both revisions to GDS, the whole sign-off of every level and the project's own checks, each after what it reads (under `make -j` the partitions are signed off while the top is built), with each exit status in `build/results/`; it fails at the end if any failed. `THREADS` sets the stages' threads (pin it: a route repeats exactly only at the same count) and `SIGNOFF_CORES` sign-off's cores |
 | `make scan-shift-dcmp_lane` (or another level) | scan shift simulation through every chain of the level's final netlist |
 | `make flat-timing` | the whole engine in sta, each partition copy with its own SPEF, both modes, slow and fast |
 | `make targets` | the final layout of each level held to the targets that sign-off does not measure |
