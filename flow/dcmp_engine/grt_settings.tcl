@@ -5,7 +5,9 @@
 # buffer's first entry, whose scan links lost up to 14.9 ps between this
 # estimate and the extraction, and one INVx1 at 321.8 ps against the 320 ps
 # slew limit, which this estimate read at 284 ps only after the round's last
-# incremental route, so no repair had seen it. The margin covers that loss.
+# incremental route, so no repair had seen it. The margin covers that loss,
+# but the loss moves with the route: in run 49 the input port's first entry
+# lost up to 19.6 ps, and the ECO stage's threshold swaps closed the rest.
 # (In runs 19 and 20, before the repair stage's hold margin, hold repair here
 # took over an hour for 800 to 1,224 buffers.)
 set rounds {1 2}
