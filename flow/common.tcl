@@ -901,11 +901,11 @@ proc add_clock_repeaters {wires prefix legalize} {
   return $wires
 }
 
-# The combinational cells of a timing path's data part, endpoint first. The
-# path's pins run from the endpoint back to the clock source, so the data part
-# is what lies between the endpoint and the first sequential cell, macro or
-# port before it.
-proc data_path_cells {pathend} {
+# The combinational cells of a timing path's data part, endpoint first, and
+# with launch set the launching flop after them. The path's pins run from the
+# endpoint back to the clock source, so the data part is what lies between the
+# endpoint and the first sequential cell, macro or port before it.
+proc data_path_cells {pathend {launch 0}} {
   set cells {}
   set first 1
   foreach pin [[$pathend path] pins] {
@@ -919,6 +919,9 @@ proc data_path_cells {pathend} {
     set inst [sta::sta_to_db_inst [$pin instance]]
     set master [$inst getMaster]
     if {[$master isSequential] || [$master isBlock]} {
+      if {$launch && ![$master isBlock]} {
+        lappend cells $inst
+      }
       break
     }
     if {[lsearch -exact $cells $inst] < 0} {

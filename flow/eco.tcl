@@ -215,25 +215,7 @@ proc slower_master {master} {
 # The worst hold path over every path group, its endpoint pin and its cells
 proc worst_hold_path {} {
   set pathend [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack -group_path_count 1] 0]
-  return [list [lindex [[$pathend path] pins] 0] [hold_path_cells $pathend]]
-}
-
-proc hold_path_cells {pathend} {
-  set cells [data_path_cells $pathend]
-  foreach pin [lrange [[$pathend path] pins] 1 end] {
-    if {[$pin is_top_level_port]} {
-      break
-    }
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} {
-      break
-    }
-    if {[[$inst getMaster] isSequential]} {
-      lappend cells $inst
-      break
-    }
-  }
-  return $cells
+  return [list [lindex [[$pathend path] pins] 0] [data_path_cells $pathend 1]]
 }
 
 proc swap_for_hold {} {
@@ -335,7 +317,8 @@ proc start_mend {} {
   exit 0
 }
 
-if {!($setup < $setup_target || $hold < $hold_target || $wide > 0 || $slews > 0 || [llength $long_wires] > 0)} {
+set other_misses [expr {$setup < $setup_target || $wide > 0 || $slews > 0 || [llength $long_wires] > 0}]
+if {!($other_misses || $hold < $hold_target)} {
   puts "eco: nothing to mend"
   if {$phase == "mend" || $phase == "swap"} {
     write_status met
@@ -345,7 +328,7 @@ if {!($setup < $setup_target || $hold < $hold_target || $wide > 0 || $slews > 0 
 } elseif {!$mend_allowed} {
   puts "eco: a mend is needed but not allowed at this level; the routed database is kept"
 } elseif {$phase == "measure"} {
-  if {!($setup < $setup_target || $wide > 0 || $slews > 0 || [llength $long_wires] > 0) && [start_swap]} {
+  if {!$other_misses && [start_swap]} {
     exit 0
   }
   start_mend
