@@ -77,6 +77,11 @@ result-eco-budget-bad-input: final-dcmp_lane
 result-signoff-dcmp_engine_b: $(FLOW_BUILD_DIR)/eco/dcmp_engine/final.gds result-signoff-dcmp_lane_b result-signoff-dcmp_decoder
 result-eco-top-check: $(FLOW_BUILD_DIR)/eco/dcmp_engine/final.gds
 
+# The checks and B's lane wait for the top's floorplan. Otherwise they take
+# every job slot in the pass that writes the hashes of the partitions' views,
+# and the top's chain, the longest, waits for a slot.
+$(addprefix result-,$(SIGNOFF_CHECKS)) $(FLOW_BUILD_DIR)/eco/dcmp_lane/final.odb: | $(FLOW_BUILD_DIR)/dcmp_engine/floorplan.odb
+
 .PHONY: $(SIGNOFF_CHECKS)
 # Sign-off runs beside the top's stages and B's lane route under make -j, so
 # its cores can be set apart from the stages' threads.
