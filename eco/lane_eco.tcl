@@ -264,21 +264,26 @@ if {![info exists ::env(ECO_SIZE)] || $::env(ECO_SIZE)} {
 }
 
 # A cell of A that the repair resized is locked where it is if its new
-# footprint, at the same origin, overlaps no other cell (the fillers are out).
-# Any other is given its master back, since the legalizer could move it, and
-# every cell of A is then held for a second repair of the new cells alone.
+# footprint, at the same origin, keeps the legalizer's padding of one site on
+# each side to every other cell (the fillers are out). Any other is given its
+# master back, since the legalizer could move it, and every cell of A is then
+# held for a second repair of the new cells alone. A footprint that only
+# missed the padding passed here once and failed the final placement check
+# after the route (place1156, a BUFx2 grown into its neighbour's padding).
 proc fits_in_place {inst} {
+  set block [ord::get_db_block]
   set box [$inst getBBox]
-  set core [[ord::get_db_block] getCoreArea]
+  set core [$block getCoreArea]
   if {[$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     return 0
   }
-  foreach other [[ord::get_db_block] getInsts] {
+  set gap [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+  foreach other [$block getInsts] {
     if {$other == $inst} {
       continue
     }
     set other_box [$other getBBox]
-    if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] \
+    if {[$other_box xMin] < [$box xMax] + $gap && [$other_box xMax] + $gap > [$box xMin] \
         && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
       return 0
     }
