@@ -479,6 +479,43 @@ sign-off's markers. Run 38 gives revision B's ECO on placement parasitics with p
      - 0
      - 0 (router 0)
      - 3,869 (sign-off: only the record check fails, record 25)
+   * - 50
+     - lane
+     - ``make signoff`` from a clean clone of ``d31c378``, 7 threads; nothing to mend (record 26)
+     - +48.2
+     - 0
+     - +10.0
+     - 0
+     - 0 (router 0)
+     - 4,040 (sign-off PASS)
+   * - 50
+     - decoder
+     - as the lane; two threshold swaps in the ECO stage (record 26)
+     - +19.9
+     - 0
+     - +9.6
+     - 0
+     - 0 (router 0)
+     - 3,615 (sign-off PASS)
+   * - 50
+     - top
+     - route, with the partitions of run 50; ECO stage's measure, then a mend round stopped at the
+       session's end (record 26)
+     - +12.9
+     - 0
+     - -1.5
+     - 0
+     - 0 (router 0)
+     - n/a
+   * - 50
+     - lane B
+     - ECO on run 50's lane: failed the final placement check after its second route (record 26)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 =======
@@ -508,3 +545,4 @@ Records
 .. include:: r23_lane_b_closed.rst
 .. include:: r24_release_run.rst
 .. include:: r25_hold_margins.rst
+.. include:: r26_record_run.rst

@@ -1,17 +1,17 @@
 name,figure,value
 dcmp_decoder,bench_bytes_per_kcycle,1352
-dcmp_decoder,cell_area_um2,3596.73
+dcmp_decoder,cell_area_um2,3615.4
 dcmp_decoder,core_area_um2,12307.3
 dcmp_decoder,die_area_um2,12602.3
 dcmp_decoder,excepted_endpoints,0
 dcmp_decoder,exceptions,2
-dcmp_decoder,hold_slack_ns,0.00871
+dcmp_decoder,hold_slack_ns,0.009572
 dcmp_decoder,period_ns,1.111
-dcmp_decoder,power_mw,34.3639
-dcmp_decoder,setup_slack_ns,0.017433
+dcmp_decoder,power_mw,34.3732
+dcmp_decoder,setup_slack_ns,0.01989
 dcmp_decoder,synth_cells,23802
 dcmp_decoder,timed_endpoints,18642
-dcmp_decoder,wire_length_um,187760
+dcmp_decoder,wire_length_um,189074
 dcmp_engine,bench_bytes_per_kcycle,1352
 dcmp_engine,cell_area_um2,3872.24
 dcmp_engine,core_area_um2,80887.4
@@ -43,18 +43,18 @@ dcmp_engine_b,synth_cells,22102
 dcmp_engine_b,timed_endpoints,25484
 dcmp_engine_b,wire_length_um,285248
 dcmp_lane,bench_bytes_per_kcycle,1352
-dcmp_lane,cell_area_um2,4017.99
-dcmp_lane,core_area_um2,11761.8
-dcmp_lane,die_area_um2,12013.9
+dcmp_lane,cell_area_um2,4040.29
+dcmp_lane,core_area_um2,11770.4
+dcmp_lane,die_area_um2,12026.9
 dcmp_lane,excepted_endpoints,0
 dcmp_lane,exceptions,2
-dcmp_lane,hold_slack_ns,0.005717
+dcmp_lane,hold_slack_ns,0.010044
 dcmp_lane,period_ns,1.111
-dcmp_lane,power_mw,22.1287
-dcmp_lane,setup_slack_ns,0.044364
+dcmp_lane,power_mw,22.075
+dcmp_lane,setup_slack_ns,0.048238
 dcmp_lane,synth_cells,24262
 dcmp_lane,timed_endpoints,21710
-dcmp_lane,wire_length_um,218598
+dcmp_lane,wire_length_um,214477
 dcmp_lane_b,bench_bytes_per_kcycle,1352
 dcmp_lane_b,cell_area_um2,4027.9
 dcmp_lane_b,core_area_um2,11770.4

@@ -59,6 +59,17 @@ the 1.49:1 outline on a 6 um supply pitch (record 17 in [runs/index.rst](runs/in
   setup lies 44.4 ps above run 37's recorded +10.4 ps, outside the record's 2% of the period. These
   three were built stage by stage at 4 to 6 threads and are not the layouts of record.
 
+- Run 50 (record 26), `make -k -j3 signoff SIGNOFF_FLAGS=--record THREADS=7 SIGNOFF_CORES=3` from a
+  clean clone of `d31c378`, built and signed off both partitions through make for the first time:
+  `SIGNOFF PASS dcmp_lane: 26 passed` (setup +48.2 ps at SS, hold +10.0 ps at FF) and
+  `SIGNOFF PASS dcmp_decoder: 26 passed` (+19.9 ps, +9.6 ps after two threshold swaps in the ECO
+  stage), with their scan shift and four-state checks; their rows of `runs/signoff.csv` come from it.
+  It did not finish. The top routed with setup +12.9 ps, hold -1.5 ps and four slews over the limit,
+  and was in a mend round when the session ended. B's lane failed the final placement check after its
+  route, because a cell of A resized in place had grown into its neighbour's padding; the ECO now keeps
+  a resized cell only with the legalizer's two-site gap (`c70bb0f`). The checks and B's lane now also
+  wait for the top's floorplan, which had waited 18 minutes for a job slot (`5180edd`).
+
 The development runs were built stage by stage, not by one `make`. The partitions of runs 29 and 30
 were built from their tree stage with the scripts of `4d7e4c9`, and the top of run 31 to its tree stage
 at `4d7e4c9` and routed at `f49e29f`. The mends of runs 33 to 35 ran with the scripts of `e236fe4` and
@@ -105,14 +116,16 @@ and `make handoff` and `make release` are written; none of the three has run to 
 Open, each listed in `signoff/pending` with its figure where sign-off reports it:
 
 - one clean `make signoff` at one commit, and the release run. The run of `3dc2a5f` was stopped in the
-  top's tree stage, and release run 43 (`2a420c8`) after its first sign-off ended with `SIGNOFF ERROR`
-  (record 24). The layouts of record (runs 29, 35, 37, 40 and 42) were made with earlier scripts than
-  this commit's, whose tree, repair, global-route and ECO stages now differ (records 24 and 25), so a
-  `make` at this commit builds other layouts, not yet signed off as a whole. A release compares its
-  figures with `runs/signoff.csv` within 2%, so the record has to be written first by a whole
-  `make signoff SIGNOFF_FLAGS=--record` at the release's scripts, and the release then run from a
-  clean checkout at the same thread count. From the stage times of runs 43 to 49, each of the two runs
-  takes about five and a half hours on this machine when no mend round is needed;
+  top's tree stage, release run 43 (`2a420c8`) after its first sign-off ended with `SIGNOFF ERROR`
+  (record 24), and run 50 (`d31c378`) at the end of its session, with the top in a mend round and B's
+  lane failed (record 26). From run 50's stage times a whole `make signoff` takes about eight hours on
+  this machine (the partitions to their views 1 h 20, the top to its route 3 h 25, a mend round 1 h,
+  the top's sign-off about 1 h 45), so the top's global-route stage (4,828 s for 1,529 hold buffers)
+  and its slews after the route must shrink before the closing run and the release can run
+  uninterrupted. The layouts of record (runs 29, 35, 37, 40 and 42) were made with earlier scripts
+  than this commit's, so a `make` at this commit builds other layouts, of which only run 50's
+  partitions are signed off. A release compares its figures with `runs/signoff.csv` within 2%, so the
+  record of the top and of both B levels has to be written first at the release's scripts;
 - the engine at 142,952 synthesized cells against the requirements' estimate of about 111,000;
 - survivor 98 of B's lane sign-off (`dcmp_lane_bank_arbiter.sv:24`, a dispatcher write held through
   the whole hold at an idle bank) stays a survivor in sign-off's mutant check. Its only effect is the
