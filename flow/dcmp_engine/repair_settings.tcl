@@ -1,8 +1,8 @@
 # Repair stage settings of the top
 #
-# Hold is repaired here with placement parasitics only, since the global-route
-# stage has no hold repair at the top, and the top's register paths lose 12 to
-# 15 ps of hold between the two estimates (run 23), so the margin is wider.
+# The top's register paths lose 12 to 15 ps of hold between the placement and
+# global-route estimates (run 23), so the margin here is wider than at the
+# partitions. The global-route stage repairs hold again to its own margin.
 # At 22 ps, 6,101 of the top's 12,385 endpoints were under the margin and the
 # stage stopped on DPL-0036 after 5,811 hold buffers (run 26).
 set hold_margin 15
