@@ -184,7 +184,8 @@ reused as far as its inputs still match, as long as the copy keeps the files' da
 `rsync -a`). Because `touch` no longer redoes a stage, we remove its product instead (for example
 `build/dcmp_lane/place.odb`).
 
-The test command is `make ci`. On commit `91951b4`, `.ci/run` passed on a clean clone with an empty
-HOME in 15.6 minutes, beside one ECO route at 4 threads: model self-test, every level's function
-checks with the top's mutants, `--early` at every level, and the lane through placement with the
-floorplan check. The commit after it changes only this line.
+The test command is `make ci`. On commit `c70bb0f`, `.ci/run` passed on a clean clone with an empty
+HOME in 22.7 minutes, at the lowest priority beside two routes of 7 threads: model self-test, every
+level's function checks with the top's mutants, `--early` at every level, and the lane through
+placement with the floorplan check. The commits after it change a comment, the run records and the
+README.
