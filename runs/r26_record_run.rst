@@ -78,8 +78,10 @@ so two cells need a gap of two sites. A BUFx3 at ``place1156`` leaves one site t
 BUFx4 none. ``check_placement`` with the padding fails on both, and the fixed check, which asks for
 the two-site gap, now refuses both and keeps the BUFx2 (``c70bb0f``). Run 40 had no resized cell at
 such a gap. B's ECO at ``c70bb0f`` was started on run 50's lane beside the run (run 51). Its edit added
-240 cells, resized 21 of A and moved none (budget 250), with setup +25.1 ps after sizing, and it was
-still routing when the session ended.
+240 cells, resized 21 of A and moved none (budget 250), with setup +25.1 ps after sizing. Its first
+attempt stopped after 66 minutes on DRT-1231 at the same pin as before, so that stop does not come
+from the resized cells, and every build of B's lane now costs two routes. The second attempt was still
+routing when the session ended, so the padding fix has not yet been seen to pass after a route.
 
 The top took 3 h 25 min from its floorplan to its route. Its global-route stage took 4,828 s for
 1,529 hold buffers in two rounds (run 49: 1,460 s for 982), and after the route four drivers were
