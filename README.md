@@ -67,7 +67,7 @@ the 1.49:1 outline on a 6 um supply pitch (record 17 in [runs/index.rst](runs/in
   It did not finish. The top routed with setup +12.9 ps, hold -1.5 ps and four slews over the limit,
   and was in a mend round when the session ended. B's lane failed the final placement check after its
   route, because a cell of A resized in place had grown into its neighbour's padding; the ECO now keeps
-  a resized cell only with the legalizer's two-site gap (`c70bb0f`). The checks and B's lane now also
+  a resized cell only with the legalizer's two-site gap (`c70bb0f`), which has not yet been seen to pass after a route. The checks and B's lane now also
   wait for the top's floorplan, which had waited 18 minutes for a job slot (`5180edd`).
 
 The development runs were built stage by stage, not by one `make`. The partitions of runs 29 and 30
