@@ -85,9 +85,13 @@ $(addprefix result-,$(SIGNOFF_CHECKS)) $(FLOW_BUILD_DIR)/eco/dcmp_lane/final.odb
 .PHONY: $(SIGNOFF_CHECKS)
 # Sign-off runs beside the top's stages and B's lane route under make -j, so
 # its cores can be set apart from the stages' threads.
+# The top's sign-off comes last, when most slots are free, and its DRC runs
+# window by window on one core each (168 windows of about 3 minutes in run 49),
+# so it takes its own count.
 SIGNOFF_CORES ?= $(THREADS)
+TOP_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
 $(foreach level,$(LEVELS),signoff-$(level)) signoff-dcmp_lane_b signoff-dcmp_engine_b: signoff-%:
-	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/$*
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(if $(filter dcmp_engine%,$*),$(TOP_SIGNOFF_CORES),$(SIGNOFF_CORES)) --out build/signoff/$*
 
 $(foreach level,$(LEVELS),scan-shift-$(level)): scan-shift-%:
 	bash tests/scan/run.sh $*
@@ -150,13 +154,15 @@ eco-patch: eco-synth
 
 # The detailed route can stop on a pin that it finds no access to (DRT-1231,
 # on a net that no edit touched); the ECO then runs again with that pin's net
-# routed again as well, three times at most.
+# routed again as well, three times at most. A failed attempt's log is kept as
+# eco_lane_attemptN.log.
 eco-lane: eco-patch
 	pins=""; for attempt in 1 2 3; do \
 	  if LEVEL=dcmp_lane STAGE=eco_lane FLOW_BUILD_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_EDITS=$(ECO_LANE)/edits.txt \
 	    ECO_ROUTE=$(ECO_ROUTE) ECO_ACCESS_PINS="$$pins" \
 	    $(TIME) -o $(ECO_LANE)/logs/eco_lane.time $(OPENROAD) -log $(ECO_LANE)/logs/eco_lane.log eco/lane_eco.tcl > /dev/null; then \
 	    break; fi; \
+	  cp $(ECO_LANE)/logs/eco_lane.log $(ECO_LANE)/logs/eco_lane_attempt$$attempt.log; \
 	  new=$$(grep -o 'DRT-1231\] Pin [^ ]* does not have access point' $(ECO_LANE)/logs/eco_lane.log | awk '{print $$3}'); \
 	  if [ -z "$$new" ] || [ $$attempt = 3 ]; then tail -20 $(ECO_LANE)/logs/eco_lane.log; exit 1; fi; \
 	  echo "eco-lane: no access point on $$new; the ECO runs again with its net routed again"; pins="$$pins $$new"; \
