@@ -163,7 +163,9 @@ lane in its four lane places, so B's engine views differ from A's only through t
    * - LEF
      - abstract with pins, obstructions and supply straps, for each level
    * - Liberty
-     - timing model of each level at the slow, typical and fast corners
+     - timing model of each level at the slow, typical and fast corners. Every input pin carries a
+       ``max_transition`` of 320 ps, the smallest ``default_max_transition`` of the cell libraries
+       that the level is built from, since the model's own writer gives its pins no slew limit
    * - netlist
      - Verilog netlist of each level after routing
    * - SPEF

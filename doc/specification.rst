@@ -1229,6 +1229,11 @@ mean to within 8 ps, and ``axil_clk`` against ``clk`` in the same way, again wit
 global route measures. Run 26 balanced the partitions against each other only on the placement
 estimate, and flat timing found the decoder 37 ps after the lanes.
 
+Each input pin of a partition's timing view carries the slew limit of the cells behind it, 320 ps, the
+smallest ``default_max_transition`` of the cell libraries of its corner. The view's writer gives its pins
+no limit, so neither the top's repair nor sign-off held the wires into a partition to any slew: after
+run 50's route, a lane's scan input read 1,194 ps and a functional input 426 ps on its extraction.
+
 Scan chains
 -----------
 
