@@ -1302,7 +1302,7 @@ is back under 90% of the limit.
      - 150 um
    * - hold margin of the global-route stage
      - 15 ps
-     - 16 ps
+     - 16 ps, 28 ps behind a clock repeater
 
 The partitions keep 6 ps of hold because flat timing reads hold inside a block 4 to 6 ps worse than
 the block alone, and sign-off read the decoder's worst hold path 5.7 ps worse than the flow's own
@@ -1349,9 +1349,33 @@ drain buffer's first entry lost up to 14.9 ps in run 46. After the launching and
 part, the launching clock came 15 ps earlier on the extraction than on the estimate and the capturing
 clock, behind the repeaters, only 2 ps, since the estimate read the launching side's long clock nets at
 up to 1.9 times their extracted capacitance. The top therefore repairs hold at global route as well,
-to 16 ps, in two rounds as the partitions do. The second round also repairs the slews that the first
-round's incremental route leaves behind (an INVx1 read 284 ps after that route and 321.8 ps on the
-wires in run 46, against the 320 ps limit).
+in two rounds as the partitions do. The second round also repairs the slews that the first round's
+incremental route leaves behind (an INVx1 read 284 ps after that route and 321.8 ps on the wires in
+run 46, against the 320 ps limit).
+
+The top's margin there stays at 16 ps. Lowered to 15 ps, run 53 routed to -10.9 ps at the input
+port's first entry and needed a mend round, and run 55 to -6.8 ps, which threshold swaps closed (record
+27). That entry's clock gate hangs 100.8 um from its feed chain, behind the repair stage's clock
+repeaters, and on such long clock wires the estimate is slow: its registers lost 19.6 ps (run 49) and
+over 21 ps (run 53) between the estimate and the extraction. Registers clocked behind a clock repeater,
+437 in run 55's database through clock buffers and gates, are therefore repaired with 12 ps more hold
+uncertainty than the constraints give. A larger margin everywhere would cost many buffers: on run 50's
+repair database, 858 endpoints are under 16 ps at global route and 4,290 under 20 ps.
+
+The stage is also where the top spent its time. Replayed alone, run 50's global-route stage took 77
+minutes, 66 of them in hold repair. On the global routes the resizer routes again after every buffer,
+and each update walks the whole routing grid, so a buffer cost 1 to 5 s. The second round took 46
+minutes for 357 buffers: the legalizer's padding stays set after the first round's legalization, the
+resizer's own legalization honours it, and it legalized the whole design after every 24 buffers (15
+times), against every 230 in the first round. At the top, the hold repair therefore times the global
+routes' parasitics written out and annotated, and estimates only the nets that it makes or changes, on
+Steiner trees, until the round's end routes them; the design and setup repairs stay on the global
+routes, since the annotation reads the top's long paths 1 to 3% faster and leaves the port nets without
+wires. The second round repairs without the padding. Drivers over 80% of the slew limit are sized up
+after each round's design repair, since the resizer's slew margin leaves them (on run 50's global
+routes with a 25% margin, 24 drivers over 256 ps and two NAND2x1 at 313 ps), and run 50's four slews
+over 320 ps after the route came from drivers that a global route read at 280 to 299 ps. The
+partitions' stage takes about 3 minutes and is left as run 50 ran it, so that their layouts repeat.
 
 Protocol models
 ===============

@@ -930,3 +930,65 @@ proc data_path_cells {pathend {launch 0}} {
   }
   return $cells
 }
+
+# Drivers near the slew limit on the wires after the resizer are sized up
+# within their own cell family until they are under a fraction of the limit,
+# the default_max_transition of the cell libraries. The resizer left one INVx6
+# at 327.8 ps, driving lane_drain_index[3] to all four lanes over 250 um (run
+# 34), and once it was sized up a BUFx3 beside it went over the limit on its
+# rerouted wire, so a driver close to the limit counts too. repair_design's
+# slew margin does not do this: on run 50's top at global route with a margin
+# of 25%, it left 24 drivers over 80% of the limit, two NAND2x1 at 313 ps.
+set slew_limit 320
+proc size_up_slew_drivers {fraction tag} {
+  global slew_limit repair_dont_use
+  set block [ord::get_db_block]
+  set resized 0
+  foreach pass {1 2} {
+    foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+      set before [get_property $pin slew_max]
+      if {$before <= $fraction * $slew_limit} {
+        continue
+      }
+      set name [get_full_name [$pin instance]]
+      set inst [$block findInst $name]
+      if {$inst == "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.+)x[^_x]+_(ASAP7_75t_\w+)$} $master -> function suffix]} {
+        continue
+      }
+      set area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+      set larger {}
+      foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+          set candidate_name [$candidate getName]
+          set candidate_area [expr {[$candidate getWidth] * [$candidate getHeight]}]
+          if {![regexp "^${function}x\[^_x\]+_${suffix}\$" $candidate_name] || $candidate_area <= $area} {
+            continue
+          }
+          set barred 0
+          foreach pattern $repair_dont_use {
+            if {[string match $pattern $candidate_name]} {
+              set barred 1
+            }
+          }
+          if {!$barred} {
+            lappend larger [list $candidate_area $candidate_name]
+          }
+        }
+      }
+      foreach candidate [lsort -integer -index 0 $larger] {
+        replace_cell $name [lindex $candidate 1]
+        if {[get_property $pin slew_max] <= $fraction * $slew_limit} {
+          break
+        }
+      }
+      puts [format "%s: slew %.1f ps at %s, %s to %s (%.1f ps)" $tag $before [get_full_name $pin] $master \
+        [[$inst getMaster] getName] [get_property $pin slew_max]]
+      incr resized
+    }
+  }
+  return $resized
+}

@@ -86,65 +86,6 @@ proc write_status {text} {
   close $file
 }
 
-# Drivers near the slew limit on the wires after the resizer are sized up
-# within their own cell family until they are under 90% of the limit. The
-# resizer left one INVx6 at 327.8 ps, driving lane_drain_index[3] to all four
-# lanes over 250 um (run 34), and once it was sized up a BUFx3 beside it went
-# over the limit on its rerouted wire, so a driver close to the limit counts too.
-set slew_limit 320
-proc size_up_slew_drivers {} {
-  global slew_limit repair_dont_use
-  set block [ord::get_db_block]
-  set resized 0
-  foreach pass {1 2} {
-    foreach pin [get_pins -hierarchical * -filter "direction == output"] {
-      set before [get_property $pin slew_max]
-      if {$before <= 0.9 * $slew_limit} {
-        continue
-      }
-      set name [get_full_name [$pin instance]]
-      set inst [$block findInst $name]
-      if {$inst == "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
-        continue
-      }
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(.+)x[^_x]+_(ASAP7_75t_\w+)$} $master -> function suffix]} {
-        continue
-      }
-      set area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
-      set larger {}
-      foreach lib [[ord::get_db] getLibs] {
-        foreach candidate [$lib getMasters] {
-          set candidate_name [$candidate getName]
-          set candidate_area [expr {[$candidate getWidth] * [$candidate getHeight]}]
-          if {![regexp "^${function}x\[^_x\]+_${suffix}\$" $candidate_name] || $candidate_area <= $area} {
-            continue
-          }
-          set barred 0
-          foreach pattern $repair_dont_use {
-            if {[string match $pattern $candidate_name]} {
-              set barred 1
-            }
-          }
-          if {!$barred} {
-            lappend larger [list $candidate_area $candidate_name]
-          }
-        }
-      }
-      foreach candidate [lsort -integer -index 0 $larger] {
-        replace_cell $name [lindex $candidate 1]
-        if {[get_property $pin slew_max] <= 0.9 * $slew_limit} {
-          break
-        }
-      }
-      puts [format "eco: slew %.1f ps at %s, %s to %s (%.1f ps)" $before [get_full_name $pin] $master \
-        [[$inst getMaster] getName] [get_property $pin slew_max]]
-      incr resized
-    }
-  }
-  return $resized
-}
-
 proc mend {} {
   global setup hold slews setup_target hold_target hold_margin wide build_dir long_wires
   set state [eco_begin]
@@ -163,7 +104,7 @@ proc mend {} {
   # top's nets where the repair stage saw none (run 31), so every mend
   # repairs slew with a margin.
   repair_design -slew_margin 10 -cap_margin 10 -verbose
-  size_up_slew_drivers
+  size_up_slew_drivers 0.9 eco
   # A repeater whose midpoint falls on a partition is legalized far from it,
   # and the hold repair had timed the clock with the repeater at the midpoint:
   # in the top's first round from run 31's route, the input port's first clock

@@ -8,17 +8,6 @@ set_propagated_clock [all_clocks]
 set_wire_parasitics
 set_dont_use $repair_dont_use
 
-set_global_routing_layers
-global_route -allow_congestion -congestion_report_file $reports_dir/grt_congestion.rpt -verbose
-estimate_parasitics -global_routing
-# the port delays' reference on the global route (common.tcl)
-reread_flow_constraints
-
-set report $reports_dir/grt_timing.txt
-report_worst_slack -max > $report
-report_worst_slack -min >> $report
-puts [exec cat $report]
-
 # Repair on the routed estimate, twice: the first round's new routes lengthen
 # some nets again (slews of 420 ps on a 47-pin net in the lane).
 set rounds {1 2}
@@ -28,19 +17,117 @@ set hold_repair 1
 # lane and 10.6 ps in the decoder (runs 44 and 45), so the margin is 15 ps.
 set hold_margin 15
 set placement_options {}
+# Drivers over this fraction of the slew limit are sized up after
+# repair_design in each round (0: none)
+set slew_size_fraction 0
+# The hold repair times the global routes' parasitics annotated from a file
+# (1), or the global routes themselves (0); see annotate_global_routes.
+set annotate_routes 0
+# Registers clocked behind a repeater of a long clock wire get this much more
+# hold uncertainty in the repairs (ps; 0: none), since the estimate reads long
+# clock wires slower than the extraction does (see clock_pins_behind_repeaters).
+set repeated_clock_hold_extra 0
+# The legalizer's padding stays set in the session after each round's
+# legalization, and the resizer's own legalization honours it. A padding here
+# is set for the repairs of the next round; empty leaves the legalization's.
+set repair_padding {}
 source_level_settings grt
+
+set_global_routing_layers
+global_route -allow_congestion -congestion_report_file $reports_dir/grt_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+# the port delays' reference on the global route (common.tcl)
+reread_flow_constraints
+
+set report $reports_dir/grt_timing.txt
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+puts [exec cat $report]
+
+# With annotate_routes, the hold repair times the parasitics of the global
+# routes, written out and annotated, and estimates only the nets that it makes
+# or changes, on Steiner trees; their routes are made at the end of the round.
+# On the global routes themselves the resizer routes again after each buffer,
+# and each of those updates walks the whole routing grid (0.57 um cells on the
+# top): 1 to 5 s a buffer, 66 minutes for the top's 1,529 hold buffers in run
+# 50's stage replayed alone. The annotated delays read 1 to 3% under the
+# global routes' own on the top's long paths and leave the port nets without
+# wires, so the design and setup repairs keep the global routes (with every
+# repair on the annotation, a global route of the result read setup -3.9 ps
+# and three slews of 530 to 556 ps).
+proc annotate_global_routes {} {
+  global build_dir
+  estimate_parasitics -global_routing -spef_file $build_dir/grt_estimate.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/grt_estimate_$corner.spef
+  }
+  est::set_parasitics_src placement
+}
+# The clock pins of the registers behind a long clock wire's repeater
+# (add_clock_repeaters), through clock buffers and clock gates
+proc clock_pins_behind_repeaters {} {
+  set queue [get_cells -hierarchical *clkrepeat*]
+  set seen [dict create]
+  set pins {}
+  while {[llength $queue] > 0} {
+    set cell [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set name [get_full_name $cell]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      foreach net [get_nets -quiet -of_objects $output] {
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+          set ref [get_property [$load instance] ref_name]
+          if {[string match ICG* $ref] || [string match BUF* $ref] || [string match INV* $ref]} {
+            lappend queue [$load instance]
+          } elseif {[string match SDF* $ref] || [string match DFF* $ref]} {
+            lappend pins $load
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+if {$repeated_clock_hold_extra > 0} {
+  set channel [open $sdc_file]
+  set sdc [read $channel]
+  close $channel
+  if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]} $sdc -> base_hold_uncertainty]} {
+    error "grt: no hold uncertainty for all clocks in $sdc_file"
+  }
+  set repeated_pins [clock_pins_behind_repeaters]
+  if {[llength $repeated_pins] > 0} {
+    set_clock_uncertainty -hold [expr {$base_hold_uncertainty + $repeated_clock_hold_extra}] $repeated_pins
+  }
+  puts "grt: hold uncertainty [expr {$base_hold_uncertainty + $repeated_clock_hold_extra}] ps on [llength $repeated_pins] register clock pins behind clock repeaters"
+}
 foreach round $rounds {
   global_route -start_incremental
   repair_design -slew_margin 15 -cap_margin 15
+  if {$slew_size_fraction > 0} {
+    size_up_slew_drivers $slew_size_fraction grt
+  }
   repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
   if {$hold_repair} {
+    if {$annotate_routes} {
+      annotate_global_routes
+    }
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20 -verbose
   }
   set_placement_padding -global -left 1 -right 1
   detailed_placement {*}$placement_options
+  if {$repair_padding != ""} {
+    set_placement_padding -global -left $repair_padding -right $repair_padding
+  }
   global_route -end_incremental -congestion_report_file $reports_dir/grt_congestion_$round.rpt -verbose
   estimate_parasitics -global_routing
 }
+set_placement_padding -global -left 1 -right 1
 check_placement -verbose
 
 report_worst_slack -max >> $report

@@ -13,6 +13,30 @@
 set rounds {1 2}
 set hold_repair 1
 set hold_margin 16
+# The input port's first entry lost 19.6 ps (run 49) and over 21 ps (run 53:
+# over 10.6 ps at this stage's end, -10.9 ps after the route) between this
+# estimate and the extraction: its clock gate hangs 100.8 um
+# from the feed chain, behind the repair stage's clock repeaters, and the
+# estimate reads long clock wires slow (record 25). Run 53, with a 15 ps
+# margin, routed to -10.9 ps there, and the swaps reached -2.6 ps. Registers
+# behind a clock repeater are repaired with 12 ps more.
+set repeated_clock_hold_extra 12
+
+# Slews after the route: run 50's top had four pins over 320 ps on the
+# extraction (place1451/Y 327 ps, _2025_/Y 325 ps), which a global route of
+# its global-route database read at 280 to 299 ps, and on the top's drivers
+# over 150 ps the extraction read up to 1.32 times that estimate (99th
+# percentile 1.20). Drivers over 80% of the limit (256 ps) are sized up here,
+# ahead of the hold repair.
+set slew_size_fraction 0.8
+
+# The hold repair times the global routes annotated from a file (grt.tcl),
+# and the second round's repairs run without the legalization's padding:
+# with it, the second round of run 50 legalized the whole design after every
+# 24 hold buffers on average (15 times for 357 buffers, 46 of the stage's 77
+# minutes when replayed alone), against every 230 in the first.
+set annotate_routes 1
+set repair_padding 0
 
 # The legalizer's default reach is 27 um. A repair buffer (wire2959) found no
 # site within it and stopped the repair stage on DPL-0036 twice in run 26.
