@@ -155,9 +155,11 @@ eco-patch: eco-synth
 # The detailed route can stop on a pin that it finds no access to (DRT-1231,
 # on a net that no edit touched); the ECO then runs again with that pin's net
 # routed again as well, three times at most. A failed attempt's log is kept as
-# eco_lane_attemptN.log.
+# eco_lane_attemptN.log. The pins of eco/access_pins.txt, where earlier ECO
+# routes of the frozen lane stopped, have their nets routed again from the
+# first attempt, since each attempt is a detailed route of the whole lane.
 eco-lane: eco-patch
-	pins=""; for attempt in 1 2 3; do \
+	pins="$$(sed -e '/^#/d' -e 's/ .*//' eco/access_pins.txt)"; for attempt in 1 2 3; do \
 	  if LEVEL=dcmp_lane STAGE=eco_lane FLOW_BUILD_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_EDITS=$(ECO_LANE)/edits.txt \
 	    ECO_ROUTE=$(ECO_ROUTE) ECO_ACCESS_PINS="$$pins" \
 	    $(TIME) -o $(ECO_LANE)/logs/eco_lane.time $(OPENROAD) -log $(ECO_LANE)/logs/eco_lane.log eco/lane_eco.tcl > /dev/null; then \
@@ -299,7 +301,7 @@ engine-views: layout $(ECO_TOP)/final.gds
 
 # Revision B in make: the ECO's targets run again only when what they read
 # changes (revision A's lane and top, the patches, the ECO's own scripts)
-ECO_LANE_INPUTS = $(call sources,$(ECO_PATCHES) eco/dcmp_lane_b.json eco/lane_patch.py eco/lane_eco.tcl eco/lane_vt.tcl eco/lane_timing.tcl eco/lane_budget.py \
+ECO_LANE_INPUTS = $(call sources,$(ECO_PATCHES) eco/dcmp_lane_b.json eco/access_pins.txt eco/lane_patch.py eco/lane_eco.tcl eco/lane_vt.tcl eco/lane_timing.tcl eco/lane_budget.py \
   flow/common.tcl flow/common.mk flow/dcmp_lane/config.mk $(call level_files,dcmp_lane) $(call level_sdc,dcmp_lane))
 $(ECO_LANE)/final.odb: $(FLOW_BUILD_DIR)/dcmp_lane/final.odb.sha256 $(ECO_LANE_INPUTS)
 	$(MAKE) --no-print-directory eco-lane ECO_ROUTE=1

@@ -1559,7 +1559,10 @@ The change is applied by a scripted stage on revision A's routed lane (``make ec
 script connects the patch's cells and nets and sizes the new cells on the placement estimate, with
 the cells of A held. It then legalizes the new cells, with every cell of A left where it was, and
 times the edit again. Paths still under the margin are repaired again, and the cells of A on those
-paths may then be resized where they stand. Only the nets that the edit touched are routed again.
+paths may then be resized where they stand. Only the nets that the edit touched are routed again,
+with their neighbours' as in the Timing ECO section, and the nets of the pins in ``eco/access_pins.txt``,
+where earlier routes of the frozen lane stopped without an access point (DRT-1231). Each such stop cost
+a detailed route of the whole lane, so a new one still repeats the route with that pin's net added.
 Paths that still miss setup on the extraction get threshold-voltage swaps in place: a cell takes
 the LVT master of its own size, which has the same footprint, so no cell moves and no wire changes.
 
