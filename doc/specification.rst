@@ -1302,7 +1302,7 @@ is back under 90% of the limit.
      - 150 um
    * - hold margin of the global-route stage
      - 15 ps
-     - 16 ps, 28 ps behind a clock repeater
+     - 15 ps
 
 The partitions keep 6 ps of hold because flat timing reads hold inside a block 4 to 6 ps worse than
 the block alone, and sign-off read the decoder's worst hold path 5.7 ps worse than the flow's own
@@ -1353,14 +1353,16 @@ in two rounds as the partitions do. The second round also repairs the slews that
 incremental route leaves behind (an INVx1 read 284 ps after that route and 321.8 ps on the wires in
 run 46, against the 320 ps limit).
 
-The top's margin there stays at 16 ps. Lowered to 15 ps, run 53 routed to -10.9 ps at the input
-port's first entry and needed a mend round, and run 55 to -6.8 ps, which threshold swaps closed (record
-27). That entry's clock gate hangs 100.8 um from its feed chain, behind the repair stage's clock
-repeaters, and on such long clock wires the estimate is slow: its registers lost 19.6 ps (run 49) and
-over 21 ps (run 53) between the estimate and the extraction. Registers clocked behind a clock repeater,
-437 in run 55's database through clock buffers and gates, are therefore repaired with 12 ps more hold
-uncertainty than the constraints give. A larger margin everywhere would cost many buffers: on run 50's
-repair database, 858 endpoints are under 16 ps at global route and 4,290 under 20 ps.
+The top's margin there is 15 ps, the repair stage's own. At 16 ps, 478 of the 858 endpoints that the
+global-route estimate of run 50's repair database put under the margin lay between 15 and 16 ps, most
+where the repair stage had left them; at 15 ps 380 are under it. The input port's first entry loses
+most between the estimate and the extraction (19.6 ps in run 49, over 21 ps in run 53): its clock gate
+hangs 100.8 um from its feed chain, behind the repair stage's clock repeaters, and the estimate reads
+such long clock wires slow. Run 55, with 15 ps, routed to -6.8 ps there, and the ECO stage's swaps
+closed it without a mend. Run 58, with 16 ps and 12 ps more hold uncertainty on the 437 registers
+behind a clock repeater, put 1,865 more hold buffers in, routed to -11.3 ps and setup +6.9 ps, and
+went to a mend round (record 27), so the extra margin was not kept; the cause lies in that entry's
+clock tree.
 
 The stage is also where the top spent its time. Replayed alone, run 50's global-route stage took 77
 minutes, 66 of them in hold repair. On the global routes the resizer routes again after every buffer,

@@ -23,10 +23,6 @@ set slew_size_fraction 0
 # The hold repair times the global routes' parasitics annotated from a file
 # (1), or the global routes themselves (0); see annotate_global_routes.
 set annotate_routes 0
-# Registers clocked behind a repeater of a long clock wire get this much more
-# hold uncertainty in the repairs (ps; 0: none), since the estimate reads long
-# clock wires slower than the extraction does (see clock_pins_behind_repeaters).
-set repeated_clock_hold_extra 0
 # The legalizer's padding stays set in the session after each round's
 # legalization, and the resizer's own legalization honours it. A padding here
 # is set for the repairs of the next round; empty leaves the legalization's.
@@ -63,48 +59,6 @@ proc annotate_global_routes {} {
     read_spef -corner $corner $build_dir/grt_estimate_$corner.spef
   }
   est::set_parasitics_src placement
-}
-# The clock pins of the registers behind a long clock wire's repeater
-# (add_clock_repeaters), through clock buffers and clock gates
-proc clock_pins_behind_repeaters {} {
-  set queue [get_cells -hierarchical *clkrepeat*]
-  set seen [dict create]
-  set pins {}
-  while {[llength $queue] > 0} {
-    set cell [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set name [get_full_name $cell]
-    if {[dict exists $seen $name]} {
-      continue
-    }
-    dict set seen $name 1
-    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-      foreach net [get_nets -quiet -of_objects $output] {
-        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-          set ref [get_property [$load instance] ref_name]
-          if {[string match ICG* $ref] || [string match BUF* $ref] || [string match INV* $ref]} {
-            lappend queue [$load instance]
-          } elseif {[string match SDF* $ref] || [string match DFF* $ref]} {
-            lappend pins $load
-          }
-        }
-      }
-    }
-  }
-  return $pins
-}
-if {$repeated_clock_hold_extra > 0} {
-  set channel [open $sdc_file]
-  set sdc [read $channel]
-  close $channel
-  if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]} $sdc -> base_hold_uncertainty]} {
-    error "grt: no hold uncertainty for all clocks in $sdc_file"
-  }
-  set repeated_pins [clock_pins_behind_repeaters]
-  if {[llength $repeated_pins] > 0} {
-    set_clock_uncertainty -hold [expr {$base_hold_uncertainty + $repeated_clock_hold_extra}] $repeated_pins
-  }
-  puts "grt: hold uncertainty [expr {$base_hold_uncertainty + $repeated_clock_hold_extra}] ps on [llength $repeated_pins] register clock pins behind clock repeaters"
 }
 foreach round $rounds {
   global_route -start_incremental

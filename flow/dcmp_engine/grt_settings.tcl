@@ -12,15 +12,17 @@
 # took over an hour for 800 to 1,224 buffers.)
 set rounds {1 2}
 set hold_repair 1
-set hold_margin 16
-# The input port's first entry lost 19.6 ps (run 49) and over 21 ps (run 53:
-# over 10.6 ps at this stage's end, -10.9 ps after the route) between this
-# estimate and the extraction: its clock gate hangs 100.8 um
-# from the feed chain, behind the repair stage's clock repeaters, and the
-# estimate reads long clock wires slow (record 25). Run 53, with a 15 ps
-# margin, routed to -10.9 ps there, and the swaps reached -2.6 ps. Registers
-# behind a clock repeater are repaired with 12 ps more.
-set repeated_clock_hold_extra 12
+# The margin is the repair stage's. At 16 ps, 478 of the 858 endpoints that
+# this estimate put under the margin on run 50's repair database sat between
+# 15 and 16 ps, mostly where the repair stage had left them; at 15 ps, 380 are
+# under it. The input port's first entry still loses most between this
+# estimate and the extraction (over 21 ps in run 53): its clock gate hangs
+# 100.8 um from the feed chain behind the repair stage's clock repeaters.
+# Run 55 (15 ps) routed to -6.8 ps there and the ECO stage's swaps closed it
+# without a mend; run 58 (16 ps, and 12 ps more on the 437 registers behind a
+# clock repeater) put 1,865 more hold buffers in and still routed to -11.3 ps
+# with setup +6.9 ps, and went to a mend round (record 27).
+set hold_margin 15
 
 # Slews after the route: run 50's top had four pins over 320 ps on the
 # extraction (place1451/Y 327 ps, _2025_/Y 325 ps), which a global route of
