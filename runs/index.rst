@@ -516,6 +516,78 @@ sign-off's markers. Run 38 gives revision B's ECO on placement parasitics with p
      - n/a
      - n/a
      - n/a
+   * - 52
+     - top
+     - run 50's global-route stage replayed alone from its repair database with time stamps, scripts of ``7cb2210``: 4,614 s, 66 minutes of it in hold repair (record 27)
+     - as run 50
+     - n/a
+     - as run 50
+     - 0
+     - n/a
+     - n/a
+   * - 53
+     - top
+     - run 50's chains database with the new partition views, through the global-route stage (15 ps margin, sizing, every repair on the global routes), route and ECO stage; hold -10.9 ps after the route, 7 swaps to -2.6 ps, mend round stopped (record 27)
+     - +27.0
+     - 0
+     - -2.6 after the swaps
+     - 0
+     - 0 (router 0)
+     - n/a
+   * - 54
+     - top
+     - as 53 with every repair of the global-route stage on the annotated routes: 457 s, a new global route of its result read setup -3.9 ps and three slews of 530 to 556 ps; stopped in its route (record 27)
+     - -3.9
+     - n/a
+     - +5.5
+     - 0
+     - n/a
+     - n/a
+   * - 55
+     - top
+     - as 53 with the hold repair on the annotated routes: global-route stage 956 s, route, ECO stage with 13 swaps, met (record 27)
+     - +14.0
+     - 0
+     - +2.4
+     - 0
+     - 0 (router 0)
+     - 3,899 at global route
+   * - 56
+     - lane B
+     - ECO on run 50's lane with every signal net routed again; stopped after its third route iteration (record 27)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 707 router violations left
+     - n/a
+   * - 57
+     - lane B
+     - ECO at ``241379a``'s scripts on run 50's lane with the pin of ``eco/access_pins.txt``: one attempt, 5,158 s, 240 cells added, 0 moved; two LVT swaps (record 27)
+     - +5.7
+     - 0
+     - +10.3
+     - n/a
+     - 0 (router 0)
+     - n/a
+   * - 58
+     - top
+     - as 55 with a 16 ps margin and 12 ps more behind clock repeaters: global-route stage 815 s, route 5,127 s, hold -11.3 ps after it, one swap to -0.9 ps, mend round stopped; not kept (record 27)
+     - +6.9
+     - 0
+     - -0.9 after the swap
+     - 0
+     - 0 (router 0)
+     - 4,035 at global route
+   * - 59
+     - lane
+     - run 50's repair database through the global-route stage of ``2c591e6``: the same database, byte for byte, as run 50's (record 27)
+     - as run 50
+     - as run 50
+     - as run 50
+     - 0
+     - n/a
+     - n/a
 
 Records
 =======
@@ -546,3 +618,4 @@ Records
 .. include:: r24_release_run.rst
 .. include:: r25_hold_margins.rst
 .. include:: r26_record_run.rst
+.. include:: r27_top_global_route.rst

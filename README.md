@@ -70,6 +70,24 @@ the 1.49:1 outline on a 6 um supply pitch (record 17 in [runs/index.rst](runs/in
   a resized cell only with the legalizer's two-site gap (`c70bb0f`), which has not yet been seen to pass after a route. The checks and B's lane now also
   wait for the top's floorplan, which had waited 18 minutes for a job slot (`5180edd`).
 
+- Record 27 (runs 52 to 58, stage by stage from run 50's databases): run 50's top spent 77 of its
+  global-route stage's minutes even when replayed alone, 66 of them in hold repair, because the
+  resizer routed again after every buffer and, in the second round, legalized the whole design after
+  every 24 buffers under a padding left set by the first round. The top's hold repair now times the
+  global routes annotated from a SPEF file and repairs the second round without that padding, which
+  took the stage to 815 to 956 s beside other routes (`2c591e6`). The four slews after run 50's route
+  came from drivers that a global route read at 280 to 299 ps, and drivers over 256 ps are now sized up
+  at global route; runs 53 and 55 routed with no slew. The partitions' timing views now carry a
+  320 ps `max_transition` on every input (`3dc324c`): without it, 72 lane and decoder inputs of run
+  50's top read over 320 ps after the route, up to 1,194 ps. With a 15 ps margin the top routed to
+  -10.9 ps (run 53) and -6.8 ps (run 55, closed by 13 swaps without a mend) at the input port's first
+  entry, whose clock gate hangs behind the repair stage's clock repeaters. A 16 ps margin with 12 ps
+  more behind clock repeaters did worse (run 58: 1,865 more hold buffers, -11.3 ps after the route and a
+  mend round), so the top keeps run 55's settings (15 ps). B's ECO on run 50's lane
+  now routes the net of the pin where its first route always stopped (DRT-1231) from the start, and
+  passed in one attempt with 240 cells of 250 and setup +5.7 ps, hold +10.3 ps after two swaps (run
+  57, `241379a`); its sign-off was not run.
+
 The development runs were built stage by stage, not by one `make`. The partitions of runs 29 and 30
 were built from their tree stage with the scripts of `4d7e4c9`, and the top of run 31 to its tree stage
 at `4d7e4c9` and routed at `f49e29f`. The mends of runs 33 to 35 ran with the scripts of `e236fe4` and
@@ -118,14 +136,16 @@ Open, each listed in `signoff/pending` with its figure where sign-off reports it
 - one clean `make signoff` at one commit, and the release run. The run of `3dc2a5f` was stopped in the
   top's tree stage, release run 43 (`2a420c8`) after its first sign-off ended with `SIGNOFF ERROR`
   (record 24), and run 50 (`d31c378`) at the end of its session, with the top in a mend round and B's
-  lane failed (record 26). From run 50's stage times a whole `make signoff` takes about eight hours on
-  this machine (the partitions to their views 1 h 20, the top to its route 3 h 25, a mend round 1 h,
-  the top's sign-off about 1 h 45), so the top's global-route stage (4,828 s for 1,529 hold buffers)
-  and its slews after the route must shrink before the closing run and the release can run
-  uninterrupted. The layouts of record (runs 29, 35, 37, 40 and 42) were made with earlier scripts
-  than this commit's, so a `make` at this commit builds other layouts, of which only run 50's
-  partitions are signed off. A release compares its figures with `runs/signoff.csv` within 2%, so the
-  record of the top and of both B levels has to be written first at the release's scripts;
+  lane failed (record 26). A whole `make signoff` took about eight hours in run 50. Record 27 shortens
+  the top's global-route stage from 77 minutes to 14 to 16 beside other routes, treats the slews that
+  sent run 50's top to a mend round, gives the top's sign-off its own cores and spares B's lane its
+  failing first route. From the stage times of runs 50 and 55 to 58, a whole run at `-j3 THREADS=7
+  SIGNOFF_CORES=3 TOP_SIGNOFF_CORES=7` should take five to five and a half hours if the top needs no
+  mend round; this has not been run. The committed top scripts are run 55's, whose route met the ECO
+  stage's targets after 13 swaps (record 27). The layouts of record (runs 29, 35, 37, 40 and 42) were made with earlier scripts than
+  this commit's, so a `make` at this commit builds other layouts, of which only run 50's partitions are
+  signed off. A release compares its figures with `runs/signoff.csv` within 2%, so the record of the
+  top and of both B levels has to be written first at the release's scripts;
 - the engine at 142,952 synthesized cells against the requirements' estimate of about 111,000;
 - survivor 98 of B's lane sign-off (`dcmp_lane_bank_arbiter.sv:24`, a dispatcher write held through
   the whole hold at an idle bank) stays a survivor in sign-off's mutant check. Its only effect is the
@@ -158,7 +178,7 @@ KLayout, and rumur for `make model` (Debian package `rumur`).
 | `make ci` | `make test`, `signoff run --early` at every level, and the lane through placement with the floorplan check; `.ci/run` calls this with three jobs |
 | `make final-dcmp_lane` (or `dcmp_decoder`, `dcmp_engine`) | one level through synthesis, floorplan, power grid, scan flops, placement, clock tree, chains, repair, global and detailed routing, the final database, netlist, SPEF and GDS, in `build/` |
 | `make layout` | every level to GDS, partitions first, with the partitions' LEF and Liberty views for the top |
-| `make signoff` | every level of both revisions to GDS, the whole sign-off of every level and the project's own checks, each after what it reads (under `make -j` the partitions are signed off while the top is built), with each exit status in `build/results/`; it fails at the end if any failed. `THREADS` sets the stages' threads (pin it: a route repeats exactly only at the same count) and `SIGNOFF_CORES` sign-off's cores |
+| `make signoff` | every level of both revisions to GDS, the whole sign-off of every level and the project's own checks, each after what it reads (under `make -j` the partitions are signed off while the top is built), with each exit status in `build/results/`; it fails at the end if any failed. `THREADS` sets the stages' threads (pin it: a route repeats exactly only at the same count), `SIGNOFF_CORES` sign-off's cores and `TOP_SIGNOFF_CORES` those of the two top levels' sign-offs, whose DRC checks 168 windows one core each |
 | `make scan-shift-dcmp_lane` (or another level) | scan shift simulation through every chain of the level's final netlist |
 | `make flat-timing` | the whole engine in sta, each partition copy with its own SPEF, both modes, slow and fast |
 | `make targets` | the final layout of each level held to the targets that sign-off does not measure |
@@ -184,8 +204,7 @@ reused as far as its inputs still match, as long as the copy keeps the files' da
 `rsync -a`). Because `touch` no longer redoes a stage, we remove its product instead (for example
 `build/dcmp_lane/place.odb`).
 
-The test command is `make ci`. On commit `c70bb0f`, `.ci/run` passed on a clean clone with an empty
-HOME in 22.7 minutes, at the lowest priority beside two routes of 7 threads: model self-test, every
+The test command is `make ci`. On commit `241379a`, `.ci/run` passed on a clean clone with an empty
+HOME in 18.2 minutes, at the lowest priority beside a route of 7 threads: model self-test, every
 level's function checks with the top's mutants, `--early` at every level, and the lane through
-placement with the floorplan check. The commits after it change a comment, the run records and the
-README.
+placement with the floorplan check. The commits after it change the run records and the README.
