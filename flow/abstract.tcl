@@ -36,33 +36,12 @@ set model_lib $build_dir/views/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner $model_lib
 report_clock_latency > $reports_dir/abstract_${corner}_latency.txt
 
-# Each input pin of the model gets the slew limit of the cells behind it, the
-# smallest default_max_transition of the cell libraries of this corner (320 ps
-# in every corner; the SIMPLE libraries give 4,000 ps). The model is
-# written without one, so neither the top's repair nor sign-off held the
-# partitions' inputs to any slew: in run 50's top, 1,194 ps at
-# u_lane1/scan_in[0] and 426 ps at u_lane3/frontier[10] on the extraction after
-# the route.
-# The libraries are those that read_corners reads.
-set limits {}
-set code [dict get {slow SS typical TT fast FF} $corner]
-foreach tag $vt_tags {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${code}_nldm_2\[0-2\]*.lib*] {
-      set channel [open $lib rb]
-      if {[string match *.gz $lib]} {
-        zlib push gunzip $channel
-      }
-      set header [read $channel 20000]
-      close $channel
-      if {![regexp {default_max_transition\s*:\s*([0-9.]+)} $header -> limit]} {
-        error "abstract: no default_max_transition in $lib"
-      }
-      lappend limits $limit
-    }
-  }
-}
-set input_slew_limit [lindex [lsort -real $limits] 0]
+# Each input pin of the model gets the slew limit of the cells behind it
+# (cell_slew_limit, 320 ps in every corner). The model is written without one,
+# so neither the top's repair nor sign-off held the partitions' inputs to any
+# slew: in run 50's top, 1,194 ps at u_lane1/scan_in[0] and 426 ps at
+# u_lane3/frontier[10] on the extraction after the route.
+set input_slew_limit [cell_slew_limit $corner]
 set channel [open $model_lib]
 set text [read $channel]
 close $channel

@@ -86,17 +86,44 @@ proc read_physical {} {
   }
 }
 
-# Liberty at one corner: slow is SS 0.63 V 100 C, fast is FF 0.77 V 25 C
-proc read_timing {{corner slow}} {
-  global platform_dir level macro_masters vt_tags
+# The cell libraries that the flow reads at a corner, in reading order
+proc corner_libraries {corner} {
+  global platform_dir vt_tags
   set code [dict get {slow SS typical TT fast FF} $corner]
-  source $platform_dir/liberty_suppressions.tcl
+  set libraries {}
   foreach tag $vt_tags {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-      foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${code}_nldm_2\[0-2\]*.lib*] {
-        read_liberty $lib
-      }
+      lappend libraries {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${code}_nldm_2\[0-2\]*.lib*]
     }
+  }
+  return $libraries
+}
+
+# The slew limit of the cells at a corner: the smallest default_max_transition
+# of its libraries, in ps (320 in every corner; the SIMPLE libraries give 4,000)
+proc cell_slew_limit {corner} {
+  set limits {}
+  foreach lib [corner_libraries $corner] {
+    set channel [open $lib rb]
+    if {[string match *.gz $lib]} {
+      zlib push gunzip $channel
+    }
+    set header [read $channel 20000]
+    close $channel
+    if {![regexp {default_max_transition\s*:\s*([0-9.]+)} $header -> limit]} {
+      error "no default_max_transition in $lib"
+    }
+    lappend limits $limit
+  }
+  return [lindex [lsort -real $limits] 0]
+}
+
+# Liberty at one corner: slow is SS 0.63 V 100 C, fast is FF 0.77 V 25 C
+proc read_timing {{corner slow}} {
+  global platform_dir level macro_masters
+  source $platform_dir/liberty_suppressions.tcl
+  foreach lib [corner_libraries $corner] {
+    read_liberty $lib
   }
   foreach master [dict get $macro_masters $level] {
     read_liberty [macro_view $master $corner]
@@ -112,17 +139,12 @@ proc load_stage {stage {corner slow}} {
 # Slow and fast corners in one session, for repair. Views of one corner are
 # written in a session of their own (abstract.tcl).
 proc read_corners {{corners {slow fast}}} {
-  global platform_dir level macro_masters vt_tags
+  global platform_dir level macro_masters
   define_corners {*}$corners
   source $platform_dir/liberty_suppressions.tcl
   foreach corner $corners {
-    set code [dict get {slow SS typical TT fast FF} $corner]
-    foreach tag $vt_tags {
-      foreach group {AO INVBUF OA SEQ SIMPLE} {
-        foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${code}_nldm_2\[0-2\]*.lib*] {
-          read_liberty -corner $corner $lib
-        }
-      }
+    foreach lib [corner_libraries $corner] {
+      read_liberty -corner $corner $lib
     }
     foreach master [dict get $macro_masters $level] {
       read_liberty -corner $corner [macro_view $master $corner]
@@ -933,15 +955,15 @@ proc data_path_cells {pathend {launch 0}} {
 
 # Drivers near the slew limit on the wires after the resizer are sized up
 # within their own cell family until they are under a fraction of the limit,
-# the default_max_transition of the cell libraries. The resizer left one INVx6
+# the cells' slew limit at the slow corner. The resizer left one INVx6
 # at 327.8 ps, driving lane_drain_index[3] to all four lanes over 250 um (run
 # 34), and once it was sized up a BUFx3 beside it went over the limit on its
 # rerouted wire, so a driver close to the limit counts too. repair_design's
 # slew margin does not do this: on run 50's top at global route with a margin
 # of 25%, it left 24 drivers over 80% of the limit, two NAND2x1 at 313 ps.
-set slew_limit 320
 proc size_up_slew_drivers {fraction tag} {
-  global slew_limit repair_dont_use
+  global repair_dont_use
+  set slew_limit [cell_slew_limit slow]
   set block [ord::get_db_block]
   set resized 0
   foreach pass {1 2} {

@@ -45,8 +45,8 @@ puts [exec cat $report]
 # routes, written out and annotated, and estimates only the nets that it makes
 # or changes, on Steiner trees; their routes are made at the end of the round.
 # On the global routes themselves the resizer routes again after each buffer,
-# and each of those updates walks the whole routing grid (0.57 um cells on the
-# top): 1 to 5 s a buffer, 66 minutes for the top's 1,529 hold buffers in run
+# and each of those updates runs FastRoute's passes over the whole routing grid
+# (0.57 um cells on the top): 1 to 5 s a buffer, 66 minutes for the top's 1,529 hold buffers in run
 # 50's stage replayed alone. The annotated delays read 1 to 3% under the
 # global routes' own on the top's long paths and leave the port nets without
 # wires, so the design and setup repairs keep the global routes (with every
