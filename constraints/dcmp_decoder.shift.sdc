@@ -8,8 +8,8 @@ create_clock -name clk -period $shift_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Hold scan_en high so that every flop takes its scan input and only the chains are timed.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held by case analysis: it is timed as data at 100 MHz, against the port budget below, to
+# the SE pin of every scan flop and the test enable of every clock gate, and so are the chains and the capture paths.
 
 # On-chip variation
 set_timing_derate -early -cell_delay -net_delay 0.95

@@ -10,8 +10,8 @@ create_clock -name axil_clk -period $shift_period [get_ports axil_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Hold scan_en high so that every flop takes its scan input and only the chains are timed.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held by case analysis: it is timed as data at 100 MHz, against its 2000 ps budget below, to
+# the SE pin of every scan flop and the test enable of every clock gate, and so are the chains and the capture paths.
 
 # On-chip variation
 set_timing_derate -early -cell_delay -net_delay 0.95

@@ -16,9 +16,18 @@ if {$source == "final"} {
 # set_drive 0 does not override a driving cell.
 set model_sdc [sdc_without set_driving_cell $build_dir/${level}_$corner.model.sdc]
 
+# The functional SDC holds scan_en at 0, which leaves its pin without checks in
+# the model. Left free here, the pin gets its setup and hold checks, so that the
+# top's shift mode times scan_en into the partition; in the top's functional
+# mode the top's own case analysis holds the pin at 0.
+proc read_model_constraints {path} {
+  read_sdc $path
+  unset_case_analysis [get_ports scan_en]
+}
+
 # The top's synthesis reads a view of the placed block, which needs only its pins
 if {$source == "place"} {
-  read_sdc $model_sdc
+  read_model_constraints $model_sdc
   set_wire_parasitics
   estimate_parasitics -placement
   file mkdir $build_dir/views_place
@@ -28,7 +37,7 @@ if {$source == "place"} {
 }
 
 set ::clock_tree_built 1
-read_sdc $model_sdc
+read_model_constraints $model_sdc
 set_propagated_clock [all_clocks]
 
 file mkdir $build_dir/views

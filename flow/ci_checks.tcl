@@ -10,7 +10,9 @@ estimate_parasitics -placement
 sta::with_output_to_variable report {
   check_setup -unconstrained_endpoints -verbose
 }
-if {[regexp {There are ([0-9]+) unconstrained endpoints} $report -> count]} {
+# The timer writes "There is 1 unconstrained endpoint." for one and "There are N
+# unconstrained endpoints." for more, so both forms count.
+if {[regexp {There (?:is|are) ([0-9]+) unconstrained endpoints?} $report -> count] && $count > 0} {
   puts "ci: $count unconstrained endpoints"
   puts $report
   incr failures

@@ -163,8 +163,9 @@ proc load_stage_corners {stage} {
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 
 # The flow times shift paths as well as functional ones: scan_en is left free
-# so that the chains get hold repair, and its setup is judged at 100 MHz by
-# the shift mode of sign-off alone.
+# so that the chains and scan_en itself get hold repair. scan_en's setup is
+# not judged here but at 100 MHz, in the shift mode of sign-off and of flat
+# timing, where scan_en is timed as data.
 proc read_flow_constraints {{file ""}} {
   global sdc_file
   read_sdc [expr {$file == "" ? $sdc_file : $file}]

@@ -78,16 +78,6 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
   read_spef -path $lane [dict get $parasitics dcmp_lane]
 }
 
-# Clock gates in shift
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which leaves every flop behind a gate
-# unclocked in shift. We hold SE at 0 there and drop the enable checks, so the gate still passes the clock
-# as scan_en = 1 makes it do. This comes before the SDC, whose port budgets need every flop's clock.
-if {$mode eq "shift"} {
-  set clock_gates [get_cells -hier -filter "ref_name =~ ICG*"]
-  set_case_analysis 0 [get_pins -of_objects $clock_gates -filter "lib_pin_name == SE"]
-  set_false_path -to [get_pins -of_objects $clock_gates -filter "lib_pin_name == ENA"]
-}
-
 # Constraints with the built tree
 set ::clock_tree_built 1
 read_sdc $sdc_file
