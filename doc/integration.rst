@@ -2,7 +2,7 @@
 Tongariro-DCMP integration
 ===========================
 
-The engine is a hard macro of about 336 by 222 um, placed 32 times in the storage offload controller.
+The engine is a hard macro of 348.624 by 234 um, placed 32 times in the storage offload controller.
 It needs one core clock and its divided AXI4-Lite clock, two resets, a DMA channel on its west side and
 an output buffer on its east side. This note gives what chip integration must provide and what it
 receives.

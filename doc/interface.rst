@@ -297,7 +297,8 @@ as 0 and ignore writes.
    * - CTRL
      - [0]
      - ENABLE
-     - new records may start. It resets to 0, so software writes CTRL before the first record
+     - new records may start. It resets to 0, so software writes CTRL before the first record. A write
+       of ENABLE acts on ``s_axis_tready`` by the edge at which the write's BVALID rises
    * - CTRL
      - [1]
      - IRQ_ENABLE_DONE
@@ -340,9 +341,37 @@ as 0 and ignore writes.
      - number of the record with that error, counted from 0 after reset (the value RECORDS had before
        its packet), low 24 bits
 
-Within 4 ``clk`` cycles after the last beat of a packet is taken, IRQ_STATUS.DONE is set, RECORDS counts
-up and LAST_LENGTH is loaded, and for an error record IRQ_STATUS.ERROR is set and ERROR_INFO loaded as well. BYTES_OUT holds
-every byte of a packet by the time its DONE bit is set.
+Within 5 ``clk`` cycles after the last beat of a packet is taken, that is by the fifth edge after the
+one at which it is taken, IRQ_STATUS.DONE is set, RECORDS counts up and LAST_LENGTH is loaded. For an
+error record IRQ_STATUS.ERROR is set and ERROR_INFO is loaded at the same edge. BYTES_OUT holds every
+byte of a packet by the time its DONE bit is set, and ``irq`` follows one cycle later, by the sixth
+edge.
+
+STATUS.BUSY, DECODER_BUSY and DRAIN_ACTIVE follow the ports as below, with edges counted in the same
+way from the ``clk`` edge at which a beat is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Bit
+     - Rises
+     - Falls
+   * - BUSY
+     - at the second edge after a record's first beat is taken
+     - at the edge that sets DONE for the last record in flight, the fifth after its packet's last beat
+       is taken
+   * - DECODER_BUSY
+     - at the fifth edge after a record's first beat is taken, later if earlier beats still wait for
+       the decoder
+     - at the second edge after the one at which the top takes the end token of the last record in
+       the decoder (partition port ``token_valid``, section Partition ports)
+   * - DRAIN_ACTIVE
+     - three edges before ``m_axis_tvalid`` rises with the packet's first beat, or three edges after
+       ``m_axis_tvalid`` rises with a null beat
+     - at the sixth edge after the packet's last beat is taken
+
+Bytes after the BFINAL block that are still taken and dropped keep neither BUSY nor DECODER_BUSY set.
 
 Deferral statistics
 -------------------
@@ -393,14 +422,15 @@ the two depends on how early ``F`` reaches each lane, and no further value is sp
 Two cases are fixed in any timing, and the testbench builds records from them:
 
 * An op whose sources all lie below ``F`` when it first reaches the copy engine never defers. A copy
-  that reads only bytes of the first half of the token store is such an op once the second half is
-  sent late, because the second half waits for the decoder to fill it and ``F`` reaches the half
-  boundary in the meantime.
+  that reads only bytes of the first half of the token store is normally such an op, because the
+  second half waits for the decoder to fill it and ``F`` reaches the half boundary in the meantime.
+  Such a copy may defer when pass one completes the second half before the first half has been sent.
 * An op that reads bytes of the op just ahead of it in the same lane, issued right behind it as the
   two ops of one granule are, always defers, exactly once. The copy engine looks at the next op in the
   cycle after it hands the first one to a writer, while ``F`` passes the first op's bytes only several
   cycles after its bank write.
 
+The ops of a record that ends with an error go through pass two like any other.
 A record's deferrals all happen before its last op completes, which is before its drain starts, so
 DEFERRALS holds every deferral of a record by the time that record's DONE bit is set. The next record's
 pass two can start while this packet is still sent, so the count of one record alone is read once the
@@ -494,7 +524,8 @@ port takes a transfer while the logic behind it is in reset.
      - no effect
      - as ``rst_n`` alone
    * - AXI4-Lite
-     - An access that was taken and not yet answered gets SLVERR. A write gets BRESP = 2'b10 and writes
+     - The slave takes no address after the fourth ``clk`` edge that samples ``rst_n`` low.
+       An access that was taken and not yet answered gets SLVERR. A write gets BRESP = 2'b10 and writes
        no register, and a read gets RRESP = 2'b10 with RDATA = 0. A response already presented stays as it is. No new
        address is taken until the core reset has ended and both sides of the handshake are idle.
      - BVALID, RVALID and every ready are low during the reset, and no response is given for an access
@@ -518,7 +549,9 @@ An access or a beat offered in the first cycle after a reset ends is held, not l
 * After ``axil_rst_n`` rises, an AXI4-Lite access waits until the ``clk`` side of the handshake is idle,
   and is then served normally.
 
-In both AXI4-Lite cases the address is taken within 8 ``axil_clk`` cycles after the reset rises.
+In both AXI4-Lite cases the address is taken within 8 ``axil_clk`` cycles after the reset rises,
+counted from the first ``axil_clk`` edge that samples the reset high, or from the acceptance of the
+SLVERR response to an access that a core reset cut, if that is later.
 
 Partition ports
 ===============

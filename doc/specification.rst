@@ -238,8 +238,9 @@ of bits and take a 64-bit refill in the same cycle, is 6,143 cells with only 137
 The top is twice its estimate. The dispatcher alone is 6,880 cells. The input and output ports, the
 token buffer and the pipeline registers of the band's buses (783 flops), none of which the
 requirements list for the top, come to about 4,100 cells, and the drain's beat buffer of four 263-bit
-entries to 3,115. The beat buffer is kept at four entries, because a buffer of two drains only 7.9
-bytes a cycle, below the 8 bytes a cycle of one 32-byte beat every four cycles.
+entries to 3,115. The beat buffer is kept at four entries, with which the drain sends 16 bytes a
+cycle (section Drain and output). With two entries it would send one beat every four cycles, 7.9 bytes
+a cycle once each record's start is counted.
 
 Data flow
 =========
@@ -403,8 +404,9 @@ The dispatcher expands the tokens, in output order, into granule ops. It issues 
 and so at most four ops a cycle, which is the 32 bytes a cycle of pass two. Literal bytes of
 neighbouring tokens that fall into one granule are merged into one op. An op carries at most one copy
 segment. A second copy segment in the same granule, or a segment that wraps past the end of its seed
-(section Phase rule), starts a second op for that granule. Ops of one granule cover ascending, disjoint
-byte ranges and are issued in that order.
+(section Phase rule), starts a second op for that granule. Literal bytes that follow a copy segment in
+its granule join that segment's op. Ops of one granule cover ascending, disjoint byte ranges and are
+issued in that order.
 
 .. list-table:: Granule op format (113 bits)
    :header-rows: 1
@@ -767,6 +769,11 @@ the record length. It reads lane-local index k from all four lanes in one cycle 
 output beat k, lane j on ``tdata[64j+63:64j]``, for k = 0 to ceil(length / 32) - 1. Pass two of the
 next record waits for the drain, and pass one of the next record carries on during it.
 
+The drain issues a read only while its four-entry beat buffer has room for that beat and for every
+read in flight, and a read takes eight cycles from its issue until its beat leaves the buffer. While
+``m_axis_tready`` is high the drain therefore sends four beats in every eight cycles (16 bytes a
+cycle), and a 32 KiB record of 1,024 beats drains in about 2,050 cycles.
+
 Every record gives exactly one output packet. Every beat but the last has ``tkeep`` all ones. The last
 beat carries ``tlast`` and keeps bytes 0 to (length - 1) mod 32, and its bytes beyond the record's end
 are driven as zero. A record with no output bytes, or one that ended with an error, gives a single beat
@@ -801,8 +808,9 @@ whose offset is the number of bytes produced so far and whose status is the code
        incomplete, and a distance code with no codes at all is allowed
    * - 4
      - ``ERR_SYMBOL``
-     - literal/length symbol 286 or 287, distance symbol 30 or 31, or any distance symbol when the
-       distance code is empty
+     - literal/length symbol 286 or 287, distance symbol 30 or 31, any distance symbol when the
+       distance code is empty, or the unused code of a literal/length or distance code that has a
+       single code of length 1
    * - 5
      - ``ERR_DISTANCE``
      - a distance beyond the current output offset
@@ -813,6 +821,10 @@ whose offset is the number of bytes produced so far and whose status is the code
      - ``ERR_TRUNCATED``
      - the record's ``tlast`` has been taken and the decoder needs bits beyond the record's last valid
        bit
+
+A record that breaks more than one rule gets the code of the first one met in stream order. Within one
+match the distance is checked before the size, and output counts toward 32,768 bytes one byte at a
+time. Length code 284 with extra bits 31 is length 258 and no error.
 
 The reference model implements exactly these rules and must agree with zlib on every valid record. After an error, the rest of the record's input is taken and discarded up to its ``tlast``, if
 that has not been taken already. The next record is never touched. Decoding also stops after the block
@@ -854,8 +866,8 @@ distance symbol). At two cycles a symbol that is about 18,800 cycles, and the he
      - 0.77
 
 Pass two and the drain of a record overlap pass one of the next. A 32 KiB record gives 2,900 match
-tokens and 900 to 3,600 literal tokens. Even at one token a cycle, plus 1,024 cycles of drain, that is
-under 7,600 cycles against the 18,800 of pass one, so pass two stays hidden. For record lengths spread
+tokens and 900 to 3,600 literal tokens. Even at one token a cycle, plus about 2,050 cycles of drain, that
+is under 8,600 cycles against the 18,800 of pass one, so pass two stays hidden. For record lengths spread
 evenly over 4 to 32 KiB, the mean record of 18 KiB takes about 12,100 cycles, which gives about 1.5
 bytes a cycle. The half swaps and the first record, whose pass two and drain nothing overlaps, take a
 little of this margin.

@@ -676,14 +676,17 @@ module dcmp_engine_tb;
     model_reset();
   end
 
+  // Status registers load within 5 cycles of a packet's last beat, and irq one cycle after them
+  localparam int STATUS_CYCLES = 5;
+  localparam int IRQ_CYCLES = 1;
+
   // Every packet updates the model when its last beat is taken
 
   always begin
     clk_step();
     while (u_sink.done_records.size() > 0) begin
       model_record(u_sink.done_records.pop_front());
-      // status follows the last beat within 4 cycles, irq one cycle after that
-      irq_hold = 6;
+      irq_hold = STATUS_CYCLES + IRQ_CYCLES;
     end
   end
 
