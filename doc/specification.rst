@@ -909,7 +909,10 @@ uncertainty is 30 ps for setup and 8 ps for hold, and setup is met at the slow c
 
 There are two modes. In ``func`` both clocks run at speed and ``scan_en`` is 0. In ``shift``
 ``scan_en`` is 1 and both clocks run at 100 MHz. Every flop is on a scan chain, and every clock gate
-takes ``scan_en`` on its test enable.
+takes ``scan_en`` on its test enable. The ``shift`` constraints do not hold ``scan_en`` constant, so
+it is timed as data at 100 MHz to the SE pin of every scan flop and the test enable of every clock
+gate, against 2.0 ns outside the engine's pin and 5.0 ns outside a partition's pin. The capture paths
+are timed at 100 MHz in the same mode.
 
 Resets
 ======
