@@ -20,6 +20,11 @@ PYTHON_EXE ?= python3
 OPENROAD = openroad -no_init -exit -threads $(THREADS)
 TIME = /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
 
+# A stage that fails leaves no product. The ECO stage writes eco.odb before it
+# measures, so after its mend session failed in run 60 the next make took the
+# unmended route as the ECO's product and went on to the final stage.
+.DELETE_ON_ERROR:
+
 # one stage: LEVEL and STAGE reach the script through the environment
 define run_stage
 	@mkdir -p $(FLOW_BUILD_DIR)/$(1)/reports $(FLOW_BUILD_DIR)/$(1)/logs
