@@ -87,6 +87,14 @@ The engine has 24 scan chains. Each holds a quarter of its level's flops, at mos
 invert. Each level's chain order is in its ``reports/chains.txt``. Shift runs at 100 MHz on both clocks with ``scan_en`` = 1, and
 ``scan_en`` also holds every clock gate open.
 
+``scan_en`` is timed as data in ``shift``, to the SE pin of every scan flop and the test enable of
+every clock gate, with the 2.0 ns of the table above outside the engine's pin. Inside the
+partitions it arrives with 4.36 ns (lane) and 4.44 ns (decoder) to spare at the slow corner, against
+5.0 ns left outside each partition's pin (run 60's sign-off). From the engine's pin it has 6.39 ns
+to spare on run 60's routed top, as OpenROAD reads it on the extraction of that top's ECO stage
+before any repair, and 6.33 ns to the worst clock gate in flat timing of the same top. That top is
+not signed off.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 80

@@ -588,6 +588,42 @@ sign-off's markers. Run 38 gives revision B's ECO on placement parasitics with p
      - 0
      - n/a
      - n/a
+   * - 60
+     - lane
+     - ``make signoff`` from a clean clone of ``f27ec3d``, the shift mode timing ``scan_en``: route 4,709 s, nothing to mend; ``SIGNOFF PASS``, 27 passed, ``scan_en`` +4.363 ns at SS in shift (record 28)
+     - +48.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 4,040.3
+   * - 60
+     - decoder
+     - as the lane: route 3,575 s, one threshold swap for hold; ``SIGNOFF PASS``, 27 passed, ``scan_en`` +4.440 ns (record 28)
+     - +20.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 3,615.4
+   * - 60
+     - lane B
+     - ECO on run 60's lane: one attempt, 5,018 s, 240 cells added, 0 moved, two LVT swaps; ``SIGNOFF PASS``, 29 passed, at ``2f9d004`` (record 28)
+     - +5.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 4,051.5
+   * - 60
+     - top
+     - as the lane: global-route stage 765 s (624 and 1,027 hold buffers) ending at setup -32.6 ps, route 6,002 s; ECO stage: 4 slews, mend session stopped on GRT-0703; not signed off (record 28)
+     - -144.5
+     - -3,611.9
+     - -48.0
+     - 0
+     - 0 (router 0)
+     - 4,077.7 at global route
 
 Records
 =======
@@ -619,3 +655,4 @@ Records
 .. include:: r25_hold_margins.rst
 .. include:: r26_record_run.rst
 .. include:: r27_top_global_route.rst
+.. include:: r28_scan_enable.rst

@@ -15,78 +15,31 @@ registers in [doc/interface.rst](doc/interface.rst), and how to integrate it in
 decoder at the west, the four copy lanes in two rows, the band between them with the top's logic, and
 the input port at the north-west corner.*
 
-**Both revisions are signed off at every level in development runs; one clean `make signoff` has not
-run.** Every level was rebuilt at
-the 1.49:1 outline on a 6 um supply pitch (record 17 in [runs/index.rst](runs/index.rst)).
+**Since `f27ec3d` the shift mode times `scan_en` as data. Revision A's two partitions are signed off
+in both modes at that commit and revision B's lane at `2f9d004`; the tops of both revisions are not
+signed off (run 60, record 28).**
 
-- Revision A: the lane `SIGNOFF PASS dcmp_lane: 28 passed` (run 29, and again from a clean clone of
-  `3dc2a5f`, record 19), the decoder `SIGNOFF PASS dcmp_decoder: 27 passed` (run 35), the top
-  `SIGNOFF PASS dcmp_engine: 29 passed` (run 37, `--record` at `19d9d0f`, record 22). Flat timing
-  (setup +16.1 ps at SS, hold +1.9 ps at FF), the scan shift simulation and the target script pass on
-  run 37.
-- Revision B's lane: `SIGNOFF PASS dcmp_lane_b: 29 passed` (run 40, `--record` at `2a2010f`, record
-  23): equivalence with B's synthesized netlist, the frozen check against run 29 (0 changes to pins,
-  outline, placement and clock tree), the ECO budget (214 cells added, 0 moved, of 250; 51 cells of A
-  resized in place, 155 removed), setup +4.9 ps at SS, hold +4.8 ps at FF, IR 0.33%/0.39%, DRC and
-  LVS. The last 14.1 ps of setup were closed by two threshold-voltage swaps in place after the route
-  (`eco/lane_vt.tcl`).
-- Revision B's top (four B lanes in run 37's top, `make eco-top`): scan shift on 24 chains and flat
-  timing pass (setup +4.9 ps at SS, hold +1.9 ps at FF). `SIGNOFF PASS dcmp_engine_b: 30 passed`
-  (`--record` at `f06f588`, record 23): frozen against A's top with 0 changes, setup +10.2 ps at SS,
-  hold +1.9 ps at FF, IR 1.89%/1.96%, DRC, LVS, and levels with B's lane and A's decoder.
-- The top's ECO stage as now committed closed run 31's route in one mend round (run 41, record 23).
-  Before, it left hold at -12.2 ps, because a clock repeater legalized 32 um from where the hold repair
-  had timed it. Its sign-off passes every item (setup +12.3 ps at
-  SS, hold +0.14 ps at FF, IR 1.85%/1.93%, DRC, LVS), over one whole run and two `--only` runs for the
-  four items that the whole run found no `synth.v` for.
+Until `f27ec3d` the shift constraints of every level held `scan_en` at 1. A constant port launches no
+path, so no mode timed `scan_en` to the scan flops' SE pins or the clock gates' test enables, and its
+2.0 ns budget at the engine's pin constrained nothing. The shift mode now leaves `scan_en` free, and
+the partitions' timing views carry its checks, so that the top times it into each partition. That
+needs every level signed off again. Run 60 is `make -k -j3 signoff SIGNOFF_FLAGS=--record THREADS=7
+SIGNOFF_CORES=3 TOP_SIGNOFF_CORES=7` from a clean clone of `f27ec3d` with an empty `build/`,
+continued as separate `make` runs in the same build after the top's chain had waited 47 minutes for
+a job slot.
 
-- A release run (run 43, `make release -j2 THREADS=7` from a clean clone of `2a420c8`) was stopped
-  when its first sign-off ended with `SIGNOFF ERROR`: `make release` passed `--record` with
-  `--release`, which sign-off refuses. It now passes `--release` alone. Both partitions needed a mend
-  round there, a detailed route of the whole level each, so the release did not fit in a working day.
-  The causes of the mend rounds are now treated before the route (records 24 and 25): the tree
-  builder's dummy loads, the constraints read after the parasitics, repeaters on the top's long clock
-  wires, and hold repaired at global route to 15 ps in the partitions and 16 ps at the top. With these,
-  runs 47 and 48 (lane and decoder) meet every ECO-stage target after their routes, and run 49 (the
-  top) meets all but hold, -0.14 ps at the input port's first entry. When hold is the only miss, the
-  ECO stage now first swaps cells on the worst hold paths to the next slower threshold in place, which
-  needs no route: 14 flop swaps took run 49 to +3.3 ps in a 262 s stage, where a mend round took 50 to
-  65 minutes (commits `c24a5da` and `f41e7fc`, record 25).
-- Signed off from a clone of `f41e7fc` (record 25): run 47's lane `SIGNOFF PASS dcmp_lane: 27 passed`
-  (setup +48.2 ps at SS, hold +10.0 ps at FF) and run 48's decoder `SIGNOFF PASS dcmp_decoder: 27
-  passed` (+21.6 ps, +6.5 ps). Run 49's top passes every design check (setup +54.8 ps, hold +3.3 ps,
-  IR 1.93%, DRC, LVS, levels against runs 29 and 35) and fails only sign-off's record check, since its
-  setup lies 44.4 ps above run 37's recorded +10.4 ps, outside the record's 2% of the period. These
-  three were built stage by stage at 4 to 6 threads and are not the layouts of record.
+| Level | Layout (run 60) | Sign-off at `f27ec3d` |
+|---|---|---|
+| lane | route 4,709 s, nothing left for the ECO stage | `SIGNOFF PASS dcmp_lane: 27 passed`: setup +48.2 ps at SS, hold +10.0 ps at FF; in shift, `scan_en` +4.363 ns at SS against 5.0 ns outside the pin |
+| decoder | route 3,575 s, ECO stage: one threshold swap for hold | `SIGNOFF PASS dcmp_decoder: 27 passed`: setup +20.6 ps, hold +9.4 ps; in shift, `scan_en` +4.440 ns |
+| B's lane | ECO on run 60's lane: one route, 240 cells added and 0 moved of 250, 23 resized, 158 removed, two LVT swaps | `SIGNOFF PASS dcmp_lane_b: 29 passed` at `2f9d004`, whose frozen exceptions follow run 60's lane: setup +5.7 ps, hold +10.3 ps; in shift, `scan_en` +4.363 ns |
+| top | global-route stage 765 s with 624 and 1,027 hold buffers, ending at setup -32.6 ps; route 6,002 s, 0 violations; ECO stage on the extraction: setup -144.5 ps, hold -48.0 ps, 4 slews, and its mend session stopped on an error of the global router (GRT-0703) | not run |
+| B's top | not built: it is A's routed top with B's lanes | not run |
 
-- Run 50 (record 26), `make -k -j3 signoff SIGNOFF_FLAGS=--record THREADS=7 SIGNOFF_CORES=3` from a
-  clean clone of `d31c378`, built and signed off both partitions through make for the first time:
-  `SIGNOFF PASS dcmp_lane: 26 passed` (setup +48.2 ps at SS, hold +10.0 ps at FF) and
-  `SIGNOFF PASS dcmp_decoder: 26 passed` (+19.9 ps, +9.6 ps after two threshold swaps in the ECO
-  stage), with their scan shift and four-state checks; their rows of `runs/signoff.csv` come from it.
-  It did not finish. The top routed with setup +12.9 ps, hold -1.5 ps and four slews over the limit,
-  and was in a mend round when the session ended. B's lane failed the final placement check after its
-  route, because a cell of A resized in place had grown into its neighbour's padding; the ECO now keeps
-  a resized cell only with the legalizer's two-site gap (`c70bb0f`), which has not yet been seen to pass after a route. The checks and B's lane now also
-  wait for the top's floorplan, which had waited 18 minutes for a job slot (`5180edd`).
-
-- Record 27 (runs 52 to 58, stage by stage from run 50's databases): run 50's top spent 77 of its
-  global-route stage's minutes even when replayed alone, 66 of them in hold repair, because the
-  resizer routed again after every buffer and, in the second round, legalized the whole design after
-  every 24 buffers under a padding left set by the first round. The top's hold repair now times the
-  global routes annotated from a SPEF file and repairs the second round without that padding, which
-  took the stage to 815 to 956 s beside other routes (`2c591e6`). The four slews after run 50's route
-  came from drivers that a global route read at 280 to 299 ps, and drivers over 256 ps are now sized up
-  at global route; runs 53 and 55 routed with no slew. The partitions' timing views now carry a
-  320 ps `max_transition` on every input (`3dc324c`): without it, 72 lane and decoder inputs of run
-  50's top read over 320 ps after the route, up to 1,194 ps. With a 15 ps margin the top routed to
-  -10.9 ps (run 53) and -6.8 ps (run 55, closed by 13 swaps without a mend) at the input port's first
-  entry, whose clock gate hangs behind the repair stage's clock repeaters. A 16 ps margin with 12 ps
-  more behind clock repeaters did worse (run 58: 1,865 more hold buffers, -11.3 ps after the route and a
-  mend round), so the top keeps run 55's settings (15 ps). B's ECO on run 50's lane
-  now routes the net of the pin where its first route always stopped (DRT-1231) from the start, and
-  passed in one attempt with 240 cells of 250 and setup +5.7 ps, hold +10.3 ps after two swaps (run
-  57, `241379a`); its sign-off was not run.
+Before `f27ec3d`, every level of both revisions passed sign-off in development runs built stage by
+stage with earlier scripts: the lane in run 29, the decoder in run 35, the top in run 37, B's lane in
+run 40 and B's top in run 42 (records 17 to 23). Their figures below stand for the functional mode
+and for the chains; their shift mode did not time `scan_en`.
 
 The development runs were built stage by stage, not by one `make`. The partitions of runs 29 and 30
 were built from their tree stage with the scripts of `4d7e4c9`, and the top of run 31 to its tree stage
@@ -101,6 +54,7 @@ at `4d7e4c9` and routed at `f49e29f`. The mends of runs 33 to 35 ran with the sc
 | `axil_clk` | 2.222 ns, synchronous, clk/2 | port registers within 1.2 ps of their mean at SS; no `axil_clk` path misses in the top's sign-off or flat timing (runs 34 and 37) | met in the checks run |
 | throughput | at least 1,000 bytes per 1,000 cycles | `FIGURE bytes_per_kcycle 1352` (workload run, RTL), the same on revision B's RTL, whose bench now also runs the hold and ECO runs in B's lane sign-off (run 40) | met on RTL |
 | port budgets | 445, 555, 390 ps and 1.0 ns | met in the partitions' sign-off (runs 27 to 33) and in the top's (run 34) | met |
+| `scan_en` in shift | timed as data at 100 MHz, 2.0 ns outside the engine's pin and 5.0 ns outside a partition's | setup slack at SS since `f27ec3d`: lane +4.363 ns, decoder +4.440 ns (sign-off, run 60); top +6.386 ns on run 60's routed top before its ECO stage, read by OpenROAD on that stage's extraction, not by sign-off | met in the partitions, open at the top |
 | cells | synthesized lane 24,262, decoder 23,802, top 22,102, engine 142,952 (the requirements' estimates 20,000, 20,000, 11,000 and 111,000) | synthesized as planned | met on the synthesized plan, 29% over the estimate |
 | starting utilization | lane 52%, decoder 54%, within half a point | lane 51.9%, decoder 53.9% at the floorplan | met |
 | die | about 1.5:1, at most 83,100 um2 (the specification's goals) | 348.624 x 234.000 um, 1.490:1, 81,578 um2 (floorplan check) | met |
@@ -133,19 +87,18 @@ and `make handoff` and `make release` are written; none of the three has run to 
 
 Open, each listed in `signoff/pending` with its figure where sign-off reports it:
 
-- one clean `make signoff` at one commit, and the release run. The run of `3dc2a5f` was stopped in the
-  top's tree stage, release run 43 (`2a420c8`) after its first sign-off ended with `SIGNOFF ERROR`
-  (record 24), and run 50 (`d31c378`) at the end of its session, with the top in a mend round and B's
-  lane failed (record 26). A whole `make signoff` took about eight hours in run 50. Record 27 shortens
-  the top's global-route stage from 77 minutes to 14 to 16 beside other routes, treats the slews that
-  sent run 50's top to a mend round, gives the top's sign-off its own cores and spares B's lane its
-  failing first route. From the stage times of runs 50 and 55 to 58, a whole run at `-j3 THREADS=7
-  SIGNOFF_CORES=3 TOP_SIGNOFF_CORES=7` should take five to five and a half hours if the top needs no
-  mend round; this has not been run. The committed top scripts are run 55's, whose route met the ECO
-  stage's targets after 13 swaps (record 27). The layouts of record (runs 29, 35, 37, 40 and 42) were made with earlier scripts than
-  this commit's, so a `make` at this commit builds other layouts, of which only run 50's partitions are
-  signed off. A release compares its figures with `runs/signoff.csv` within 2%, so the record of the
-  top and of both B levels has to be written first at the release's scripts;
+- the sign-off of both tops with `scan_en` timed in shift. Run 60's top has 573 hold buffers right
+  behind its functional inputs, which its hold repair put there against the register that the input
+  delays count from, and they cost those paths their setup. It ended its global-route stage at setup
+  -32.6 ps and its route at setup -144.5 ps and hold -48.0 ps, and its ECO stage's mend session
+  stopped on GRT-0703 (record 28). The cause is not treated yet. The tops of runs 37 and 42 passed
+  sign-off before `f27ec3d`, when their shift mode did not time `scan_en`;
+- one clean `make signoff` at one commit and the release run. No whole `make signoff` has run to its
+  end: run 50 (`d31c378`) was stopped at its session's end with the top in a mend round (record 26),
+  and run 60 (`f27ec3d`) went on as separate `make` runs in its build after the top's chain had waited
+  47 minutes for a job slot (record 28). Under `make -j3` the checks that wait for the top's floorplan
+  take every slot that ends before the top's next stage starts. A release compares its figures with
+  `runs/signoff.csv` within 2%, whose rows of both tops are still those of runs 37 and 42;
 - the engine at 142,952 synthesized cells against the requirements' estimate of about 111,000;
 - survivor 98 of B's lane sign-off (`dcmp_lane_bank_arbiter.sv:24`, a dispatcher write held through
   the whole hold at an idle bank) stays a survivor in sign-off's mutant check. Its only effect is the
@@ -204,7 +157,8 @@ reused as far as its inputs still match, as long as the copy keeps the files' da
 `rsync -a`). Because `touch` no longer redoes a stage, we remove its product instead (for example
 `build/dcmp_lane/place.odb`).
 
-The test command is `make ci`. On commit `cd00a76`, `.ci/run` passed on a clean clone with an empty
-HOME in 14.8 minutes on an otherwise idle machine: model self-test, every level's function checks with
-the top's mutants, `--early` at every level, and the lane through placement with the floorplan check.
-The commit after it changes only this paragraph.
+The test command is `make ci`. On commit `2f9d004`, `.ci/run` passed on a clean clone with an empty
+HOME in 23.1 minutes at nice 19 beside run 60's top route: model self-test, every level's function
+checks with the top's mutants, `--early` at every level, and the lane through placement with the
+floorplan check. The commits after it change documents, records and `flow/flow.mk`'s
+`.DELETE_ON_ERROR`.
