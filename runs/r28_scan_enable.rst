@@ -1,5 +1,5 @@
-28. Scan enable timed in shift, and both revisions signed off again at f27ec3d (run 60)
----------------------------------------------------------------------------------------
+28. Scan enable timed in shift, and run 60: the partitions and B's lane signed off, the top not closed
+-------------------------------------------------------------------------------------------------------
 
 The shift constraints of all three levels held ``scan_en`` at 1 by case analysis. A constant port
 launches no path, so no mode timed ``scan_en`` to the SE pin of a scan flop or to the test enable of a
@@ -50,10 +50,10 @@ from a clean clone of ``f27ec3d`` with an empty ``build/``, started at 18:55 on 
 routes ran about a quarter slower than before (the lane's 4,709 s against run 50's 3,823 s). The
 lane repeats run 50's figures exactly, and the decoder repeats its global route (381 hold buffers)
 and ends its route within 0.7 ps of run 50's (setup +20.6 ps, hold +5.8 ps before the ECO stage's
-swaps). When the top's
-floorplan ended at 20:33, the two partition sign-offs and B's lane ECO took the three job slots, and
-as each check ended the next waiting check took its slot, so the top's power grid had not started 47
-minutes later. We stopped the run at 21:22 and went on in the same build from the same clone, with
+swaps). When the top's floorplan ended at 20:33, the two partition sign-offs and B's lane ECO took
+the three job slots, and as each check ended the next waiting check took its slot, so the top's
+power-grid stage started only 45 minutes later. We stopped the run at 21:22, in the top's placement,
+and went on in the same build from the same clone, with
 ``make layout`` for the top's chain and ``make build/eco/dcmp_lane/final.odb`` for B's lane, each
 with one job, and then B's lane checks in a third ``make``. The checks that had already run were not
 run again.
@@ -91,7 +91,7 @@ clock gate's test enable in the lane and at a scan flop's SE pin in the decoder:
     dcmp_decoder  hold/shift/TT   0.018111 ns (at least 0), scan_en to u_header_builder.lit_base[124]$_DFFE_PP_/SE
 
 The record check counts 26,921 timed endpoints in the lane (21,710 in run 50) and 23,097 in the
-decoder (18,642), and one exception at each, where the case analysis had been the second.
+decoder (18,642), and one exception at each where run 50 counted two.
 
 **B's lane.** Its first sign-off failed the frozen check. The exceptions listed the 155 cells that
 the ECO had removed from run 29's lane, while run 60's lane, the same RTL through the current
@@ -113,8 +113,8 @@ ps), on the input port's ``beat`` registers and two bits of ``u_registers/acknow
 
 On a fresh global route of that database the worst path, ``s_axis_tdata[15]`` to
 ``u_input_port/beat[15]``, reads -80.5 ps at SS and carries 16 hold buffers (BUFx2) between the pin
-and the register. Of the top's 2,366 hold buffers, 573 sit right behind its 138 functional inputs,
-ahead of their input buffers, up to 18 on ``s_axis_tdata[52]``. The input delays count from the
+and the register. Of the top's 2,366 hold buffers, 573 sit in series right behind its 138 functional
+inputs, ahead of their input buffers, up to 18 on ``s_axis_tdata[52]``. The input delays count from the
 register nearest the mean clock arrival, which is now ``u_input_port/u_buffer.g_entry[0].entry[40]``.
 Its clock (650.7 ps at SS) runs through the partitions' feed chain (``delaybuf_21`` to ``_32``), a
 clock repeater and the entry's clock gate, while ``beat[15]``'s (689.4 ps) runs through

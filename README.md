@@ -25,7 +25,7 @@ path, so no mode timed `scan_en` to the scan flops' SE pins or the clock gates' 
 the partitions' timing views carry its checks, so that the top times it into each partition. That
 needs every level signed off again. Run 60 is `make -k -j3 signoff SIGNOFF_FLAGS=--record THREADS=7
 SIGNOFF_CORES=3 TOP_SIGNOFF_CORES=7` from a clean clone of `f27ec3d` with an empty `build/`,
-continued as separate `make` runs in the same build after the top's chain had waited 47 minutes for
+continued as separate `make` runs in the same build after the top's chain had waited 45 minutes for
 a job slot.
 
 | Level | Layout (run 60) | Sign-off at `f27ec3d` |
@@ -96,7 +96,7 @@ Open, each listed in `signoff/pending` with its figure where sign-off reports it
 - one clean `make signoff` at one commit and the release run. No whole `make signoff` has run to its
   end: run 50 (`d31c378`) was stopped at its session's end with the top in a mend round (record 26),
   and run 60 (`f27ec3d`) went on as separate `make` runs in its build after the top's chain had waited
-  47 minutes for a job slot (record 28). Under `make -j3` the checks that wait for the top's floorplan
+  45 minutes for a job slot (record 28). Under `make -j3` the checks that wait for the top's floorplan
   take every slot that ends before the top's next stage starts. A release compares its figures with
   `runs/signoff.csv` within 2%, whose rows of both tops are still those of runs 37 and 42;
 - the engine at 142,952 synthesized cells against the requirements' estimate of about 111,000;
