@@ -157,8 +157,7 @@ reused as far as its inputs still match, as long as the copy keeps the files' da
 `rsync -a`). Because `touch` no longer redoes a stage, we remove its product instead (for example
 `build/dcmp_lane/place.odb`).
 
-The test command is `make ci`. On commit `2f9d004`, `.ci/run` passed on a clean clone with an empty
-HOME in 23.1 minutes at nice 19 beside run 60's top route: model self-test, every level's function
-checks with the top's mutants, `--early` at every level, and the lane through placement with the
-floorplan check. The commits after it change documents, records and `flow/flow.mk`'s
-`.DELETE_ON_ERROR`.
+The test command is `make ci`. On commit `0e25cc7`, `.ci/run` passed on a clean clone with an empty
+HOME in 14.0 minutes on an otherwise idle machine: model self-test, every level's function checks
+with the top's mutants, `--early` at every level, and the lane through placement with the floorplan
+check. The commits after it change only the run record and this file.
