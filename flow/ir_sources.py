@@ -11,6 +11,8 @@ Usage: flow/ir_sources.py DIE_WIDTH DIE_HEIGHT [CONFIG]
 """
 import sys
 
+from config_block import replace_block
+
 SPACING = 30.0
 FIRST = {"VDD": (15.0, 15.0), "VSS": (12.0, 12.0)}
 MARGIN = 0.54
@@ -30,7 +32,7 @@ def positions(first, extent):
 
 
 def block(width, height):
-    lines = [BEGIN]
+    lines = []
     for net, (first_x, first_y) in FIRST.items():
         xs = positions(first_x, width)
         ys = positions(first_y, height)
@@ -40,18 +42,13 @@ def block(width, height):
             lines.append(f"  {row},")
         lines.append("]")
         lines.append(f"# {net}: {len(xs)} x {len(ys)} = {len(xs) * len(ys)} sources")
-    lines.append(END)
     return lines
 
 
 def main():
     width, height = float(sys.argv[1]), float(sys.argv[2])
     config = sys.argv[3] if len(sys.argv) > 3 else "signoff/dcmp_engine.common.toml"
-    text = open(config).read().split("\n")
-    start = text.index(BEGIN)
-    stop = text.index(END)
-    text[start:stop + 1] = block(width, height)
-    open(config, "w").write("\n".join(text))
+    replace_block(config, BEGIN, END, block(width, height))
 
 
 if __name__ == "__main__":

@@ -143,7 +143,7 @@ KLayout, and rumur for `make model` (Debian package `rumur`).
 | `make eco-check` | scan shift through B's lane netlist with its chain report, and a side-by-side random simulation against B's synthesized netlist (`eco/lane_compare.py`); `ECO_ROUTE=0` as above |
 | `make eco-budget-bad-input` | the budget on revision A's DEF with 251 copied cells, which must fail |
 | `make eco-checker-bad-input` | revision B's engine bench, built with Verilator from two faulty copies of B's sources, which must fail on the lane checker: the hold released at 5 entries (its hold rule, in the hold run) and survivor 98, the dispatcher's grant in a hold with its term for other requests stuck at 1 (its bank-order rule, in the eco run) |
-| `signoff run signoff/dcmp_lane_b.toml` | revision B's lane sign-off, on `build/eco/dcmp_lane/` with revision A's `build/dcmp_lane/final.odb` as the start of its frozen check; `make eco-lane` also streams B's GDS |
+| `signoff run signoff/dcmp_lane_b.toml` | revision B's lane sign-off, on `build/eco/dcmp_lane/` with revision A's `build/dcmp_lane/final.odb` as the start of its frozen check; `make eco-lane` also streams B's GDS, and `python3 eco/frozen_except.py build/dcmp_lane/final.def build/eco/dcmp_lane/final.def` writes the frozen check's exceptions into the configuration when A's lane is built anew |
 | `make eco-top` | revision B's top: B's lane views from its ECO layout (`make eco-views`), revision A's routed top copied into `build/eco/dcmp_engine/`, and its GDS streamed again around B's lane; `signoff run signoff/dcmp_engine_b.toml` signs it off, with a frozen check against A's top |
 | `make eco-top-check` | scan shift through B's top with B's lane netlist, and flat timing with B's lane in every lane place |
 | `make handoff` | GDS, netlists, SPEF, SDC by mode, LEF and Liberty at three corners of every level of both revisions in `build/handoff/`, with `manifest.tsv` (`HANDOFF_RUNS` names the runs); `make engine-views` writes the engine's own abstract and models |
