@@ -157,7 +157,7 @@ reused as far as its inputs still match, as long as the copy keeps the files' da
 `rsync -a`). Because `touch` no longer redoes a stage, we remove its product instead (for example
 `build/dcmp_lane/place.odb`).
 
-The test command is `make ci`. On commit `0e25cc7`, `.ci/run` passed on a clean clone with an empty
-HOME in 14.0 minutes on an otherwise idle machine: model self-test, every level's function checks
+The test command is `make ci`. On commit `590379f`, `.ci/run` passed on a clean clone with an empty
+HOME in 13.9 minutes on an otherwise idle machine: model self-test, every level's function checks
 with the top's mutants, `--early` at every level, and the lane through placement with the floorplan
-check. The commits after it change only the run record and this file.
+check. The commit after it changes only this paragraph.
