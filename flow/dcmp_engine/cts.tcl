@@ -39,26 +39,53 @@ split_wide_leaves 50
 # strip's north end, and that buffer is fed from the point of the tree above
 # it that brings the strip's flops nearest the mean of the top's flops on a
 # global route.
+#
+# The north-west region above the decoder, west of the lanes, holds the input
+# port beside the clk pin, but the register tree's root sits at the die's
+# centre, and the builder fed the region's leaves from the channel east of the
+# decoder: in run 60 the leaf of u_input_port/beat[15] hung 115 um from its
+# driver at the end of a 160 um branch back west from the root, its flops
+# clocked about 100 ps after the register nearest the mean, and the hold
+# repair put up to 18 buffers behind each s_axis input (-80.5 ps of setup at
+# global route). The region's loads on a net driven from outside it get a
+# buffer of their own among them, fed from the point found as for the strip.
+# The input port's buffer entries sit behind clock gates in the strip that the
+# builder hung on its delay buffers: in run 61 the first gate hung on one in
+# the channel, 99 um away, and the entries were clocked about 100 ps before
+# the port's beat registers, whose scan and data inputs then needed 35 to 72
+# ps of hold delay at FF. The builder's delay buffers count as its tree
+# buffers here, so such a gate's entries are brought to the mean as well,
+# and where they come early even from the gate's own feed, delay buffers go
+# ahead of them.
 set decoder_box [[lindex [macros_of dcmp_decoder] 0] getBBox]
-proc strip_entrances {} {
-  global block decoder_box
-  set strip_x1 [$decoder_box xMin]
-  set strip_y1 [$decoder_box yMax]
+set lane_x0 [tcl::mathfunc::min {*}[lmap lane [macros_of dcmp_lane] {[$lane getBBox] xMin}]]
+
+# Tree nets driven by the builder's buffers (its tree buffers and the delay
+# buffers that it puts ahead of clock gates) where reach is false, with loads
+# where inside is true (both of x and y in dbu), but not the given instances,
+# hand those loads to a new buffer named PREFIX_N; place gives its location
+# from the loads' points, and only nets that accept takes are served. Returns
+# the new buffers.
+proc region_entrances {prefix reach inside place {exclude {}} {accept {{net} {expr 1}}}} {
+  global block
   set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
   set moves {}
   foreach net [$block getNets] {
     set driver [$net getFirstOutput]
-    if {[$net getSigType] != "CLOCK" || $driver == "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+    if {[$net getSigType] != "CLOCK" || $driver == "NULL" || ![regexp {^clkbuf|(^|/)delaybuf_} [[$driver getInst] getName]]} {
+      continue
+    }
+    if {![apply $accept $net]} {
       continue
     }
     lassign [[$driver getInst] getLocation] x y
-    if {$y >= $strip_y1 || $x < $strip_x1} {
+    if {[apply $reach $x $y]} {
       continue
     }
     set far {}
     foreach iterm [$net getITerms] {
       lassign [[$iterm getInst] getLocation] x y
-      if {[$iterm isInputSignal] && $x < $strip_x1 && $y < $strip_y1} {
+      if {[$iterm isInputSignal] && [apply $inside $x $y] && [lsearch $exclude [$iterm getInst]] < 0} {
         lappend far $iterm
       }
     }
@@ -68,22 +95,64 @@ proc strip_entrances {} {
   }
   set buffers {}
   foreach {net far} $moves {
-    set name clkbuf_strip_[llength $buffers]
+    set name ${prefix}_[llength $buffers]
     set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block clknet_strip_[llength $buffers]]
+    set output [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
     $output setSigType CLOCK
+    set points {}
     foreach iterm $far {
+      lappend points {*}[[$iterm getInst] getLocation]
       $iterm disconnect
       $iterm connect $output
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
-    $buffer setLocation [expr {$strip_x1 / 2}] [expr {$strip_y1 + [ord::microns_to_dbu 2.0]}]
+    $buffer setLocation {*}[apply $place $points]
     $buffer setPlacementStatus PLACED
-    puts "cts: [llength $far] strip loads of [$net getName] behind $name"
+    puts "cts: [llength $far] loads of [$net getName] behind $name"
     lappend buffers $buffer
   }
   return $buffers
+}
+
+# the strip: loads west of the decoder and below its top edge, from drivers
+# below that edge outside the strip; the buffer at the strip's north end
+proc strip_entrances {} {
+  global decoder_box
+  set x1 [$decoder_box xMin]
+  set y1 [$decoder_box yMax]
+  return [region_entrances clkbuf_strip \
+    [list {x y} "expr {\$y >= $y1 || \$x < $x1}"] \
+    [list {x y} "expr {\$x < $x1 && \$y < $y1}"] \
+    [list {points} "list [expr {$x1 / 2}] [expr {$y1 + [ord::microns_to_dbu 2.0]}]"]]
+}
+
+# the north-west region: loads above the decoder's top edge and west of the
+# lanes, from drivers outside it, but not the strip's own entrance buffers,
+# on nets that reach the clk port through buffers alone (a gate's own tree
+# has no feed point to choose); the buffer at the centre of its loads
+proc northwest_entrances {strip_buffers} {
+  global decoder_box lane_x0
+  set y1 [$decoder_box yMax]
+  set x1 $lane_x0
+  return [region_entrances clkbuf_northwest \
+    [list {x y} "expr {\$y >= $y1 && \$x < $x1}"] \
+    [list {x y} "expr {\$y >= $y1 && \$x < $x1}"] \
+    {{points} {
+      set xs {}
+      set ys {}
+      foreach {x y} $points {
+        lappend xs $x
+        lappend ys $y
+      }
+      list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    }} $strip_buffers {{net} {
+      while {[set parent [parent_net $net]] != ""} {
+        set net $parent
+      }
+      expr {[lsearch [lmap bterm [$net getBTerms] {$bterm getName}] clk] >= 0}
+    }}]
 }
 
 # The net that feeds the buffer that drives a net, or "" at the port or a gate
@@ -168,10 +237,48 @@ proc routed_estimate {} {
 
 set strip_buffers [strip_entrances]
 puts "cts: [llength $strip_buffers] tree nets enter the west strip through a buffer at its north end"
+set northwest_buffers [northwest_entrances $strip_buffers]
+puts "cts: [llength $northwest_buffers] tree nets enter the north-west region through a buffer among their loads"
 update_clock_timing
 
+# A delay buffer between an entrance buffer and its loads, and its removal
+set entrance_delay_count 0
+proc entrance_delay {buffer} {
+  global block entrance_delay_count
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set name clkbuf_entrance_delay_$entrance_delay_count
+  incr entrance_delay_count
+  set delay [odb::dbInst_create $block $master $name]
+  set delayed [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
+  $delayed setSigType CLOCK
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+  }
+  [$delay findITerm A] connect $output
+  [$delay findITerm Y] connect $delayed
+  $delay setLocation {*}[$buffer getLocation]
+  $delay setPlacementStatus PLACED
+  return $delay
+}
+proc remove_entrance_delay {delay} {
+  set input [[$delay findITerm A] getNet]
+  set output [[$delay findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $output
+}
+
 # The feed: one of the ancestors of the buffer's net up to the port, through
-# the tree's buffers and the tree builder's delay buffers. The strip's flops
+# the tree's buffers and the tree builder's delay buffers. The buffer's flops
 # come earlier the higher the feed, so the search halves the list.
 proc strip_gap {buffer net flops} {
   set input [$buffer findITerm A]
@@ -183,7 +290,7 @@ proc strip_gap {buffer net flops} {
     [$net getName] [llength $flops] $gap]
   return $gap
 }
-foreach buffer $strip_buffers {
+foreach buffer [concat $strip_buffers $northwest_buffers] {
   set flops [flops_below [[$buffer findITerm Y] getNet]]
   if {[mean_arrival $flops clk] == ""} {
     puts "cts: [$buffer getName] drives no clk flop and stays where it is"
@@ -220,6 +327,21 @@ foreach buffer $strip_buffers {
   $input connect [lindex $candidates $best]
   puts [format "cts: [$buffer getName] fed from %s, %.1f ps from the top's mean" \
     [[lindex $candidates $best] getName] [dict get $gaps $best]]
+  # Flops that come early even from the buffer's own net get delay buffers
+  # ahead of them, one at a time while each brings them closer to the mean.
+  set gap [dict get $gaps $best]
+  for {set step 0} {$step < 6 && $gap < -8.0} {incr step} {
+    set delay [entrance_delay $buffer]
+    routed_estimate
+    set next [expr {[mean_arrival $flops clk] - [flop_latency clk]}]
+    if {abs($next) >= abs($gap)} {
+      remove_entrance_delay $delay
+      puts [format "cts: [$buffer getName]: a delay buffer would leave its flops %.1f ps from the mean; undone" $next]
+      break
+    }
+    set gap $next
+    puts [format "cts: [$buffer getName]: [$delay getName] ahead of its loads, its flops %.1f ps from the mean" $gap]
+  }
 }
 
 # Partition clock feeds. Every partition blocks M1 to M6, and with one
@@ -338,7 +460,6 @@ proc partition_buffer {net iterm} {
 lassign [[lindex [$clock_net getBTerms] 0] getFirstPinLocation] found port_x port_y
 set port_x [um $port_x]
 set port_y [um $port_y]
-set lane_x0 [tcl::mathfunc::min {*}[lmap lane [macros_of dcmp_lane] {[$lane getBBox] xMin}]]
 set channel_x [expr {([um [$decoder_box xMax]] + [um $lane_x0]) / 2}]
 set decoder_pin {}
 set lane_pins {}

@@ -43,3 +43,66 @@ set repair_padding 0
 # The legalizer's default reach is 27 um. A repair buffer (wire2959) found no
 # site within it and stopped the repair stage on DPL-0036 twice in run 26.
 set placement_options {-max_displacement {100 100}}
+
+# The west strip's north end is the only way into the strip and the top's
+# tightest routing spot (run 60's one overflow at global route was there).
+# The design repair places buffers on its Steiner estimate, which runs straight
+# across the decoder, and left seven in the strip on nets from the north-west
+# pins to the channel east of the decoder (scan_in[8] to [11] among them), so
+# each of those nets passes the strip's north end twice. In runs 61 and 62 the
+# first global route sent those seven nets across the decoder, where no layer
+# runs east-west, and the stage's first incremental route spent over an hour
+# on them. A cell in the strip whose signal nets have no other pin in the
+# strip is moved to the strip's north end, above the decoder, and legalized.
+proc move_strip_strays {} {
+  global placement_options
+  set block [ord::get_db_block]
+  set decoder_box [[lindex [macros_of dcmp_decoder] 0] getBBox]
+  set x1 [$decoder_box xMin]
+  set y1 [$decoder_box yMax]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] != "CORE" || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x >= $x1 || $y >= $y1} {
+      continue
+    }
+    set signals 0
+    set inside 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
+        continue
+      }
+      incr signals
+      foreach other [$net getITerms] {
+        if {[$other getInst] == $inst} {
+          continue
+        }
+        lassign [$other getAvgXY] found ox oy
+        if {$ox < $x1 + [ord::microns_to_dbu 1.0] && $oy < $y1} {
+          set inside 1
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found ox oy
+        if {$oy < $y1} {
+          set inside 1
+        }
+      }
+    }
+    if {$signals > 0 && !$inside} {
+      puts [format "grt: %s moved from the strip at y %.1f to its north end" [$inst getName] [um $y]]
+      $inst setLocation $x [expr {$y1 + [ord::microns_to_dbu 1.0]}]
+      incr moved
+    }
+  }
+  puts "grt: $moved cells moved out of the west strip"
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement {*}$placement_options
+  check_placement
+}
+move_strip_strays
