@@ -241,7 +241,7 @@ set northwest_buffers [northwest_entrances $strip_buffers]
 puts "cts: [llength $northwest_buffers] tree nets enter the north-west region through a buffer among their loads"
 update_clock_timing
 
-# A delay buffer between an entrance buffer and its loads, and its removal
+# A delay buffer between an entrance buffer and its loads
 set entrance_delay_count 0
 proc entrance_delay {buffer} {
   global block entrance_delay_count
@@ -264,16 +264,18 @@ proc entrance_delay {buffer} {
   $delay setPlacementStatus PLACED
   return $delay
 }
-proc remove_entrance_delay {delay} {
-  set input [[$delay findITerm A] getNet]
-  set output [[$delay findITerm Y] getNet]
+
+# Undo one delay buffer: its loads go back to its input net
+proc remove_delay {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm disconnect
       $iterm connect $input
     }
   }
-  odb::dbInst_destroy $delay
+  odb::dbInst_destroy $buffer
   odb::dbNet_destroy $output
 }
 
@@ -335,7 +337,7 @@ foreach buffer [concat $strip_buffers $northwest_buffers] {
     routed_estimate
     set next [expr {[mean_arrival $flops clk] - [flop_latency clk]}]
     if {abs($next) >= abs($gap)} {
-      remove_entrance_delay $delay
+      remove_delay $delay
       puts [format "cts: [$buffer getName]: a delay buffer would leave its flops %.1f ps from the mean; undone" $next]
       break
     }
@@ -564,20 +566,6 @@ proc loads_except {net insts} {
     }
   }
   return $loads
-}
-
-# Undo one delay buffer: its loads go back to its input net
-proc remove_delay {buffer} {
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
 }
 
 proc latency_difference {{update 1}} {
