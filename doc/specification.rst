@@ -1234,6 +1234,18 @@ equal west and east halves. Every partition blocks M1 to M6, and with plain nets
 router's detours made the delay to a partition differ by up to 137 ps between the placement estimate
 and global routing.
 
+The register tree's root sits at the die's centre, and the input port stands in the north-west region
+beside the ``clk`` pin. A tree net that reaches loads in the west strip or in the north-west region from
+outside hands them to an entrance buffer, at the strip's north end or among the loads in the region, fed
+from the point of the tree (the builder's delay buffers included) that brings the flops behind it
+nearest the top's mean on a global route; flops that come early even from the buffer's own net get delay
+buffers ahead of them (in run 62 the strip's pass left one of the input port's clock gates on the
+builder's delay chain in the channel; record 29). Fed as the builder left them, the input port's
+registers were clocked about 100 ps after the register that the port delays count from, and each input
+took up to 18 hold buffers (run 60). The global-route stage gives each entrance feed over 150 um a
+repeater at the channel's north end, and first moves out of the strip every cell whose nets have no
+other pin there, since the strip's north end is the only way into it.
+
 A partition's clock latency is its pin arrival plus the mean clock arrival at its port registers on its
 routed database at the slow corner, which the partition's view stage writes beside its timing view.
 The partitions are balanced against the latest of them, each with its own offset between the placement

@@ -624,6 +624,42 @@ sign-off's markers. Run 38 gives revision B's ECO on placement parasitics with p
      - 0
      - 0 (router 0)
      - 4,077.7 at global route
+   * - 61
+     - top
+     - global-route stage in a copy of run 60's build, the north-west region's clock entrances alone (not committed in that form): tree stage 2,234 s, port registers within 26.4 ps of their mean; repair stage at the figures given, 2,516 hold buffers; the global-route stage's first incremental route ran over an hour and was stopped (record 29)
+     - +17.3 at repair
+     - 0
+     - +10.6
+     - not reached
+     - n/a
+     - 3,926.3 at repair
+   * - 62
+     - top
+     - as run 61 at ``aa6f2a6``: the gates' delay chains and delay buffers in the tree stage (2,339 s, port registers within 36.2 ps), the strip's stray cells moved before the global route; global-route stage 678 s, 344 and 15 hold buffers, six slews of 352 to 375 ps on the entrance feeds; route stopped at once on DRT-0222 (record 29)
+     - +9.6
+     - 0
+     - +14.1
+     - 0
+     - n/a
+     - 3,942.3 at global route
+   * - 63
+     - top
+     - tree stage with a repeater on each long entrance feed inside the feed search (not committed): stopped in the search on GRT-0228 (record 29)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 64
+     - top
+     - run 62's repair database through the global-route stage at ``3a5f29b``: ten entrance feeds repeated, one buffer that drove nothing removed; 666 s, 712 and 10 hold buffers, +13.7 ps setup and +14.4 ps hold, no slew violation; route 3,131 s at 14 threads, 0 violations; ECO stage's measurement on the extraction at the figures given (hold -3.8 ps at FF, -33.2 ps at SS on the ``clk`` to ``axil_clk`` crossing), six slews; its mend round was still running at the record (record 29)
+     - +29.5
+     - 0
+     - -33.2
+     - 0
+     - n/a (router 0)
+     - 3,969.7 at global route
 
 Records
 =======
@@ -656,3 +692,4 @@ Records
 .. include:: r26_record_run.rst
 .. include:: r27_top_global_route.rst
 .. include:: r28_scan_enable.rst
+.. include:: r29_top_input_clock.rst

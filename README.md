@@ -17,7 +17,10 @@ the input port at the north-west corner.*
 
 **Since `f27ec3d` the shift mode times `scan_en` as data. Revision A's two partitions are signed off
 in both modes at that commit and revision B's lane at `2f9d004`; the tops of both revisions are not
-signed off (run 60, record 28).**
+signed off (run 60, record 28). Since `3a5f29b` the top's tree clocks its input port at the mean:
+run 64's top (record 29) routed with no violation and read setup +29.5 ps on its extraction, against
+run 60's -144.5 ps, but still misses hold (-33.2 ps at SS on the `clk` to `axil_clk` crossing, -3.8 ps
+at FF) and six slews, and has not been mended or signed off.**
 
 Until `f27ec3d` the shift constraints of every level held `scan_en` at 1. A constant port launches no
 path, so no mode timed `scan_en` to the scan flops' SE pins or the clock gates' test enables, and its
@@ -33,7 +36,7 @@ a job slot.
 | lane | route 4,709 s, nothing left for the ECO stage | `SIGNOFF PASS dcmp_lane: 27 passed`: setup +48.2 ps at SS, hold +10.0 ps at FF; in shift, `scan_en` +4.363 ns at SS against 5.0 ns outside the pin |
 | decoder | route 3,575 s, ECO stage: one threshold swap for hold | `SIGNOFF PASS dcmp_decoder: 27 passed`: setup +20.6 ps, hold +9.4 ps; in shift, `scan_en` +4.440 ns |
 | B's lane | ECO on run 60's lane: one route, 240 cells added and 0 moved of 250, 23 resized, 158 removed, two LVT swaps | `SIGNOFF PASS dcmp_lane_b: 29 passed` at `2f9d004`, whose frozen exceptions follow run 60's lane: setup +5.7 ps, hold +10.3 ps; in shift, `scan_en` +4.363 ns |
-| top | global-route stage 765 s with 624 and 1,027 hold buffers, ending at setup -32.6 ps; route 6,002 s, 0 violations; ECO stage on the extraction: setup -144.5 ps, hold -48.0 ps, 4 slews, and its mend session stopped on an error of the global router (GRT-0703) | not run |
+| top | global-route stage 765 s with 624 and 1,027 hold buffers, ending at setup -32.6 ps; route 6,002 s, 0 violations; ECO stage on the extraction: setup -144.5 ps, hold -48.0 ps, 4 slews, and its mend session stopped on an error of the global router (GRT-0703). At `3a5f29b` (runs 62 and 64, from run 60's placement): global-route stage at setup +13.7 ps, hold +14.4 ps, no slew violation, 0 overflow; route 3,131 s at 14 threads, 0 violations; ECO stage on the extraction: setup +29.5 ps, hold -33.2 ps at SS (`clk` to `axil_clk`) and -3.8 ps at FF, 6 slews; its mend round not finished | not run |
 | B's top | not built: it is A's routed top with B's lanes | not run |
 
 Before `f27ec3d`, every level of both revisions passed sign-off in development runs built stage by
@@ -87,12 +90,18 @@ and `make handoff` and `make release` are written; none of the three has run to 
 
 Open, each listed in `signoff/pending` with its figure where sign-off reports it:
 
-- the sign-off of both tops with `scan_en` timed in shift. Run 60's top has 573 hold buffers right
-  behind its functional inputs, which its hold repair put there against the register that the input
-  delays count from, and they cost those paths their setup. It ended its global-route stage at setup
-  -32.6 ps and its route at setup -144.5 ps and hold -48.0 ps, and its ECO stage's mend session
-  stopped on GRT-0703 (record 28). The cause is not treated yet. The tops of runs 37 and 42 passed
-  sign-off before `f27ec3d`, when their shift mode did not time `scan_en`;
+- the sign-off of both tops with `scan_en` timed in shift. Run 60's top clocked its input port's
+  registers about 100 ps after the register that the input delays count from, and its hold repair
+  put up to 18 buffers behind each s_axis input, which cost those paths their setup (-144.5 ps after
+  the route, record 28). Since `aa6f2a6` the tree stage feeds the north-west region's leaves and the
+  input port's gated entries from the point of the tree nearest the mean, and since `3a5f29b` the
+  global-route stage repeats the long feeds that this makes. Runs 62 and 64 (record 29) reached the
+  global-route stage at setup +13.7 ps and hold +14.4 ps with 514 hold buffers behind the 138
+  functional inputs (run 60: 995). Run 64's route read setup +29.5 ps on its extraction, but hold
+  -33.2 ps at SS on the `clk` to `axil_clk` crossing (`u_registers/acknowledge_data` into
+  `u_axil_slave.s_axil_rdata`) and -3.8 ps at FF in the input port's entries, and six slews up to
+  354.7 ps; its ECO stage's mend round did not finish. The tops of runs 37 and 42 passed sign-off
+  before `f27ec3d`, when their shift mode did not time `scan_en`;
 - one clean `make signoff` at one commit and the release run. No whole `make signoff` has run to its
   end: run 50 (`d31c378`) was stopped at its session's end with the top in a mend round (record 26),
   and run 60 (`f27ec3d`) went on as separate `make` runs in its build after the top's chain had waited
