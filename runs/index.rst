@@ -653,7 +653,7 @@ sign-off's markers. Run 38 gives revision B's ECO on placement parasitics with p
      - n/a
    * - 64
      - top
-     - run 62's repair database through the global-route stage at ``3a5f29b``: ten entrance feeds repeated, one buffer that drove nothing removed; 666 s, 712 and 10 hold buffers, +13.7 ps setup and +14.4 ps hold, no slew violation; route 3,131 s at 14 threads, 0 violations; ECO stage's measurement on the extraction at the figures given (hold -3.8 ps at FF, -33.2 ps at SS on the ``clk`` to ``axil_clk`` crossing), six slews; its mend round was still running at the record (record 29)
+     - run 62's repair database through the global-route stage at ``3a5f29b``: ten entrance feeds repeated, one buffer that drove nothing removed; 666 s, 712 and 10 hold buffers, +13.7 ps setup and +14.4 ps hold, no slew violation; route 3,131 s at 14 threads, 0 violations; ECO stage's measurement on the extraction at the figures given (hold -3.8 ps at FF, -33.2 ps at SS on the ``clk`` to ``axil_clk`` crossing), six slews; its mend round was stopped in its detailed route at the session's end (record 29)
      - +29.5
      - 0
      - -33.2

@@ -115,7 +115,8 @@ search; not committed) stopped in the tree stage's search: in a trial that had d
 trial's repeater and its net, the next global route failed with ``[ERROR GRT-0228] Horizontal edge
 usage exceeds the maximum allowed. (2, 308) usage=65534 limit=3300``.
 
-**Run 64** (``3a5f29b``): run 62's repair database through the global-route stage again, which now
+**Run 64** (``3a5f29b``; its tree stage is run 62's, at ``aa6f2a6``, and ``7e82519`` later folds a
+duplicated proc of that stage without changing a step): run 62's repair database through the global-route stage again, which now
 puts a repeater at the channel's north end, between the decoder and the lanes, on each entrance feed
 over 150 um (ten feeds, 162.9 to 239.7 um) and removes the builder's buffers that drive nothing
 (``clkbuf_split_2``). The stage took 666 s and ended at setup +13.7 ps and hold +14.4 ps, with no slew,
@@ -142,8 +143,10 @@ scan input of ``g_op_band[1]``. The worst hold of all, -33.2 ps, is at SS, on th
 ``clk`` to ``axil_clk``: ``u_registers/acknowledge_data[14]`` into ``u_axil_slave.s_axil_rdata[14]``,
 with ``s_axil_rdata[3]`` and ``[15]`` next (-32.3 and -31.1 ps). At run 60's global-route stage
 ``acknowledge_data[14]`` was a setup endpoint at -20.5 ps; why the crossing now misses hold at SS was
-not read. The stage went on to a mend round (repair and a detailed route of the whole
-top), which was still running when this record was written; its result is not part of it.
+not read. The stage went on to a mend round: its repairs put 5 buffers on 3 slew nets and 75 hold
+buffers at 57 endpoints, and its detailed route of the whole top had 3,487 violations after its first
+iteration when it was stopped, at the session's end, 27 minutes in. Its result is unknown, and the
+stage left no database.
 
 What is not explained: the global router's congestion report of the stage's first route lists 756
 grid edges of zero capacity over the decoder, used by seven nets (``scan_en``, ``net139``, ``net142``,

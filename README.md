@@ -100,7 +100,7 @@ Open, each listed in `signoff/pending` with its figure where sign-off reports it
   functional inputs (run 60: 995). Run 64's route read setup +29.5 ps on its extraction, but hold
   -33.2 ps at SS on the `clk` to `axil_clk` crossing (`u_registers/acknowledge_data` into
   `u_axil_slave.s_axil_rdata`) and -3.8 ps at FF in the input port's entries, and six slews up to
-  354.7 ps; its ECO stage's mend round did not finish. The tops of runs 37 and 42 passed sign-off
+  354.7 ps; its ECO stage's mend round was stopped in its detailed route at the session's end. The tops of runs 37 and 42 passed sign-off
   before `f27ec3d`, when their shift mode did not time `scan_en`;
 - one clean `make signoff` at one commit and the release run. No whole `make signoff` has run to its
   end: run 50 (`d31c378`) was stopped at its session's end with the top in a mend round (record 26),
@@ -166,7 +166,8 @@ reused as far as its inputs still match, as long as the copy keeps the files' da
 `rsync -a`). Because `touch` no longer redoes a stage, we remove its product instead (for example
 `build/dcmp_lane/place.odb`).
 
-The test command is `make ci`. On commit `590379f`, `.ci/run` passed on a clean clone with an empty
-HOME in 13.9 minutes on an otherwise idle machine: model self-test, every level's function checks
-with the top's mutants, `--early` at every level, and the lane through placement with the floorplan
-check. The commit after it changes only this paragraph.
+The test command is `make ci`. On commit `d2a23a7`, `.ci/run` passed on a clean clone with an empty
+HOME in 33.2 minutes at nice 19 beside the top's route and ECO stage (13.9 minutes on an otherwise
+idle machine at `590379f`): model self-test, every level's function checks with the top's mutants,
+`--early` at every level, and the lane through placement with the floorplan check. The commit after
+it changes only documents.
