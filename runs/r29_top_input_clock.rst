@@ -150,8 +150,8 @@ stage left no database.
 
 What is not explained: the global router's congestion report of the stage's first route lists 756
 grid edges of zero capacity over the decoder, used by seven nets (``scan_en``, ``net139``, ``net142``,
-``net173``, ``net176``, ``net3440``, ``net3737``), in run 61, in run 62's stopped session and in run
-62's finished one alike, while its layer table shows no overflow; run 60's report lists one edge, at
+``net173``, ``net176``, ``net3440``, ``net3737``), in run 61, in run 62's stopped session, in run
+62's finished one and in run 64's alike, while its layer table shows no overflow; run 60's report lists one edge, at
 the strip's north end. The strays' move coincides with the end of the long incremental routes, but
 that it is their cause is not shown. The input hold that is left (514 buffers) was not read path by
 path; the clock paths read above suggest the derates of the unshared clock paths between the input
