@@ -54,9 +54,11 @@ split_wide_leaves 50
 # the channel, 99 um away, and the entries were clocked about 100 ps before
 # the port's beat registers, whose scan and data inputs then needed 35 to 72
 # ps of hold delay at FF. The builder's delay buffers count as its tree
-# buffers here, so such a gate's entries are brought to the mean as well,
-# and where they come early even from the gate's own feed, delay buffers go
-# ahead of them.
+# buffers here, so a gate behind a delay chain that enters the region or the
+# strip from outside gets an entrance too, and where its entries come early
+# even from that entrance's own feed, delay buffers go ahead of them. In run
+# 62 this served gates 1 to 3; gate 0, on the chain in the channel, was left
+# where it was, for a reason not traced.
 set decoder_box [[lindex [macros_of dcmp_decoder] 0] getBBox]
 set lane_x0 [tcl::mathfunc::min {*}[lmap lane [macros_of dcmp_lane] {[$lane getBBox] xMin}]]
 
