@@ -158,4 +158,6 @@ path; the clock paths read above suggest the derates of the unshared clock paths
 registers and the register that the delays count from, and the 36.2 ps spread of the port registers.
 
 Pictures: ``runs/img/dcmp_engine_run62_grt.png``, ``dcmp_engine_run64_grt.png`` and
-``dcmp_engine_run64_route.png``.
+``dcmp_engine_run64_route.png``, the stages' own pictures (``save_picture`` in ``flow/common.tcl``,
+``build/dcmp_engine/reports/grt.png`` and ``route.png``) scaled by ImageMagick with ``convert IN
+-resize 800x -colors 256 OUT``.

@@ -166,8 +166,7 @@ reused as far as its inputs still match, as long as the copy keeps the files' da
 `rsync -a`). Because `touch` no longer redoes a stage, we remove its product instead (for example
 `build/dcmp_lane/place.odb`).
 
-The test command is `make ci`. On commit `d2a23a7`, `.ci/run` passed on a clean clone with an empty
-HOME in 33.2 minutes at nice 19 beside the top's route and ECO stage (13.9 minutes on an otherwise
-idle machine at `590379f`): model self-test, every level's function checks with the top's mutants,
-`--early` at every level, and the lane through placement with the floorplan check. The commit after
-it changes only documents.
+The test command is `make ci`. On commit `39b6332`, `.ci/run` passed on a clean clone with an empty
+HOME in 16.0 minutes on an otherwise idle machine: model self-test, every level's function checks
+with the top's mutants, `--early` at every level, and the lane through placement with the floorplan
+check. The commit after it changes only this paragraph and record 29.
