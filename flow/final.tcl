@@ -1,6 +1,7 @@
 # Hand-off views: database, DEF, netlist, parasitics and GDS
 source flow/common.tcl
 load_stage eco
+source_level_settings final
 
 # The database and DEF go out ahead of extraction, which drops the router's patches
 write_db $build_dir/final.odb
