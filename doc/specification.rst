@@ -1169,6 +1169,10 @@ has an M8 and M9 mesh over the whole die at the same 6 um pitch and offsets: 0.8
 multiples of 6 um and VDD half way between, in both directions. An M8 strap lies directly over every
 partition M6 pin, and a via stack joins the pin to M9 wherever an M9 strap of its net crosses it, every
 6 um along the pin. The stacks have at most four cuts (0.114 um pitch) across their M6 and M7 pads.
+The power stage leaves a gap of 1.4 to 4.0 um in each M8 strap at every partition's halo; the final
+stage joins each such gap with an M8 box of the strap's width (382 boxes). Without them the west strip's
+M8 pieces met no M9 strap, the strip was fed along its M5 straps from its north end, and sign-off read
+2.075% of VSS drop there (run 65, record 30).
 
 The grid is sized from the currents of the power runs at the typical corner (runs 24 and 25):
 

@@ -660,6 +660,15 @@ sign-off's markers. Run 38 gives revision B's ECO on placement parasitics with p
      - 0
      - n/a (router 0)
      - 3,969.7 at global route
+   * - 65
+     - top
+     - run 64's route through the ECO stage (two mend rounds, 8,866 s, ``met``); round 1's sign-off failed on hold -0.74 ps at SS, the reset crossings in shift and VSS drop 2.075%, mended in ``c9c1d31`` and ``fa9a51b``; final stage with 382 M8 bridges; the final layout not signed off (record 30)
+     - +32.0 after round 1
+     - 0
+     - -0.74 (round 1, sign-off)
+     - 0
+     - 0 (sign-off, round 1)
+     - 3,976 (round 1)
 
 Records
 =======
@@ -693,3 +702,4 @@ Records
 .. include:: r27_top_global_route.rst
 .. include:: r28_scan_enable.rst
 .. include:: r29_top_input_clock.rst
+.. include:: r30_top_eco_and_grid.rst
