@@ -167,7 +167,7 @@ reused as far as its inputs still match, as long as the copy keeps the files' da
 `rsync -a`). Because `touch` no longer redoes a stage, we remove its product instead (for example
 `build/dcmp_lane/place.odb`).
 
-The test command is `make ci`. On commit `39b6332`, `.ci/run` passed on a clean clone with an empty
-HOME in 16.0 minutes on an otherwise idle machine: model self-test, every level's function checks
-with the top's mutants, `--early` at every level, and the lane through placement with the floorplan
-check. The commit after it changes only this paragraph and record 29.
+The test command is `make ci`. On commit `fa9a51b`, `.ci/run` passed on a clean clone with an empty
+HOME in 18.1 minutes beside two sign-off runs: model self-test, every level's function checks with the
+top's mutants, `--early` at every level, and the lane through placement with the floorplan check. The
+commit after it changes only documents.
