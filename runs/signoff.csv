@@ -13,20 +13,20 @@ dcmp_decoder,synth_cells,23802
 dcmp_decoder,timed_endpoints,23097
 dcmp_decoder,wire_length_um,189060
 dcmp_engine,bench_bytes_per_kcycle,1352
-dcmp_engine,cell_area_um2,3872.24
+dcmp_engine,cell_area_um2,3976.24
 dcmp_engine,core_area_um2,80887.4
 dcmp_engine,die_area_um2,81578
 dcmp_engine,die_aspect,1.48985
 dcmp_engine,excepted_endpoints,8
-dcmp_engine,exceptions,10
-dcmp_engine,hold_slack_ns,0.001921
+dcmp_engine,exceptions,9
+dcmp_engine,hold_slack_ns,0.003988
 dcmp_engine,max_delays_ns,1
 dcmp_engine,period_ns,1.111
-dcmp_engine,power_mw,131.193
-dcmp_engine,setup_slack_ns,0.010376
+dcmp_engine,power_mw,131.4
+dcmp_engine,setup_slack_ns,0.03127
 dcmp_engine,synth_cells,22102
-dcmp_engine,timed_endpoints,25484
-dcmp_engine,wire_length_um,285248
+dcmp_engine,timed_endpoints,31073
+dcmp_engine,wire_length_um,294157
 dcmp_engine_b,bench_bytes_per_kcycle,1352
 dcmp_engine_b,cell_area_um2,3872.24
 dcmp_engine_b,core_area_um2,80887.4
