@@ -21,7 +21,7 @@ signed off. Run 65 (record 30) took run 64's routed top through the ECO stage (t
 OpenROAD's extraction). Sign-off of its first round failed on hold (-0.74 ps at SS, the endpoint that
 the second round mended), on the reset crossings in shift (`c9c1d31` lists them in both modes) and on
 VSS drop (2.075% against 2%; `fa9a51b` bridges the M8 gaps at the partitions' halos, after which the
-drop read 1.628%). The final layout at `fa9a51b` has not been signed off.**
+drop read 1.628%). Revision A's top at `fa9a51b` (run 65's final layout): `SIGNOFF PASS dcmp_engine: 29 passed`, setup +31.3 ps and hold +4.0 ps, with `scan_en` timed in shift; revision B's top was still in sign-off at `4e2fe1a`.**
 
 Until `f27ec3d` the shift constraints of every level held `scan_en` at 1. A constant port launches no
 path, so no mode timed `scan_en` to the scan flops' SE pins or the clock gates' test enables, and its
