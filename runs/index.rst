@@ -662,7 +662,7 @@ sign-off's markers. Run 38 gives revision B's ECO on placement parasitics with p
      - 3,969.7 at global route
    * - 65
      - top
-     - run 64's route through the ECO stage (two mend rounds, 8,866 s, ``met``); round 1's sign-off failed on hold -0.74 ps at SS, the reset crossings in shift and VSS drop 2.075%, mended in ``c9c1d31`` and ``fa9a51b``; final stage with 382 M8 bridges; the final layout not signed off (record 30)
+     - run 64's route through the ECO stage (two mend rounds, 8,866 s, ``met``); round 1's sign-off failed on hold -0.74 ps at SS, the reset crossings in shift and VSS drop 2.075%, mended in ``c9c1d31`` and ``fa9a51b``; final stage with 382 M8 bridges; ``SIGNOFF PASS``, 29 passed, setup +31.3 ps, hold +4.0 ps (record 30)
      - +32.0 after round 1
      - 0
      - -0.74 (round 1, sign-off)

@@ -38,6 +38,12 @@ not recorded): ``SIGNOFF FAIL``, 26 passed, DRC and LVS among them; failed:
 partitions' final stages ran again for the new line in ``flow/final.tcl`` and wrote the same
 database, DEF, netlist and views (only the SPEF's date line differs).
 
-Not run: the sign-off of this final layout of A's top and of B's top, flat timing, the top's scan
+**Sign-off of the final layout** (``make signoff-dcmp_engine SIGNOFF_FLAGS=--record
+TOP_SIGNOFF_CORES=7``, DRC 5,733 s): ``SIGNOFF PASS dcmp_engine: 29 passed; not applicable: frozen,
+antenna, rebuilt, faults, record``; setup +31.3 ps, hold +4.0 ps, 31,073 timed endpoints, cell area
+3,976.2 um2. Picture: ``runs/img/dcmp_engine_run65_final.png`` (the final stage's picture, scaled by
+``convert -resize 800x -colors 256``).
+
+Not run to its end: B's top's sign-off. Not run: flat timing, the top's scan
 shift, the targets script and B's top checks. The top's ``scan_en`` in shift was read by sign-off on
 round 1 only as part of its slack check, which failed on hold alone.

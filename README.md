@@ -16,12 +16,12 @@ decoder at the west, the four copy lanes in two rows, the band between them with
 the input port at the north-west corner.*
 
 **Since `f27ec3d` the shift mode times `scan_en` as data. Revision A's two partitions are signed off
-in both modes at that commit and revision B's lane at `2f9d004`; the tops of both revisions are not
-signed off. Run 65 (record 30) took run 64's routed top through the ECO stage (two rounds, `met` on
+in both modes at that commit and revision B's lane at `2f9d004`, revision A's top at `fa9a51b`;
+revision B's top is not signed off. Run 65 (record 30) took run 64's routed top through the ECO stage (two rounds, `met` on
 OpenROAD's extraction). Sign-off of its first round failed on hold (-0.74 ps at SS, the endpoint that
 the second round mended), on the reset crossings in shift (`c9c1d31` lists them in both modes) and on
 VSS drop (2.075% against 2%; `fa9a51b` bridges the M8 gaps at the partitions' halos, after which the
-drop read 1.628%). Revision A's top at `fa9a51b` (run 65's final layout): `SIGNOFF PASS dcmp_engine: 29 passed`, setup +31.3 ps and hold +4.0 ps, with `scan_en` timed in shift; revision B's top was still in sign-off at `4e2fe1a`.**
+drop read 1.628%). Revision A's top at `fa9a51b` (run 65's final layout): `SIGNOFF PASS dcmp_engine: 29 passed`, setup +31.3 ps and hold +4.0 ps, with `scan_en` timed in shift; revision B's top was still in sign-off at `4e2fe1a`. Layout: `runs/img/dcmp_engine_run65_final.png`.**
 
 Until `f27ec3d` the shift constraints of every level held `scan_en` at 1. A constant port launches no
 path, so no mode timed `scan_en` to the scan flops' SE pins or the clock gates' test enables, and its
@@ -101,7 +101,7 @@ Open, each listed in `signoff/pending` with its figure where sign-off reports it
   functional inputs (run 60: 995). Run 64's route read setup +29.5 ps on its extraction, but hold
   -33.2 ps at SS on the `clk` to `axil_clk` crossing (`u_registers/acknowledge_data` into
   `u_axil_slave.s_axil_rdata`) and -3.8 ps at FF in the input port's entries, and six slews up to
-  354.7 ps; run 65 (record 30) mended these in two ECO rounds, and sign-off of the first round's layout failed only on hold (-0.74 ps), the reset crossings in shift and VSS drop (2.075%), each mended since; the final layout at `fa9a51b` is not signed off. The tops of runs 37 and 42 passed sign-off
+  354.7 ps; run 65 (record 30) mended these in two ECO rounds, and sign-off of the first round's layout failed only on hold (-0.74 ps), the reset crossings in shift and VSS drop (2.075%), each mended since; revision A's top at `fa9a51b` then passed sign-off, and revision B's top's sign-off had not ended at the session's stop. The tops of runs 37 and 42 passed sign-off
   before `f27ec3d`, when their shift mode did not time `scan_en`;
 - one clean `make signoff` at one commit and the release run. No whole `make signoff` has run to its
   end: run 50 (`d31c378`) was stopped at its session's end with the top in a mend round (record 26),
