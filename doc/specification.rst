@@ -822,7 +822,9 @@ whose offset is the number of bytes produced so far and whose status is the code
      - the record's ``tlast`` has been taken and the decoder needs bits beyond the record's last valid
        bit
 
-A record that breaks more than one rule gets the code of the first one met in stream order. Within one
+A record that breaks more than one rule gets the code of the first one met in stream order. A header
+field, a code with its extra bits and a stored byte are each read whole before they are checked, so a
+repeat code whose extra bits lie beyond the record's last valid bit gives ``ERR_TRUNCATED``. Within one
 match the distance is checked before the size, and output counts toward 32,768 bytes one byte at a
 time. Length code 284 with extra bits 31 is length 258 and no error.
 
