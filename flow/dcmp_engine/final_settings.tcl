@@ -1,4 +1,5 @@
-# The top's final stage: M8 bridges across the partitions' halos.
+# The top's final stage: M8 bridges across the partitions' halos, and four
+# threshold-voltage swaps for hold at the decoder's input.
 #
 # The power stage draws the core grid's M8 straps outside the partitions and
 # the straps over each partition on the same centre lines, but pdngen ends the
@@ -46,3 +47,41 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "final: $bridges M8 bridges across the partitions' halos"
+
+# Hold at the decoder's data input, read by flat timing and not by the views.
+# Each partition's SDC puts set_load 10 on every port, inputs included, and the
+# views are written from it, so each input pin of a view carries about 10 fF
+# more than its net and buffer (u_decoder/in_data[10]: 11.19 fF in the slow
+# view, 0.69 fF of wire and a BUFx2 in the decoder's SPEF). The top's repairs
+# and sign-off time the weak drivers ahead of those pins as if loaded by the
+# 10 fF: u_input_port/_1638_ (INVx1) 64.7 ps at SS there, 17.8 ps in flat
+# timing. Flat timing of run 65's final layout read hold -1.9 ps at SS at
+# u_decoder/in_data_q[10], 1.6 ps at [6], 3.9 ps at [9] and 5.4 ps at [14],
+# and at FF 3.4 to 5.9 ps on the same four, where sign-off read +53.8 ps at
+# in_data[10]. Each of the four launching registers in the input port goes
+# from LVT to RVT: the same footprint and pins, so no cell moves and no wire
+# changes. In flat timing with the swaps (sta's replace_cell on run 65's
+# final layout) the four read 19.1 to 27.3 ps at SS and 10.0 to 12.7 ps at
+# FF, the worst hold over the engine +7.0 ps at SS and +4.0 ps at FF, and
+# setup at the registers' inputs kept at least 419 ps. This mends the routed
+# database; the views still carry the load. The database keeps the netlist's
+# escaped brackets in instance names.
+set hold_swaps {
+  {u_input_port/in_data\[6\]$_DFF_P_}
+  {u_input_port/in_data\[9\]$_DFF_P_}
+  {u_input_port/in_data\[10\]$_DFF_P_}
+  {u_input_port/in_data\[14\]$_DFF_P_}
+}
+set slower [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
+foreach name $hold_swaps {
+  set inst [$block findInst $name]
+  if {$inst == "NULL"} {
+    error "final: no instance $name for its hold swap"
+  }
+  set master [[$inst getMaster] getName]
+  if {$master != "SDFHx1_ASAP7_75t_L"} {
+    error "final: $name is $master, not SDFHx1_ASAP7_75t_L"
+  }
+  $inst swapMaster $slower
+}
+puts "final: [llength $hold_swaps] input-port registers swapped to SDFHx1_ASAP7_75t_R for hold at the decoder's input"
