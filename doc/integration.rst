@@ -90,10 +90,10 @@ invert. Each level's chain order is in its ``reports/chains.txt``. Shift runs at
 ``scan_en`` is timed as data in ``shift``, to the SE pin of every scan flop and the test enable of
 every clock gate, with the 2.0 ns of the table above outside the engine's pin. Inside the
 partitions it arrives with 4.36 ns (lane) and 4.44 ns (decoder) to spare at the slow corner, against
-5.0 ns left outside each partition's pin (run 60's sign-off). From the engine's pin it has 6.39 ns
-to spare on run 60's routed top, as OpenROAD reads it on the extraction of that top's ECO stage
-before any repair, and 6.33 ns to the worst clock gate in flat timing of the same top. That top is
-not signed off.
+5.0 ns left outside each partition's pin (run 60's sign-off). From the engine's pin it has 6.67 ns
+to spare at the slow corner and 45.8 ps of hold at the fast corner (run 66's sign-off of revision
+A's top; B's top reads 6.670 ns and 45.8 ps), and 6.61 ns to the worst clock gate (in ``u_lane3``) in flat timing of the same
+top.
 
 .. list-table::
    :header-rows: 1

@@ -1365,6 +1365,15 @@ buffers, so the launching flop is usually the cell that is swapped. On run 45's 
 took hold from 4.6 to 9.0 ps with setup unchanged at +25.1 ps, and on run 49's top 14 swaps took it
 from -0.14 to +3.3 ps, each in under five minutes for the whole stage (record 25).
 
+The partitions' views give each input pin the 10 fF that the partitions' SDCs put on every port, so
+the ECO stage and sign-off time a weak driver into a partition as slower than it is and read its hold
+better than flat timing does. On run 65's top the input port's ``INVx1`` into ``u_decoder/in_data[10]``
+took 64.7 ps with the views and 17.8 ps in flat timing, which read -1.9 ps of hold at SS where sign-off
+read +53.8 ps. The top's final stage therefore swaps the four input-port registers that launch the
+decoder's four worst data inputs in flat timing (``in_data[6]``, ``[9]``, ``[10]`` and ``[14]``) from
+LVT to RVT, the same footprint, which took those endpoints to +19.1 ps or more at SS and +10.0 ps or
+more at FF (run 66, record 31).
+
 A mend round is therefore the costliest way to meet these targets, and the stages before the route
 take the same measures where they can (record 24). The clock-leaf width and the tree stage's check for
 a leaf buffer far from its flops count no dummy load of the tree builder, which it puts beside the

@@ -669,6 +669,15 @@ sign-off's markers. Run 38 gives revision B's ECO on placement parasitics with p
      - 0
      - 0 (sign-off, round 1)
      - 3,976 (round 1)
+   * - 66
+     - top
+     - run 65's final layout: flat timing failed on hold (-1.9 ps at SS at ``u_decoder/in_data_q[10]``; the views give each partition input 10 fF of the SDC's load); four input-port registers to RVT in the final stage (``f240653``); flat timing, scan shift, four-state and targets pass; ``SIGNOFF PASS``, 29 passed, ``scan_en`` +6.669 ns at SS; B's top ``SIGNOFF PASS``, 30 passed, the same slacks (record 31)
+     - +31.3
+     - 0
+     - +4.0
+     - 0
+     - 0 (sign-off)
+     - 3,976.2
 
 Records
 =======
@@ -703,3 +712,4 @@ Records
 .. include:: r28_scan_enable.rst
 .. include:: r29_top_input_clock.rst
 .. include:: r30_top_eco_and_grid.rst
+.. include:: r31_top_flat_hold.rst

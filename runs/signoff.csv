@@ -28,20 +28,20 @@ dcmp_engine,synth_cells,22102
 dcmp_engine,timed_endpoints,31073
 dcmp_engine,wire_length_um,294157
 dcmp_engine_b,bench_bytes_per_kcycle,1352
-dcmp_engine_b,cell_area_um2,3872.24
+dcmp_engine_b,cell_area_um2,3976.24
 dcmp_engine_b,core_area_um2,80887.4
 dcmp_engine_b,die_area_um2,81578
 dcmp_engine_b,die_aspect,1.48985
 dcmp_engine_b,excepted_endpoints,8
-dcmp_engine_b,exceptions,10
-dcmp_engine_b,hold_slack_ns,0.001921
+dcmp_engine_b,exceptions,9
+dcmp_engine_b,hold_slack_ns,0.003988
 dcmp_engine_b,max_delays_ns,1
 dcmp_engine_b,period_ns,1.111
-dcmp_engine_b,power_mw,131.236
-dcmp_engine_b,setup_slack_ns,0.010235
+dcmp_engine_b,power_mw,131.439
+dcmp_engine_b,setup_slack_ns,0.03127
 dcmp_engine_b,synth_cells,22102
-dcmp_engine_b,timed_endpoints,25484
-dcmp_engine_b,wire_length_um,285248
+dcmp_engine_b,timed_endpoints,31073
+dcmp_engine_b,wire_length_um,294157
 dcmp_lane,bench_bytes_per_kcycle,1352
 dcmp_lane,cell_area_um2,4040.29
 dcmp_lane,core_area_um2,11770.4

@@ -15,13 +15,15 @@ registers in [doc/interface.rst](doc/interface.rst), and how to integrate it in
 decoder at the west, the four copy lanes in two rows, the band between them with the top's logic, and
 the input port at the north-west corner.*
 
-**Since `f27ec3d` the shift mode times `scan_en` as data. Revision A's two partitions are signed off
-in both modes at that commit and revision B's lane at `2f9d004`, revision A's top at `fa9a51b`;
-revision B's top is not signed off. Run 65 (record 30) took run 64's routed top through the ECO stage (two rounds, `met` on
-OpenROAD's extraction). Sign-off of its first round failed on hold (-0.74 ps at SS, the endpoint that
-the second round mended), on the reset crossings in shift (`c9c1d31` lists them in both modes) and on
-VSS drop (2.075% against 2%; `fa9a51b` bridges the M8 gaps at the partitions' halos, after which the
-drop read 1.628%). Revision A's top at `fa9a51b` (run 65's final layout): `SIGNOFF PASS dcmp_engine: 29 passed`, setup +31.3 ps and hold +4.0 ps, with `scan_en` timed in shift; revision B's top was still in sign-off at `4e2fe1a`. Layout: `runs/img/dcmp_engine_run65_final.png`.**
+**Since `f27ec3d` the shift mode times `scan_en` as data, and every level of both revisions is signed
+off with it: revision A's partitions at `f27ec3d` and B's lane at `2f9d004` (run 60, record 28), both
+tops at `f240653` (run 66, record 31). Revision A's top: `SIGNOFF PASS dcmp_engine: 29 passed`, setup
++31.3 ps at SS, hold +4.0 ps at FF, `scan_en` +6.669 ns at SS in shift. Revision B's top:
+`SIGNOFF PASS dcmp_engine_b: 30 passed`, the same slacks, `scan_en` +6.670 ns. The project's own checks pass on that layout: flat timing (hold +7.0 ps at SS and
++4.0 ps at FF in both modes), scan shift through 24 chains, four-state, targets, and B's top's scan
+shift and flat timing. The levels were built and checked by separate `make` runs in one build, not
+by one `make signoff` (below, Open). Layout: `runs/img/dcmp_engine_run65_final.png`; run 66 changed
+only the threshold voltage of four cells.**
 
 Until `f27ec3d` the shift constraints of every level held `scan_en` at 1. A constant port launches no
 path, so no mode timed `scan_en` to the scan flops' SE pins or the clock gates' test enables, and its
@@ -32,13 +34,13 @@ SIGNOFF_CORES=3 TOP_SIGNOFF_CORES=7` from a clean clone of `f27ec3d` with an emp
 continued as separate `make` runs in the same build after the top's chain had waited 45 minutes for
 a job slot.
 
-| Level | Layout (run 60) | Sign-off at `f27ec3d` |
+| Level | Layout | Sign-off |
 |---|---|---|
-| lane | route 4,709 s, nothing left for the ECO stage | `SIGNOFF PASS dcmp_lane: 27 passed`: setup +48.2 ps at SS, hold +10.0 ps at FF; in shift, `scan_en` +4.363 ns at SS against 5.0 ns outside the pin |
-| decoder | route 3,575 s, ECO stage: one threshold swap for hold | `SIGNOFF PASS dcmp_decoder: 27 passed`: setup +20.6 ps, hold +9.4 ps; in shift, `scan_en` +4.440 ns |
+| lane | run 60: route 4,709 s, nothing left for the ECO stage | `SIGNOFF PASS dcmp_lane: 27 passed` at `f27ec3d`: setup +48.2 ps at SS, hold +10.0 ps at FF; in shift, `scan_en` +4.363 ns at SS against 5.0 ns outside the pin |
+| decoder | run 60: route 3,575 s, ECO stage: one threshold swap for hold | `SIGNOFF PASS dcmp_decoder: 27 passed` at `f27ec3d`: setup +20.6 ps, hold +9.4 ps; in shift, `scan_en` +4.440 ns |
 | B's lane | ECO on run 60's lane: one route, 240 cells added and 0 moved of 250, 23 resized, 158 removed, two LVT swaps | `SIGNOFF PASS dcmp_lane_b: 29 passed` at `2f9d004`, whose frozen exceptions follow run 60's lane: setup +5.7 ps, hold +10.3 ps; in shift, `scan_en` +4.363 ns |
-| top | global-route stage 765 s with 624 and 1,027 hold buffers, ending at setup -32.6 ps; route 6,002 s, 0 violations; ECO stage on the extraction: setup -144.5 ps, hold -48.0 ps, 4 slews, and its mend session stopped on an error of the global router (GRT-0703). At `3a5f29b` (runs 62 and 64, from run 60's placement): global-route stage at setup +13.7 ps, hold +14.4 ps, no slew violation, 0 overflow; route 3,131 s at 14 threads, 0 violations; ECO stage on the extraction: setup +29.5 ps, hold -33.2 ps at SS (`clk` to `axil_clk`) and -3.8 ps at FF, 6 slews; its mend round not finished | not run |
-| B's top | not built: it is A's routed top with B's lanes | not run |
+| top | runs 62 and 64 from run 60's placement (tree stage at `aa6f2a6`, entrance feeds at `3a5f29b`): route 3,131 s, 0 violations; run 65: ECO stage in two mend rounds (79 hold and 5 slew buffers), final stage with 382 M8 bridges (`fa9a51b`); run 66: four input-port registers swapped to RVT in the final stage for hold at the decoder's input (`f240653`) | `SIGNOFF PASS dcmp_engine: 29 passed` at `f240653`: setup +31.3 ps at SS, hold +4.0 ps at FF; in shift, `scan_en` +6.669 ns at SS against 2.0 ns outside the pin |
+| B's top | run 66: A's final top with B's lanes (`make eco-top`) | `SIGNOFF PASS dcmp_engine_b: 30 passed` at `f240653`, its frozen check against A's top included: setup +31.3 ps at SS, hold +4.0 ps at FF; in shift, `scan_en` +6.670 ns at SS |
 
 Before `f27ec3d`, every level of both revisions passed sign-off in development runs built stage by
 stage with earlier scripts: the lane in run 29, the decoder in run 35, the top in run 37, B's lane in
@@ -54,18 +56,18 @@ at `4d7e4c9` and routed at `f49e29f`. The mends of runs 33 to 35 ran with the sc
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| core clock `clk` | 1.111 ns, 30 ps setup, 8 ps hold uncertainty | setup slack at SS: lane +43.6 ps, decoder +17.4 ps, top +10.4 ps; hold at FF: lane +5.3 ps, decoder +8.7 ps, top +1.9 ps (sign-off, runs 29, 35, 37); revision B: lane +4.9 ps setup at SS and +4.8 ps hold at FF (run 40), top +10.2 ps and +1.9 ps (run 37 with B's lanes) | met at every level |
+| core clock `clk` | 1.111 ns, 30 ps setup, 8 ps hold uncertainty | setup slack at SS: lane +48.2 ps, decoder +20.6 ps (run 60), top +31.3 ps (run 66); hold at FF: lane +10.0 ps, decoder +9.4 ps, top +4.0 ps; revision B: lane +5.7 ps and +10.3 ps (run 60), top +31.3 ps and +4.0 ps (run 66); all sign-off | met at every level |
 | `axil_clk` | 2.222 ns, synchronous, clk/2 | port registers within 1.2 ps of their mean at SS; no `axil_clk` path misses in the top's sign-off or flat timing (runs 34 and 37) | met in the checks run |
 | throughput | at least 1,000 bytes per 1,000 cycles | `FIGURE bytes_per_kcycle 1352` (workload run, RTL), the same on revision B's RTL, whose bench now also runs the hold and ECO runs in B's lane sign-off (run 40) | met on RTL |
 | port budgets | 445, 555, 390 ps and 1.0 ns | met in the partitions' sign-off (runs 27 to 33) and in the top's (run 34) | met |
-| `scan_en` in shift | timed as data at 100 MHz, 2.0 ns outside the engine's pin and 5.0 ns outside a partition's | setup slack at SS since `f27ec3d`: lane +4.363 ns, decoder +4.440 ns (sign-off, run 60); top +6.386 ns on run 60's routed top before its ECO stage, read by OpenROAD on that stage's extraction, not by sign-off | met in the partitions, open at the top |
+| `scan_en` in shift | timed as data at 100 MHz, 2.0 ns outside the engine's pin and 5.0 ns outside a partition's | setup slack at SS: lane +4.363 ns, decoder +4.440 ns (sign-off, run 60); top +6.669 ns to `u_lane3`'s pin and hold +45.8 ps at FF (sign-off, run 66), B's top +6.670 ns and +45.8 ps; in flat timing of run 66's top +6.606 ns at SS to a clock gate in `u_lane3` and +49.0 ps of hold at FF | met at every level of both revisions |
 | cells | synthesized lane 24,262, decoder 23,802, top 22,102, engine 142,952 (the requirements' estimates 20,000, 20,000, 11,000 and 111,000) | synthesized as planned | met on the synthesized plan, 29% over the estimate |
 | starting utilization | lane 52%, decoder 54%, within half a point | lane 51.9%, decoder 53.9% at the floorplan | met |
 | die | about 1.5:1, at most 83,100 um2 (the specification's goals) | 348.624 x 234.000 um, 1.490:1, 81,578 um2 (floorplan check) | met |
 | channels between partitions | at most 12 um | 10.03 um at the top's floorplan | met |
 | SLVT share | at most 28% of cells a level | top 17.3% (run 34); lane 22.3%, decoder 18.6% (runs 24, 25) | met |
 | routing layers | partitions M1-M6, top M1-M7 | no signal wire above M6 in the partitions (runs 27 to 30) or above M7 at the top (run 34) | met |
-| static IR drop | 3% per rail (1% each partition, 2% top) | lane 0.39% VSS and 0.33% VDD, decoder 0.25% and 0.23% (runs 29, 35), top 1.96% VSS and 1.89% VDD (run 37; 1.87% and 1.75% in run 34); drop maps in `runs/img`; revision B: lane 0.39% VSS and 0.33% VDD (run 40), top 1.96% VSS and 1.89% VDD | met |
+| static IR drop | 3% per rail (1% each partition, 2% top) | lane 0.39% VSS and 0.33% VDD, decoder 0.25% and 0.23% (runs 29, 35), top 1.628% on the worse rail (run 66; VSS 1.628% and VDD 1.563% in run 65); drop maps in `runs/img`; revision B: lane 0.39% VSS and 0.33% VDD (run 40), top 1.629% (run 66) | met |
 | clock-pin slew | 60 ps at TT (sign-off's limit) | lane 54.7 ps, decoder 52.2 ps, top 43.7 ps (runs 29, 30, 34; the clocks pass again in run 37); port skew at the top 50.2 ps at SS against 55.6 ps | met |
 | keep-out | 20 x 30 um, no cells, no M1-M4 | at x 262 to 282, y 102 to 132 um; no cell and no M1-M4 wire in it (target script, run 34) | met |
 | scan | full scan, four chains a level, each a quarter of the level's flops (lane 1,294, decoder 1,110, top 1,391), balanced to within one flop | lane 1,294/1,293/1,294/1,293, decoder 1,110/1,109/1,110/1,109, top 1,391/1,391/1,390/1,391 flops; revision B: the new flop after `op_ready` in chain 3 of each lane, shift simulation passes on B's lane (4 chains) and B's top (24 chains, run 40) | met; shift simulation passes on the final netlists of runs 29, 35 and 37 |
@@ -79,8 +81,9 @@ of every level; the self-checking testbench with all eleven runs passing and the
 defined exactly enough to catch their two mutants (record 14); coverage; the four-state reset check;
 the constraints by mode and level; the flow of every level to GDS, with an ECO stage that mends a
 routed database in sessions of its own (specification, section Timing ECO), which closed the top's
-hold and slews (run 37, record 22); and the top's timing, IR drop, clocks, LVS and target script at the
-new outline. Revision B of the lane's bank-port arbiter (the functional ECO) is specified, reviewed
+hold and slews (run 37, record 22); the top's timing, IR drop, clocks, LVS and target script at the
+new outline; and the sign-off of every level of both revisions with `scan_en` timed in shift, with
+flat timing, scan shift and the targets passing on both tops (runs 60 and 66, records 28 and 31). Revision B of the lane's bank-port arbiter (the functional ECO) is specified, reviewed
 (design review, section Review of the functional ECO), model-checked, written as patches in `eco/`
 that pass revision A's bench and their own twelve runs (records 13, 15 and 16), and patched into run
 29's routed lane by a script whose every changed sink is proven against B's netlist (records 18 and
@@ -91,24 +94,19 @@ and `make handoff` and `make release` are written; none of the three has run to 
 
 Open, each listed in `signoff/pending` with its figure where sign-off reports it:
 
-- the sign-off of both tops with `scan_en` timed in shift. Run 60's top clocked its input port's
-  registers about 100 ps after the register that the input delays count from, and its hold repair
-  put up to 18 buffers behind each s_axis input, which cost those paths their setup (-144.5 ps after
-  the route, record 28). Since `aa6f2a6` the tree stage feeds the north-west region's leaves and the
-  input port's gated entries from the point of the tree nearest the mean, and since `3a5f29b` the
-  global-route stage repeats the long feeds that this makes. Runs 62 and 64 (record 29) reached the
-  global-route stage at setup +13.7 ps and hold +14.4 ps with 514 hold buffers behind the 138
-  functional inputs (run 60: 995). Run 64's route read setup +29.5 ps on its extraction, but hold
-  -33.2 ps at SS on the `clk` to `axil_clk` crossing (`u_registers/acknowledge_data` into
-  `u_axil_slave.s_axil_rdata`) and -3.8 ps at FF in the input port's entries, and six slews up to
-  354.7 ps; run 65 (record 30) mended these in two ECO rounds, and sign-off of the first round's layout failed only on hold (-0.74 ps), the reset crossings in shift and VSS drop (2.075%), each mended since; revision A's top at `fa9a51b` then passed sign-off, and revision B's top's sign-off had not ended at the session's stop. The tops of runs 37 and 42 passed sign-off
-  before `f27ec3d`, when their shift mode did not time `scan_en`;
+- the partitions' timing views give every input pin the 10 fF that each partition's SDC puts on
+  every port (`set_load 10 [get_ports *]`), so the top's repairs and sign-off time a weak driver into
+  a partition as slower than it is, which hides hold there. Flat timing of run 65's top read -1.9 ps
+  of hold at SS at `u_decoder/in_data_q[10]` where sign-off read +53.8 ps at its pin; run 66 mended
+  that layout with four threshold-voltage swaps in the top's final stage (record 31), and flat timing
+  now passes. The views are still written with the load; leaving it out changes both partitions'
+  views and rebuilds the top;
 - one clean `make signoff` at one commit and the release run. No whole `make signoff` has run to its
   end: run 50 (`d31c378`) was stopped at its session's end with the top in a mend round (record 26),
   and run 60 (`f27ec3d`) went on as separate `make` runs in its build after the top's chain had waited
   45 minutes for a job slot (record 28). Under `make -j3` the checks that wait for the top's floorplan
   take every slot that ends before the top's next stage starts. A release compares its figures with
-  `runs/signoff.csv` within 2%, whose rows of both tops are still those of runs 37 and 42;
+  `runs/signoff.csv` within 2%, whose rows are those of runs 60 (partitions, B's lane) and 66 (both tops);
 - the engine at 142,952 synthesized cells against the requirements' estimate of about 111,000;
 - survivor 98 of B's lane sign-off (`dcmp_lane_bank_arbiter.sv:24`, a dispatcher write held through
   the whole hold at an idle bank) stays a survivor in sign-off's mutant check. Its only effect is the
@@ -167,7 +165,7 @@ reused as far as its inputs still match, as long as the copy keeps the files' da
 `rsync -a`). Because `touch` no longer redoes a stage, we remove its product instead (for example
 `build/dcmp_lane/place.odb`).
 
-The test command is `make ci`. On commit `fa9a51b`, `.ci/run` passed on a clean clone with an empty
-HOME in 18.1 minutes beside two sign-off runs: model self-test, every level's function checks with the
-top's mutants, `--early` at every level, and the lane through placement with the floorplan check. The
-commit after it changes only documents.
+The test command is `make ci`. On commit `f240653`, `.ci/run` passed on a clean clone with an empty
+HOME in 40.6 minutes, at nice 19 beside the two tops' sign-off runs: model self-test, every level's
+function checks with the top's mutants, `--early` at every level, and the lane through placement with
+the floorplan check. The commits after it change only documents.
