@@ -27,9 +27,10 @@ further.
 ``SDFHx1_ASAP7_75t_R``, the same footprint and pins, so no cell moves and no wire changes. Tried
 first in ``sta`` with ``replace_cell`` on run 65's layout: the four read +19.1 to +27.3 ps at SS and
 +10.0 to +12.7 ps at FF, setup at the registers' own inputs kept at least 419 ps. The stage's first
-attempt, with the names unescaped, stopped with exit 1 right after the bridges (its log ends there;
-the error text went to the discarded output), since the database keeps the netlist's escaped
-brackets in instance names; with the escaped names it ran in 46 s and the GDS in 29 s, ``make final-dcmp_engine THREADS=4``. The views still carry the 10 fF; mending that
+attempt, with the names unescaped, stopped with exit 1 right after the bridges (its log ends there,
+and the error text reached neither the log nor make's output): in a session of its own afterwards,
+``findInst`` gave NULL for the unescaped name and the swapped register for the escaped one, since the
+database keeps the netlist's escaped brackets in instance names; with the escaped names it ran in 46 s and the GDS in 29 s, ``make final-dcmp_engine THREADS=4``. The views still carry the 10 fF; mending that
 cause changes both partitions' views and so rebuilds the top.
 
 **Checks on the new final layout** (``f240653``, main build):
