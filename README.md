@@ -165,7 +165,7 @@ reused as far as its inputs still match, as long as the copy keeps the files' da
 `rsync -a`). Because `touch` no longer redoes a stage, we remove its product instead (for example
 `build/dcmp_lane/place.odb`).
 
-The test command is `make ci`. On commit `f240653`, `.ci/run` passed on a clean clone with an empty
-HOME in 40.6 minutes, at nice 19 beside the two tops' sign-off runs: model self-test, every level's
-function checks with the top's mutants, `--early` at every level, and the lane through placement with
-the floorplan check. The commits after it change only documents.
+The test command is `make ci`. On commit `1cf5f54`, `.ci/run` passed on a clean clone with an empty
+HOME in 13.4 minutes on an idle machine: model self-test, every level's function checks with the
+top's mutants, `--early` at every level, and the lane through placement with the floorplan check.
+The commit after it changes only this paragraph.
