@@ -1262,6 +1262,16 @@ mean to within 8 ps, and ``axil_clk`` against ``clk`` in the same way, again wit
 global route measures. Run 26 balanced the partitions against each other only on the placement
 estimate, and flat timing found the decoder 37 ps after the lanes.
 
+Sign-off's clock check holds the registers on the engine's port paths within 5% of the period (55.6
+ps) of their mean clock arrival at every corner, a bar that the balances above do not serve, since they
+move the top's flops as a whole and each entrance's flops as a whole. The tree stage takes as port
+registers every register that a data input port reaches, or that reaches a data output port, through
+any logic, the clock, reset and scan ports aside. The tree stage's last balance therefore groups the port registers by the cell that drives their
+clock pins and reads them on a global route: a leaf whose port registers lie more than 20 ps from the
+port registers' mean is moved as a whole, an early one by a delay buffer ahead of its driver, sized on
+the placement estimate to land nearest the mean, and a late one by feeding its driver from one tree
+buffer higher where that brings it nearer. Up to six passes run, each on a fresh global route.
+
 Each input pin of a partition's timing view carries the slew limit of the cells behind it, 320 ps, the
 smallest ``default_max_transition`` of the cell libraries of its corner. The view's writer gives its pins
 no limit, so neither the top's repair nor sign-off held the wires into a partition to any slew: after

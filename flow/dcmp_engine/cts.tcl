@@ -874,6 +874,244 @@ for {set trim 0} {$trim < 4} {incr trim} {
 }
 estimate_figures
 
+# The engine's own port registers, as the port skew of sign-off's clock
+# check counts them: every register that a data input port reaches, or that
+# reaches a data output port, through any logic, the clock, reset and scan
+# ports aside. Sign-off holds each of them within 5% of the period (55.6 ps)
+# of their mean clock arrival, at every corner. The balance above serves the
+# top's flops as a whole and each entrance's flops as a whole, so one leaf of
+# port registers can still sit far from the port registers' own mean. Each
+# leaf whose port registers lie more than the aim from that mean on a global
+# route is therefore moved as a whole: an early one gets a delay buffer ahead
+# of the cell that drives it (a tree buffer or a clock gate), sized on the
+# placement estimate to land nearest the mean, and a late one is fed from one
+# level higher in the tree where that brings it nearer. The leaf's other
+# flops move with it, so their skew to their neighbours stays as built. Up
+# to six passes run, each on a fresh global route, until every port register
+# lies within 20 ps of the mean or no leaf can be moved nearer.
+proc port_path_registers {} {
+  global block
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net == "NULL" || [lsearch {clk axil_clk rst_n axil_rst_n scan_en} $name] >= 0 || [string match scan_* $name]} {
+      continue
+    }
+    set visited [dict create]
+    set registers [port_path_walk $net [expr {[$bterm getIoType] == "INPUT" ? "in" : "out"}] visited $registers]
+  }
+  return [dict keys $registers]
+}
+
+# The registers that a net reaches (in) or that reach it (out) through
+# combinational cells; partitions and clock gates end the walk
+proc port_path_walk {net direction visited_name registers} {
+  upvar $visited_name visited
+  if {[dict exists $visited [$net getName]]} {
+    return $registers
+  }
+  dict set visited [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set flop [string match SDFH* [$master getName]]
+    if {$direction == "in" && [$iterm isInputSignal]} {
+      if {$flop} {
+        dict set registers [$inst getName] 1
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] != "NULL"} {
+          set registers [port_path_walk [$other getNet] in visited $registers]
+        }
+      }
+    } elseif {$direction == "out" && [$iterm isOutputSignal]} {
+      if {$flop} {
+        dict set registers [$inst getName] 1
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other isInputSignal] && [$other getNet] != "NULL" && [[$other getNet] getSigType] == "SIGNAL"} {
+          set registers [port_path_walk [$other getNet] out visited $registers]
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# clk arrivals of the given registers: a dict of name to ps, at the slow corner
+proc port_arrivals {registers} {
+  set arrivals [dict create]
+  foreach name $registers {
+    set arrival [flop_arrival $name clk]
+    if {$arrival != ""} {
+      dict set arrivals $name $arrival
+    }
+  }
+  return $arrivals
+}
+
+proc dict_mean {values} {
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  return [expr {$total / max(1, [llength $values])}]
+}
+
+# The mean of the arrivals, and the register farthest from it with its distance
+proc port_spread {arrivals} {
+  set mean [dict_mean [dict values $arrivals]]
+  set worst ""
+  set distance 0.0
+  dict for {name arrival} $arrivals {
+    if {abs($arrival - $mean) > $distance} {
+      set distance [expr {abs($arrival - $mean)}]
+      set worst $name
+    }
+  }
+  return [list $mean $worst $distance]
+}
+
+# The cell that drives a register's clock pin, and that cell's clock input
+proc clock_driver {name} {
+  global block
+  set net [[[$block findInst $name] findITerm CLK] getNet]
+  return [[$net getFirstOutput] getInst]
+}
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Registers grouped by the cell that drives their clock pins
+proc port_groups {arrivals} {
+  set groups [dict create]
+  foreach name [dict keys $arrivals] {
+    dict lappend groups [[clock_driver $name] getName] $name
+  }
+  return $groups
+}
+
+proc group_mean {names} {
+  return [dict_mean [lmap name $names {flop_arrival $name clk}]]
+}
+
+# An early leaf: a delay buffer ahead of its driver, of the size whose shift
+# of the leaf on the placement estimate comes nearest the wanted one without
+# passing it by more than 4 ps; undone if no size shifts it by at least a third
+# of it
+proc delay_port_leaf {driver names wanted} {
+  global delay_masters
+  update_clock_timing
+  set before [group_mean $names]
+  set input [clock_input $driver]
+  if {$input == ""} {
+    puts "cts: [$driver getName] has no clock input to delay"
+    return 0
+  }
+  set buffer [delay_loads [$input getNet] [list $input] $driver]
+  set best_master ""
+  set best_shift 0.0
+  foreach master $delay_masters {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    update_clock_timing
+    set shift [expr {[group_mean $names] - $before}]
+    if {$shift <= $wanted + 4.0 && abs($wanted - $shift) < abs($wanted - $best_shift)} {
+      set best_master $master
+      set best_shift $shift
+    }
+  }
+  if {$best_master == "" || $best_shift < $wanted / 3.0} {
+    remove_delay $buffer
+    puts [format "cts: no delay buffer ahead of %s shifts its port registers by a third of %.1f ps" [$driver getName] $wanted]
+    return 0
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $best_master]
+  puts [format "cts: %s (%s) ahead of %s: its %d port registers %.1f ps later, %.1f ps wanted (placement estimate)" \
+    [$buffer getName] $best_master [$driver getName] [llength $names] $best_shift $wanted]
+  return 1
+}
+
+# A late leaf: its driver fed from the net one tree buffer higher, kept if
+# that brings the leaf nearer the wanted shift (negative) on the placement
+# estimate
+proc raise_port_leaf {driver names wanted} {
+  set input [clock_input $driver]
+  if {$input == ""} {
+    puts "cts: [$driver getName] has no clock input to feed from higher"
+    return 0
+  }
+  set net [$input getNet]
+  set parent [parent_net $net]
+  if {$parent == "" || ![tree_buffer [[$net getFirstOutput] getInst]]} {
+    puts [format "cts: %s's port registers are %.1f ps late and it has no tree buffer above it" [$driver getName] [expr {-$wanted}]]
+    return 0
+  }
+  update_clock_timing
+  set before [group_mean $names]
+  $input disconnect
+  $input connect $parent
+  update_clock_timing
+  set shift [expr {[group_mean $names] - $before}]
+  if {abs($wanted - $shift) >= abs($wanted)} {
+    $input disconnect
+    $input connect $net
+    puts [format "cts: %s fed one level higher would move its port registers %.1f ps; kept" [$driver getName] $shift]
+    return 0
+  }
+  puts [format "cts: %s fed from %s: its %d port registers %.1f ps earlier, %.1f ps wanted (placement estimate)" \
+    [$driver getName] [$parent getName] [llength $names] [expr {-$shift}] [expr {-$wanted}]]
+  return 1
+}
+
+set port_registers [port_path_registers]
+set port_aim 20.0
+proc balance_port_registers {} {
+  global port_registers port_aim
+  for {set pass 0} {$pass < 6} {incr pass} {
+    routed_estimate
+    set arrivals [port_arrivals $port_registers]
+    lassign [port_spread $arrivals] mean worst distance
+    puts [format "cts: %d port registers on clk, mean %.1f ps, farthest %s %.1f ps from it (global route, pass %d)" \
+      [dict size $arrivals] $mean $worst $distance $pass]
+    if {$distance <= $port_aim} {
+      return
+    }
+    set changed 0
+    dict for {driver names} [port_groups $arrivals] {
+      set values [lmap name $names {dict get $arrivals $name}]
+      set earliest [expr {[tcl::mathfunc::min {*}$values] - $mean}]
+      set latest [expr {[tcl::mathfunc::max {*}$values] - $mean}]
+      set wanted [expr {$mean - [dict_mean $values]}]
+      set inst [[ord::get_db_block] findInst $driver]
+      if {$earliest < -$port_aim && $wanted > 0} {
+        incr changed [delay_port_leaf $inst $names $wanted]
+      } elseif {$latest > $port_aim && $wanted < 0} {
+        incr changed [raise_port_leaf $inst $names $wanted]
+      }
+    }
+    if {$changed == 0} {
+      puts "cts: no port register leaf could be moved nearer"
+      break
+    }
+  }
+  routed_estimate
+  lassign [port_spread [port_arrivals $port_registers]] mean worst distance
+  puts [format "cts: port registers on clk after the balance: mean %.1f ps, farthest %s %.1f ps from it (global route)" \
+    $mean $worst $distance]
+}
+balance_port_registers
+
 # Port registers on the global route: the flops that a port or a partition's
 # output reaches through buffers, or that reach a port or a partition's input
 # through buffers, and their clock's spread
