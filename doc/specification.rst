@@ -1248,9 +1248,10 @@ nearest the top's mean on a global route; flops that come early even from the bu
 buffers ahead of them (in run 62 the strip's pass left one of the input port's clock gates on the
 builder's delay chain in the channel; record 29). Fed as the builder left them, the input port's
 registers were clocked about 100 ps after the register that the port delays count from, and each input
-took up to 18 hold buffers (run 60). The global-route stage gives each entrance feed over 150 um a
-repeater at the channel's north end, and first moves out of the strip every cell whose nets have no
-other pin there, since the strip's north end is the only way into it.
+took up to 18 hold buffers (run 60). An entrance fed over more than 150 um gets a repeater at the
+channel's north end, in every trial of the feed search, so that the search and the balances after it
+time the feed as it is built. The global-route stage moves out of the strip every cell whose nets have
+no other pin there, since the strip's north end is the only way into it.
 
 A partition's clock latency is its pin arrival plus the mean clock arrival at its port registers on its
 routed database at the slow corner, which the partition's view stage writes beside its timing view.
@@ -1270,7 +1271,8 @@ any logic, the clock, reset and scan ports aside. The tree stage's last balance 
 clock pins and reads them on a global route: a leaf whose port registers lie more than 20 ps from the
 port registers' mean is moved as a whole, an early one by a delay buffer ahead of its driver, sized on
 the placement estimate to land nearest the mean, and a late one by feeding its driver from one tree
-buffer higher where that brings it nearer. Up to six passes run, each on a fresh global route.
+buffer higher where that brings it nearer and its feed stays within 150 um. Up to six passes run, each
+on a fresh global route.
 
 Each input pin of a partition's timing view carries the slew limit of the cells behind it, 320 ps, the
 smallest ``default_max_transition`` of the cell libraries of its corner. The view's writer gives its pins

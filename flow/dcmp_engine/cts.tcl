@@ -281,6 +281,45 @@ proc remove_delay {buffer} {
   odb::dbNet_destroy $output
 }
 
+# An entrance fed over more than 150 um, which for some is the register
+# tree's root or its first level about 230 um away, gets a BUFx12f repeater
+# at the channel's north end, between the decoder and the lanes, where the
+# route from the band to the north-west region passes. Without it, run 62's
+# entrance inputs read 352 to 375 ps of slew at SS on the global route (limit
+# 320 ps). The repeater goes in with every trial of the feed search, so that
+# the search and the balances after it time the feed as it is built. Returns
+# the repeater, or "" for a shorter feed. The clock input is the buffer's A
+# unless given.
+set feed_repeat_count 0
+proc repeat_long_feed {buffer {input ""}} {
+  global block decoder_box lane_x0 feed_repeat_count
+  if {$input == ""} {
+    set input [$buffer findITerm A]
+  }
+  set net [$input getNet]
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL"} {
+    return ""
+  }
+  lassign [[$driver getInst] getLocation] dx dy
+  lassign [$buffer getLocation] bx by
+  if {[um [expr {abs($dx - $bx) + abs($dy - $by)}]] <= 150.0} {
+    return ""
+  }
+  set name clkrepeat_feed_$feed_repeat_count
+  incr feed_repeat_count
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+  set output [odb::dbNet_create $block [string map {clkrepeat_feed clkrepeat_feednet} $name]]
+  $output setSigType CLOCK
+  $input disconnect
+  $input connect $output
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $output
+  $repeater setLocation [expr {([$decoder_box xMax] + $lane_x0) / 2}] [expr {[$decoder_box yMax] - [ord::microns_to_dbu 4.0]}]
+  $repeater setPlacementStatus PLACED
+  return $repeater
+}
+
 # The feed: one of the ancestors of the buffer's net up to the port, through
 # the tree's buffers and the tree builder's delay buffers. The buffer's flops
 # come earlier the higher the feed, so the search halves the list.
@@ -288,10 +327,14 @@ proc strip_gap {buffer net flops} {
   set input [$buffer findITerm A]
   $input disconnect
   $input connect $net
+  set repeater [repeat_long_feed $buffer]
   routed_estimate
   set gap [expr {[mean_arrival $flops clk] - [flop_latency clk]}]
-  puts [format "cts: [$buffer getName] fed from %s: its %d flops %.1f ps from the top's mean (global route)" \
-    [$net getName] [llength $flops] $gap]
+  puts [format "cts: [$buffer getName] fed from %s%s: its %d flops %.1f ps from the top's mean (global route)" \
+    [$net getName] [expr {$repeater == "" ? "" : " through a repeater"}] [llength $flops] $gap]
+  if {$repeater != ""} {
+    remove_delay $repeater
+  }
   return $gap
 }
 foreach buffer [concat $strip_buffers $northwest_buffers] {
@@ -329,8 +372,9 @@ foreach buffer [concat $strip_buffers $northwest_buffers] {
   set input [$buffer findITerm A]
   $input disconnect
   $input connect [lindex $candidates $best]
-  puts [format "cts: [$buffer getName] fed from %s, %.1f ps from the top's mean" \
-    [[lindex $candidates $best] getName] [dict get $gaps $best]]
+  set repeater [repeat_long_feed $buffer]
+  puts [format "cts: [$buffer getName] fed from %s%s, %.1f ps from the top's mean" \
+    [[lindex $candidates $best] getName] [expr {$repeater == "" ? "" : " through [$repeater getName]"}] [dict get $gaps $best]]
   # Flops that come early even from the buffer's own net get delay buffers
   # ahead of them, one at a time while each brings them closer to the mean.
   set gap [dict get $gaps $best]
@@ -884,8 +928,9 @@ estimate_figures
 # leaf whose port registers lie more than the aim from that mean on a global
 # route is therefore moved as a whole: an early one gets a delay buffer ahead
 # of the cell that drives it (a tree buffer or a clock gate), sized on the
-# placement estimate to land nearest the mean, and a late one is fed from one
-# level higher in the tree where that brings it nearer. The leaf's other
+# placement estimate to land nearest the mean, and a late one is fed from the
+# point of the tree above it that brings it nearest, found on a global route
+# as the entrances' feeds are. The leaf's other
 # flops move with it, so their skew to their neighbours stays as built. Up
 # to six passes run, each on a fresh global route, until every port register
 # lies within 20 ps of the mean or no leaf can be moved nearer.
@@ -1042,35 +1087,105 @@ proc delay_port_leaf {driver names wanted} {
   return 1
 }
 
-# A late leaf: its driver fed from the net one tree buffer higher, kept if
-# that brings the leaf nearer the wanted shift (negative) on the placement
-# estimate
-proc raise_port_leaf {driver names wanted} {
+# A late leaf: its driver fed from one of the ancestors of its clock net up
+# to the port, through buffers (entrances and repeaters included), chosen on a
+# global route as the entrances' feeds are, to bring its port registers
+# nearest the port registers' mean. A feed of a driver in the west strip or
+# the north-west region that runs over 150 um gets a repeater as an
+# entrance's does; elsewhere such a feed is not tried.
+proc in_west_regions {inst} {
+  global decoder_box lane_x0
+  lassign [$inst getLocation] x y
+  return [expr {$x < $lane_x0 && ($y >= [$decoder_box yMax] || $x < [$decoder_box xMin])}]
+}
+proc feed_length {inst net} {
+  set feeder [$net getFirstOutput]
+  if {$feeder != "NULL"} {
+    lassign [[$feeder getInst] getLocation] px py
+  } else {
+    lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found px py
+  }
+  lassign [$inst getLocation] x y
+  return [um [expr {abs($px - $x) + abs($py - $y)}]]
+}
+# The leaf's port registers from the given net, in ps from the port
+# registers' mean on a global route, or "" where that feed is not tried
+proc port_leaf_gap {driver input net names} {
+  global port_registers
+  $input disconnect
+  $input connect $net
+  set repeater ""
+  if {[feed_length $driver $net] > 150.0} {
+    if {![in_west_regions $driver]} {
+      return ""
+    }
+    set repeater [repeat_long_feed $driver $input]
+  }
+  routed_estimate
+  set mean [lindex [port_spread [port_arrivals $port_registers]] 0]
+  set gap [expr {[group_mean $names] - $mean}]
+  puts [format "cts: %s fed from %s%s: its %d port registers %.1f ps from their mean (global route)" \
+    [$driver getName] [$net getName] [expr {$repeater == "" ? "" : " through a repeater"}] [llength $names] $gap]
+  if {$repeater != ""} {
+    remove_delay $repeater
+  }
+  return $gap
+}
+proc refeed_port_leaf {driver names wanted} {
   set input [clock_input $driver]
   if {$input == ""} {
     puts "cts: [$driver getName] has no clock input to feed from higher"
     return 0
   }
-  set net [$input getNet]
-  set parent [parent_net $net]
-  if {$parent == "" || ![tree_buffer [[$net getFirstOutput] getInst]]} {
-    puts [format "cts: %s's port registers are %.1f ps late and it has no tree buffer above it" [$driver getName] [expr {-$wanted}]]
-    return 0
+  set candidates [list [$input getNet]]
+  while {[set parent [parent_net [lindex $candidates end]]] != ""} {
+    lappend candidates $parent
   }
-  update_clock_timing
-  set before [group_mean $names]
+  set gaps [dict create 0 [expr {-$wanted}]]
+  set low 0
+  set high [expr {[llength $candidates] - 1}]
+  # the highest feed that is tried
+  while {$high > 0 && [set gap [port_leaf_gap $driver $input [lindex $candidates $high] $names]] == ""} {
+    incr high -1
+  }
+  if {$high > 0} {
+    dict set gaps $high $gap
+    while {$high - $low > 1 && $gap < 0} {
+      set middle [expr {($low + $high) / 2}]
+      set trial [port_leaf_gap $driver $input [lindex $candidates $middle] $names]
+      if {$trial == ""} {
+        # not tried, and so taken as too high
+        set high $middle
+        continue
+      }
+      dict set gaps $middle $trial
+      if {$trial > 0} {
+        set low $middle
+      } else {
+        set high $middle
+        set gap $trial
+      }
+    }
+  }
+  set best 0
+  dict for {index gap} $gaps {
+    if {abs($gap) < abs([dict get $gaps $best])} {
+      set best $index
+    }
+  }
   $input disconnect
-  $input connect $parent
-  update_clock_timing
-  set shift [expr {[group_mean $names] - $before}]
-  if {abs($wanted - $shift) >= abs($wanted)} {
-    $input disconnect
-    $input connect $net
-    puts [format "cts: %s fed one level higher would move its port registers %.1f ps; kept" [$driver getName] $shift]
+  $input connect [lindex $candidates $best]
+  if {$best == 0} {
+    puts [format "cts: no feed brings %s's port registers nearer than %.1f ps" [$driver getName] [expr {-$wanted}]]
     return 0
   }
-  puts [format "cts: %s fed from %s: its %d port registers %.1f ps earlier, %.1f ps wanted (placement estimate)" \
-    [$driver getName] [$parent getName] [llength $names] [expr {-$shift}] [expr {-$wanted}]]
+  set repeater ""
+  if {[feed_length $driver [lindex $candidates $best]] > 150.0} {
+    set repeater [repeat_long_feed $driver $input]
+  }
+  puts [format "cts: %s fed from %s%s: its %d port registers %.1f ps from their mean, %.1f ps before (global route)" \
+    [$driver getName] [[lindex $candidates $best] getName] [expr {$repeater == "" ? "" : " through [$repeater getName]"}] \
+    [llength $names] [dict get $gaps $best] [expr {-$wanted}]]
   return 1
 }
 
@@ -1097,7 +1212,7 @@ proc balance_port_registers {} {
       if {$earliest < -$port_aim && $wanted > 0} {
         incr changed [delay_port_leaf $inst $names $wanted]
       } elseif {$latest > $port_aim && $wanted < 0} {
-        incr changed [raise_port_leaf $inst $names $wanted]
+        incr changed [refeed_port_leaf $inst $names $wanted]
       }
     }
     if {$changed == 0} {

@@ -107,50 +107,20 @@ proc move_strip_strays {} {
 }
 move_strip_strays
 
-# The tree stage's entrance buffers are fed from the point of the tree that
-# brings their flops to the mean, which for some is the register tree's root
-# or its first level, about 230 um away and without a repeater: in run 62
-# their inputs read 352 to 375 ps of slew at SS on the global route (limit
-# 320 ps), and the repair stage's repeaters take only nets of at most two
-# loads. Each such feed gets a repeater at the channel's north end, between
-# the decoder and the lanes, where the route from the band to the north-west
-# region passes. A builder's buffer whose every load the tree stage moved to an
-# entrance buffer drives nothing; it kept 18 global-route guides that do not
-# reach its pin, and the detailed route stopped on it (DRT-0222 on
-# clkbuf_split_2/Y, run 62). Such buffers are removed.
-proc mend_entrance_feeds {} {
+# The tree stage feeds each entrance buffer over at most 150 um, through a
+# repeater at the channel's north end where its feed point lies farther. A
+# builder's buffer whose every load the tree stage moved to an entrance buffer
+# drives nothing; it kept 18 global-route guides that do not reach its pin,
+# and the detailed route stopped on it (DRT-0222 on clkbuf_split_2/Y, run 62).
+# So does a feed repeater whose loads the port registers' balance fed from
+# elsewhere (DRT-0222 on six clkrepeat_feed outputs, run 67). Such buffers are
+# removed.
+proc remove_empty_buffers {} {
   global placement_options
   set block [ord::get_db_block]
-  set decoder_box [[lindex [macros_of dcmp_decoder] 0] getBBox]
-  set lane_x0 [tcl::mathfunc::min {*}[lmap lane [macros_of dcmp_lane] {[$lane getBBox] xMin}]]
-  set x [um [expr {([$decoder_box xMax] + $lane_x0) / 2}]]
-  set y [um [expr {[$decoder_box yMax] - [ord::microns_to_dbu 4.0]}]]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^clkbuf_(strip|northwest)_[0-9]+$} [$inst getName]]} {
-      continue
-    }
-    set input [$inst findITerm A]
-    set net [$input getNet]
-    set driver [$net getFirstOutput]
-    if {$driver == "NULL"} {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] dx dy
-    lassign [$inst getLocation] bx by
-    set length [um [expr {abs($dx - $bx) + abs($dy - $by)}]]
-    if {$length <= 150.0} {
-      continue
-    }
-    insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins [$inst getName]/A] \
-      -buffer_cell BUFx12f_ASAP7_75t_L -location [list $x $y] \
-      -buffer_name clkrepeat_feed_$count -net_name clkrepeat_feednet_$count
-    puts [format "grt: %s fed over %.1f um from %s, repeater clkrepeat_feed_%d" [$inst getName] $length [[$driver getInst] getName] $count]
-    incr count
-  }
   set removed 0
   foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} {
+    if {![string match clkbuf* [$inst getName]] && ![string match clkrepeat_feed_* [$inst getName]]} {
       continue
     }
     set output [$inst findITerm Y]
@@ -162,9 +132,9 @@ proc mend_entrance_feeds {} {
     odb::dbNet_destroy $net
     incr removed
   }
-  puts "grt: $count entrance feeds repeated, $removed buffers that drive nothing removed"
+  puts "grt: $removed buffers that drive nothing removed"
   set_placement_padding -global -left 1 -right 1
   detailed_placement {*}$placement_options
   check_placement
 }
-mend_entrance_feeds
+remove_empty_buffers
