@@ -678,6 +678,15 @@ sign-off's markers. Run 38 gives revision B's ECO on placement parasitics with p
      - 0
      - 0 (sign-off)
      - 3,976.2
+   * - 67
+     - all
+     - clean build at ``THREADS=4``: partitions and B's lane as at ``f5cade3``, ``SIGNOFF PASS`` (lane 28, decoder 28, B's lane 30 passed); the top with the port-register balance and feed repeaters in the tree stage (``01eaecd``): port registers 101.9 to 35.0 ps from their mean on the global route, route 0 violations, one mend round; routed database read in a session of its own at +31.4 ps (SS) and +40.2 ps (FF) from the mean (record 32)
+     - see record
+     - see record
+     - see record
+     - n/a
+     - 0 (router)
+     - see record
 
 Records
 =======
@@ -713,3 +722,4 @@ Records
 .. include:: r29_top_input_clock.rst
 .. include:: r30_top_eco_and_grid.rst
 .. include:: r31_top_flat_hold.rst
+.. include:: r32_top_port_skew.rst
