@@ -67,3 +67,18 @@ floorplan, and the top then ran alone (``make final-dcmp_engine``) beside the pa
 - The routed database in a session of its own (as in the trial above, not sign-off): 376 port
   registers, at SS mean 518.5 ps, earliest -20.2 ps (``u_drain/u_buffer/count[2]``), latest +31.4 ps
   (``u_input_port/beat[32]``); at FF mean 333.3 ps, earliest -28.0 ps, latest +40.2 ps, against 55.6 ps.
+- Sign-off's clock check alone on the final layout (``signoff run signoff/dcmp_engine.toml --only clocks
+  -v -j 8``, at ``5d8343c``): ``SIGNOFF PARTIAL``, the check passed:
+
+::
+
+    pass port_skew/func/SS/clk: 0.037441 ns (at most 0.05555), u_drain/u_buffer/count[2]$_SDFF_PN0_/CLK at 0.4987,
+        mean 0.5361; 0 of 382 port registers over
+    pass port_skew/func/TT/clk: 0.033072 ns (at most 0.05555), u_drain/u_buffer/count[2]$_SDFF_PN0_/CLK; 0 of 382 over
+    pass port_skew/func/FF/clk: 0.037566 ns (at most 0.05555), u_input_port/beat[32]$_DFF_P_/CLK at 0.3735,
+        mean 0.336; 0 of 382 port registers over
+    pass slew/func/TT: 45.724 ps (at most 60), u_input_port/in_data[2]$_DFF_P_/CLK; 0 of 5563 pins over
+
+The top's whole sign-off, flat timing, scan shift, the targets, and revision B's top (``make eco-top``,
+its sign-off and ``eco-top-check``) did not run on this layout in this session, so neither top is
+signed off at this commit. ``runs/signoff.csv`` keeps run 66's rows.

@@ -22,10 +22,11 @@ now balances the engine's port registers to their own mean and repeats long entr
 feed search (`12b55bb`, `01eaecd`, record 32). Run 67 built every level again from a clean `build/` at
 `THREADS=4`: the partitions and B's lane pass sign-off (`SIGNOFF PASS dcmp_lane: 28 passed`,
 `dcmp_decoder: 28 passed`, `dcmp_lane_b: 30 passed`), and the top, built with the new tree stage, routed
-with 0 violations and closed its ECO stage in one mend round. Its routed database, read in a session of
-the project's own (not sign-off), puts the 376 port registers within 31.4 ps of their mean at SS and
-40.2 ps at FF. The new top's sign-off, flat timing, scan shift, targets and B's top have not run, so
-both tops stay unsigned at this commit; the figures below for the tops are run 66's.
+with 0 violations and closed its ECO stage in one mend round. Sign-off's clock check alone on its final
+layout (`signoff run signoff/dcmp_engine.toml --only clocks`, `SIGNOFF PARTIAL`, at `5d8343c`) passes:
+`port_skew/func/SS/clk` 37.4 ps, FF 37.6 ps, TT 33.1 ps, 0 of 382 over, clock-pin slew 45.7 ps at TT.
+The new top's whole sign-off, flat timing, scan shift, targets and B's top (`make eco-top`) have not
+run, so both tops stay unsigned at this commit; the figures below for the tops are run 66's.
 
 **Since `f27ec3d` the shift mode times `scan_en` as data, and every level of both revisions is signed
 off with it: revision A's partitions at `f27ec3d` and B's lane at `2f9d004` (run 60, record 28), both
@@ -80,7 +81,7 @@ at `4d7e4c9` and routed at `f49e29f`. The mends of runs 33 to 35 ran with the sc
 | SLVT share | at most 28% of cells a level | top 17.3% (run 34); lane 22.3%, decoder 18.6% (runs 24, 25) | met |
 | routing layers | partitions M1-M6, top M1-M7 | no signal wire above M6 in the partitions (runs 27 to 30) or above M7 at the top (run 34) | met |
 | static IR drop | 3% per rail (1% each partition, 2% top) | lane 0.39% VSS and 0.33% VDD, decoder 0.25% and 0.23% (runs 29, 35), top 1.628% on the worse rail (run 66; VSS 1.628% and VDD 1.563% in run 65); drop maps in `runs/img`; revision B: lane 0.39% VSS and 0.33% VDD (run 40), top 1.629% (run 66) | met |
-| clock-pin slew | 60 ps at TT (sign-off's limit) | lane 54.7 ps, decoder 52.2 ps, top 43.7 ps (runs 29, 30, 34; the clocks pass again in run 37); port skew at the top 50.2 ps at SS against 55.6 ps (run 34); 57.0 ps in a clean `make signoff` of `f5cade3`; run 67's routed top, not signed off, within 31.4 ps at SS and 40.2 ps at FF in the project's own reading | slew met; port skew open |
+| clock-pin slew | 60 ps at TT (sign-off's limit) | lane 54.7 ps, decoder 52.2 ps, top 43.7 ps (runs 29, 30, 34; the clocks pass again in run 37); port skew at the top 50.2 ps at SS against 55.6 ps (run 34); 57.0 ps in a clean `make signoff` of `f5cade3`; run 67's final top 37.4 ps at SS and 37.6 ps at FF in sign-off's clock check alone (record 32) | met in the clock check; the tops' whole sign-off open |
 | keep-out | 20 x 30 um, no cells, no M1-M4 | at x 262 to 282, y 102 to 132 um; no cell and no M1-M4 wire in it (target script, run 34) | met |
 | scan | full scan, four chains a level, each a quarter of the level's flops (lane 1,294, decoder 1,110, top 1,391), balanced to within one flop | lane 1,294/1,293/1,294/1,293, decoder 1,110/1,109/1,110/1,109, top 1,391/1,391/1,390/1,391 flops; revision B: the new flop after `op_ready` in chain 3 of each lane, shift simulation passes on B's lane (4 chains) and B's top (24 chains, run 40) | met; shift simulation passes on the final netlists of runs 29, 35 and 37 |
 
@@ -106,8 +107,10 @@ and `make handoff` and `make release` are written; none of the three has run to 
 
 Open, each listed in `signoff/pending` with its figure where sign-off reports it:
 
-- port skew at both tops: 57.0 ps at SS against 55.6 ps in a clean `make signoff` of `f5cade3`; the
-  tree stage's port-register balance (`01eaecd`) has not been through sign-off (run 67, record 32);
+- both tops' whole sign-off on run 67's layout: a clean `make signoff` of `f5cade3` failed port skew
+  (57.0 ps at SS against 55.6 ps); on run 67's top, built with the tree stage's port-register balance
+  (`01eaecd`), only sign-off's clock check has run (37.4 ps at SS, pass), and B's top was not built
+  (record 32). No pending row covers port skew, since it passes where it was last measured;
 
 - the partitions' timing views give every input pin the 10 fF that each partition's SDC puts on
   every port (`set_load 10 [get_ports *]`), so the top's repairs and sign-off time a weak driver into
