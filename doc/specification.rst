@@ -1270,9 +1270,11 @@ registers every register that a data input port reaches, or that reaches a data 
 any logic, the clock, reset and scan ports aside. The tree stage's last balance therefore groups the port registers by the cell that drives their
 clock pins and reads them on a global route: a leaf whose port registers lie more than 20 ps from the
 port registers' mean is moved as a whole, an early one by a delay buffer ahead of its driver, sized on
-the placement estimate to land nearest the mean, and a late one by feeding its driver from one tree
-buffer higher where that brings it nearer and its feed stays within 150 um. Up to six passes run, each
-on a fresh global route.
+the placement estimate to land nearest the mean, and a late one by feeding its driver from the ancestor of
+its clock net that brings it nearest, found by a halving search on global routes as the entrances' feeds
+are (a feed over 150 um gets a repeater in the west strip and the north-west region and is not tried
+elsewhere). Up to six passes run, each on a fresh global route; in run 67 the port registers came within
+35.0 ps of their mean on the global route and 37.4 ps at SS in sign-off's clock check (Runs, record 32).
 
 Each input pin of a partition's timing view carries the slew limit of the cells behind it, 320 ps, the
 smallest ``default_max_transition`` of the cell libraries of its corner. The view's writer gives its pins
