@@ -79,6 +79,10 @@ floorplan, and the top then ran alone (``make final-dcmp_engine``) beside the pa
         mean 0.336; 0 of 382 port registers over
     pass slew/func/TT: 45.724 ps (at most 60), u_input_port/in_data[2]$_DFF_P_/CLK; 0 of 5563 pins over
 
+Run 67's final top is ``runs/img/dcmp_engine_run67_final.png`` (the final stage's own picture,
+``convert -resize 800x -colors 256``): the decoder at the west, the lanes in two rows, the band between
+them.
+
 The top's whole sign-off, flat timing, scan shift, the targets, and revision B's top (``make eco-top``,
 its sign-off and ``eco-top-check``) did not run on this layout in this session, so neither top is
 signed off at this commit. ``runs/signoff.csv`` keeps run 66's rows.
