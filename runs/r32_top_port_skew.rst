@@ -83,6 +83,17 @@ Run 67's final top is ``runs/img/dcmp_engine_run67_final.png`` (the final stage'
 ``convert -resize 800x -colors 256``): the decoder at the west, the lanes in two rows, the band between
 them.
 
-The top's whole sign-off, flat timing, scan shift, the targets, and revision B's top (``make eco-top``,
-its sign-off and ``eco-top-check``) did not run on this layout in this session, so neither top is
-signed off at this commit. ``runs/signoff.csv`` keeps run 66's rows.
+The project's own checks on that layout (``make -k -j3 result-scan-shift-dcmp_engine result-flat-timing
+result-targets``, at ``7402c51``) passed:
+
+::
+
+    flat func slow: setup WNS 19.9 ps TNS 0.0 ps, hold WNS 1.0 ps, clk arrival 534/589/650 ps, spread 115.5 ps, unannotated 0: PASS
+    flat func fast: setup WNS 249.8 ps TNS 0.0 ps, hold WNS 7.4 ps, clk arrival 327/361/417 ps, spread 90.2 ps, unannotated 0: PASS
+    flat shift slow: setup WNS 914.8 ps TNS 0.0 ps, hold WNS 1.0 ps: PASS
+    flat shift fast: setup WNS 957.4 ps TNS 0.0 ps, hold WNS 7.4 ps: PASS
+    SCAN PASS (24 chains); check_targets: all passed (each level)
+
+The top's whole sign-off had not ended when this record was written, and revision B's top (``make
+eco-top``, its sign-off and ``eco-top-check``) did not run on this layout, so neither top is signed off
+at this commit. ``runs/signoff.csv`` keeps run 66's rows.

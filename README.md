@@ -25,8 +25,10 @@ feed search (`12b55bb`, `01eaecd`, record 32). Run 67 built every level again fr
 with 0 violations and closed its ECO stage in one mend round. Sign-off's clock check alone on its final
 layout (`signoff run signoff/dcmp_engine.toml --only clocks`, `SIGNOFF PARTIAL`, at `5d8343c`) passes:
 `port_skew/func/SS/clk` 37.4 ps, FF 37.6 ps, TT 33.1 ps, 0 of 382 over, clock-pin slew 45.7 ps at TT.
-The new top's whole sign-off, flat timing, scan shift, targets and B's top (`make eco-top`) have not
-run, so both tops stay unsigned at this commit; the figures below for the tops are run 66's.
+On the same layout the project's own checks pass: flat timing (`FLAT PASS`: setup +19.9 ps and hold
++1.0 ps at SS, hold +7.4 ps at FF, both modes), scan shift through 24 chains and the targets. The new
+top's whole sign-off and B's top (`make eco-top`) have not run to their end, so both tops stay unsigned
+at this commit; the figures below for the tops are run 66's.
 
 **Since `f27ec3d` the shift mode times `scan_en` as data, and every level of both revisions is signed
 off with it: revision A's partitions at `f27ec3d` and B's lane at `2f9d004` (run 60, record 28), both
@@ -183,7 +185,7 @@ reused as far as its inputs still match, as long as the copy keeps the files' da
 `rsync -a`). Because `touch` no longer redoes a stage, we remove its product instead (for example
 `build/dcmp_lane/place.odb`).
 
-The test command is `make ci`. On commit `1cf5f54`, `.ci/run` passed on a clean clone with an empty
-HOME in 13.4 minutes on an idle machine: model self-test, every level's function checks with the
-top's mutants, `--early` at every level, and the lane through placement with the floorplan check.
-The commit after it changes only this paragraph.
+The test command is `make ci`. On commit `7402c51`, `.ci/run` passed on a clean clone with an empty
+HOME in 10.7 minutes at nice 19 beside the top's checks: model self-test, every level's function checks
+with the top's mutants, `--early` at every level, and the lane through placement with the floorplan
+check. The commits after it change only documents and a picture.
