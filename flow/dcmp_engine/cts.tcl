@@ -237,6 +237,23 @@ proc routed_estimate {} {
   sta::worst_slack_cmd max
 }
 
+# The same for one trial of a feed search. The global router can stop on an
+# edge usage that has wrapped below zero: in run 68, the trial of
+# clkbuf_strip_1 fed from delaynet_48_clk through a repeater stopped the stage
+# with "GRT-0228 Horizontal edge usage exceeds the maximum allowed. (2, 308)
+# usage=65534 limit=3300", an edge on the die's west side. Such a trial
+# returns 0 and is dropped; any other error ends the stage as before.
+proc trial_estimate {what} {
+  if {[catch {routed_estimate} message]} {
+    if {![regexp {GRT-022[89]} $message]} {
+      error $message
+    }
+    puts "cts: the global route of $what stopped ($message); the trial is dropped"
+    return 0
+  }
+  return 1
+}
+
 set strip_buffers [strip_entrances]
 puts "cts: [llength $strip_buffers] tree nets enter the west strip through a buffer at its north end"
 set northwest_buffers [northwest_entrances $strip_buffers]
@@ -328,7 +345,12 @@ proc strip_gap {buffer net flops} {
   $input disconnect
   $input connect $net
   set repeater [repeat_long_feed $buffer]
-  routed_estimate
+  if {![trial_estimate "[$buffer getName] fed from [$net getName]"]} {
+    if {$repeater != ""} {
+      remove_delay $repeater
+    }
+    return ""
+  }
   set gap [expr {[mean_arrival $flops clk] - [flop_latency clk]}]
   puts [format "cts: [$buffer getName] fed from %s%s: its %d flops %.1f ps from the top's mean (global route)" \
     [$net getName] [expr {$repeater == "" ? "" : " through a repeater"}] [llength $flops] $gap]
@@ -349,14 +371,23 @@ foreach buffer [concat $strip_buffers $northwest_buffers] {
   }
   set low 0
   set high [expr {[llength $candidates] - 1}]
+  # A dropped trial ends the search at the best feed tried so far.
   set gaps [dict create]
-  dict set gaps $low [strip_gap $buffer [lindex $candidates $low] $flops]
-  if {[dict get $gaps $low] > 0} {
-    dict set gaps $high [strip_gap $buffer [lindex $candidates $high] $flops]
+  set gap [strip_gap $buffer [lindex $candidates $low] $flops]
+  if {$gap == ""} {
+    error "cts: no global route of [$buffer getName] fed from its own net"
+  }
+  dict set gaps $low $gap
+  if {$gap > 0 && [set gap [strip_gap $buffer [lindex $candidates $high] $flops]] != ""} {
+    dict set gaps $high $gap
     while {$high - $low > 1 && [dict get $gaps $high] < 0} {
       set middle [expr {($low + $high) / 2}]
-      dict set gaps $middle [strip_gap $buffer [lindex $candidates $middle] $flops]
-      if {[dict get $gaps $middle] > 0} {
+      set gap [strip_gap $buffer [lindex $candidates $middle] $flops]
+      if {$gap == ""} {
+        break
+      }
+      dict set gaps $middle $gap
+      if {$gap > 0} {
         set low $middle
       } else {
         set high $middle
@@ -1121,7 +1152,12 @@ proc port_leaf_gap {driver input net names} {
     }
     set repeater [repeat_long_feed $driver $input]
   }
-  routed_estimate
+  if {![trial_estimate "[$driver getName] fed from [$net getName]"]} {
+    if {$repeater != ""} {
+      remove_delay $repeater
+    }
+    return ""
+  }
   set mean [lindex [port_spread [port_arrivals $port_registers]] 0]
   set gap [expr {[group_mean $names] - $mean}]
   puts [format "cts: %s fed from %s%s: its %d port registers %.1f ps from their mean (global route)" \
