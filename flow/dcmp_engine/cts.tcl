@@ -238,10 +238,11 @@ proc routed_estimate {} {
 }
 
 # The same for one trial of a feed search. The global router can stop on an
-# edge usage that has wrapped below zero: in run 68, the trial of
-# clkbuf_strip_1 fed from delaynet_48_clk through a repeater stopped the stage
-# with "GRT-0228 Horizontal edge usage exceeds the maximum allowed. (2, 308)
-# usage=65534 limit=3300", an edge on the die's west side. Such a trial
+# edge usage that has wrapped below zero: in run 68's first tree stage, the
+# trial of clkbuf_strip_1 fed from clk_regs through a repeater stopped the
+# stage with "GRT-0228 Horizontal edge usage exceeds the maximum allowed.
+# (2, 308) usage=65534 limit=3300", an edge on the die's west side, and the
+# same stage run again on the same placement routed that trial. Such a trial
 # returns 0 and is dropped; any other error ends the stage as before.
 proc trial_estimate {what} {
   if {[catch {routed_estimate} message]} {
