@@ -1275,6 +1275,16 @@ its clock net that brings it nearest, found by a halving search on global routes
 are (a feed over 150 um gets a repeater in the west strip and the north-west region and is not tried
 elsewhere). Up to six passes run, each on a fresh global route; in run 67 the port registers came within
 35.0 ps of their mean on the global route and 37.4 ps at SS in sign-off's clock check (Runs, record 32).
+The chains stage stitches the scan chains after the tree stage, so the first and last registers of the
+top's own chains, which the functional mode times from ``scan_in`` and to ``scan_out``, are not in the
+balance, nor is the core reset synchronizer's first stage (Runs, record 33).
+
+The global router can stop with GRT-0228 or GRT-0229 on an edge usage that has wrapped below zero. Why
+the count wraps is not known: the stop has not repeated on a second run of the stage on the same
+placement, and the router's source is not on the build machine. Every global route of the tree stage
+that stops on it is routed once more; a trial of either feed search whose second route stops too is
+dropped, and the search keeps the best feed tried before it; a second stop of any other global route ends the stage (Runs,
+record 33).
 
 Each input pin of a partition's timing view carries the slew limit of the cells behind it, 320 ps, the
 smallest ``default_max_transition`` of the cell libraries of its corner. The view's writer gives its pins

@@ -230,26 +230,39 @@ proc update_clock_timing {} {
   sta::worst_slack_cmd max
 }
 
+# A global route of the placement as it stands, its parasitics and the
+# worst slack. The global router can stop with GRT-0228 or GRT-0229 on an
+# edge usage that has wrapped below zero (a usage near 65,535). Such a stop
+# has not repeated on a second run of the same stage on the same placement,
+# and the router's source is not at hand to find why the count wraps, so
+# every global route of this stage that stops on it is routed once more; a
+# second stop, or any other error, ends the stage.
+proc global_route_once_more {} {
+  if {[catch {global_route -allow_congestion -congestion_iterations 2} message]} {
+    if {![regexp {GRT-022[89]} $message]} {
+      error $message
+    }
+    puts "cts: the global route stopped ($message); routing once more"
+    global_route -allow_congestion -congestion_iterations 2
+  }
+}
+
 proc routed_estimate {} {
   set_global_routing_layers
-  global_route -allow_congestion -congestion_iterations 2
+  global_route_once_more
   estimate_parasitics -global_routing
   sta::worst_slack_cmd max
 }
 
-# The same for one trial of a feed search. The global router can stop on an
-# edge usage that has wrapped below zero: in run 68's first tree stage, the
-# trial of clkbuf_strip_1 fed from clk_regs through a repeater stopped the
-# stage with "GRT-0228 Horizontal edge usage exceeds the maximum allowed.
-# (2, 308) usage=65534 limit=3300", an edge on the die's west side, and the
-# same stage run again on the same placement routed that trial. Such a trial
-# returns 0 and is dropped; any other error ends the stage as before.
+# The same for one trial of a feed search, except that a trial whose global
+# route stops twice on the wrapped usage returns 0 and is dropped: the search
+# keeps the best feed tried before it.
 proc trial_estimate {what} {
   if {[catch {routed_estimate} message]} {
     if {![regexp {GRT-022[89]} $message]} {
       error $message
     }
-    puts "cts: the global route of $what stopped ($message); the trial is dropped"
+    puts "cts: the global route of $what stopped twice ($message); the trial is dropped"
     return 0
   }
   return 1
