@@ -11,7 +11,9 @@ routing, before that stage's repair, and run 23 the top's at global routing afte
 Runs 18, 20 to 22, 24 to 27, 29 and 30 are whole sign-off runs like 11 and 12; the DRC column counts
 sign-off's markers. Run 38 gives revision B's ECO on placement parasitics with propagated clocks
 (setup at SS, hold at FF), since its route did not finish. ``runs/signoff.csv`` is generated:
-``signoff run --record`` wrote it (the lane's figures, run 21), and it is not edited by hand.
+``signoff run --record`` writes each level's rows, and no row is written by hand; the rows of a level
+whose layout at the commit has not passed its sign-off are deleted, so at run 70 the file holds the
+lane's, the decoder's and B's lane's rows and none for the tops.
 
 .. list-table::
    :header-rows: 1
@@ -687,6 +689,24 @@ sign-off's markers. Run 38 gives revision B's ECO on placement parasitics with p
      - n/a
      - 0 (router)
      - see record
+   * - 68
+     - all
+     - clean build of ``cfd9f08`` at ``THREADS=4``: ``SIGNOFF PASS`` lane (27 passed, setup +48.2, hold +10.0 ps), decoder (27 passed, +23.9 and +6.6 ps), B's lane's ECO stage (240 of 250 cells); the top's tree stage stopped once on GRT-0228 in a feed trial, then gave run 67's figures (port registers 101.9 to 35.0 ps); the build was lost with its machine while the top was in detailed route (record 33)
+     - see record
+     - see record
+     - see record
+     - n/a
+     - see record
+     - n/a
+   * - 69
+     - all
+     - ``make -j4 signoff`` from a clean clone of ``f710a17`` at ``THREADS=4``: both partitions routed and through their final stage, the top in its tree stage with no global route stopped, the partitions' scan shift and four-state checks exit 0; lost with its machine after 2 h 36 min, no sign-off figure read (record 33)
+     - see record
+     - see record
+     - see record
+     - n/a
+     - see record
+     - n/a
 
 Records
 =======
@@ -723,3 +743,4 @@ Records
 .. include:: r30_top_eco_and_grid.rst
 .. include:: r31_top_flat_hold.rst
 .. include:: r32_top_port_skew.rst
+.. include:: r33_clean_build.rst

@@ -15,47 +15,34 @@ registers in [doc/interface.rst](doc/interface.rst), and how to integrate it in
 decoder at the west, the four copy lanes in two rows, the band between them with the top's logic, and
 the input port at the north-west corner.*
 
-**Open at this commit: port skew at the top.** A clean `make signoff` of `f5cade3` (`THREADS=4`) failed
-sign-off's clock check at both tops: `port_skew/func/SS/clk` 57.0 ps against 55.6 ps,
-`u_input_port/beat[50]` 57.1 ps before the port registers' mean, 25 of 382 over. The top's tree stage
-now balances the engine's port registers to their own mean and repeats long entrance feeds inside its
-feed search (`12b55bb`, `01eaecd`, record 32). Run 67 built every level again from a clean `build/` at
-`THREADS=4`: the partitions and B's lane pass sign-off (`SIGNOFF PASS dcmp_lane: 28 passed`,
-`dcmp_decoder: 28 passed`, `dcmp_lane_b: 30 passed`), and the top, built with the new tree stage, routed
-with 0 violations and closed its ECO stage in one mend round. Sign-off's clock check alone on its final
-layout (`signoff run signoff/dcmp_engine.toml --only clocks`, `SIGNOFF PARTIAL`, at `5d8343c`) passes:
-`port_skew/func/SS/clk` 37.4 ps, FF 37.6 ps, TT 33.1 ps, 0 of 382 over, clock-pin slew 45.7 ps at TT.
-On the same layout the project's own checks pass: flat timing (`FLAT PASS`: setup +19.9 ps and hold
-+1.0 ps at SS, hold +7.4 ps at FF, both modes), scan shift through 24 chains and the targets. The new
-top's whole sign-off and B's top (`make eco-top`) have not run to their end, so both tops stay unsigned
-at this commit; the figures below for the tops are run 66's.
+## State at this commit
 
-**Since `f27ec3d` the shift mode times `scan_en` as data, and every level of both revisions is signed
-off with it: revision A's partitions at `f27ec3d` and B's lane at `2f9d004` (run 60, record 28), both
-tops at `f240653` (run 66, record 31). Revision A's top: `SIGNOFF PASS dcmp_engine: 29 passed`, setup
-+31.3 ps at SS, hold +4.0 ps at FF, `scan_en` +6.669 ns at SS in shift. Revision B's top:
-`SIGNOFF PASS dcmp_engine_b: 30 passed`, the same slacks, `scan_en` +6.670 ns. The project's own checks pass on that layout: flat timing (hold +7.0 ps at SS and
-+4.0 ps at FF in both modes), scan shift through 24 chains, four-state, targets, and B's top's scan
-shift and flat timing. The levels were built and checked by separate `make` runs in one build, not
-by one `make signoff` (below, Open). Layout: `runs/img/dcmp_engine_run65_final.png`; run 66 changed
-only the threshold voltage of four cells.**
+This commit's layout is run 70: `make -j4 signoff THREADS=4 SIGNOFF_CORES=4 TOP_SIGNOFF_CORES=7
+SIGNOFF_FLAGS=--record` from a clean clone of `f710a17` with an empty `build/` (record 33); the commits
+after `f710a17` change documents only. When this commit was made, run 70 had signed off the lane, the decoder and B's lane, and its top was in its detailed route.
 
-Until `f27ec3d` the shift constraints of every level held `scan_en` at 1. A constant port launches no
-path, so no mode timed `scan_en` to the scan flops' SE pins or the clock gates' test enables, and its
-2.0 ns budget at the engine's pin constrained nothing. The shift mode now leaves `scan_en` free, and
-the partitions' timing views carry its checks, so that the top times it into each partition. That
-needs every level signed off again. Run 60 is `make -k -j3 signoff SIGNOFF_FLAGS=--record THREADS=7
-SIGNOFF_CORES=3 TOP_SIGNOFF_CORES=7` from a clean clone of `f27ec3d` with an empty `build/`,
-continued as separate `make` runs in the same build after the top's chain had waited 45 minutes for
-a job slot.
+- Signed off at this commit, in run 70: the lane, the decoder and revision B's lane (table below).
+  The project's own checks that ran in run 70 passed: scan shift of both partitions, four-state of the
+  engine and the decoder, and on B's lane `eco-budget`, `eco-budget-bad-input` (failing on 251 cells as it
+  must), `eco-check` and `eco-checker-bad-input`.
+- Not signed off at this commit: revision A's top and revision B's top. Run 70's top reached its detailed route, after a tree stage that brought the 376 port
+  registers it balances within 35.0 ps of their mean on the global route; its final
+  stage, both tops' whole sign-off, `make eco-top`, `eco-top-check`, flat timing, the top's scan shift
+  and the targets did not run at this commit.
+- The last layout of the tops that finished and passed its whole sign-off is run 66's, at `f240653`:
+  `SIGNOFF PASS dcmp_engine: 29 passed` and `SIGNOFF PASS dcmp_engine_b: 30 passed`. Its tree stage did
+  not balance the port registers, and a clean `make signoff` of `f5cade3` failed port skew at both tops
+  (57.0 ps at SS against 55.6 ps); that miss stands in `signoff/pending` with its cause until a whole
+  sign-off of both tops built with the tree stage's port-register balance passes.
+- `runs/signoff.csv` holds run 70's rows for the lane, the decoder and B's lane, and none for the tops.
 
 | Level | Layout | Sign-off |
 |---|---|---|
-| lane | run 60: route 4,709 s, nothing left for the ECO stage | `SIGNOFF PASS dcmp_lane: 27 passed` at `f27ec3d`: setup +48.2 ps at SS, hold +10.0 ps at FF; in shift, `scan_en` +4.363 ns at SS against 5.0 ns outside the pin |
-| decoder | run 60: route 3,575 s, ECO stage: one threshold swap for hold | `SIGNOFF PASS dcmp_decoder: 27 passed` at `f27ec3d`: setup +20.6 ps, hold +9.4 ps; in shift, `scan_en` +4.440 ns |
-| B's lane | ECO on run 60's lane: one route, 240 cells added and 0 moved of 250, 23 resized, 158 removed, two LVT swaps | `SIGNOFF PASS dcmp_lane_b: 29 passed` at `2f9d004`, whose frozen exceptions follow run 60's lane: setup +5.7 ps, hold +10.3 ps; in shift, `scan_en` +4.363 ns |
-| top | runs 62 and 64 from run 60's placement (tree stage at `aa6f2a6`, entrance feeds at `3a5f29b`): route 3,131 s, 0 violations; run 65: ECO stage in two mend rounds (79 hold and 5 slew buffers), final stage with 382 M8 bridges (`fa9a51b`); run 66: four input-port registers swapped to RVT in the final stage for hold at the decoder's input (`f240653`) | `SIGNOFF PASS dcmp_engine: 29 passed` at `f240653`: setup +31.3 ps at SS, hold +4.0 ps at FF; in shift, `scan_en` +6.669 ns at SS against 2.0 ns outside the pin |
-| B's top | run 66: A's final top with B's lanes (`make eco-top`) | `SIGNOFF PASS dcmp_engine_b: 30 passed` at `f240653`, its frozen check against A's top included: setup +31.3 ps at SS, hold +4.0 ps at FF; in shift, `scan_en` +6.670 ns at SS |
+| lane | run 70: route 6,359 s, nothing left for the ECO stage | `SIGNOFF PASS dcmp_lane: 27 passed` at `f710a17`: setup +48.2 ps at SS, hold +10.0 ps at FF; in shift, `scan_en` +4.363 ns at SS against 5.0 ns outside the pin; port skew 21.8 ps at SS |
+| decoder | run 70: route 4,518 s, nothing left for the ECO stage | `SIGNOFF PASS dcmp_decoder: 27 passed` at `f710a17`: setup +23.9 ps at SS, hold +6.6 ps at FF; in shift, `scan_en` +4.445 ns; port skew 36.6 ps at SS |
+| B's lane | run 70: ECO on run 70's lane, one route (7,053 s), 240 cells added and 0 moved of 250, 23 resized, 158 removed, two LVT swaps | `SIGNOFF PASS dcmp_lane_b: 29 passed` at `f710a17`, its frozen check against run 70's lane included: setup +5.7 ps at SS, hold +10.3 ps at FF; in shift, `scan_en` +4.363 ns; port skew 22.8 ps at SS |
+| top | run 70: tree stage 3,846 s (port registers within 35.0 ps of their mean on the global route), global-route stage 719 s; in detailed route at this commit | not signed off at this commit; run 66's top at `f240653`: `SIGNOFF PASS dcmp_engine: 29 passed`, setup +31.3 ps at SS, hold +4.0 ps at FF, `scan_en` +6.669 ns at SS |
+| B's top | not built at this commit | not signed off at this commit; run 66's at `f240653`: `SIGNOFF PASS dcmp_engine_b: 30 passed`, the same slacks, `scan_en` +6.670 ns |
 
 Before `f27ec3d`, every level of both revisions passed sign-off in development runs built stage by
 stage with earlier scripts: the lane in run 29, the decoder in run 35, the top in run 37, B's lane in
@@ -71,19 +58,19 @@ at `4d7e4c9` and routed at `f49e29f`. The mends of runs 33 to 35 ran with the sc
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| core clock `clk` | 1.111 ns, 30 ps setup, 8 ps hold uncertainty | setup slack at SS: lane +48.2 ps, decoder +20.6 ps (run 60), top +31.3 ps (run 66); hold at FF: lane +10.0 ps, decoder +9.4 ps, top +4.0 ps; revision B: lane +5.7 ps and +10.3 ps (run 60), top +31.3 ps and +4.0 ps (run 66); all sign-off | met at every level |
+| core clock `clk` | 1.111 ns, 30 ps setup, 8 ps hold uncertainty | sign-off at this commit (run 70): setup at SS lane +48.2 ps, decoder +23.9 ps, B's lane +5.7 ps; hold at FF lane +10.0 ps, decoder +6.6 ps, B's lane +10.3 ps. Tops: run 66 at `f240653`, setup +31.3 ps and hold +4.0 ps in both revisions, not this commit's layout | met at the partitions and B's lane; the tops open |
 | `axil_clk` | 2.222 ns, synchronous, clk/2 | port registers within 1.2 ps of their mean at SS; no `axil_clk` path misses in the top's sign-off or flat timing (runs 34 and 37) | met in the checks run |
 | throughput | at least 1,000 bytes per 1,000 cycles | `FIGURE bytes_per_kcycle 1352` (workload run, RTL), the same on revision B's RTL, whose bench now also runs the hold and ECO runs in B's lane sign-off (run 40) | met on RTL |
 | port budgets | 445, 555, 390 ps and 1.0 ns | met in the partitions' sign-off (runs 27 to 33) and in the top's (run 34) | met |
-| `scan_en` in shift | timed as data at 100 MHz, 2.0 ns outside the engine's pin and 5.0 ns outside a partition's | setup slack at SS: lane +4.363 ns, decoder +4.440 ns (sign-off, run 60); top +6.669 ns to `u_lane3`'s pin and hold +45.8 ps at FF (sign-off, run 66), B's top +6.670 ns and +45.8 ps; in flat timing of run 66's top +6.606 ns at SS to a clock gate in `u_lane3` and +49.0 ps of hold at FF | met at every level of both revisions |
+| `scan_en` in shift | timed as data at 100 MHz, 2.0 ns outside the engine's pin and 5.0 ns outside a partition's | setup slack at SS in sign-off: lane +4.363 ns, decoder +4.445 ns, B's lane +4.363 ns (run 70); top +6.669 ns to `u_lane3`'s pin and hold +45.8 ps at FF, B's top +6.670 ns and +45.8 ps (run 66, not this commit's layout) | met at the partitions and B's lane; the tops open |
 | cells | synthesized lane 24,262, decoder 23,802, top 22,102, engine 142,952 (the requirements' estimates 20,000, 20,000, 11,000 and 111,000) | synthesized as planned | met on the synthesized plan, 29% over the estimate |
 | starting utilization | lane 52%, decoder 54%, within half a point | lane 51.9%, decoder 53.9% at the floorplan | met |
 | die | about 1.5:1, at most 83,100 um2 (the specification's goals) | 348.624 x 234.000 um, 1.490:1, 81,578 um2 (floorplan check) | met |
 | channels between partitions | at most 12 um | 10.03 um at the top's floorplan | met |
 | SLVT share | at most 28% of cells a level | top 17.3% (run 34); lane 22.3%, decoder 18.6% (runs 24, 25) | met |
 | routing layers | partitions M1-M6, top M1-M7 | no signal wire above M6 in the partitions (runs 27 to 30) or above M7 at the top (run 34) | met |
-| static IR drop | 3% per rail (1% each partition, 2% top) | lane 0.39% VSS and 0.33% VDD, decoder 0.25% and 0.23% (runs 29, 35), top 1.628% on the worse rail (run 66; VSS 1.628% and VDD 1.563% in run 65); drop maps in `runs/img`; revision B: lane 0.39% VSS and 0.33% VDD (run 40), top 1.629% (run 66) | met |
-| clock-pin slew | 60 ps at TT (sign-off's limit) | lane 54.7 ps, decoder 52.2 ps, top 43.7 ps (runs 29, 30, 34; the clocks pass again in run 37); port skew at the top 50.2 ps at SS against 55.6 ps (run 34); 57.0 ps in a clean `make signoff` of `f5cade3`; run 67's final top 37.4 ps at SS and 37.6 ps at FF in sign-off's clock check alone (record 32) | met in the clock check; the tops' whole sign-off open |
+| static IR drop | 3% per rail (1% each partition, 2% top) | lane 0.38% VSS and 0.34% VDD, decoder 0.25% and 0.23%, B's lane 0.38% and 0.34% (sign-off, run 70); top 1.628% on the worse rail and B's top 1.629% (run 66, not this commit's layout); drop maps in `runs/img` | met at the partitions and B's lane; the tops open |
+| clock-pin slew and port skew | 60 ps at TT; port registers within 55.6 ps of their mean (sign-off's limits) | slew at TT lane 39.0 ps, decoder 53.9 ps; port skew at SS lane 21.8 ps, decoder 36.6 ps (sign-off, run 70). Top: 57.0 ps of port skew at SS in a clean `make signoff` of `f5cade3`; on run 67's top, built with the port-register balance, 37.4 ps at SS and 37.6 ps at FF and slew 45.7 ps, in sign-off's clock check alone | met at the partitions; the tops open |
 | keep-out | 20 x 30 um, no cells, no M1-M4 | at x 262 to 282, y 102 to 132 um; no cell and no M1-M4 wire in it (target script, run 34) | met |
 | scan | full scan, four chains a level, each a quarter of the level's flops (lane 1,294, decoder 1,110, top 1,391), balanced to within one flop | lane 1,294/1,293/1,294/1,293, decoder 1,110/1,109/1,110/1,109, top 1,391/1,391/1,390/1,391 flops; revision B: the new flop after `op_ready` in chain 3 of each lane, shift simulation passes on B's lane (4 chains) and B's top (24 chains, run 40) | met; shift simulation passes on the final netlists of runs 29, 35 and 37 |
 
@@ -96,9 +83,8 @@ of every level; the self-checking testbench with all eleven runs passing and the
 defined exactly enough to catch their two mutants (record 14); coverage; the four-state reset check;
 the constraints by mode and level; the flow of every level to GDS, with an ECO stage that mends a
 routed database in sessions of its own (specification, section Timing ECO), which closed the top's
-hold and slews (run 37, record 22); the top's timing, IR drop, clocks, LVS and target script at the
-new outline; and the sign-off of every level of both revisions with `scan_en` timed in shift, with
-flat timing, scan shift and the targets passing on both tops (runs 60 and 66, records 28 and 31). Revision B of the lane's bank-port arbiter (the functional ECO) is specified, reviewed
+hold and slews (run 37, record 22); and the sign-off of the lane, the decoder and B's lane at this
+commit, with `scan_en` timed in shift (run 70, record 33). The tops are open (below). Revision B of the lane's bank-port arbiter (the functional ECO) is specified, reviewed
 (design review, section Review of the functional ECO), model-checked, written as patches in `eco/`
 that pass revision A's bench and their own twelve runs (records 13, 15 and 16), and patched into run
 29's routed lane by a script whose every changed sink is proven against B's netlist (records 18 and
@@ -107,36 +93,37 @@ that pass revision A's bench and their own twelve runs (records 13, 15 and 16), 
 and it fails on two planted faults, the hold released at 5 and survivor 98's (records 20 and 24). `make signoff` builds and signs off revision B as well,
 and `make handoff` and `make release` are written; none of the three has run to its end.
 
-Open, each listed in `signoff/pending` with its figure where sign-off reports it:
+Open, each a row of `signoff/pending` under the key given first:
 
-- both tops' whole sign-off on run 67's layout: a clean `make signoff` of `f5cade3` failed port skew
-  (57.0 ps at SS against 55.6 ps); on run 67's top, built with the tree stage's port-register balance
-  (`01eaecd`), only sign-off's clock check has run (37.4 ps at SS, pass), and B's top was not built
-  (record 32). No pending row covers port skew, since it passes where it was last measured;
-
-- the partitions' timing views give every input pin the 10 fF that each partition's SDC puts on
-  every port (`set_load 10 [get_ports *]`), so the top's repairs and sign-off time a weak driver into
-  a partition as slower than it is, which hides hold there. Flat timing of run 65's top read -1.9 ps
-  of hold at SS at `u_decoder/in_data_q[10]` where sign-off read +53.8 ps at its pin; run 66 mended
-  that layout with four threshold-voltage swaps in the top's final stage (record 31), and flat timing
-  now passes. The views are still written with the load; leaving it out changes both partitions'
-  views and rebuilds the top;
-- one clean `make signoff` at one commit and the release run. No whole `make signoff` has run to its
-  end: run 50 (`d31c378`) was stopped at its session's end with the top in a mend round (record 26),
-  and run 60 (`f27ec3d`) went on as separate `make` runs in its build after the top's chain had waited
-  45 minutes for a job slot (record 28). Under `make -j3` the checks that wait for the top's floorplan
-  take every slot that ends before the top's next stage starts. A release compares its figures with
-  `runs/signoff.csv` within 2%, whose rows are those of runs 60 (partitions, B's lane) and 66 (both tops);
-- the engine at 142,952 synthesized cells against the requirements' estimate of about 111,000;
-- survivor 98 of B's lane sign-off (`dcmp_lane_bank_arbiter.sv:24`, a dispatcher write held through
-  the whole hold at an idle bank) stays a survivor in sign-off's mutant check. Its only effect is the
-  cycle of that write inside the lane; no lane or engine port shows it. The better test is a rule of B's
-  lane checker that compares every grant of the bank ports with the order of the specification's
+- `dcmp_engine:clocks:port_skew/func/SS/clk` and `dcmp_engine_b:clocks:port_skew/func/SS/clk`: 57.0 ps
+  of port skew at SS against 55.6 ps at both tops in a clean `make signoff` of `f5cade3` (25 of 382
+  port registers over), the last whole sign-off that ran the check on a clean build. The tree stage now
+  balances the port registers to their own mean on global routes with the entrance feeds' repeaters in
+  place (specification, section Cells, layers and clock tree); this commit's tops have not been signed
+  off with it. The balance takes 376 registers on `clk` where sign-off counts 382: the first and last
+  registers of three of the top's own chains, which the chains stage picks after the tree stage, are
+  likely the six (record 33);
+- `clean_signoff`: no `make signoff` has run to its end at one commit, so neither has the release run.
+  At this commit the tops' whole sign-off, `make eco-top`, flat timing, the top's scan shift, the
+  targets and `eco-top-check` have not run (State at this commit, above);
+- `view_input_load`: the partitions' timing views give every input pin the 10 fF that each partition's
+  SDC puts on every port (`set_load 10 [get_ports *]`), so the top's repairs and sign-off time a weak
+  driver into a partition as slower than it is, which hides hold there. The top's final stage swaps
+  four input-port registers to RVT for it (flat timing of run 65's top read -1.9 ps of hold at SS at
+  `u_decoder/in_data_q[10]` before the swaps, where sign-off read +53.8 ps at its pin; record 31).
+  Writing the views without the load changes both partitions' views and rebuilds the top;
+- `cell_counts`: the engine at 142,952 synthesized cells against the requirements' estimate of about
+  111,000;
+- `scan_chains`: met on run 66's tops; the row stays until every level passes in one clean run;
+- `survivor_98`: mutant 98 of B's lane sign-off (`dcmp_lane_bank_arbiter.sv:24`, a dispatcher write
+  held through the whole hold at an idle bank) survives sign-off's mutant check. Its only effect is the
+  cycle of that write inside the lane; no lane or engine port shows it. The better test is a rule of
+  B's lane checker that compares every grant of the bank ports with the order of the specification's
   section Bank ports in revision B; it fails on that mutant (`make eco-checker-bad-input`). Sign-off's
   mutant runs simulate Yosys's reading of the lane, flattened and without assertions, so the checker is
   not in them (record 24);
-- the hand-off views were collected by `flow/handoff.py` from runs 29, 35, 37 and 40 (66 files with
-  their manifest, at `60a3047`), not through `make handoff`.
+- `handoff_views`: the hand-off views were collected by `flow/handoff.py` from runs 29, 35, 37 and 40
+  (66 files with their manifest, at `60a3047`), not through `make handoff`.
 
 ## RTL freeze
 
