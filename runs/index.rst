@@ -707,6 +707,15 @@ lane's, the decoder's and B's lane's rows and none for the tops.
      - n/a
      - see record
      - n/a
+   * - 70
+     - all
+     - ``make -j4 signoff`` from a clean clone of ``f710a17`` at ``THREADS=4``: ``SIGNOFF PASS`` lane (27 passed), decoder (27 passed), B's lane (29 passed, frozen included), the partitions' figures equal to run 68's; the top's tree stage without a global-route stop (port registers 101.9 to 35.0 ps), route 7,192 s; its ECO stage running when the record was written (record 33)
+     - +48.2 / +23.9 / +5.7
+     - see record
+     - +10.0 / +6.6 / +10.3
+     - n/a
+     - 0 (router, top)
+     - see record
 
 Records
 =======

@@ -138,7 +138,8 @@ Stage times (``logs/*.time``, seconds):
              route 4,518, eco 71 (nothing to mend), final 23, gds 8
     B's lane ECO 7,053 (one route), threshold swaps, final and views
     top      synth 95, floorplan 17, pdn 90, scan 17, place 346, cts 3,846, chains 17, repair 153,
-             grt 719, route running when this commit was made
+             grt 719, route 7,192 (0 violations); the ECO stage was
+             running when this commit was made
 
 The partitions' figures repeat run 68's to the digit (the partitions' scripts are the same at
 ``cfd9f08`` and ``f710a17``):
@@ -179,7 +180,8 @@ ran, and gave run 67's and run 68's figures to the digit:
     cts: port registers on clk after the balance: mean 569.8 ps, farthest u_input_port/beat\[3\]$_DFF_P_ 35.0 ps from it (global route)
 
 The global-route stage removed ten buffers left without loads (six of them feed repeaters) and sized
-one ``scan_en`` buffer for slew. The detailed route was running when this commit was made.
+one ``scan_en`` buffer for slew. The detailed route ended with ``Number of violations = 0`` after its
+7th iteration, and the ECO stage was running when this commit was made.
 
 Run 70's top after its global-route stage (the stage's own picture, scaled to 30% with ImageMagick's
 ``convert -resize 30%``): the decoder at the west, the four lanes, the band with the top's cells, and

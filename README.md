@@ -19,14 +19,15 @@ the input port at the north-west corner.*
 
 This commit's layout is run 70: `make -j4 signoff THREADS=4 SIGNOFF_CORES=4 TOP_SIGNOFF_CORES=7
 SIGNOFF_FLAGS=--record` from a clean clone of `f710a17` with an empty `build/` (record 33); the commits
-after `f710a17` change documents only. When this commit was made, run 70 had signed off the lane, the decoder and B's lane, and its top was in its detailed route.
+after `f710a17` change documents only. When this commit was made, run 70 had signed off the lane, the decoder and B's lane, and its top was in its ECO stage.
 
 - Signed off at this commit, in run 70: the lane, the decoder and revision B's lane (table below).
   The project's own checks that ran in run 70 passed: scan shift of both partitions, four-state of the
   engine and the decoder, and on B's lane `eco-budget`, `eco-budget-bad-input` (failing on 251 cells as it
   must), `eco-check` and `eco-checker-bad-input`.
-- Not signed off at this commit: revision A's top and revision B's top. Run 70's top reached its detailed route, after a tree stage that brought the 376 port
-  registers it balances within 35.0 ps of their mean on the global route; its final
+- Not signed off at this commit: revision A's top and revision B's top. Run 70's top reached its ECO stage, after a tree stage that brought the 376 port
+  registers it balances within 35.0 ps of their mean on the global route and a detailed route with 0
+  violations; its final
   stage, both tops' whole sign-off, `make eco-top`, `eco-top-check`, flat timing, the top's scan shift
   and the targets did not run at this commit.
 - The last layout of the tops that finished and passed its whole sign-off is run 66's, at `f240653`:
@@ -41,7 +42,7 @@ after `f710a17` change documents only. When this commit was made, run 70 had sig
 | lane | run 70: route 6,359 s, nothing left for the ECO stage | `SIGNOFF PASS dcmp_lane: 27 passed` at `f710a17`: setup +48.2 ps at SS, hold +10.0 ps at FF; in shift, `scan_en` +4.363 ns at SS against 5.0 ns outside the pin; port skew 21.8 ps at SS |
 | decoder | run 70: route 4,518 s, nothing left for the ECO stage | `SIGNOFF PASS dcmp_decoder: 27 passed` at `f710a17`: setup +23.9 ps at SS, hold +6.6 ps at FF; in shift, `scan_en` +4.445 ns; port skew 36.6 ps at SS |
 | B's lane | run 70: ECO on run 70's lane, one route (7,053 s), 240 cells added and 0 moved of 250, 23 resized, 158 removed, two LVT swaps | `SIGNOFF PASS dcmp_lane_b: 29 passed` at `f710a17`, its frozen check against run 70's lane included: setup +5.7 ps at SS, hold +10.3 ps at FF; in shift, `scan_en` +4.363 ns; port skew 22.8 ps at SS |
-| top | run 70: tree stage 3,846 s (port registers within 35.0 ps of their mean on the global route), global-route stage 719 s; in detailed route at this commit | not signed off at this commit; run 66's top at `f240653`: `SIGNOFF PASS dcmp_engine: 29 passed`, setup +31.3 ps at SS, hold +4.0 ps at FF, `scan_en` +6.669 ns at SS |
+| top | run 70: tree stage 3,846 s (port registers within 35.0 ps of their mean on the global route), global-route stage 719 s, route 7,192 s with 0 violations; in its ECO stage at this commit | not signed off at this commit; run 66's top at `f240653`: `SIGNOFF PASS dcmp_engine: 29 passed`, setup +31.3 ps at SS, hold +4.0 ps at FF, `scan_en` +6.669 ns at SS |
 | B's top | not built at this commit | not signed off at this commit; run 66's at `f240653`: `SIGNOFF PASS dcmp_engine_b: 30 passed`, the same slacks, `scan_en` +6.670 ns |
 
 Before `f27ec3d`, every level of both revisions passed sign-off in development runs built stage by
@@ -172,7 +173,7 @@ reused as far as its inputs still match, as long as the copy keeps the files' da
 `rsync -a`). Because `touch` no longer redoes a stage, we remove its product instead (for example
 `build/dcmp_lane/place.odb`).
 
-The test command is `make ci`. On commit `7402c51`, `.ci/run` passed on a clean clone with an empty
-HOME in 10.7 minutes at nice 19 beside the top's checks: model self-test, every level's function checks
-with the top's mutants, `--early` at every level, and the lane through placement with the floorplan
-check. The commits after it change only documents and a picture.
+The test command is `make ci`. On commit `7bcb1bb`, `.ci/run` passed on a clean clone with an empty
+HOME in 14.6 minutes at nice 19 beside run 70's top route: model self-test, every level's function
+checks with the top's mutants, `--early` at every level, and the lane through placement with the
+floorplan check. The commits after it change only documents.
