@@ -19,22 +19,21 @@ the input port at the north-west corner.*
 
 This commit's layout is run 70: `make -j4 signoff THREADS=4 SIGNOFF_CORES=4 TOP_SIGNOFF_CORES=7
 SIGNOFF_FLAGS=--record` from a clean clone of `f710a17` with an empty `build/` (record 33); the commits
-after `f710a17` change documents only. When this commit was made, run 70 had signed off the lane, the decoder and B's lane, and its top was in its ECO stage.
+after `f710a17` change documents only. When this commit was made, run 70 had signed off the lane, the
+decoder and B's lane, and its top was in its ECO stage.
 
 - Signed off at this commit, in run 70: the lane, the decoder and revision B's lane (table below).
   The project's own checks that ran in run 70 passed: scan shift of both partitions, four-state of the
   engine and the decoder, and on B's lane `eco-budget`, `eco-budget-bad-input` (failing on 251 cells as it
   must), `eco-check` and `eco-checker-bad-input`.
-- Not signed off at this commit: revision A's top and revision B's top. Run 70's top reached its ECO stage, after a tree stage that brought the 376 port
-  registers it balances within 35.0 ps of their mean on the global route and a detailed route with 0
-  violations; its final
-  stage, both tops' whole sign-off, `make eco-top`, `eco-top-check`, flat timing, the top's scan shift
-  and the targets did not run at this commit.
+- Not signed off at this commit: revision A's top and revision B's top. Run 70's top reached its ECO
+  stage, after a tree stage that brought the 376 port registers it balances within 35.0 ps of their
+  mean on the global route and a detailed route with 0 violations; its final stage, both tops' whole
+  sign-off, `make eco-top`, `eco-top-check`, flat timing, the top's scan shift and the targets did not
+  run at this commit.
 - The last layout of the tops that finished and passed its whole sign-off is run 66's, at `f240653`:
   `SIGNOFF PASS dcmp_engine: 29 passed` and `SIGNOFF PASS dcmp_engine_b: 30 passed`. Its tree stage did
-  not balance the port registers, and a clean `make signoff` of `f5cade3` failed port skew at both tops
-  (57.0 ps at SS against 55.6 ps); that miss stands in `signoff/pending` with its cause until a whole
-  sign-off of both tops built with the tree stage's port-register balance passes.
+  not balance the port registers (port skew, under Open below).
 - `runs/signoff.csv` holds run 70's rows for the lane, the decoder and B's lane, and none for the tops.
 
 | Level | Layout | Sign-off |
@@ -101,12 +100,11 @@ Open, each a row of `signoff/pending` under the key given first:
   port registers over), the last whole sign-off that ran the check on a clean build. The tree stage now
   balances the port registers to their own mean on global routes with the entrance feeds' repeaters in
   place (specification, section Cells, layers and clock tree); this commit's tops have not been signed
-  off with it. The balance takes 376 registers on `clk` where sign-off counts 382: the first and last
-  registers of three of the top's own chains, which the chains stage picks after the tree stage, are
-  likely the six (record 33);
-- `clean_signoff`: no `make signoff` has run to its end at one commit, so neither has the release run.
-  At this commit the tops' whole sign-off, `make eco-top`, flat timing, the top's scan shift, the
-  targets and `eco-top-check` have not run (State at this commit, above);
+  off with it, and the row stays until a whole sign-off of both tops built with it passes. The balance
+  takes 376 registers on `clk` where sign-off counts 382: the first and last registers of three of the
+  top's own chains, which the chains stage picks after the tree stage, are likely the six (record 33);
+- `clean_signoff`: no `make signoff` has run to its end at one commit, so neither has the release run;
+  what did not run at this commit is listed under State at this commit, above;
 - `view_input_load`: the partitions' timing views give every input pin the 10 fF that each partition's
   SDC puts on every port (`set_load 10 [get_ports *]`), so the top's repairs and sign-off time a weak
   driver into a partition as slower than it is, which hides hold there. The top's final stage swaps
